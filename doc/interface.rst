@@ -1,0 +1,185 @@
+Interface
+=========
+
+The block is seen from the SoC through two AXI4-Stream ports on the core clock, one AXI4-Lite slave port on the
+control clock, an interrupt, two resets and the test pins. This chapter gives everything that a testbench needs to
+check the block from its ports. The algorithm that computes the output stream is given in the specification chapter.
+
+Ports
+-----
+
+========================  =====  =====  ==========  ==========================================================
+Port                      Dir    Width  Clock       Function
+========================  =====  =====  ==========  ==========================================================
+``clk``                   in     1      (clock)     Core clock, 100 MHz
+``ctl_clken``             in     1      ``clk``     Control clock enable from the SoC clock generator
+``rst_n``                 in     1      async       Core reset, active low
+``s_axis_tdata``          in     64     ``clk``     Input tile beat, eight pixels
+``s_axis_tvalid``         in     1      ``clk``     Input beat valid
+``s_axis_tlast``          in     1      ``clk``     Last beat of a tile
+``s_axis_tready``         out    1      ``clk``     Input beat accepted when high with ``tvalid``
+``m_axis_tdata``          out    64     ``clk``     Output beat, eight filtered pixels
+``m_axis_tvalid``         out    1      ``clk``     Output beat valid
+``m_axis_tlast``          out    1      ``clk``     Last beat of a filtered tile
+``m_axis_tready``         in     1      ``clk``     Output beat taken when high with ``tvalid``
+``s_axil_awaddr``         in     12     ``ctl_clk`` Write address (byte address)
+``s_axil_awvalid``        in     1      ``ctl_clk`` Write address valid
+``s_axil_awready``        out    1      ``ctl_clk`` Write address ready
+``s_axil_wdata``          in     32     ``ctl_clk`` Write data
+``s_axil_wstrb``          in     4      ``ctl_clk`` Write byte strobes
+``s_axil_wvalid``         in     1      ``ctl_clk`` Write data valid
+``s_axil_wready``         out    1      ``ctl_clk`` Write data ready
+``s_axil_bresp``          out    2      ``ctl_clk`` Write response, always OKAY (``2'b00``)
+``s_axil_bvalid``         out    1      ``ctl_clk`` Write response valid
+``s_axil_bready``         in     1      ``ctl_clk`` Write response ready
+``s_axil_araddr``         in     12     ``ctl_clk`` Read address (byte address)
+``s_axil_arvalid``        in     1      ``ctl_clk`` Read address valid
+``s_axil_arready``        out    1      ``ctl_clk`` Read address ready
+``s_axil_rdata``          out    32     ``ctl_clk`` Read data
+``s_axil_rresp``          out    2      ``ctl_clk`` Read response, always OKAY (``2'b00``)
+``s_axil_rvalid``         out    1      ``ctl_clk`` Read data valid
+``s_axil_rready``         in     1      ``ctl_clk`` Read data ready
+``ctl_rst_n``             in     1      async       Control reset, active low
+``irq``                   out    1      ``ctl_clk`` Interrupt, active high level
+``scan_clk``              in     1      (clock)     Scan shift clock, 25 MHz
+``test_mode``             in     1      static      Selects ``scan_clk`` and bypasses the reset synchronizers
+``scan_en``               in     1      ``scan_clk`` Scan shift enable
+``scan_in``               in     8      ``scan_clk`` Scan chain inputs
+``scan_out``              out    8      ``scan_clk`` Scan chain outputs, held at 0 while ``test_mode`` is 0
+========================  =====  =====  ==========  ==========================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` may stop.
+
+Clocks
+------
+
+``clk`` runs at 100 MHz. The control clock ``ctl_clk`` is ``clk`` gated by ``ctl_clken`` inside the block, so it
+runs at 50 MHz. The SoC asserts ``ctl_clken`` in every second core cycle, in the core cycle that ends at each rising
+edge of its 50 MHz clock. ``ctl_clk`` therefore rises together with the SoC's 50 MHz clock, and the AXI4-Lite master
+is clocked by that clock. The AXI4-Lite port and ``irq`` sample and change only at rising edges of ``ctl_clk``: an
+output of that port never changes after a rising edge of ``clk`` at which the 50 MHz clock does not rise.
+
+Input stream
+------------
+
+A tile is 64 x 64 pixels of 8 bits, sent as 512 beats in raster order. Pixel (x, y) is byte ``x % 8`` of beat
+``8 * y + x / 8``, so the leftmost pixel of a beat is in ``tdata[7:0]``. ``tlast`` is expected on beat 511 of each
+tile. The block counts beats: every 512 accepted beats form a tile whatever ``tlast`` says. A beat with ``tlast`` at
+another position, or beat 511 without ``tlast``, sets ``IRQ_STATUS.FRAMING``.
+
+``s_axis_tready`` is high when one of the two tile buffers can take the beat. It is low while ``rst_n`` is low and
+until the core reset has been released inside the block, while the memory BIST runs, and while both buffers hold
+tiles that have not been read into the label banks. A source may hold ``tvalid`` low between beats.
+
+Tiles are sent with an overlap of 16 pixels: for a frame, tile (i, j) starts at pixel (48 i - 8, 48 j - 8), so the
+interiors of neighbouring tiles abut. The block treats every tile alone.
+
+Output stream
+-------------
+
+For each input tile the block sends the filtered 48 x 48 interior, pixels x and y from 8 to 55, as 288 beats in
+raster order with the same packing as the input (six beats a row). ``tlast`` is high on beat 287. Output tiles leave
+in input order. ``m_axis_tvalid`` stays high with ``tdata`` and ``tlast`` unchanged until the beat is taken. Back
+pressure on ``m_axis_tready`` for any time loses no data: when the output is held, the block stops taking input
+once its buffers are full.
+
+The output pixel is defined in the specification chapter (max-tree attribute filter with the area threshold of
+``THRESHOLD`` and the 8-pixel box limit, nodes touching the tile edge kept).
+
+Registers
+---------
+
+The registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. A read or
+write of an address that is not listed completes with OKAY, reads 0 and changes nothing. Writes honour
+``s_axil_wstrb`` byte by byte.
+
+=======  ===============  ======  ==========  ==========================================================
+Offset   Name             Access  Reset       Fields
+=======  ===============  ======  ==========  ==========================================================
+0x000    ``ID``           RO      0x4D544600  [31:8] constant 0x4D5446, [3:0] number of neighbour lanes
+0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below)
+0x008    ``STATUS``       RO      0           [0] ``TILE_BUSY``, [1] ``BIST_BUSY``, [2] ``IN_FULL``
+0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes
+0x010    ``IRQ_STATUS``   RW1C    0           [0] ``TILE_DONE``, [1] ``BIST_DONE``, [2] ``FRAMING``
+0x014    ``IRQ_ENABLE``   RW      0           [2:0] enables, one per ``IRQ_STATUS`` bit
+0x018    ``TILE_COUNT``   RO      0           [15:0] tiles sent on the output stream since the core reset, wraps
+0x01C    ``NODE_COUNT``   RO      0           [12:0] max-tree nodes of the last flooded tile
+0x020    ``BIST_RESULT``  RO      0           [4:0] fail flag per memory group, [8] ``PASS``
+=======  ===============  ======  ==========  ==========================================================
+
+``STATUS.TILE_BUSY`` is 1 while any beat of a tile has been accepted whose last output beat has not been taken.
+``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while both tile buffers
+hold tiles.
+
+``IRQ_STATUS.TILE_DONE`` is set when the last beat of an output tile is taken, ``BIST_DONE`` when the BIST ends,
+and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears it. If an event and a clearing
+write meet in one ``ctl_clk`` cycle, the event wins and the bit stays 1. ``irq`` is high while any bit of
+``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit.
+
+``BIST_RESULT`` holds the outcome of the last completed BIST run: bit 0 the 512x64 group (both tile buffers and the
+out-level memory), bit 1 the 1024x32 group (the four label banks), bit 2 the two-port 256x32 queue memory, bit 3
+the 256x64 pending-node memory, bit 4 the 1024x64 group (the four node banks). ``PASS`` is 1 when the run ended with
+no fail flag. A new BIST start clears the register.
+
+Threshold and tiles
+~~~~~~~~~~~~~~~~~~~
+
+The core copies ``THRESHOLD`` when a tile starts its flood preparation (the first cycle in which the tile is read
+from its tile buffer into the label banks), and the tile is filtered with that copy. A write whose response has been
+sent before a tile has its first beat accepted applies to that tile. For a tile already accepted in part or whole,
+the old or the new value may apply (the order is free). A write never changes the threshold of a tile whose
+preparation has started.
+
+Memory BIST
+~~~~~~~~~~~
+
+Writing 1 to ``CTRL.BIST_START`` starts the BIST only when the core is idle: ``STATUS.TILE_BUSY`` is 0 and no beat
+is accepted in that core cycle. Otherwise the write is ignored and no BIST runs; the testbench sees
+``STATUS.BIST_BUSY`` stay 0. A start while the BIST runs is ignored. While the BIST runs, ``s_axis_tready`` is low.
+The BIST runs March C- on every macro, one group of like macros at a time, through the macros' BIST ports, and
+overwrites their contents. It takes at most 40,000 core cycles. At its end ``BIST_RESULT`` is updated,
+``IRQ_STATUS.BIST_DONE`` is set and the input stream opens again.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+- A write and a read of one register accepted in the same ``ctl_clk`` cycle: the read returns the value before
+  the write.
+- A write address and write data may arrive in either order or together. Read and write channels are independent;
+  one read and one write can be in progress at once.
+- A ``THRESHOLD`` write during a tile: see Threshold and tiles.
+- A ``CTRL.BIST_START`` write during a tile: ignored.
+- An ``IRQ_STATUS`` clear and a new event of the same bit in one cycle: the bit stays 1.
+- A stream beat offered in the cycle in which a reset ends: the block does not accept it until ``s_axis_tready``
+  is high, which happens at the earliest in the second core cycle after the synchronized release.
+
+Resets
+------
+
+``rst_n`` and ``ctl_rst_n`` are asynchronous. Each is asserted asynchronously and released inside the block through
+a two-stage synchronizer on its own clock.
+
+===============  =========================  ==================================================================
+Reset            Minimum low time           Effect
+===============  =========================  ==================================================================
+``rst_n``        40 ns (4 core cycles)      Core cleared: tiles in flight are dropped, both streams hold
+                                            ``tready`` and ``tvalid`` low, a running BIST stops without result.
+                                            ``STATUS``, ``TILE_COUNT``, ``NODE_COUNT`` and ``BIST_RESULT`` read 0.
+                                            Control registers keep their values.
+``ctl_rst_n``    80 ns (4 control cycles)   Control registers return to their reset values, the AXI4-Lite ready
+                                            and valid outputs are low, ``irq`` is low. The core goes on with the
+                                            tiles in flight; tiles that start after the reset use the reset
+                                            threshold 0.
+Both             80 ns                      Everything returns to its reset state.
+===============  =========================  ==================================================================
+
+The minimum lengths cover the two synchronizer stages and one more edge for registers that are cleared on a clock
+edge. The first access after a reset may come in the first cycle after the port's ready output rises. A reset of one
+domain alone never changes a register of the other domain between clock edges.
+
+Test
+----
+
+When ``test_mode`` is 1, ``scan_clk`` replaces ``clk`` on every register and the reset synchronizers are bypassed.
+Full scan runs in eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifting while ``scan_en`` is 1. Every clock
+gate passes the clock while ``scan_en`` is 1.
