@@ -24,20 +24,14 @@ def plateau():
     return np.full((64, 64), PLATEAU, dtype=np.uint8)
 
 
-def processing_order(tile):
-    trace = []
-    flood(tile, 0, trace)
-    return trace
-
-
-def review_row_edge():
+def row_50_9_30():
     # seed 9 between 50 and 30, so pushing both brighter neighbours at once joins them
     tile = plateau()
     tile[5, 5:8] = (50, 9, 30)
     return tile, 2
 
 
-def review_row_interior():
+def row_50_9_30_interior():
     # the same row moved into the interior, where the output stream shows the fault
     tile = plateau()
     tile[20, 20:23] = (50, 9, 30)
@@ -53,26 +47,17 @@ def corner_pair():
     return tile, 2
 
 
+# p, p2 with 1, 2 and 3 pops between them
+PLATEAU_PAIRS = [((20, 19), (19, 20)), ((32, 29), (30, 31)), ((45, 40), (42, 43))]
+
+
 def plateau_pairs():
-    # p climbs to q (50) and p2, popped right behind it, sees r (30); a speculative p2 must not push r.
-    # The pairs have 1, 2 and 3 pops between p and p2.
+    # p climbs to q (50) below it and p2, popped right behind p, sees r (30) below it, so a speculative p2
+    # must not push r
     tile = plateau()
-    pairs = [((20, 19), (19, 20)), ((32, 29), (30, 31)), ((45, 40), (42, 43))]
-    for p, p2 in pairs:
+    for p, p2 in PLATEAU_PAIRS:
         tile[p[1] + 1, p[0]] = 50
         tile[p2[1] + 1, p2[0]] = 30
-
-    trace = processing_order(tile)
-    pops = [event[1] for event in trace if event[0] == "process" and event[2] == PLATEAU]
-    climbers = {event[1]: previous[1] for previous, event in zip(trace, trace[1:]) if event[0] == "climb"}
-    for gap, (p, p2) in enumerate(pairs, start=1):
-        q = (p[1] + 1) * 64 + p[0]
-        r = (p2[1] + 1) * 64 + p2[0]
-        assert climbers[q] == p[1] * 64 + p[0] and climbers[r] == p2[1] * 64 + p2[0]
-        first = [index for index, pixel in enumerate(pops) if pixel == climbers[q]]
-        second = [index for index, pixel in enumerate(pops) if pixel == climbers[r]]
-        # processings of p: before and after its climb
-        assert second[0] - first[-1] == gap, (gap, first, second)
     return tile, 2
 
 
@@ -84,13 +69,12 @@ def walk_subtrees():
     tile[10, 12] = 30
     tile[30:40, 30:40] = 20
     tile[35, 34] = 40
-    result = flood(tile, 4)
-    assert [record[1] for record in result.records] == [30, 30, 40, 20, PLATEAU]
     return tile, 4
 
 
 def box_and_area_limits():
-    # each shape sits on one side of the box or area limit, threshold 10
+    # each shape sits on one side of the box or area limit at threshold 10: rows and columns of 8 and 9,
+    # blobs of area 10 and 9, an 8 x 8 corner of area 15
     tile = plateau()
     tile[12, 10:18] = 60
     tile[16, 10:19] = 60
@@ -116,9 +100,7 @@ def all_levels():
     image = (x + y) * 264.0 / 126 - 4 + rng.integers(-3, 4, (64, 64))
     for _ in range(12):
         add_defect(image, rng, int(rng.integers(4, 60)), int(rng.integers(4, 60)), int(rng.integers(1, 20)), 30)
-    tile = np.clip(np.rint(image), 0, 255).astype(np.uint8)
-    assert len(np.unique(tile)) == 256
-    return tile, 24
+    return np.clip(np.rint(image), 0, 255).astype(np.uint8), 24
 
 
 def dissect(tile, left, top, width, height, base):
@@ -141,9 +123,7 @@ def most_nodes():
     # level each, so no two pixels of one level share a component, and 190 levels suffice.
     tile = np.zeros((64, 64), dtype=int)
     dissect(tile, 0, 0, 64, 64, 0)
-    tile = tile.astype(np.uint8)
-    assert flood(tile, 0).counts.nodes == 4096
-    return tile, 24
+    return tile.astype(np.uint8), 24
 
 
 def inspection_tile(seed):
@@ -161,8 +141,41 @@ def threshold_max():
     return inspection_tile(3), 8191
 
 
-DIRECTED = [review_row_edge, review_row_interior, corner_pair, plateau_pairs, walk_subtrees,
+DIRECTED = [row_50_9_30, row_50_9_30_interior, corner_pair, plateau_pairs, walk_subtrees,
             box_and_area_limits, flat, all_levels, most_nodes, threshold_zero, threshold_max]
+
+
+def layout_errors():
+    errors = []
+
+    # each p climbs before p2 and the pops between them are as planned
+    trace = []
+    flood(plateau_pairs()[0], 0, trace)
+    processed = [event[1] for event in trace if event[0] == "process" and event[2] == PLATEAU]
+    climber = {event[1]: previous[1] for previous, event in zip(trace, trace[1:]) if event[0] == "climb"}
+    for gap, (p, p2) in enumerate(PLATEAU_PAIRS, start=1):
+        q = (p[1] + 1) * 64 + p[0]
+        r = (p2[1] + 1) * 64 + p2[0]
+        if climber.get(q) != p[1] * 64 + p[0] or climber.get(r) != p2[1] * 64 + p2[0]:
+            errors.append(f"plateau_pairs: q or r of pair {gap} is reached from another pixel")
+            continue
+        last_of_p = max(index for index, pixel in enumerate(processed) if pixel == climber[q])
+        first_of_p2 = min(index for index, pixel in enumerate(processed) if pixel == climber[r])
+        if first_of_p2 - last_of_p != gap:
+            errors.append(f"plateau_pairs: pair {gap} is {first_of_p2 - last_of_p} pops apart")
+
+    closing = [record[1] for record in flood(walk_subtrees()[0], 4).records]
+    if closing != [30, 30, 40, 20, PLATEAU]:
+        errors.append(f"walk_subtrees: closing order of levels {closing}")
+
+    nodes = flood(most_nodes()[0], 0).counts.nodes
+    if nodes != 4096:
+        errors.append(f"most_nodes: {nodes} nodes")
+
+    levels = len(np.unique(all_levels()[0]))
+    if levels != 256:
+        errors.append(f"all_levels: {levels} levels")
+    return errors
 
 
 def noisy_tiles():
@@ -214,6 +227,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases", type=Path)
     directory = parser.parse_args().out
+
+    errors = layout_errors()
+    if errors:
+        raise SystemExit("\n".join(errors))
+
     directory.mkdir(parents=True, exist_ok=True)
 
     write_case(directory, "workload", workload_tiles())

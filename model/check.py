@@ -79,6 +79,14 @@ def check_tiles(count):
     return failures == 0
 
 
+def check_layouts():
+    errors = cases.layout_errors()
+    for error in errors:
+        print(f"  {error}")
+    print(f"directed tile layouts: {len(errors)} failing")
+    return not errors
+
+
 def check_frames():
     failures = 0
     frames = [(208, 160, 2, threshold) for threshold in (0, 5, 24, 60, 8191)]
@@ -127,7 +135,8 @@ def main():
     parser.add_argument("--cases", default="tests/cases", type=Path)
     arguments = parser.parse_args()
 
-    passed = [check_tiles(arguments.random), check_frames(), check_case_files(arguments.cases)]
+    passed = [check_tiles(arguments.random), check_layouts(), check_frames(),
+              check_case_files(arguments.cases)]
     print("PASS" if all(passed) else "FAIL")
     sys.exit(0 if all(passed) else 1)
 
