@@ -180,7 +180,9 @@ def run(lanes, cases, tag):
         print(f"lanes {lanes} {name:32s} {verdict} cycles {stats['cycles']:6d} nodes {stats['nodes']:5d} "
               f"pops {stats['pops']:5d} climbs {stats['climbs']:4d} restores {stats['restores']:4d} "
               f"fills {stats['fills']:4d} holds {stats['holds']:4d} returns {stats['returns']:4d} "
-              f"seen {stats['seen']:4d} forwards {stats['forwards']:4d}")
+              f"seen {stats['seen']:4d} forwards {stats['forwards']:4d} "
+              f"hold_top {stats.get('hold_top', 0)} hold_room {stats.get('hold_room', 0)} "
+              f"hold_track {stats.get('hold_track', 0)} hold_queue {stats.get('hold_queue', 0)} idle {stats.get('idle', 0)}")
         for e in errors[:5]:
             print("   ", e)
     if cycles:

@@ -244,6 +244,11 @@ module flood_tb;
     int fills;
     int fetches;
     int pops;
+    int hold_top;
+    int hold_room;
+    int hold_track;
+    int hold_queue;
+    int idle;
 
     always @(posedge clk) begin
         if (rst_n && flood_active) begin
@@ -254,6 +259,13 @@ module flood_tb;
             end
             if (u_flood.c_hold) begin
                 holds++;
+                if (!u_flood.top_known) hold_top++;
+                if (!u_flood.room) hold_room++;
+                if (!u_flood.tracker_free) hold_track++;
+                if (u_flood.fifo_space < 4) hold_queue++;
+            end
+            if (u_flood.state_q == 2 && !u_flood.r_valid_q && !u_flood.w_valid_q && !u_flood.c_valid_q && !u_flood.x_valid_q && !u_flood.pop) begin
+                idle++;
             end
             if (u_flood.push_valid[0]) begin
                 returns++;
@@ -360,6 +372,11 @@ module flood_tb;
             fills = 0;
             fetches = 0;
             pops = 0;
+            hold_top = 0;
+            hold_room = 0;
+            hold_track = 0;
+            hold_queue = 0;
+            idle = 0;
             record_count = 0;
             flood_active = 1'b1;
             @(negedge clk);
@@ -381,8 +398,8 @@ module flood_tb;
             @(negedge clk);
             flood_active = 1'b0;
             copy_labels();
-            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d",
-                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards);
+            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d hold_top %0d hold_room %0d hold_track %0d hold_queue %0d idle %0d",
+                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards, hold_top, hold_room, hold_track, hold_queue, idle);
             for (int a = 0; a < int'(node_count); a++) begin
                 $display("REC %0d %0d %0d %0d %0d", a, records[a][11:0], records[a][19:12], records[a][27:20], records[a][28]);
             end
