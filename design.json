@@ -37,7 +37,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",
-  "model": "model/mtf_model.py",
+  "model": "model/flood.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
