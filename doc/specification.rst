@@ -1,0 +1,952 @@
+Specification
+=============
+
+Malachite-MTF is the max-tree attribute filter of the inspection camera SoC. It removes small bright defects
+and noise from 8-bit images before the SoC measures them. The DMA sends the image as 64 x 64 tiles that overlap
+by 16 pixels. The block builds the max-tree of each tile by flooding, removes the nodes that are small and clear
+of the tile edge, and returns the filtered 48 x 48 interior of the tile. It is one flat level, ``mtf``, in the
+IHP SG13G2 PDK with 13 SRAM macros and a 100 MHz core clock. What is seen at the ports and registers is given in
+the Interface chapter and is not repeated here.
+
+Function
+--------
+
+Max-tree
+~~~~~~~~
+
+For a tile *f* and a level *h*, the pixels with *f* >= *h* split into 4-connected components. A component at
+level *h* that holds at least one pixel of value exactly *h* is a node of level *h*. The nodes form a tree under
+inclusion, the max-tree. Its root is the whole tile at the level of its darkest pixel, and the parent of a node is
+the smallest node of lower level that contains it. Every pixel belongs to the node of its own gray level, and a
+node's area and bounding box include the pixels of all its descendants.
+
+Removal rule
+~~~~~~~~~~~~
+
+A node is removed when all of the following hold, and kept otherwise:
+
+- its area is less than the tile's threshold,
+- its bounding box is at most 8 pixels wide and at most 8 pixels high
+  (``xmax - xmin + 1 <= 8`` and ``ymax - ymin + 1 <= 8``),
+- it does not touch the tile edge, which means ``xmin > 0``, ``xmax < 63``, ``ymin > 0`` and ``ymax < 63``.
+
+A threshold of 0 removes nothing. The root always touches the edge and is always kept.
+
+Each output pixel takes the level of the nearest kept node on the path from its own node to the root. The
+criterion is increasing. A descendant of a removed node has a smaller area and a box inside its ancestor's box, and
+it cannot touch the edge, so it is removed too. The removed nodes therefore form whole subtrees, and every pixel of
+such a subtree takes the level of the kept node from which the subtree hangs. Put another way, the output at pixel
+*p* is the highest level *h* <= *f(p)* at which the component of *p* is kept.
+
+Tile edge and overlap
+~~~~~~~~~~~~~~~~~~~~~
+
+The interior of a tile is x and y from 8 to 55, so every interior pixel is at least 8 pixels from each tile edge.
+Neighbouring tiles overlap by 16 pixels, and their interiors abut. For an interior pixel *p* and a level *h* <=
+*f(p)*, let *C* be the component of *p* in the tile and *C'* its component in the whole image. *C* is a subset of
+*C'*. Two cases cover every level.
+
+- *C* touches the tile edge. It is kept in the tile. *C'* contains *C*, so it reaches from *p* to the edge pixel,
+  which spans at least 9 pixels in x or in y. Its box exceeds the 8-pixel limit and it is kept in the image too.
+- *C* does not touch the tile edge. All 4-neighbours of its pixels lie inside the tile, and those outside *C* are
+  darker than *h*. *C* is then a whole component of the image, *C'* equals *C*, and area, box and edge contact are
+  the same in both. The decision is the same.
+
+The keep decision therefore agrees at every level, and every interior pixel is filtered exactly as in the whole
+image. This holds because the box limit (8 pixels) does not exceed the margin between the interior and the edge
+(8 pixels). A larger box limit would need a larger overlap.
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 50 20
+
+   * - Module
+     - Clock
+     - Function
+     - Macros
+   * - ``mtf``
+     -
+     - Top level, macro instances
+     -
+   * - ``clock_reset``
+     -
+     - Scan clock mux, unit clock gates, reset synchronizers
+     -
+   * - ``tile_sequencer``
+     - ``clk_root``
+     - Tile phases, unit clock enables, BIST start, status for the registers
+     -
+   * - ``axis_in``
+     - ``clk_in``
+     - Input skid buffer, tile buffer fill, darkest pixel of each tile
+     - TB0, TB1
+   * - ``tile_init``
+     - ``clk_init``
+     - Copies a tile from its buffer into the label banks, latches the threshold and seed
+     -
+   * - ``label_xbar``
+     - ``clk_flood``
+     - Routes init writes, flood lanes, link fetch, flood writes and label copy to the four banks
+     - LB0 to LB3
+   * - ``flood_ctrl``
+     - ``clk_flood``
+     - Pop, neighbour lanes, compare, push, climb, close, bank write queues, hazard checks
+     -
+   * - ``level_queue``
+     - ``clk_flood``
+     - Level stacks, caches of the current and saved level, occupancy bitmap, parent search
+     - HQ
+   * - ``pending_nodes``
+     - ``clk_flood``
+     - Pending node of each level, pending bitmap, merge, keep decision, node record
+     - PN
+   * - ``node_store``
+     - ``clk_node``
+     - Node records by closing order
+     - NB0 to NB3
+   * - ``restore_walk``
+     - ``clk_walk``
+     - Walk in reverse closing order, out level of each node
+     - RL
+   * - ``axis_out``
+     - ``clk_out``
+     - Label copy, out-level lookup, beat packing, output skid buffer
+     - TB0, TB1, RL (read side)
+   * - ``ctl_regs``
+     - ``ctl_clk``
+     - AXI4-Lite slave, registers, interrupt
+     -
+   * - ``mbist``
+     - ``clk_bist``
+     - March C- on every macro through its BIST port
+     - All
+   * - ``sram_1p``, ``sram_2p``
+     - ``clk_root``
+     - Macro wrappers with the read data register
+     -
+   * - ``clock_gate``, ``clock_mux``, ``reset_sync``, ``reset_sync_edge``
+     -
+     - Cell wrappers
+     -
+
+The number of neighbour lanes is the parameter ``LANES`` of ``mtf`` (4 by default, 2 to 4 accepted).
+
+Tile flow
+---------
+
+A tile passes through five phases. Load and stream overlap with the phases of other tiles, so the tile period is
+the sum of init, flood and walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 40 34
+
+   * - Phase
+     - Unit
+     - Memories
+     - Cycles per tile
+   * - load
+     - ``axis_in``
+     - the free tile buffer (write)
+     - 512 beats, during the flood of the tile before
+   * - init
+     - ``tile_init``
+     - tile buffer (read), LB0 to LB3 (write)
+     - 1,024, one word of four pixels to each bank every cycle
+   * - flood
+     - ``flood_ctrl``
+     - LB0 to LB3, HQ, PN, NB0 to NB3 (write)
+     - depends on the image, see Cycle budget
+   * - walk
+     - ``restore_walk``, ``axis_out``
+     - NB0 to NB3 (read), RL (write), LB0 to LB3 (read), tile buffer (write)
+     - the larger of the node count and 576
+   * - stream
+     - ``axis_out``
+     - tile buffer (read), RL (read)
+     - 2,304, during init and flood of the next tile
+
+Init reads the tile from its buffer and writes each pixel's gray level into its label bank with the state
+unvisited. The darkest pixel of the tile, first in raster order among equals, was found by ``axis_in`` during the
+load and is the seed of the flood. Init also copies the threshold from ``THRESHOLD`` (see the Interface chapter for
+when a write takes effect), and the flood latches this copy at its start.
+
+During the walk, ``axis_out`` copies the 2,304 interior labels from the label banks into the tile buffer that init
+has just emptied. Once the walk and the copy have both finished, the stream starts. It reads the labels back from
+that buffer and each label's out level from RL while the next tile runs init and flood. The walk of the next tile
+waits until the stream has released RL, and the buffer takes a new tile once the stream has released it. The
+heaviest activity is therefore the flood of one tile while the next tile loads, and this is the full load for power.
+
+Memories
+--------
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Content
+   * - TB0, TB1
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - tile pixels, then interior labels
+   * - LB0 to LB3
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - pixel words
+   * - HQ
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - top of each level's stack
+   * - PN
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - pending node of each level
+   * - NB0 to NB3
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - node records
+   * - RL
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - out level of each node
+
+Every macro sits behind a wrapper (``sram_1p`` or ``sram_2p``) on the ungated root clock. A read presented in
+cycle *t* is sampled by the macro at the edge that ends cycle *t*. The wrapper captures the macro output in its own
+register at the next edge, so the data is seen by logic in cycle *t* + 2 and holds until the next read of that port
+returns. ``MEN`` is high only in a cycle with an access, ``*_DLY`` is tied to 1, and the BIST clock pins receive
+``clk_bist``, which is stopped outside BIST.
+
+No result depends on the content of a macro after reset. Init writes every label word before the flood reads it,
+HQ and PN are read only for levels whose occupancy or pending bit is set, and node records and out levels are read
+only at addresses that the same tile has written.
+
+Tile buffers
+~~~~~~~~~~~~
+
+During load and init, word *w* of a tile buffer holds input beat *w*, so pixel (x, y) is byte ``x[2:0]`` of word
+``8 y + x[5:3]``. During the walk, ``axis_out`` overwrites the buffer with the interior labels in raster order,
+five 12-bit labels a word. Label *k* of a word is in bits ``[12 k + 11 : 12 k]`` and bits [63:60] are 0. The 2,304
+labels fill words 0 to 460, the last word holding four.
+
+Label banks
+~~~~~~~~~~~
+
+.. list-table:: Pixel word (LB0 to LB3)
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - gray
+     - gray level of the pixel, written by init and never changed by the flood
+   * - [9:8]
+     - state
+     - 0 unvisited, 1 queued, 2 labelled
+   * - [21:10]
+     - link or label
+     - while queued, the index of the next pixel down its level's stack (its own index at the bottom), once
+       labelled, the node label
+   * - [31:22]
+     -
+     - 0
+
+A pixel index is ``{y[5:0], x[5:0]}``. Pixel (x, y) is stored in bank ``x[1:0] ^ {y[1], 1'b0}`` at address
+``{y[5:0], x[5:2]}``. Within one bank each address holds exactly one pixel, because the XOR with a constant maps
+the four values of ``x[1:0]`` onto the four banks one to one. The flood writes with a bit mask over [21:8] only.
+
+The four neighbours of every pixel lie in four different banks. Let the pixel be in bank *b*. The left and right
+neighbours have ``x[1:0]`` one below and one above, so bit 0 of their bank is the inverse of bit 0 of *b*, and they
+differ from each other in bit 1 because their ``x`` values differ by 2. The up and down neighbours keep ``x``, so
+bit 0 of their bank equals bit 0 of *b*. Their ``y`` values differ by 2, which always inverts ``y[1]``, so they
+differ from each other in bit 1. The four banks are therefore all different, and one of them is *b* itself. With
+four lanes, lane *i* reads neighbour *i* of a pixel in the same cycle as the other three. A neighbour outside the
+tile leaves its lane idle.
+
+Queue memory
+~~~~~~~~~~~~
+
+HQ word *L* holds in [11:0] the index of the top pixel of the linked part of level *L*'s stack. Bits [31:12] are 0.
+The word is valid only while the occupancy bit of level *L* is set, and for the current and saved levels the caches
+in ``level_queue`` take its place. Port A only reads and port B only writes.
+
+Pending nodes
+~~~~~~~~~~~~~
+
+.. list-table:: Pending node word (PN)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:0]
+     - label
+     - label of the node
+   * - [24:12]
+     - area
+     - pixels of the node and its closed descendants (1 to 4,096)
+   * - [30:25]
+     - xmin
+     - bounding box
+   * - [36:31]
+     - xmax
+     -
+   * - [42:37]
+     - ymin
+     -
+   * - [48:43]
+     - ymax
+     -
+   * - [63:49]
+     -
+     - 0
+
+PN word *L* holds the pending node of level *L* while its pending bit is set. The pending nodes of the current
+level and of the saved level are held in registers of ``pending_nodes`` in the same format. PN is written when a
+climb displaces the saved node and read when a close merges into a pending node that is not in the registers.
+
+Node banks
+~~~~~~~~~~
+
+.. list-table:: Node record (NB0 to NB3)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [11:0]
+     - label
+     - creation order of the node, 0 to 4,095
+   * - [19:12]
+     - level
+     - gray level of the node
+   * - [27:20]
+     - parent level
+     - level of the parent, the node's own level for the root
+   * - [28]
+     - kept
+     - 1 when the node is kept
+   * - [63:29]
+     -
+     - 0
+
+The record of the node that closed *a*-th (0 to 4,095) is stored in bank ``a[1:0]`` at word ``a[11:2]``. Area and
+box are not part of the record. They stay in the pending-node registers and PN, where the merge needs them, and
+would not fit next to the other fields in 64 bits (13 bits of area and 24 of box).
+
+Out levels
+~~~~~~~~~~
+
+The out level of the node with label *L* is byte ``L[2:0]`` of RL word ``L[11:3]``. The walk writes each byte
+with a byte mask, and the stream reads the word of each pixel's label.
+
+Flood
+-----
+
+State
+~~~~~
+
+The flood keeps a stack of queued pixels for every level. The level being flooded is the current level, and the
+level that the flood last climbed from is the saved level. The top four entries of the current and of the saved
+stack are held in register caches. Every entry below them is reached through the link field of the pixel words,
+and HQ holds the top of that linked part for every other level. A 256-bit occupancy bitmap marks the levels with
+queued pixels, and a 256-bit pending bitmap marks the levels with a pending node. The pending nodes of the current
+and saved levels are in registers and the others are in PN.
+
+Processing a pixel
+~~~~~~~~~~~~~~~~~~
+
+The flood starts with the seed queued at its level. It always works at the current level, which is the highest
+level with queued pixels or a pending node. Within a level, pixels are taken from the top of the stack, last in
+first out. The order within a level does not change the tree, only the order of labels and records. The
+reference model takes pixels first in, first out and creates a node when the flood climbs to its level, so its
+labels and record order can differ from the block's while outputs and node counts agree.
+
+A pixel taken from the stack is processed as follows.
+
+1. Its four neighbours are read in the order left, right, up, down. Neighbours outside the tile and neighbours
+   that are queued or labelled are ignored.
+2. An unvisited neighbour at or below the current level is marked queued and pushed on its own level's stack.
+3. An unvisited neighbour above the current level is a climb candidate. If there are several, only the first in the order
+   left, right, up, down is taken, and the others stay unvisited.
+4. If there is a candidate, the flood climbs. The pixel goes back on top of its own stack, the candidate is marked
+   queued, and the candidate's level becomes the current level. The candidate goes from the compare stage straight
+   to the neighbour reads as the first pixel of the new level, without passing through a stack.
+5. If there is no candidate, the pixel leaves its stack. It is marked labelled, and its link field is overwritten
+   with the label of the current level's pending node. If no node is pending at this level, a new node is created
+   for it. The pixel is added to the node's area and box.
+
+A pixel that climbed is processed again when the flood returns to its level. It may climb again, to a brighter
+neighbour that is still unvisited, or leave. Taking only one brighter neighbour at a time keeps components apart
+that touch the pixel but not each other. Pushing all of them at once would let the first of them to close pick a
+sibling as its parent.
+
+Closing a node
+~~~~~~~~~~~~~~
+
+The node of the current level closes when the level's stack is empty and no pixel in flight can still push at or
+above the level. The parent level is then the highest level below the closing one that is occupied or has a
+pending node. If there is none, the closing node is the root and the flood ends.
+
+Otherwise the closing node is merged into the node at the parent level. Areas add, and the box is the union of
+both boxes. If the parent level is the saved level, the merge uses the saved node's registers. If the parent node
+is pending in PN, it is read and merged, which takes two more cycles. If no node is pending at the parent level, a
+node is created there, taking the closing node's area and box. The parent level becomes the current level, with
+the saved context restored or the top of its stack read from HQ.
+
+At the close, the keep decision is made with the area, box and threshold of the closing node. The threshold is
+the value latched when the flood started, so a write to ``THRESHOLD`` during a flood has no effect on it. A record
+with label, level, parent level and kept bit is then written to the node banks at the address given by the closing
+order.
+
+Labels are given in creation order. A node is created when the first pixel leaves at a level with no pending
+node, or at a close when the parent level has none. Every node holds at least one pixel of its own level, so a tile
+has at most 4,096 nodes and the labels fit in 12 bits. The number of closes is the tile's node count
+(``NODE_COUNT``). Every child closes before its parent, because the parent stays pending at a lower level while the
+flood works above it.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - pop
+     - 0
+     - the top of the current level's cache is taken
+   * - read
+     - 1
+     - the four neighbour reads are presented to the banks (with fewer than four lanes this stage takes two cycles)
+   * - wait
+     - 2
+     - macro access, read data captured in the wrappers
+   * - compare
+     - 3
+     - neighbour words arrive, unvisited neighbours are classified, the climb candidate and the close are decided
+   * - execute
+     - 4
+     - pushes, label write and climb write enter the bank write queues, the pending node is updated, the close
+       and the node record are made
+
+A new pixel is popped only while the read and compare stages are empty, so the flood pops at most once every two
+cycles and a popped pixel reaches its neighbours' pushes in 4 cycles. The climb candidate enters the read stage in
+the cycle after its compare. The level search over the occupancy and pending bitmaps includes the updates of the
+same cycle and takes one cycle.
+
+Each label bank serves one access a cycle, in the order neighbour reads, link fetch, queued write. Each bank has a
+write queue of four entries, and a compare fires only when every queue has room for what it may add. The link
+fetch reads the next entry of the linked part of the current stack when the cache runs low. The linked part is
+popped only into an empty pipeline, so that a compare never waits for a link with a pixel behind it.
+
+Hazard rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Hazard
+     - Rule
+   * - Common neighbour
+     - Two pixels in flight can share an unvisited neighbour, and the younger pixel's read can be made before the
+       older pixel's push has reached the bank. A neighbour pushed or climbed to by a compare counts as visited for
+       every later compare until its write has landed and every read made before the landing has been compared. A
+       tracker of the last eight compares and their pushed directions carries this, and each entry stays three
+       cycles after its last write lands. The neighbour is pushed exactly once.
+   * - Speculative pixel
+     - A pixel popped while an older pixel has not been compared is speculative. If the older pixel climbs, or its
+       compare has to wait, the younger pixel is cancelled. Its label write and pushes are suppressed, and it is
+       pushed back on its level's stack under the older pixel, to be processed again after the flood returns.
+   * - HQ collision
+     - The two-port macro has no collision logic. HQ operations pass in order through one queue. A push to a level
+       that is neither current nor saved reads the old top on port A and writes the new top two cycles later on
+       port B. If an operation on the same level is in either of the two stages ahead, its top is forwarded and
+       the read is skipped. One address is therefore never read and written in one cycle, and port A never writes,
+       so the two ports never write one address in one cycle.
+   * - Early close
+     - A node closes only when the compares in flight show no push at or above its level. A push below the level
+       does not hold the close. The close can take place in the execute stage of the last pixel, because the area
+       and box of the current level's node are in registers.
+   * - Stale link
+     - A link fetch is not made while a write to the same word is waiting in the bank's write queue.
+
+Walk
+----
+
+``restore_walk`` reads the node records from address ``NODE_COUNT - 1`` down to 0, which is reverse closing
+order. Every child closes before its parent, so the walk meets every parent before its children. While a node is
+pending, the flood leaves its level only by a climb, from which it returns, and the nodes it closes in the meantime
+are the node's descendants. The closing order therefore lists each subtree as one run ending with its root, and the
+walk lists it as one run starting with its root.
+
+The walk keeps one level register R and the kept bit of the node before.
+
+- A kept node's out level is its own level.
+- For a removed node, R takes the parent level if the node before it in the walk was kept, and otherwise the lower
+  of R and the parent level. The node's out level is the new R.
+
+At the root of a removed subtree that follows a kept node, R becomes the level of the kept parent, which is the
+right out level. Inside the subtree every parent level is above that value, so R keeps it. When a removed subtree
+follows another removed subtree directly, the parent of the second root is the first root's parent or one of its
+ancestors. Its level is not higher, so the lower of the two is the right value. The walk writes one out-level byte a node.
+
+Label copy and stream
+~~~~~~~~~~~~~~~~~~~~~
+
+During the walk, ``axis_out`` reads the labels of rows 8 to 55 from words 2 to 13 of each row in the label banks,
+four labels (one from each bank) a read and 576 reads a tile. It packs them five to a word into the tile buffer.
+The stream then reads the words back, looks up one label a cycle in RL, and packs eight out levels into each beat,
+leftmost pixel in the low byte. An output skid buffer of one beat holds the beat under back pressure. The stream
+releases RL and the tile buffer after the last out-level read.
+
+Cycle budget
+------------
+
+The tile period is ``T = T_init + T_flood + T_walk``, with ``T_init`` = 1,024 and ``T_walk`` = max(N, 576),
+where N is the node count. The flood time follows the
+work, not the bank count. With P pops (pixels that leave their stack, 4,096 a tile), C climbs and K closes, the
+pixels are processed P + C times. A processing costs about two cycles in the pipeline, a climb adds a loop of
+about three cycles from its compare to the compare of the candidate, and a close takes about one cycle. The flood
+time is then ``T_flood = 2 P + 5 C + K`` roughly.
+
+The counts below come from the reference model (``python3 -m model.counts`` on the workload and noisy case files
+and on every tile of the 640 x 480 workload frame, model as committed in d0ab435). The estimate uses the formula
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 10 10 10 9 9
+
+   * - Tiles
+     - Pops
+     - Processings
+     - Climbs
+     - Closes
+     - Nodes
+     - T_flood
+     - T
+   * - workload case, tile 8
+     - 4,096
+     - 4,796
+     - 700
+     - 851
+     - 851
+     - 12,543
+     - 14,418
+   * - workload case, tile 9
+     - 4,096
+     - 4,798
+     - 702
+     - 846
+     - 846
+     - 12,548
+     - 14,418
+   * - workload frame, worst tile (123 of 140)
+     - 4,096
+     - 4,815
+     - 719
+     - 877
+     - 877
+     - 12,664
+     - 14,565
+   * - noisy case, tile 0
+     - 4,096
+     - 5,220
+     - 1,124
+     - 2,401
+     - 2,401
+     - 16,213
+     - 19,638
+   * - noisy case, tile 4
+     - 4,096
+     - 6,144
+     - 2,048
+     - 2,049
+     - 2,049
+     - 20,481
+     - 23,554
+
+The limit is 21,000 cycles a tile on the workload images with four lanes, and VGA at 30 frames/s needs one tile
+every 24,000 cycles (14 x 10 interior tiles a frame). The estimate for the worst workload tile leaves about 6,400
+cycles. The noisy case holds synthetic stress tiles, and its tile 4 (2,048 climbs) exceeds the limit by the
+estimate. It is not part of the workload. The measured figure is ``FIGURE tile_cycles`` of the workload run of the
+testbench, the largest number of core cycles between the last output beats of consecutive tiles while the input
+never starves, the first tile left out. It stands at (pending bench run), and the per-climb and per-close costs of
+the RTL are to be fitted to it (pending bench run).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 52
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port, bottom edge
+     - 10 ns
+     - core, macros
+   * - ``ctl_clk``
+     - output of the control clock gate
+     - 20 ns
+     - ``ctl_regs``
+   * - ``scan_clk``
+     - port, left edge
+     - 40 ns
+     - scan shift (``shift`` mode only)
+
+``clock_mux`` (``sg13g2_mux2_2``) gives the root clock ``clk_root``, which is ``scan_clk`` when ``test_mode`` is 1
+and ``clk`` otherwise. Next to it stand eight unit clock gates (``sg13g2_slgcp_1``): ``clk_in``, ``clk_init``,
+``clk_flood``, ``clk_node``, ``clk_walk``, ``clk_out``, ``clk_bist`` and ``ctl_clk``. The tile sequencer drives
+their enables from registers, each high from the first cycle of its phase to the first cycle after it.
+``ctl_clk`` is enabled by the ``ctl_clken`` port. The macros and their wrapper registers run on ``clk_root``, and
+their read registers are gated by synthesis. The clock tree reaches both legs of the L from the root, which is
+placed at the centre of the long leg next to the ``clk`` pin.
+
+``ctl_clk`` is defined in the constraints on the gate's output as a generated clock with
+``-source clk -edges {1 2 5}``. It rises with edge 1 of ``clk``, falls with edge 2 and rises again with edge 5,
+which is a 20 ns clock high for the first half of every second ``clk`` period. This holds only if ``ctl_clken`` is
+high in every second core cycle, in the cycle that ends at each rising edge of the SoC's 50 MHz clock. The gate's
+latch is open while ``clk`` is low, so it captures the enable of that cycle, and the gated pulse begins exactly at
+the 50 MHz edge. With the enable one cycle late, ``ctl_clk`` would rise 10 ns after the SoC's edge, the AXI4-Lite
+inputs would keep 1 ns of their 11 ns inside the block, and timing would still report 11 ns, because the
+constraints cannot see the phase. Every testbench run therefore checks at the ports that the AXI4-Lite outputs and
+``irq`` change only with the master's 50 MHz edge.
+
+``clk`` and ``ctl_clk`` are synchronous, and every path between them is timed. The core reads ``THRESHOLD`` from
+``ctl_regs`` and ``ctl_regs`` reads the status of the tile sequencer without synchronizers. Events for
+``IRQ_STATUS`` are held in the core until a cycle with ``ctl_clken``, so ``ctl_regs`` samples each of them once.
+
+Synthesis adds register-enable clock gates below the unit gates, also ``sg13g2_slgcp_1``, for every enable group
+of four or more registers. A netlist step then connects the test enable of every clock gate, from RTL or synthesis,
+to ``scan_en``, and the synthesis script fails if a gate is left without it. Only the reset synchronizers, the
+tile sequencer, the copy pipeline of ``label_xbar`` and the read-valid flops of the wrappers run on the ungated
+root clock. At least 92% of the flops in the final netlist must be behind a clock gate.
+
+Resets
+------
+
+The port view of both resets, with their minimum lengths, is in the Interface chapter. Inside, each reset feeds
+two synchronizers on its own domain's clock (``clk_root`` for ``rst_n``, ``ctl_clk`` for ``ctl_rst_n``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Synchronizer
+     - Behaviour
+     - Registers reset
+   * - ``reset_sync``
+     - two flops, asserted asynchronously, released at the second edge
+     - control registers of its domain, except those below, as an asynchronous reset
+   * - ``reset_sync_edge``
+     - two flops without reset, asserted and released at the second edge
+     - registers that the other domain reads, as a synchronous reset
+
+The registers that the other domain reads are ``THRESHOLD`` and the BIST request in ``ctl_regs``, and the status,
+counters, BIST result and event flags of the tile sequencer. A reset of one domain alone must never change these
+between clock edges, because the other domain can sample them at any edge of ``clk``. Clearing them only on their
+own clock edge keeps them stable and timed. In ``test_mode`` both synchronizers pass the reset port straight
+through.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is full. Every flop is a scan flop, and the flow stitches eight chains by placement from ``scan_in[i]`` to
+``scan_out[i]``. The RTL ties ``scan_out`` to 0, and the scan step drives each output through an AND with
+``test_mode``, so it stays at 0 in ``func``. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
+analysis. In ``shift``, ``test_mode`` is held at 1, ``scan_en`` is free and timed with its input delay, and
+``scan_clk`` drives every register through the clock mux. Every clock gate passes the clock while ``scan_en`` is 1.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` runs March C- on one group of like macros at a time, with all macros of a group in parallel through
+their BIST ports. The data background is all zeros and all ones. Each read is compared two edges after the access,
+and any mismatch sets the group's fail flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 22 14 28
+
+   * - Order
+     - Group
+     - Macros
+     - Fail flag
+     - Cycles
+   * - 1
+     - 512x64
+     - TB0, TB1, RL
+     - 0
+     - 5,120
+   * - 2
+     - 1024x32
+     - LB0 to LB3
+     - 1
+     - 10,240
+   * - 3
+     - 2P 256x32, port A
+     - HQ
+     - 2
+     - 2,560
+   * - 4
+     - 2P 256x32, port B
+     - HQ
+     - 2
+     - 2,560
+   * - 5
+     - 256x64
+     - PN
+     - 3
+     - 2,560
+   * - 6
+     - 1024x64
+     - NB0 to NB3
+     - 4
+     - 10,240
+
+The elements, over N words, are:
+
+1. ascending, write 0,
+2. ascending, read 0 and write 1,
+3. ascending, read 1 and write 0,
+4. descending, read 0 and write 1,
+5. descending, read 1 and write 0,
+6. descending, read 0.
+
+One operation takes one cycle, so a group takes 10 N cycles and the whole run 33,280 cycles plus a few for the
+pipeline, within the 40,000 given in the Interface chapter. The tile sequencer
+starts the BIST only in a ``ctl_clken`` cycle in which no tile is anywhere in the block (no buffer held, no load,
+no phase running, no stream, no beat accepted). A start request at any other time is dropped, which settles the
+outcome of a BIST start during a tile. The input stream is closed from the start until the BIST ends.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is an L, drawn as a six-point polygon so that the abstract is the L itself. The SoC's control processor
+cluster takes the top-right quarter of the bounding rectangle. Utilization, macros and cells together, is 52%
+over the core of the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - 13 macros (LEF sizes of the kit)
+     - 2.2563 mm2
+   * - standard cells (the plan's estimate, replaced at RTL freeze by the synthesized area)
+     - 0.55 mm2
+   * - core of the L at 52%
+     - 5.397 mm2
+   * - widest macro row (LB, LB, PN with two 40 um channels)
+     - 1,697.76 um
+   * - core margin at every die edge
+     - 30 um
+   * - quarter width
+     - 1,760 um
+   * - bounding rectangle
+     - 3,520 x 2,180 um
+   * - quarter
+     - 1,760 x 1,090 um
+   * - core of the L
+     - 5.417 mm2 (51.8%)
+   * - die of the L
+     - 5.755 mm2
+
+The macro area is the sum of the LEF sizes: three 512x64 macros (150,102 um2 each), four 1024x32 (140,183), one
+two-port 256x32 (96,267), one 256x64 (93,181) and four 1024x64 (263,946). The width follows from the lower row of
+the corner quarter, 2 x 416.64 + 784.48 + 2 x 40 = 1,697.76 um, with a 30 um core margin on both sides, rounded up
+to 1,760 um. With the width fixed, the height is the one at which the core of the L reaches 5.397 mm2. With
+quarter width *Q*, height *H* and margin *m*, the core of the L is (*Q* - 2 *m*)(*H* - 2 *m*) +
+*Q* (*H* / 2 - 2 *m*), which gives *H* = 2,172 um, rounded up to 2,180 um. The cell area is to be replaced by the
+measured value at RTL freeze, and the outline then joins the locked limits.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Region
+     - Content
+     - Macro share
+   * - corner quarter (bottom left)
+     - the flood core, with LB0 to LB3 in two rows facing a horizontal logic channel, PN below and HQ above the
+       channel's right end with their pins toward it, and the crossbar and flood logic in the channel
+     - 39%
+   * - long leg, right quarter
+     - streams, TB0 and TB1 above the stream pins, RL, ``axis_out``, ``ctl_regs`` at the notch corner, ``mbist``
+     - 23%
+   * - short leg, top quarter
+     - NB0 to NB3 in two rows around ``node_store``
+     - 55%
+
+Macros are placed in R0 or MX only, with their pin edge toward the logic they serve, and channels of at least
+40 um separate them. Wider channels carry the buses between regions. Signals are routed on Metal1 to Metal5. Over
+a macro only Metal5 is free, so the flood loop stays in the corner quarter's channel and never crosses a macro.
+TopMetal2 is left to the chip.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 followpins, horizontal Metal5 straps that also cross the Metal4 supply pins of every macro, and
+vertical TopMetal1 straps. It has no ring. Each rail is fed at five points on TopMetal1 along the long leg, under
+the taps of the chip's TopMetal2 grid, and these points are the sources for the drop analysis.
+
+The static drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times full-load power. The drop is proportional to
+the current, so at full-load power the limit is 24 mV / 1.25 = 19.2 mV, which is 1.6% of 1.2 V. Sign-off runs the
+analysis at the power of the full-load workload with the 1.6% limit. The chip's own drop above the taps adds to
+this figure.
+
+Timing
+------
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+A read path starts at the macro clock, crosses the macro's clock-to-output time and ends at the wrapper's read
+register. The clock-to-output times below are the largest ``A_DOUT`` (and ``B_DOUT``) delays over the whole
+slew and load table in the kit's slow-corner Liberty (1.08 V, 125 C) of each macro. The setup time is that of the
+scan flop ``sg13g2_sdfrbp_1`` at its D pin in the kit's slow-corner standard cell Liberty, 0.37 ns at the 0.07 ns
+transition that a macro output has into a register at its pins. The clock uncertainty is 0.3 ns, and the 5%
+derate is applied to the clock-to-output time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 17 17
+
+   * - Macro
+     - Instances
+     - Clock to output (ns)
+     - Derated (ns)
+     - Left after uncertainty (ns)
+     - Left for skew and wire (ns)
+   * - 1024x64
+     - NB0 to NB3
+     - 7.58
+     - 7.96
+     - 1.74
+     - 1.37
+   * - 1024x32
+     - LB0 to LB3
+     - 7.55
+     - 7.93
+     - 1.77
+     - 1.40
+   * - 512x64
+     - TB0, TB1, RL
+     - 6.73
+     - 7.06
+     - 2.64
+     - 2.27
+   * - 2P 256x32
+     - HQ
+     - 5.57
+     - 5.85
+     - 3.85
+     - 3.49
+   * - 256x64
+     - PN
+     - 5.46
+     - 5.73
+     - 3.97
+     - 3.60
+
+The 1024-word macros leave about 1.4 ns for clock skew between macro and register and for the wire, so every macro
+output goes straight into the wrapper's read register, placed at the macro's pins, with no logic in between. The
+read register's enable must become a register-enable clock gate and not a multiplexer in front of D, which the
+synthesis script does for groups of four registers or more. Inputs to the macros have most of the cycle, the
+largest setup among them being 0.97 ns (``A_MEN`` and ``A_WEN``).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the external share of the cycle, with a minimum of 0 ns. Every port is driven by
+``sg13g2_buf_4`` and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Clock
+     - Ports
+     - External
+     - Left inside the block after 0.3 ns uncertainty
+   * - ``clk`` (10 ns)
+     - stream inputs, ``m_axis_tready``, ``ctl_clken``
+     - 4.5 ns
+     - 5.2 ns for pin to register setup
+   * - ``clk``
+     - stream outputs, ``s_axis_tready``
+     - 4.0 ns
+     - 5.7 ns for clock insertion, clock to output and path to the pin
+   * - ``ctl_clk`` (20 ns)
+     - AXI4-Lite inputs
+     - 9.0 ns
+     - 10.7 ns
+   * - ``ctl_clk``
+     - AXI4-Lite outputs, ``irq``
+     - 9.0 ns
+     - 10.7 ns
+   * - ``scan_clk`` (40 ns)
+     - every port in ``shift``
+     - 10.0 ns
+     - 29.7 ns
+
+The stream inputs feed the skid buffers of ``axis_in`` and ``axis_out``, whose handshake logic must fit in the
+5.2 ns, and the stream data outputs come straight from registers. ``ctl_clken``
+feeds the control clock gate at the root, whose latch needs the enable before the rising edge of ``clk``. The
+budgets are counted from the clock edge at the ``clk`` port, so the insertion delay of the tree is taken from the
+output budget and credited to the input budget. The reset ports are asynchronous and untimed up to their
+synchronizers.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Workload
+     - Testbench run
+     - Limit
+   * - flood of one tile while the next loads
+     - ``workload``
+     - reference for the power limits and the drop analysis
+   * - clocks running, no tile
+     - ``idle``
+     - standard-cell power at most 15% of its full-load value
+   * - tiles at half the sustained rate
+     - ``half_rate``
+     - total power at most 60% of full load
+
+The idle target rests on the unit gates. With no tile, only ``clk_in`` (while ``s_axis_tvalid`` is high),
+``ctl_clk``, the root, the tile sequencer and the wrapper read-valid flops toggle. Every macro has ``MEN`` low when
+it is not accessed.
