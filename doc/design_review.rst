@@ -1,0 +1,100 @@
+Design review
+=============
+
+Each row is a fault found in the architecture before design work, shown by a concrete failing case. The fix is
+part of the specification, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Plateau at 10 with the row 50, 9, 30 around the seed, threshold 2. If the seed pushes both brighter
+       neighbours, the 50 node closes with the queued 30 pixel as its parent and the row comes out as 30, 9, 30
+       instead of 10, 9, 10. Two 255 pixels beside the seed that touch each other only at a corner end up in one
+       node in the same way.
+     - serious
+     - The flood climbs to one brighter neighbour at a time and the pixel stays on its stack until none is left
+       (Flood, Processing a pixel).
+     - Bench run ``directed`` (50, 9, 30 row at the edge and in the interior, corner pair), the model's
+       comparison with the direct definition on noisy tiles, the flood unit bench in ``tests/flood/``.
+   * - 2
+     - Plateau at 10 where pixel p lies above a 50 and pixel p2, popped right behind p, lies above a 30,
+       threshold 2. With p2 in flight when p climbs, the 30 is queued when the 50 node closes, becomes its
+       parent, and both pixels come out as 30 instead of 10.
+     - serious
+     - A pixel behind an uncompared one is speculative and is cancelled and pushed back when the older one climbs
+       (Flood, Hazard rules).
+     - Bench run ``directed`` (plateau tile with 1, 2 and 3 pops between the pair), the flood unit bench.
+   * - 3
+     - A 64 x 64 gradient tile with one gray level of noise has about 800 climbs and 600 descents. An 8-cycle loop
+       for each climb and a close that waits for pushes to land give about 23,700 cycles (28,600 with two levels
+       of noise), against 21,000. The first budget of 3 cycles a pixel counted bank throughput only.
+     - serious
+     - The climb candidate goes from compare straight to the reads, a close is decided from the compares in flight
+       in one cycle, and the label copy lets the stream overlap the next tile. The budget is derived from the
+       model's counts (Cycle budget).
+     - ``FIGURE tile_cycles`` of the bench run ``workload``, the model's pop, climb and close counts.
+   * - 4
+     - Tile at 10 with a 30 pixel at (3, 1) and a 10 x 10 block at 20 holding a 40, threshold 4. The walk meets
+       root, block, 40, 30. A register reloaded only after a kept node gives the 30 pixel the level 20 instead of
+       10.
+     - serious
+     - R takes the parent level after a kept node and otherwise the lower of R and the parent level (Walk).
+     - Bench run ``directed`` (tile with two removed subtrees in a row).
+   * - 5
+     - The beat register of ``axis_out`` sits behind a clock gate added by synthesis with its test enable tied
+       low. In shift its enable comes from scan flops and is mostly low, so the chain through it unloads a wrong
+       pattern.
+     - serious
+     - Every gate is ``sg13g2_slgcp_1`` and a netlist step connects every test enable to ``scan_en`` (Clocks).
+     - The clock-gate scan-enable check in synthesis (``flow/tie_scan_enable.tcl``), the scan shift simulation
+       through every chain of the final netlist.
+   * - 6
+     - ``THRESHOLD`` holds 0x30 and ``ctl_rst_n`` falls about 1 ns before the core edge that copies it at tile
+       start. The bits clear at different times on different reset branches, so the core can take 0x10 or go
+       metastable.
+     - serious
+     - Registers that the other domain reads take their own domain's reset synchronously, on a clock edge
+       (Resets).
+     - The reset-domain structure check of the final netlist (to be written, not yet in the repository), bench run
+       ``resets``.
+   * - 7
+     - Read as high in the cycle that starts at the SoC's 50 MHz edge, ``ctl_clken`` makes ``ctl_clk`` rise 10 ns
+       late. An AXI4-Lite input with its 9 ns budget then has 1 ns inside the block while timing reports 11 ns.
+     - serious if misread
+     - ``ctl_clken`` is high in the core cycle that ends at each rising edge of the 50 MHz clock (Clocks, and the
+       Interface chapter).
+     - The ``ctl_clk`` phase assertion in every bench run.
+   * - 8
+     - The node record as first listed held label 12, level 8, parent level 8, kept 1, area 13 and box 24 bits,
+       which is 66 bits in a 64-bit node bank.
+     - minor
+     - The record holds label, level, parent level and kept bit (29 bits). Area and box stay in the pending-node
+       registers and PN (Memories, Node banks).
+     - Node record layout in the specification, bench run ``directed`` (tile of 4,096 nodes).
+   * - 9
+     - The lower macro row of the corner quarter (LB, 40 um, LB, 40 um, PN) is 1,698 um in a quarter of about
+       1,700 um, which leaves no core margin. The 3.4 x 2.1 mm rectangle also gave 54.6% over the core instead of
+       52%.
+     - minor
+     - The width follows the widest row and the core margins, and utilization is counted over the core of the L
+       (Floorplan, Outline).
+     - The floorplan check in CI (utilization over the L, macro positions).
+   * - 10
+     - The slowest clock-to-output at the slow corner is 7.58 ns for the 1024-word macros and 5.57 ns for the
+       two-port macro. After uncertainty and derate about 1.74 ns remain for setup, skew and wire, not 2 ns.
+     - minor
+     - Figures corrected, and every macro output goes straight into a register at its pins (Timing, SRAM read
+       paths).
+     - Placed timing of every macro output register.
+
+Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
+Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the
+two ports of HQ never write one address in the same cycle is settled in Flood, Hazard rules (HQ collision), where
+port A only reads and port B only writes.
