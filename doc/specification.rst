@@ -379,8 +379,8 @@ A pixel taken from the stack is processed as follows.
 1. Its four neighbours are read in the order left, right, up, down. Neighbours outside the tile and neighbours
    that are queued or labelled are ignored.
 2. An unvisited neighbour at or below the current level is marked queued and pushed on its own level's stack.
-3. An unvisited neighbour above the current level is a climb candidate. If there are several, only the first in the order
-   left, right, up, down is taken, and the others stay unvisited.
+3. An unvisited neighbour above the current level is a climb candidate. If there are several, only the first
+   in the order left, right, up, down is taken, and the others stay unvisited.
 4. If there is a candidate, the flood climbs. The pixel goes back on top of its own stack, the candidate is marked
    queued, and the candidate's level becomes the current level. The candidate goes from the compare stage straight
    to the neighbour reads as the first pixel of the new level, without passing through a stack.
@@ -504,7 +504,8 @@ The walk keeps one level register R and the kept bit of the node before.
 At the root of a removed subtree that follows a kept node, R becomes the level of the kept parent, which is the
 right out level. Inside the subtree every parent level is above that value, so R keeps it. When a removed subtree
 follows another removed subtree directly, the parent of the second root is the first root's parent or one of its
-ancestors. Its level is not higher, so the lower of the two is the right value. The walk writes one out-level byte a node.
+ancestors. Its level is not higher, so the lower of the two is the right value. The walk writes one out-level byte
+a node.
 
 Label copy and stream
 ~~~~~~~~~~~~~~~~~~~~~
