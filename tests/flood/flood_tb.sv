@@ -391,7 +391,13 @@ module flood_tb;
                 @(negedge clk);
                 cycles++;
                 if (cycles > 200000) begin
-                    $display("BENCH FAIL tile %0d timeout", t);
+                    $display("BENCH FAIL tile %0d timeout state %0d r %0d w %0d c %0d x %0d kind %0d count %0d fifo %0d fill %0d wq %0d %0d %0d %0d resv %0d %0d %0d %0d merge %0d s1 %0d s2 %0d head %0d lvl %0d",
+                             t, u_flood.state_q, u_flood.r_valid_q, u_flood.w_valid_q, u_flood.c_valid_q, u_flood.x_valid_q,
+                             u_flood.u_level_queue.a_kind_q, u_flood.u_level_queue.a_count_q, u_flood.u_level_queue.count_q,
+                             u_flood.u_level_queue.fill_q, u_flood.wq_count_q[0], u_flood.wq_count_q[1], u_flood.wq_count_q[2],
+                             u_flood.wq_count_q[3], u_flood.wq_resv_q[0], u_flood.wq_resv_q[1], u_flood.wq_resv_q[2], u_flood.wq_resv_q[3],
+                             u_flood.merge_wait, u_flood.u_level_queue.s1_valid_q, u_flood.u_level_queue.s2_valid_q,
+                             u_flood.u_level_queue.head.kind, u_flood.u_level_queue.a_level_q);
                     $finish;
                 end
             end
