@@ -44,9 +44,11 @@ set_output_delay {*}$control -max 9.0 $control_outputs
 set_output_delay {*}$control -min 0.0 $control_outputs
 
 # resets
-# rst_n and ctl_rst_n are asynchronous, so only their wire to the first
-# synchronizer stages is bounded. Half a core cycle keeps a reset edge within
-# one cycle of either clock at every synchronizer of its domain.
+# rst_n and ctl_rst_n are asynchronous, so only their wire to the reset
+# synchronizers is bounded. Half a core cycle keeps a reset edge within one
+# cycle of either clock at every synchronizer of its domain. The bound names
+# the capturing clocks, not the synchronizer pins, because scan insertion
+# rebuilds those flops after this file is read.
 set reset_ports [get_ports {rst_n ctl_rst_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_max_delay 5.0 -ignore_clock_latency -from $reset_ports -to [get_clocks {clk ctl_clk}]
+set_false_path -hold -from $reset_ports -to [get_clocks {clk ctl_clk}]

@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] common.sdc]
 # every port from the tester
 set test [at_mean_arrival scan_clk]
 set test_inputs [all_inputs -no_clocks]
-set_input_delay {*}$test -max 10.0 -add_delay $test_inputs
-set_input_delay {*}$test -min 0.0 -add_delay $test_inputs
-set_output_delay {*}$test -max 10.0 -add_delay [all_outputs]
-set_output_delay {*}$test -min 0.0 -add_delay [all_outputs]
+set_input_delay {*}$test -max 10.0 $test_inputs
+set_input_delay {*}$test -min 0.0 $test_inputs
+set_output_delay {*}$test -max 10.0 [all_outputs]
+set_output_delay {*}$test -min 0.0 [all_outputs]

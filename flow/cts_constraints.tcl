@@ -1,0 +1,7 @@
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/flow.sdc
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
