@@ -3,7 +3,6 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-This note gives what the chip needs to place, power, clock, reset and test it.
 
 Outline
 -------
@@ -19,17 +18,13 @@ specification).
    * - Item
      - Value
    * - bounding rectangle
-     - 3,520 x 2,180 um
+     - 3,496.32 x 2,109.24 um
    * - notch (top-right quarter)
-     - 1,760 x 1,090 um
-   * - long leg (bottom)
-     - 3,520 x 1,090 um
-   * - short leg (top left)
-     - 1,760 x 1,090 um
+     - 1,748.16 x 1,054.62 um
    * - area of the L
-     - 5.755 mm2
+     - 5.5309 mm2
    * - vertices, counterclockwise from the origin (um)
-     - (0, 0), (3520, 0), (3520, 1090), (1760, 1090), (1760, 2180), (0, 2180)
+     - (0, 0), (3496.32, 0), (3496.32, 1054.62), (1748.16, 1054.62), (1748.16, 2109.24), (0, 2109.24)
 
 The abstract is the L itself. The notch holds no obstruction, pin or supply of the block, so the cluster can be
 placed right up to the two inner edges. The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid,
@@ -40,32 +35,47 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 10 20
+   :widths: 24 46 8 10 12
 
    * - Edge
      - Ports
      - Pins
-     - Clock
+     - Layer
+     - Pitch (um)
    * - bottom, centre of the long leg
-     - ``clk``, ``ctl_clken``, ``rst_n``
+     - ``ctl_clken``, ``clk``, ``rst_n``
      - 3
-     - ``clk``
-   * - bottom
-     - ``s_axis_*``, ``m_axis_*``
-     - 134
-     - ``clk``
-   * - inner edges of the notch
-     - ``s_axil_*``, ``ctl_rst_n``, ``irq``
-     - 108
-     - ``ctl_clk``
-   * - left
+     - Metal2
+     - 4.8
+   * - bottom, under TB0
+     - ``s_axis_*``
+     - 67
+     - Metal2
+     - 4.8
+   * - bottom, under TB1
+     - ``m_axis_*``
+     - 67
+     - Metal2
+     - 4.8
+   * - floor of the notch
+     - AXI4-Lite write address, data and response channels
+     - 56
+     - Metal2
+     - 4.8
+   * - wall of the notch
+     - AXI4-Lite read channels, ``irq``, ``ctl_rst_n``
+     - 52
+     - Metal3
+     - 4.2
+   * - left, low on the long leg
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
-     - ``scan_clk``
+     - Metal3
+     - 4.2
 
 The streams face the DMA below the block, the AXI4-Lite port and the interrupt face the cluster in the notch, and
-the test pins face the chip's test controller on the left. Pin layers and exact positions are given by the LEF
-abstract.
+the test pins face the chip's test controller on the left. Each pin is 0.20 um wide and 0.72 um deep, and the
+exact positions are given by the LEF abstract.
 
 Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The external share of the cycle that
 the chip must meet is listed below, each with a minimum of 0 ns.
@@ -121,7 +131,21 @@ The block has one supply pair, VDD and VSS at 1.2 V, for cells and macros, and t
 connected to VDD. The grid uses Metal1 followpins,
 horizontal Metal5 straps and vertical TopMetal1 straps, and has no ring. Each rail is fed at five TopMetal1 taps
 along the long leg, which must lie under straps of the chip's TopMetal2 grid and be connected to them by vias. The
-tap positions are given by the supply pins in the LEF abstract.
+tap positions are given by the supply pins in the LEF abstract. For the outline above they are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Rail
+     - x of the five taps (um)
+     - y (um)
+   * - VDD
+     - 350.28, 1055.88, 1761.48, 2467.08, 3122.28
+     - 529.2
+   * - VSS
+     - 325.08, 1030.68, 1736.28, 2441.88, 3147.48
+     - 529.2
 
 The block's static drop limit is 24 mV per rail at 1.25 times full-load power, counted from the taps, which is
 1.6% of 1.2 V at full load. The chip's drop down to the taps adds to it and must be budgeted at chip level. Full

@@ -751,7 +751,8 @@ Outline
 
 The die is an L, drawn as a six-point polygon so that the abstract is the L itself. The SoC's control processor
 cluster takes the top-right quarter of the bounding rectangle. Utilization, macros and cells together, is 52%
-over the core of the L.
+over the core of the L. The floorplan generator (``flow/floorplan.py``) computes the outline from these rules
+and the synthesized netlist, so the figures below are its result for the estimated cell area.
 
 .. list-table::
    :header-rows: 1
@@ -761,32 +762,35 @@ over the core of the L.
      - Value
    * - 13 macros (LEF sizes of the kit)
      - 2.2563 mm2
-   * - standard cells (the plan's estimate, replaced at RTL freeze by the synthesized area)
+   * - standard cells (estimate, replaced at RTL freeze by the synthesized area)
      - 0.55 mm2
    * - core of the L at 52%
-     - 5.397 mm2
+     - 5.3967 mm2
    * - widest macro row (LB, LB, PN with two 40 um channels)
      - 1,697.76 um
-   * - core margin at every die edge
-     - 30 um
-   * - quarter width
-     - 1,760 um
-   * - bounding rectangle
-     - 3,520 x 2,180 um
+   * - core margin, left and right edges (21 sites)
+     - 10.08 um
+   * - core margin, top and bottom edges (3 rows)
+     - 11.34 um
    * - quarter
-     - 1,760 x 1,090 um
-   * - core of the L
-     - 5.417 mm2 (51.8%)
+     - 1,748.16 x 1,054.62 um
+   * - bounding rectangle
+     - 3,496.32 x 2,109.24 um
    * - die of the L
-     - 5.755 mm2
+     - 5.5309 mm2
+   * - core of the L
+     - 5.4096 mm2 (51.9%)
 
-The macro area is the sum of the LEF sizes: three 512x64 macros (150,102 um2 each), four 1024x32 (140,183), one
-two-port 256x32 (96,267), one 256x64 (93,181) and four 1024x64 (263,946). The width follows from the lower row of
-the corner quarter, 2 x 416.64 + 784.48 + 2 x 40 = 1,697.76 um, with a 30 um core margin on both sides, rounded up
-to 1,760 um. With the width fixed, the height is the one at which the core of the L reaches 5.397 mm2. With
-quarter width *Q*, height *H* and margin *m*, the core of the L is (*Q* - 2 *m*)(*H* - 2 *m*) +
-*Q* (*H* / 2 - 2 *m*), which gives *H* = 2,172 um, rounded up to 2,180 um. The cell area is to be replaced by the
-measured value at RTL freeze, and the outline then joins the locked limits.
+The macro area is the sum of the LEF sizes, three 512x64 macros of 150,102 um2, four 1024x32 of 140,183 um2,
+one two-port 256x32 of 96,267 um2, one 256x64 of 93,181 um2 and four 1024x64 of 263,946 um2. The quarter width
+holds the lower row of the corner quarter, 2 x 416.64 + 784.48 + 2 x 40 = 1,697.76 um, with the left core margin
+and a 40 um channel to the long leg's right quarter. This is 1,747.84 um, rounded up to a whole site.
+
+With quarter width *Q*, quarter height *H* and core margins *mx* and *my*, the core of the L is
+(2 *Q* - 2 *mx*)(*H* - 2 *my*) + (*Q* - 2 *mx*) *H*. Setting it to 5.3967 mm2 gives *H* = 1,052.14 um, rounded up
+to a whole row. The margins are taken on every edge of the L, the notch edges included. At RTL freeze the
+synthesized cell area replaces the estimate (``FLOORPLAN_CELL_AREA=measured``), and the outline then joins the
+locked limits.
 
 Regions
 ~~~~~~~
@@ -801,25 +805,58 @@ Regions
    * - corner quarter (bottom left)
      - the flood core, with LB0 to LB3 in two rows facing a horizontal logic channel, PN below and HQ above the
        channel's right end with their pins toward it, and the crossbar and flood logic in the channel
-     - 39%
+     - 41%
    * - long leg, right quarter
-     - streams, TB0 and TB1 above the stream pins, RL, ``axis_out``, ``ctl_regs`` at the notch corner, ``mbist``
-     - 23%
+     - streams, TB0 and TB1 above their stream pins, RL above TB1, ``axis_out``, ``ctl_regs`` at the notch
+       corner, ``mbist``
+     - 24%
    * - short leg, top quarter
      - NB0 to NB3 in two rows around ``node_store``
-     - 55%
+     - 57%
+
+The left column holds, from the bottom, the lower LB row, the flood channel, the upper LB row, a bus channel to
+the short leg and the two NB rows. The height that the four macro rows leave (740.7 um) goes 40% to the flood
+channel (296.3 um), 25% to the bus channel (185.2 um) and the rest to the channel of ``node_store``. In the right
+quarter, TB0 and TB1 stand 150 um above the bottom edge, leaving room for the stream logic, and RL stands another
+150 um above TB1.
 
 Macros are placed in R0 or MX only, with their pin edge toward the logic they serve, and channels of at least
-40 um separate them. Wider channels carry the buses between regions. Signals are routed on Metal1 to Metal5. Over
-a macro only Metal5 is free, so the flood loop stays in the corner quarter's channel and never crosses a macro.
+40 um separate them, with a 5 um keep-out for cells around each macro. Wider channels carry the buses between
+regions. Signals are routed on Metal2 to Metal5, and Metal1 is left to the cells and rails. Over a macro only
+Metal5 is free, so the flood loop stays in the corner quarter's channel and never crosses a macro.
 TopMetal2 is left to the chip.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has Metal1 followpins, horizontal Metal5 straps that also cross the Metal4 supply pins of every macro, and
-vertical TopMetal1 straps. It has no ring. Each rail is fed at five points on TopMetal1 along the long leg, under
-the taps of the chip's TopMetal2 grid, and these points are the sources for the drop analysis.
+vertical TopMetal1 straps. It has no ring. The macros' ``VDD!`` and ``VDDARRAY!`` pins both connect to VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Placement
+   * - Metal1
+     - 0.44
+     - 3.78
+     - followpins on every row
+   * - Metal5
+     - 2.2
+     - 30.24
+     - horizontal, offset 1.89 um, each strap between two Metal1 rails
+   * - TopMetal1
+     - 6.0
+     - 50.4
+     - vertical, offset 12.6 um, VSS first and VDD half a pitch on
+
+A Metal5 strap over a Metal1 rail would block the via stack from that rail to TopMetal1, which is why the straps
+sit between the rails. Each rail is fed at five points on TopMetal1 at half the height of the long leg, on the
+strap nearest to each fifth of the width, under the taps of the chip's TopMetal2 grid. These points are the sources
+for the drop analysis.
 
 The static drop limit is 24 mV (2% of 1.2 V) per rail at 1.25 times full-load power. The drop is proportional to
 the current, so at full-load power the limit is 24 mV / 1.25 = 19.2 mV, which is 1.6% of 1.2 V. Sign-off runs the
