@@ -5,7 +5,7 @@ lanes=$1
 out=$2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 root=$(cd "$(dirname "$0")/../.." && pwd)
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --timescale 1ns/1ps --top-module flood_tb -GLANES="$lanes" -Mdir "$out" -o flood_tb \
     "$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \

@@ -21,6 +21,18 @@ module flood_tb;
     logic flood_active = 1'b0;
     logic copy_active = 1'b0;
 
+    // the flood clock runs only in the flood phase, as behind the unit clock gate
+    logic flood_enable;
+    logic clk_flood;
+
+    always_latch begin
+        if (!clk) begin
+            flood_enable = flood_active;
+        end
+    end
+
+    assign clk_flood = clk & flood_enable;
+
     logic            init_req = 1'b0;
     logic [9:0]      init_addr = '0;
     logic [3:0][7:0] init_gray = '0;
@@ -80,7 +92,7 @@ module flood_tb;
 
     label_xbar #(.LANES(LANES)) u_xbar (
         .clk_root(clk),
-        .clk_flood(clk),
+        .clk_flood(clk_flood),
         .rst_n(rst_n),
         .init_active(init_active),
         .flood_active(flood_active),
@@ -111,7 +123,7 @@ module flood_tb;
     );
 
     flood_ctrl #(.LANES(LANES)) u_flood (
-        .clk(clk),
+        .clk(clk_flood),
         .rst_n(rst_n),
         .start(start),
         .seed_index(seed_index),
