@@ -62,6 +62,28 @@ def hazards():
     return cases
 
 
+# random tiles of several textures, for rare hazard timing
+def stress(count, seed):
+    rng = np.random.default_rng(seed)
+    y, x = np.mgrid[0:64, 0:64]
+    cases = []
+    for n in range(count):
+        kind = n % 5
+        if kind == 0:
+            img = rng.integers(0, 256, (64, 64))
+        elif kind == 1:
+            img = rng.integers(100, 100 + int(rng.integers(2, 6)), (64, 64))
+        elif kind == 2:
+            img = (x // int(rng.integers(1, 5)) + y // int(rng.integers(1, 5))) * int(rng.integers(1, 9)) + rng.integers(0, 3, (64, 64))
+        elif kind == 3:
+            img = np.where(rng.random((64, 64)) < 0.3, rng.integers(0, 256, (64, 64)), 128)
+        else:
+            img = 60 + 3 * x + rng.integers(-4, 5, (64, 64)) + np.where((x + y) % 7 == 0, 40, 0)
+        img = np.clip(img, 0, 255).astype(np.uint8)
+        cases.append((f"stress_{n}", [int(v) for v in img.ravel()], int(rng.integers(0, 40)), None))
+    return cases
+
+
 def case_file(name):
     tiles = read_tiles(CASES / f"{name}_in.hex")
     meta = read_words(CASES / f"{name}_meta.hex")
@@ -182,7 +204,8 @@ def run(lanes, cases, tag):
               f"fills {stats['fills']:4d} holds {stats['holds']:4d} returns {stats['returns']:4d} "
               f"seen {stats['seen']:4d} forwards {stats['forwards']:4d} "
               f"hold_top {stats.get('hold_top', 0)} hold_room {stats.get('hold_room', 0)} "
-              f"hold_track {stats.get('hold_track', 0)} hold_queue {stats.get('hold_queue', 0)} idle {stats.get('idle', 0)}")
+              f"hold_track {stats.get('hold_track', 0)} hold_queue {stats.get('hold_queue', 0)} idle {stats.get('idle', 0)} "
+              f"replays {stats.get('replays', 0)}")
         for e in errors[:5]:
             print("   ", e)
     if cycles:
@@ -195,6 +218,7 @@ def main():
     parser.add_argument("--lanes", type=int, nargs="+", default=[4])
     parser.add_argument("--sets", nargs="+", default=["hazards", "directed", "noisy", "workload"])
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--seed", type=int, default=5)
     args = parser.parse_args()
     ok = True
     for lanes in args.lanes:
@@ -202,7 +226,12 @@ def main():
             subprocess.run([str(ROOT / "tests" / "flood" / "build.sh"), str(lanes), str(BUILD / f"obj{lanes}")],
                            check=True)
         for name in args.sets:
-            cases = hazards() if name == "hazards" else case_file(name)
+            if name == "hazards":
+                cases = hazards()
+            elif name.startswith("stress"):
+                cases = stress(int(name[6:] or 20), args.seed)
+            else:
+                cases = case_file(name)
             ok = run(lanes, cases, name) and ok
     print("FLOOD PASS" if ok else "FLOOD FAIL")
     return 0 if ok else 1

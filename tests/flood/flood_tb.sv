@@ -261,6 +261,7 @@ module flood_tb;
     int hold_track;
     int hold_queue;
     int idle;
+    int replays;
 
     always @(posedge clk) begin
         if (rst_n && flood_active) begin
@@ -268,6 +269,9 @@ module flood_tb;
                 if (u_flood.c_fire && u_flood.seen[d] && u_flood.n_state[d] == 2'd0) begin
                     seen_hits++;
                 end
+            end
+            if (u_flood.replay) begin
+                replays++;
             end
             if (u_flood.c_hold) begin
                 holds++;
@@ -389,6 +393,7 @@ module flood_tb;
             hold_track = 0;
             hold_queue = 0;
             idle = 0;
+            replays = 0;
             record_count = 0;
             flood_active = 1'b1;
             @(negedge clk);
@@ -416,8 +421,8 @@ module flood_tb;
             @(negedge clk);
             flood_active = 1'b0;
             copy_labels();
-            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d hold_top %0d hold_room %0d hold_track %0d hold_queue %0d idle %0d",
-                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards, hold_top, hold_room, hold_track, hold_queue, idle);
+            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d hold_top %0d hold_room %0d hold_track %0d hold_queue %0d idle %0d replays %0d",
+                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards, hold_top, hold_room, hold_track, hold_queue, idle, replays);
             for (int a = 0; a < int'(node_count); a++) begin
                 $display("REC %0d %0d %0d %0d %0d", a, records[a][11:0], records[a][19:12], records[a][27:20], records[a][28]);
             end
