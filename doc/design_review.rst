@@ -53,8 +53,9 @@ part of the specification, and the last column names the test or run that covers
        pattern.
      - serious
      - Every gate is ``sg13g2_slgcp_1`` and a netlist step connects every test enable to ``scan_en`` (Clocks).
-     - The clock-gate scan-enable check in synthesis (``flow/tie_scan_enable.tcl``), the scan shift simulation
-       through every chain of the final netlist.
+     - The clock-gate scan-enable check in CI (``flow/check_clock_gates.py``, with the assertions of
+       ``flow/tie_scan_enable.tcl`` in synthesis), the scan shift simulation through every chain of the final
+       netlist.
    * - 6
      - ``THRESHOLD`` holds 0x30 and ``ctl_rst_n`` falls about 1 ns before the core edge that copies it at tile
        start. The bits clear at different times on different reset branches, so the core can take 0x10 or go

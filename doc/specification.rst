@@ -359,9 +359,9 @@ State
 ~~~~~
 
 The flood keeps a stack of queued pixels for every level. The level being flooded is the current level, and the
-level that the flood last climbed from is the saved level. The top four entries of the current and of the saved
-stack are held in register caches. Every entry below them is reached through the link field of the pixel words,
-and HQ holds the top of that linked part for every other level. A 256-bit occupancy bitmap marks the levels with
+level that the flood last climbed from is the saved level. The top two entries of the current stack and the top
+two of the saved stack are held in registers. Every entry below them is reached through the link field of the
+pixel words, and HQ holds the top of that linked part for every other level. A 256-bit occupancy bitmap marks the levels with
 queued pixels, and a 256-bit pending bitmap marks the levels with a pending node. The pending nodes of the current
 and saved levels are in registers and the others are in PN.
 
@@ -446,8 +446,10 @@ Pipeline
 
 A new pixel is popped only while the read and compare stages are empty, so the flood pops at most once every two
 cycles and a popped pixel reaches its neighbours' pushes in 4 cycles. The climb candidate enters the read stage in
-the cycle after its compare. The level search over the occupancy and pending bitmaps includes the updates of the
-same cycle and takes one cycle.
+the cycle after its compare. The searches for the highest occupied and the highest pending level below the current
+one run over the bitmaps in every cycle, and their results are registered. At a close they are combined with the
+closing pixel's own pushes below the level, which the registers have not yet seen, so the close needs no search
+of its own.
 
 Each label bank serves one access a cycle, in the order neighbour reads, link fetch, queued write. Each bank has a
 write queue of four entries, and a compare fires only when every queue has room for what it may add. The link
@@ -467,8 +469,10 @@ Hazard rules
      - Two pixels in flight can share an unvisited neighbour, and the younger pixel's read can be made before the
        older pixel's push has reached the bank. A neighbour pushed or climbed to by a compare counts as visited for
        every later compare until its write has landed and every read made before the landing has been compared. A
-       tracker of the last eight compares and their pushed directions carries this, and each entry stays three
-       cycles after its last write lands. The neighbour is pushed exactly once.
+       tracker of six entries holds the compared pixels and their pushed directions, and each entry stays three
+       cycles after its last write lands. A pixel is popped only if an entry is left for every pixel in flight,
+       and a compare that finds no free entry reads its neighbours again instead of holding. The neighbour is
+       pushed exactly once.
    * - Speculative pixel
      - A pixel popped while an older pixel has not been compared is speculative. If the older pixel climbs, or its
        compare has to wait, the younger pixel is cancelled. Its label write and pushes are suppressed, and it is
@@ -478,7 +482,8 @@ Hazard rules
        that is neither current nor saved reads the old top on port A and writes the new top two cycles later on
        port B. If an operation on the same level is in either of the two stages ahead, its top is forwarded and
        the read is skipped. One address is therefore never read and written in one cycle, and port A never writes,
-       so the two ports never write one address in one cycle.
+       so the two ports never write one address in one cycle. A fill, the read of a level's top when a close
+       returns to it, waits until every push ahead of it has left the queue.
    * - Early close
      - A node closes only when the compares in flight show no push at or above its level. A push below the level
        does not hold the close. The close can take place in the execute stage of the last pixel, because the area
@@ -583,13 +588,63 @@ above.
      - 20,481
      - 23,554
 
+The flood unit bench (``tests/flood/``, four lanes, RTL at commit f248806) measures the flood of the same tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Tile
+     - Climbs
+     - Nodes
+     - T_flood estimate
+     - T_flood measured
+     - T from measured flood
+   * - flat tile, one node (directed case, tile 6)
+     - 0
+     - 1
+     - 8,193
+     - 9,038
+     - 10,638
+   * - workload case, tile 8
+     - 713
+     - 851
+     - 12,608
+     - 14,931
+     - 16,806
+   * - workload case, tile 9
+     - 702
+     - 846
+     - 12,548
+     - 14,833
+     - 16,703
+   * - noisy case, tile 0
+     - 1,123
+     - 2,401
+     - 16,208
+     - 25,719
+     - 29,144
+   * - noisy case, tile 4
+     - 2,048
+     - 2,049
+     - 20,481
+     - 20,488
+     - 23,561
+
+The climb counts of the block differ slightly from the model's because the order within a level differs. The
+block takes 2.2 cycles a pixel on the flat tile, against 2 in the estimate. On the twelve workload tiles the flood
+takes 12,399 to 14,931 cycles, and ``T_flood = 9,038 + 3.7 (C + K)`` fits every one of them within 200 cycles.
+Climbs and closes rise together on these images, so the fit cannot part their costs. Tiles with many small nodes
+cost more than the fit. A close that returns to a level other than the saved one has to read the top of that
+level's stack from HQ (a fill), and the flood idles for about 3.5 cycles a fill (6,444 idle cycles for 1,752
+fills on noisy tile 0).
+
 The limit is 21,000 cycles a tile on the workload images with four lanes, and VGA at 30 frames/s needs one tile
-every 24,000 cycles (14 x 10 interior tiles a frame). The estimate for the worst workload tile leaves about 6,400
-cycles. The noisy case holds synthetic stress tiles, and its tile 4 (2,048 climbs) exceeds the limit by the
-estimate. It is not part of the workload. The measured figure is ``FIGURE tile_cycles`` of the workload run of the
-testbench, the largest number of core cycles between the last output beats of consecutive tiles while the input
-never starves, the first tile left out. It stands at (pending bench run), and the per-climb and per-close costs of
-the RTL are to be fitted to it (pending bench run).
+every 24,000 cycles (14 x 10 interior tiles a frame). The worst workload tile takes about 16,800 cycles from its
+measured flood, which leaves about 4,200. The noisy case holds synthetic stress tiles with many one-pixel nodes and
+is not part of the workload. Its tile 0 exceeds both limits. The figure that counts is ``FIGURE tile_cycles`` of
+the ``workload`` run of the testbench, the largest number of core cycles between the last output beats of
+consecutive tiles while the input never starves, the first tile left out. It stands at (pending bench run).
 
 Clocks
 ------
@@ -618,7 +673,8 @@ Clocks
 ``clock_mux`` (``sg13g2_mux2_2``) gives the root clock ``clk_root``, which is ``scan_clk`` when ``test_mode`` is 1
 and ``clk`` otherwise. Next to it stand eight unit clock gates (``sg13g2_slgcp_1``): ``clk_in``, ``clk_init``,
 ``clk_flood``, ``clk_node``, ``clk_walk``, ``clk_out``, ``clk_bist`` and ``ctl_clk``. The tile sequencer drives
-their enables from registers, each high from the first cycle of its phase to the first cycle after it.
+their enables from registers. Each enable is high while its unit has work, from the first cycle of a phase to the
+first cycle after it.
 ``ctl_clk`` is enabled by the ``ctl_clken`` port. The macros and their wrapper registers run on ``clk_root``, and
 their read registers are gated by synthesis. The clock tree reaches both legs of the L from the root, which is
 placed at the centre of the long leg next to the ``clk`` pin.
@@ -675,9 +731,11 @@ Test
 Scan
 ~~~~
 
-Scan is full. Every flop is a scan flop, and the flow stitches eight chains by placement from ``scan_in[i]`` to
-``scan_out[i]``. The RTL ties ``scan_out`` to 0, and the scan step drives each output through an AND with
-``test_mode``, so it stays at 0 in ``func``. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
+Scan is full. Every flop is replaced by its scan twin before the power grid is built, and after placement the
+flow stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain takes one horizontal strip of the
+die with an eighth of the flops, walked in lanes so that it starts and ends at the left edge next to the test pins.
+The chain order is written to ``scan_chains.txt`` with the results. The RTL ties ``scan_out`` to 0, and the scan
+step drives each output through an AND (``sg13g2_and2_1``) with ``test_mode``, so it stays at 0 in ``func``. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
 analysis. In ``shift``, ``test_mode`` is held at 1, ``scan_en`` is free and timed with its input delay, and
 ``scan_clk`` drives every register through the clock mux. Every clock gate passes the clock while ``scan_en`` is 1.
 
