@@ -359,11 +359,11 @@ State
 ~~~~~
 
 The flood keeps a stack of queued pixels for every level. The level being flooded is the current level, and the
-level that the flood last climbed from is the saved level. The top two entries of the current stack and the top
-two of the saved stack are held in registers. Every entry below them is reached through the link field of the
-pixel words, and HQ holds the top of that linked part for every other level. A 256-bit occupancy bitmap marks the levels with
-queued pixels, and a 256-bit pending bitmap marks the levels with a pending node. The pending nodes of the current
-and saved levels are in registers and the others are in PN.
+level that the flood last climbed from is the saved level. The top two entries of the current stack and the top two
+of the saved stack are held in registers. Every entry below them is reached through the link field of the pixel
+words, and HQ holds the top of that linked part for every other level. A 256-bit occupancy bitmap marks the levels
+with queued pixels, and a 256-bit pending bitmap marks the levels with a pending node. The pending nodes of the
+current and saved levels are in registers and the others are in PN.
 
 Processing a pixel
 ~~~~~~~~~~~~~~~~~~
@@ -731,13 +731,14 @@ Test
 Scan
 ~~~~
 
-Scan is full. Every flop is replaced by its scan twin before the power grid is built, and after placement the
-flow stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain takes one horizontal strip of the
-die with an eighth of the flops, walked in lanes so that it starts and ends at the left edge next to the test pins.
-The chain order is written to ``scan_chains.txt`` with the results. The RTL ties ``scan_out`` to 0, and the scan
-step drives each output through an AND (``sg13g2_and2_1``) with ``test_mode``, so it stays at 0 in ``func``. In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case
-analysis. In ``shift``, ``test_mode`` is held at 1, ``scan_en`` is free and timed with its input delay, and
-``scan_clk`` drives every register through the clock mux. Every clock gate passes the clock while ``scan_en`` is 1.
+Scan is full. Every flop is replaced by its scan twin before the power grid is built, and after placement the flow
+stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain takes one horizontal strip of the die with
+an eighth of the flops, walked in lanes so that it starts and ends at the left edge next to the test pins. The chain
+order is written to ``scan_chains.txt`` with the results. The RTL ties ``scan_out`` to 0, and the scan step drives
+each output through an AND (``sg13g2_and2_1``) with ``test_mode``, so it stays at 0 in ``func``. In ``func``,
+``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``, ``test_mode`` is held at 1, ``scan_en``
+is free and timed with its input delay, and ``scan_clk`` drives every register through the clock mux. Every clock
+gate passes the clock while ``scan_en`` is 1.
 
 Memory BIST
 ~~~~~~~~~~~
