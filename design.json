@@ -34,7 +34,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=half_rate",
+      "+test=idle",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=bist",
+      "+test=directed",
+      "+test=noisy"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/flood.py",
