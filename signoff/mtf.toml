@@ -41,3 +41,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# a stuck bit behind a wrapper must fail the BIST run
+[[fault]]
+patch = "tests/faults/label_bank_stuck_bit.patch"
+fails = "bench:run/test=bist"
