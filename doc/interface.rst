@@ -69,7 +69,9 @@ another position, or beat 511 without ``tlast``, sets ``IRQ_STATUS.FRAMING``.
 
 ``s_axis_tready`` is high when one of the two tile buffers can take the beat. It is low while ``rst_n`` is low and
 until the core reset has been released inside the block, while the memory BIST runs, and while both buffers hold
-tiles that have not been read into the label banks. A source may hold ``tvalid`` low between beats.
+tiles that have not been read into the label banks, or while the free buffer still holds the labels of a tile
+that is being streamed out. ``STATUS.IN_FULL`` is 1 whenever the input is held for one of the last two reasons.
+A source may hold ``tvalid`` low between beats.
 
 Tiles are sent with an overlap of 16 pixels: for a frame, tile (i, j) starts at pixel (48 i - 8, 48 j - 8), so the
 interiors of neighbouring tiles abut. The block treats every tile alone.
@@ -96,7 +98,7 @@ write of an address that is not listed completes with OKAY, reads 0 and changes 
 =======  ===============  ======  ==========  ==========================================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================================
-0x000    ``ID``           RO      0x4D544600  [31:8] constant 0x4D5446, [3:0] number of neighbour lanes
+0x000    ``ID``           RO      0x4D5446nn  [31:8] constant 0x4D5446, [3:0] number of neighbour lanes
 0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below)
 0x008    ``STATUS``       RO      0           [0] ``TILE_BUSY``, [1] ``BIST_BUSY``, [2] ``IN_FULL``
 0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes
@@ -107,9 +109,10 @@ Offset   Name             Access  Reset       Fields
 0x020    ``BIST_RESULT``  RO      0           [4:0] fail flag per memory group, [8] ``PASS``
 =======  ===============  ======  ==========  ==========================================================
 
+The reset value of ``ID`` holds the number of neighbour lanes in its low bits (0x4D544604 with four lanes).
 ``STATUS.TILE_BUSY`` is 1 while any beat of a tile has been accepted whose last output beat has not been taken.
-``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while both tile buffers
-hold tiles.
+``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while no tile buffer can
+take a beat outside reset and BIST.
 
 ``IRQ_STATUS.TILE_DONE`` is set when the last beat of an output tile is taken, ``BIST_DONE`` when the BIST ends,
 and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears it. If an event and a clearing
@@ -164,7 +167,8 @@ Reset            Minimum low time           Effect
 ===============  =========================  ==================================================================
 ``rst_n``        40 ns (4 core cycles)      Core cleared: tiles in flight are dropped, both streams hold
                                             ``tready`` and ``tvalid`` low, a running BIST stops without result.
-                                            ``STATUS``, ``TILE_COUNT``, ``NODE_COUNT`` and ``BIST_RESULT`` read 0.
+                                            ``STATUS``, ``TILE_COUNT``, ``NODE_COUNT`` and ``BIST_RESULT`` read 0
+                                            once the reset has been low for its minimum time.
                                             Control registers keep their values.
 ``ctl_rst_n``    80 ns (4 control cycles)   Control registers return to their reset values, the AXI4-Lite ready
                                             and valid outputs are low, ``irq`` is low. The core goes on with the
