@@ -476,7 +476,8 @@ Hazard rules
    * - Speculative pixel
      - A pixel popped while an older pixel has not been compared is speculative. If the older pixel climbs, or its
        compare has to wait, the younger pixel is cancelled. Its label write and pushes are suppressed, and it is
-       pushed back on its level's stack under the older pixel, to be processed again after the flood returns.
+       pushed back on top of its level's stack. After a climb the older pixel is pushed above it, so both are
+       processed again when the flood returns to the level.
    * - HQ collision
      - The two-port macro has no collision logic. HQ operations pass in order through one queue. A push to a level
        that is neither current nor saved reads the old top on port A and writes the new top two cycles later on
@@ -588,7 +589,7 @@ above.
      - 20,481
      - 23,554
 
-The flood unit bench (``tests/flood/``, four lanes, RTL at commit f248806) measures the flood of the same tiles.
+The flood unit bench (``tests/flood/``, four lanes, RTL at commit 9c90778) measures the flood of the same tiles.
 
 .. list-table::
    :header-rows: 1
@@ -607,23 +608,23 @@ The flood unit bench (``tests/flood/``, four lanes, RTL at commit f248806) measu
      - 9,038
      - 10,638
    * - workload case, tile 8
-     - 713
+     - 711
      - 851
-     - 12,608
-     - 14,931
-     - 16,806
+     - 12,598
+     - 15,470
+     - 17,345
    * - workload case, tile 9
      - 702
      - 846
      - 12,548
-     - 14,833
-     - 16,703
+     - 15,389
+     - 17,259
    * - noisy case, tile 0
      - 1,123
      - 2,401
      - 16,208
-     - 25,719
-     - 29,144
+     - 25,841
+     - 29,266
    * - noisy case, tile 4
      - 2,048
      - 2,049
@@ -633,18 +634,18 @@ The flood unit bench (``tests/flood/``, four lanes, RTL at commit f248806) measu
 
 The climb counts of the block differ slightly from the model's because the order within a level differs. The
 block takes 2.2 cycles a pixel on the flat tile, against 2 in the estimate. On the twelve workload tiles the flood
-takes 12,399 to 14,931 cycles, and ``T_flood = 9,038 + 3.7 (C + K)`` fits every one of them within 200 cycles.
+takes 13,193 to 15,470 cycles, and ``T_flood = 9,038 + 4.2 (C + K)`` fits every one of them within 230 cycles.
 Climbs and closes rise together on these images, so the fit cannot part their costs. Tiles with many small nodes
 cost more than the fit. A close that returns to a level other than the saved one has to read the top of that
-level's stack from HQ (a fill), and the flood idles for about 3.5 cycles a fill (6,444 idle cycles for 1,752
-fills on noisy tile 0).
+level's stack from HQ (a fill), and the flood idles for about 3.5 cycles a fill (1,752 fills on noisy tile 0).
 
 The limit is 21,000 cycles a tile on the workload images with four lanes, and VGA at 30 frames/s needs one tile
-every 24,000 cycles (14 x 10 interior tiles a frame). The worst workload tile takes about 16,800 cycles from its
-measured flood, which leaves about 4,200. The noisy case holds synthetic stress tiles with many one-pixel nodes and
-is not part of the workload. Its tile 0 exceeds both limits. The figure that counts is ``FIGURE tile_cycles`` of
-the ``workload`` run of the testbench, the largest number of core cycles between the last output beats of
-consecutive tiles while the input never starves, the first tile left out. It stands at (pending bench run).
+every 24,000 cycles (14 x 10 interior tiles a frame). The figure that counts is ``FIGURE tile_cycles`` of the
+``workload`` run of the testbench, the largest number of core cycles between the last output beats of consecutive
+tiles while the input never starves, the first tile left out. At commit 9c90778 that run reports 17,359 cycles,
+which agrees with the 17,345 derived from the unit bench and leaves 3,641 cycles below the limit. The noisy case
+holds synthetic stress tiles with many one-pixel nodes and is not part of the workload. Its tile 0 exceeds both
+limits.
 
 Clocks
 ------
