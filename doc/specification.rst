@@ -675,10 +675,9 @@ Clocks
 and ``clk`` otherwise. Next to it stand eight unit clock gates (``sg13g2_slgcp_1``): ``clk_in``, ``clk_init``,
 ``clk_flood``, ``clk_node``, ``clk_walk``, ``clk_out``, ``clk_bist`` and ``ctl_clk``. The tile sequencer drives
 their enables from registers. Each enable is high while its unit has work, from the first cycle of a phase to the
-first cycle after it.
-``ctl_clk`` is enabled by the ``ctl_clken`` port. The macros and their wrapper registers run on ``clk_root``, and
-their read registers are gated by synthesis. The clock tree reaches both legs of the L from the root, which is
-placed at the centre of the long leg next to the ``clk`` pin.
+first cycle after it. ``ctl_clk`` is enabled by the ``ctl_clken`` port. The macros and their wrapper registers run
+on ``clk_root``, and their read registers are gated by synthesis. The clock tree reaches both legs of the L from the
+root, which is placed at the centre of the long leg next to the ``clk`` pin.
 
 ``ctl_clk`` is defined in the constraints on the gate's output as a generated clock with
 ``-source clk -edges {1 2 5}``. It rises with edge 1 of ``clk``, falls with edge 2 and rises again with edge 5,
