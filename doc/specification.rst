@@ -697,7 +697,9 @@ Synthesis adds register-enable clock gates below the unit gates, also ``sg13g2_s
 of four or more registers. A netlist step then connects the test enable of every clock gate, from RTL or synthesis,
 to ``scan_en``, and the synthesis script fails if a gate is left without it. Only the reset synchronizers, the
 tile sequencer, the copy pipeline of ``label_xbar`` and the read-valid flops of the wrappers run on the ungated
-root clock. At least 92% of the flops in the final netlist must be behind a clock gate.
+root clock. At least 92% of the flops in the final netlist must be behind a clock gate. The first synthesis at four
+lanes put 3,968 of 4,064 flops (97.6%) behind one of 105 gates (run record Cell count against the number of
+lanes).
 
 Resets
 ------
@@ -849,7 +851,9 @@ With quarter width *Q*, quarter height *H* and core margins *mx* and *my*, the c
 (2 *Q* - 2 *mx*)(*H* - 2 *my*) + (*Q* - 2 *mx*) *H*. Setting it to 5.3967 mm2 gives *H* = 1,052.14 um, rounded up
 to a whole row. The margins are taken on every edge of the L, the notch edges included. At RTL freeze the
 synthesized cell area replaces the estimate (``FLOORPLAN_CELL_AREA=measured``), and the outline then joins the
-locked limits.
+locked limits. The first synthesis at four lanes gave 0.503 mm2 of standard cells before scan insertion (run
+record Cell count against the number of lanes), and scan flops, clock tree and repair are expected to bring the
+placed area near 0.6 mm2, which would raise utilization to about 53%.
 
 Regions
 ~~~~~~~
