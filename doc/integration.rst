@@ -121,9 +121,9 @@ Resets
 ``rst_n`` and ``ctl_rst_n`` are asynchronous, active low, and may be asserted in any order. Each is synchronized
 inside the block on its own clock, and the registers that the other domain reads are cleared only on clock edges.
 ``clk`` must therefore run while ``rst_n`` is low and at its release, and ``ctl_clken`` must keep toggling while
-``ctl_rst_n`` is low and at its release. The minimum low times and the effect of each reset alone are given in the Interface
-chapter. In ``test_mode`` both synchronizers are bypassed and the reset ports act on the flops directly, so the
-test controller must hold both resets high while it shifts.
+``ctl_rst_n`` is low and at its release. The minimum low times and the effect of each reset alone are given in the
+Interface chapter. In ``test_mode`` both synchronizers are bypassed and the reset ports act on the flops directly,
+so the test controller must hold both resets high while it shifts.
 
 Power
 -----
