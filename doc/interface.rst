@@ -8,45 +8,45 @@ check the block from its ports. The algorithm that computes the output stream is
 Ports
 -----
 
-========================  =====  =====  ==========  ==========================================================
-Port                      Dir    Width  Clock       Function
-========================  =====  =====  ==========  ==========================================================
-``clk``                   in     1      (clock)     Core clock, 100 MHz
-``ctl_clken``             in     1      ``clk``     Control clock enable from the SoC clock generator
-``rst_n``                 in     1      async       Core reset, active low
-``s_axis_tdata``          in     64     ``clk``     Input tile beat, eight pixels
-``s_axis_tvalid``         in     1      ``clk``     Input beat valid
-``s_axis_tlast``          in     1      ``clk``     Last beat of a tile
-``s_axis_tready``         out    1      ``clk``     Input beat accepted when high with ``tvalid``
-``m_axis_tdata``          out    64     ``clk``     Output beat, eight filtered pixels
-``m_axis_tvalid``         out    1      ``clk``     Output beat valid
-``m_axis_tlast``          out    1      ``clk``     Last beat of a filtered tile
-``m_axis_tready``         in     1      ``clk``     Output beat taken when high with ``tvalid``
-``s_axil_awaddr``         in     12     ``ctl_clk`` Write address (byte address)
-``s_axil_awvalid``        in     1      ``ctl_clk`` Write address valid
-``s_axil_awready``        out    1      ``ctl_clk`` Write address ready
-``s_axil_wdata``          in     32     ``ctl_clk`` Write data
-``s_axil_wstrb``          in     4      ``ctl_clk`` Write byte strobes
-``s_axil_wvalid``         in     1      ``ctl_clk`` Write data valid
-``s_axil_wready``         out    1      ``ctl_clk`` Write data ready
-``s_axil_bresp``          out    2      ``ctl_clk`` Write response, always OKAY (``2'b00``)
-``s_axil_bvalid``         out    1      ``ctl_clk`` Write response valid
-``s_axil_bready``         in     1      ``ctl_clk`` Write response ready
-``s_axil_araddr``         in     12     ``ctl_clk`` Read address (byte address)
-``s_axil_arvalid``        in     1      ``ctl_clk`` Read address valid
-``s_axil_arready``        out    1      ``ctl_clk`` Read address ready
-``s_axil_rdata``          out    32     ``ctl_clk`` Read data
-``s_axil_rresp``          out    2      ``ctl_clk`` Read response, always OKAY (``2'b00``)
-``s_axil_rvalid``         out    1      ``ctl_clk`` Read data valid
-``s_axil_rready``         in     1      ``ctl_clk`` Read data ready
-``ctl_rst_n``             in     1      async       Control reset, active low
-``irq``                   out    1      ``ctl_clk`` Interrupt, active high level
-``scan_clk``              in     1      (clock)     Scan shift clock, 25 MHz
-``test_mode``             in     1      static      Selects ``scan_clk`` and bypasses the reset synchronizers
-``scan_en``               in     1      ``scan_clk`` Scan shift enable
-``scan_in``               in     8      ``scan_clk`` Scan chain inputs
-``scan_out``              out    8      ``scan_clk`` Scan chain outputs, held at 0 while ``test_mode`` is 0
-========================  =====  =====  ==========  ==========================================================
+========================  =====  =====  ============  ==========================================================
+Port                      Dir    Width  Clock         Function
+========================  =====  =====  ============  ==========================================================
+``clk``                   in     1      (clock)       Core clock, 100 MHz
+``ctl_clken``             in     1      ``clk``       Control clock enable from the SoC clock generator
+``rst_n``                 in     1      async         Core reset, active low
+``s_axis_tdata``          in     64     ``clk``       Input tile beat, eight pixels
+``s_axis_tvalid``         in     1      ``clk``       Input beat valid
+``s_axis_tlast``          in     1      ``clk``       Last beat of a tile
+``s_axis_tready``         out    1      ``clk``       Input beat accepted when high with ``tvalid``
+``m_axis_tdata``          out    64     ``clk``       Output beat, eight filtered pixels
+``m_axis_tvalid``         out    1      ``clk``       Output beat valid
+``m_axis_tlast``          out    1      ``clk``       Last beat of a filtered tile
+``m_axis_tready``         in     1      ``clk``       Output beat taken when high with ``tvalid``
+``s_axil_awaddr``         in     12     ``ctl_clk``   Write address (byte address)
+``s_axil_awvalid``        in     1      ``ctl_clk``   Write address valid
+``s_axil_awready``        out    1      ``ctl_clk``   Write address ready
+``s_axil_wdata``          in     32     ``ctl_clk``   Write data
+``s_axil_wstrb``          in     4      ``ctl_clk``   Write byte strobes
+``s_axil_wvalid``         in     1      ``ctl_clk``   Write data valid
+``s_axil_wready``         out    1      ``ctl_clk``   Write data ready
+``s_axil_bresp``          out    2      ``ctl_clk``   Write response, always OKAY (``2'b00``)
+``s_axil_bvalid``         out    1      ``ctl_clk``   Write response valid
+``s_axil_bready``         in     1      ``ctl_clk``   Write response ready
+``s_axil_araddr``         in     12     ``ctl_clk``   Read address (byte address)
+``s_axil_arvalid``        in     1      ``ctl_clk``   Read address valid
+``s_axil_arready``        out    1      ``ctl_clk``   Read address ready
+``s_axil_rdata``          out    32     ``ctl_clk``   Read data
+``s_axil_rresp``          out    2      ``ctl_clk``   Read response, always OKAY (``2'b00``)
+``s_axil_rvalid``         out    1      ``ctl_clk``   Read data valid
+``s_axil_rready``         in     1      ``ctl_clk``   Read data ready
+``ctl_rst_n``             in     1      async         Control reset, active low
+``irq``                   out    1      ``ctl_clk``   Interrupt, active high level
+``scan_clk``              in     1      (clock)       Scan shift clock, 25 MHz
+``test_mode``             in     1      static        Selects ``scan_clk`` and bypasses the reset synchronizers
+``scan_en``               in     1      ``scan_clk``  Scan shift enable
+``scan_in``               in     8      ``scan_clk``  Scan chain inputs
+``scan_out``              out    8      ``scan_clk``  Scan chain outputs, held at 0 while ``test_mode`` is 0
+========================  =====  =====  ============  ==========================================================
 
 In functional operation ``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` may stop.
 
