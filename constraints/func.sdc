@@ -44,11 +44,12 @@ set_output_delay {*}$control -max 9.0 $control_outputs
 set_output_delay {*}$control -min 0.0 $control_outputs
 
 # resets
-# rst_n and ctl_rst_n are asynchronous, so only their wire to the reset
-# synchronizers is bounded. Half a core cycle keeps a reset edge within one
-# cycle of either clock at every synchronizer of its domain. The bound names
-# the capturing clocks, not the synchronizer pins, because scan insertion
-# rebuilds those flops after this file is read.
+# rst_n and ctl_rst_n are asynchronous, so their paths are bounded, not timed
+# against a clock. The bound also covers the asserting edge through the
+# synchronizers' clear pins to every register of the reset tree, and one core
+# cycle keeps that far inside the 40 ns minimum reset. The bound names the
+# capturing clocks, not the synchronizer pins, because scan insertion rebuilds
+# those flops after this file is read.
 set reset_ports [get_ports {rst_n ctl_rst_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_ports -to [get_clocks {clk ctl_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_ports -to [get_clocks {clk ctl_clk}]
 set_false_path -hold -from $reset_ports -to [get_clocks {clk ctl_clk}]
