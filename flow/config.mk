@@ -1,0 +1,63 @@
+export DESIGN_NAME = mtf
+export PLATFORM = ihp-sg13g2
+
+MTF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MTF_FLOW := $(MTF_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# sources
+export VERILOG_FILES = $(addprefix $(MTF_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MTF_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(MTF_FLOW)/synth.tcl
+export SDC_FILE = $(MTF_ROOT)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(MTF_ROOT)/constraints
+# The flow takes the mapping period from the first -period in SDC_FILE, which
+# is the scan clock's 40 ns. ABC maps for the core clock instead.
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+
+# macros
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_1P_1024x32_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_1024x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# corners for repair
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN ?= 0.05
+export SETUP_SLACK_MARGIN ?= 0.0
+
+# floorplan
+# Cell area in um2 that sizes the outline, or "measured" for the synthesized
+# netlist's own figure. The outline is frozen with the RTL.
+export FLOORPLAN_CELL_AREA ?= 550000
+export FLOORPLAN_UTILIZATION = 0.52
+export PRE_FLOORPLAN_TCL = $(MTF_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(MTF_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(MTF_FLOW)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(MTF_FLOW)/macros.tcl
+export TAPCELL_TCL = $(MTF_FLOW)/rows.tcl
+export PDN_TCL = $(MTF_FLOW)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(MTF_FLOW)/pins.tcl
+
+# scan: flops swapped ahead of the grid, chains stitched after the first placement
+export POST_FLOORPLAN_TCL = $(MTF_FLOW)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MTF_FLOW)/scan_stitch.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY ?= 0.70
+export GPL_TIMING_DRIVEN ?= 0
+# The placer's congestion estimate counts the SRAMs' area as full and inflated the
+# cells by 40%, where global routing found no overflow: placement is driven by wire
+# length only.
+export GPL_ROUTABILITY_DRIVEN ?= 0
