@@ -4,3 +4,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 001-lanes2,2026-12-22,synth,,,,,,,33158,LANES=2 at 13216a3: 23908 logic cells without buffers and ties; 4060 flops; 106 clock gates
 002,2026-12-22,cts,-0.379,-0.914,-3.825,,,,44938,func slow setup and shift slow hold after the tree; scan 8 chains of 507-508; 1603 hold buffers from mixed-corner repair
 003-r001,2026-12-22,place,-5.33,-168.07,,,,51.99,40296,polygon L die through detailed placement; placer congestion estimate 39.55% of tiles; two macro gaps of 39.84 um
+004-r004,2026-12-22,place,-7.57,-238.66,,0,,52.04,39061,routability-driven placement at density 0.60; placer inflation +35.67%; global route usage 24.07%
+004-r003,2026-12-22,place,-5.32,-40.29,,0,,52.04,39096,wire-length placement at density 0.70; global route usage 20.85%; 8 scan chains of 477
