@@ -6,3 +6,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 003-r001,2026-12-22,place,-5.33,-168.07,,,,51.99,40296,polygon L die through detailed placement; placer congestion estimate 39.55% of tiles; two macro gaps of 39.84 um
 004-r004,2026-12-22,place,-7.57,-238.66,,0,,52.04,39061,routability-driven placement at density 0.60; placer inflation +35.67%; global route usage 24.07%
 004-r003,2026-12-22,place,-5.32,-40.29,,0,,52.04,39096,wire-length placement at density 0.70; global route usage 20.85%; 8 scan chains of 477
+005-r005,2026-12-22,place,-2.70,-10.15,,0,,51.97,37578,committed config on the RTL with registered BIST compares; plan check inside the floorplan step; worst u_mbist.mismatch_q[1]; 8 chains of 486-487
