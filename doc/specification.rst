@@ -365,6 +365,11 @@ words, and HQ holds the top of that linked part for every other level. A 256-bit
 with queued pixels, and a 256-bit pending bitmap marks the levels with a pending node. The pending nodes of the
 current and saved levels are in registers and the others are in PN.
 
+The bits of the current level are not kept while the level is current, because only levels below it are
+searched and a push never goes to the queue memory at the current level. They are written when the flood leaves
+the level. A climb sets the occupancy bit and copies the pending state of the level's node into the pending bit,
+and a close clears both.
+
 Processing a pixel
 ~~~~~~~~~~~~~~~~~~
 
@@ -447,9 +452,10 @@ Pipeline
 A new pixel is popped only while the read and compare stages are empty, so the flood pops at most once every two
 cycles and a popped pixel reaches its neighbours' pushes in 4 cycles. The climb candidate enters the read stage in
 the cycle after its compare. The searches for the highest occupied and the highest pending level below the current
-one run over the bitmaps in every cycle, and their results are registered. At a close they are combined with the
-closing pixel's own pushes below the level, which the registers have not yet seen, so the close needs no search
-of its own.
+one run over the bitmaps in every cycle, and their results are registered. Pushes below the current level come
+only from the execute stage, so the occupancy search takes those of its own cycle into account through the
+highest of them. At a close the registered results are combined with the closing pixel's own pushes below the
+level, which the registers have not yet seen, so the close needs no search of its own.
 
 Each label bank serves one access a cycle, in the order neighbour reads, link fetch, queued write. Each bank has a
 write queue of four entries, and a compare fires only when every queue has room for what it may add. The link

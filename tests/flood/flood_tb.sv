@@ -283,7 +283,7 @@ module flood_tb;
             if (u_flood.state_q == 2 && !u_flood.r_valid_q && !u_flood.w_valid_q && !u_flood.c_valid_q && !u_flood.x_valid_q && !u_flood.pop) begin
                 idle++;
             end
-            if (u_flood.push_valid[0]) begin
+            if (u_flood.push_valid[0] || u_flood.hold_valid) begin
                 returns++;
             end
             if (u_flood.climb) begin
