@@ -141,8 +141,44 @@ def threshold_max():
     return inspection_tile(3), 8191
 
 
+# row and column steps to the four neighbours, in the order of the flood lanes
+LANE_OFFSETS = [(0, -1), (0, 1), (-1, 0), (1, 0)]
+POCKET_LEVELS = range(2, 255)
+
+
+def pocket_slots():
+    # 3 x 3 boxes on a 3-row, 4-column pitch, each with its centre pixel at (row, column)
+    for row in range(2, 62, 3):
+        for column in range(2, 60, 4):
+            yield row, column
+
+
+def level_pockets(turn):
+    # A wall at 255 holds one pocket pixel at each level from 2 to 254. Only one wall pixel touches it and
+    # its other neighbours are at 1, so it is first pushed from that wall pixel, through the lane that
+    # turn selects, while its level is still empty. Four turns push every level through every lane, and
+    # two levels that differ in one bit never share a lane within a tile.
+    tile = np.full((64, 64), 255, dtype=np.uint8)
+    tile[0, 0] = 0
+    for level, (row, column) in zip(POCKET_LEVELS, pocket_slots()):
+        lane = (turn + 2 * (bin(level).count("1") % 2)) % 4
+        tile[row, column] = level
+        for direction, (down, right) in enumerate(LANE_OFFSETS):
+            if direction != lane:
+                tile[row - down, column - right] = 1
+    return tile, 2
+
+
+def pocket_builder(turn):
+    def build():
+        return level_pockets(turn)
+    build.__name__ = f"level_pockets_{turn}"
+    return build
+
+
 DIRECTED = [row_50_9_30, row_50_9_30_interior, corner_pair, plateau_pairs, walk_subtrees,
-            box_and_area_limits, flat, all_levels, most_nodes, threshold_zero, threshold_max]
+            box_and_area_limits, flat, all_levels, most_nodes, threshold_zero, threshold_max,
+            *(pocket_builder(turn) for turn in range(4))]
 
 
 def layout_errors():
@@ -175,6 +211,33 @@ def layout_errors():
     levels = len(np.unique(all_levels()[0]))
     if levels != 256:
         errors.append(f"all_levels: {levels} levels")
+
+    # each pocket pixel is reached first from its wall pixel, and the turns cover every level and lane
+    pushes = set()
+    for turn in range(4):
+        lane_of = {}
+        tile = level_pockets(turn)[0]
+        trace = []
+        flood(tile, 0, trace)
+        first_processed = {}
+        for event in trace:
+            if event[0] == "process":
+                first_processed.setdefault(event[1], len(first_processed))
+        for level, (row, column) in zip(POCKET_LEVELS, pocket_slots()):
+            pixel = row * 64 + column
+            lanes = {pixel - 64 * down - right: lane for lane, (down, right) in enumerate(LANE_OFFSETS)}
+            pusher = min(lanes, key=lambda neighbour: first_processed[neighbour])
+            if tile.flat[pusher] != 255:
+                errors.append(f"level_pockets_{turn}: level {level} is reached from a pixel at {tile.flat[pusher]}")
+            pushes.add((level, lanes[pusher]))
+            lane_of[level] = lanes[pusher]
+        for level in POCKET_LEVELS:
+            for bit in range(8):
+                other = level ^ (1 << bit)
+                if lane_of.get(other) == lane_of[level]:
+                    errors.append(f"level_pockets_{turn}: levels {level} and {other} share lane {lane_of[level]}")
+    if len(pushes) != 4 * len(POCKET_LEVELS):
+        errors.append(f"level_pockets: {len(pushes)} pairs of level and lane")
     return errors
 
 
