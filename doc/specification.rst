@@ -753,7 +753,8 @@ Memory BIST
 
 ``mbist`` runs March C- on one group of like macros at a time, with all macros of a group in parallel through
 their BIST ports. The data background is all zeros and all ones. Each read is compared two edges after the access,
-and any mismatch sets the group's fail flag.
+when its data is in the wrapper's register. The compare of each macro is registered beside the macro, and a cycle
+later any mismatch of the group sets its fail flag, so that no path gathers read data from more than one region.
 
 .. list-table::
    :header-rows: 1
