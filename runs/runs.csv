@@ -7,3 +7,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 004-r004,2026-12-22,place,-7.57,-238.66,,0,,52.04,39061,routability-driven placement at density 0.60; placer inflation +35.67%; global route usage 24.07%
 004-r003,2026-12-22,place,-5.32,-40.29,,0,,52.04,39096,wire-length placement at density 0.70; global route usage 20.85%; 8 scan chains of 477
 005-r005,2026-12-22,place,-2.70,-10.15,,0,,51.97,37578,committed config on the RTL with registered BIST compares; plan check inside the floorplan step; worst u_mbist.mismatch_q[1]; 8 chains of 486-487
+006-base0,2026-12-22,place,-3.20,-54.67,,,,,38339,flood core at 64a4176 with one copy of the flow scripts and other RTL; worst flood register u_level_queue.occupied_below -1.04; worst u_mbist.mismatch_q
+006-v5,2026-12-22,place,-2.92,-7.01,,,,,36503,flood core at 654dd05 with the same copies; worst flood register t_pend_q +1.54; worst u_mbist.mismatch_q
+006-t1,2026-12-22,place,-0.58,-1.87,,,,,36354,repository flow on the working tree with the flood core at 654dd05; worst flood register u_level_queue.a_below_q +1.50; worst u_tile_sequencer.tile_count
