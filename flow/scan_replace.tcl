@@ -37,10 +37,10 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# anything left would break a chain
+# anything left would break a chain; the delay cells (sg13g2_dlygate) are not latches
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {^sg13g2_(df|dl)} $master] } {
+  if { [regexp {^sg13g2_(df|dl[hl])} $master] } {
     error "scan_replace: [$inst getName] ($master) has no scan twin"
   }
 }
