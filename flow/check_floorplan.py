@@ -14,7 +14,8 @@ EDGE_TOLERANCE = 1.0
 
 # buffers that the resizer adds after synthesis, left out of the utilization
 # that sizes the outline
-INSERTED = r"^(input|output|fanout|wire|max_cap|max_length|split|rebuffer|load_slew|hold|clkbuf|clkload|delaybuf)\d+$"
+INSERTED = r"^(input|output|fanout|wire|max_cap|max_length|split|rebuffer|load_slew|hold|clkbuf|clkload|delaybuf)[_\d]"
+PHYSICAL = r"^sg13g2_(fill|decap|antennanp)"
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 GRID_LAYERS = ("Metal1", "Metal5", "TopMetal1")
@@ -171,7 +172,7 @@ def load_database(path):
                     for geometry in mpin.getGeometry():
                         if geometry.yMin() > dbu:
                             pin_edge_ok = False
-        elif master.isCore():
+        elif master.isCore() and not re.match(PHYSICAL, master.getName()):
             area = um(master.getWidth()) * um(master.getHeight())
             design.placed_area += area
             if not re.match(INSERTED, inst.getName()):

@@ -22,7 +22,6 @@ WALK_CHANNEL = 150.0
 PIN_PITCH_ACROSS = 10 * SITE
 PIN_PITCH_UP = 10 * 0.42
 PIN_DEPTH = 0.72
-PIN_WIDTH = 0.20
 
 MACROS = {
     "TB0": ("u_tb0", "RM_IHPSG13_1P_512x64_c2_bm_bist"),
@@ -323,7 +322,6 @@ def write_plan(path, source, figures, die, core, placed, macros, pins, feeds):
     for port, (layer, x, y) in sorted(pins.items()):
         lines.append(f"    {{{{{port}}} {layer} {number(x)} {number(y)}}}")
     lines.append("  }")
-    lines.append(f"  variable pin_size {{{number(PIN_WIDTH)} {number(PIN_DEPTH)}}}")
     lines.append("  variable feeds {")
     for net, x, y in feeds:
         lines.append(f"    {{{net} TopMetal1 {number(x)} {number(y)}}}")

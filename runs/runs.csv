@@ -10,3 +10,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 006-base0,2026-12-22,place,-3.20,-54.67,,,,,38339,flood core at 64a4176 with one copy of the flow scripts and other RTL; worst flood register u_level_queue.occupied_below -1.04; worst u_mbist.mismatch_q
 006-v5,2026-12-22,place,-2.92,-7.01,,,,,36503,flood core at 654dd05 with the same copies; worst flood register t_pend_q +1.54; worst u_mbist.mismatch_q
 006-t1,2026-12-22,place,-0.58,-1.87,,,,,36354,repository flow on the working tree with the flood core at 654dd05; worst flood register u_level_queue.a_below_q +1.50; worst u_tile_sequencer.tile_count
+005-r005-route,2026-12-22,route,-0.536,,-3.841,0,0,54.62,42121,tree with the scan run's trial settings; detailed route 0 violations and 0 antenna violations; nothing on TopMetal2
