@@ -33,7 +33,7 @@ bench:
 	signoff run signoff/mtf.toml --only lock,design,bench --out build/signoff/bench
 
 verify:
-	signoff run signoff/mtf.toml --only lock,design,bench,mutants --out build/signoff/verify
+	signoff run signoff/mtf.toml --only lock,design,bench,mutants --out build/signoff/verify -j 6
 
 # physical flow
 synth:
@@ -58,6 +58,7 @@ final:
 flow-checks: place
 	$(PYTHON) flow/check_clock_gates.py $(RESULTS)/1_2_yosys.v
 	openroad -python -exit flow/check_floorplan.py flow/config.mk $(RESULTS)/3_place.odb
+	DATABASE=$(RESULTS)/3_place.odb openroad -exit -no_init flow/check_supply.tcl
 	signoff run signoff/mtf.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 early: flow-checks
@@ -66,7 +67,7 @@ signoff: final
 	signoff run signoff/mtf.toml
 
 # continuous integration: function on the RTL, then the flow through placement
-ci: model-check bench flow-checks
+ci: model-check verify flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views

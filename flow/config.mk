@@ -61,3 +61,6 @@ export GPL_TIMING_DRIVEN ?= 0
 # cells by 40%, where global routing found no overflow: placement is driven by wire
 # length only.
 export GPL_ROUTABILITY_DRIVEN ?= 0
+
+# supply pins of the cells that repair adds after the grid
+export POST_DETAIL_PLACE_TCL = $(MTF_FLOW)/connect_supply.tcl
