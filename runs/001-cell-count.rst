@@ -44,6 +44,15 @@ four core reset synchronizer stages. The 105 gates are the eight unit gates and 
 synthesis inferred for register enables, each with its test enable on ``scan_en``
 (``flow/check_clock_gates.py`` passed on all three netlists).
 
+Decision
+--------
+
+``LANES`` stays at 4. Counted over all cells, 2 lanes comes nearest to 30,000 (33,158), but the
+three counts lie within 3% of each other, while the tile time does not. With 2 or 3 lanes the
+neighbour reads take two cycles, and the workload's worst tile took about 21,600 cycles in the
+flood unit bench (``tests/flood/check_flood.py --lanes 3 2``), over the 21,000 of the
+specification. With 4 lanes the bench's workload run measures 17,359.
+
 Not checked
 -----------
 
