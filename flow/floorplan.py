@@ -52,6 +52,10 @@ GRID = {
 }
 FEEDS_PER_RAIL = 5
 
+# The feed row sits high in the long leg, nearer the short leg, whose far end
+# has the worst drop.
+FEED_HEIGHT = 0.8
+
 
 def snap_up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
@@ -283,7 +287,7 @@ def feed_points(width, height):
     pitch = GRID["topmetal1_pitch"]
     first = {"VSS": MARGIN_X + GRID["topmetal1_offset"]}
     first["VDD"] = first["VSS"] + pitch / 2
-    y = snap(height / 2, ROW)
+    y = snap(FEED_HEIGHT * height, ROW)
     feeds = []
     for net in ("VDD", "VSS"):
         for index in range(FEEDS_PER_RAIL):
