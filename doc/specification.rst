@@ -753,8 +753,10 @@ Memory BIST
 
 ``mbist`` runs March C- on one group of like macros at a time, with all macros of a group in parallel through
 their BIST ports. The data background is all zeros and all ones. Each read is compared two edges after the access,
-when its data is in the wrapper's register. The compare of each macro is registered beside the macro, and a cycle
-later any mismatch of the group sets its fail flag, so that no path gathers read data from more than one region.
+when its data is in the wrapper's register. Since every word holds a solid pattern, each macro's read data is
+reduced beside the macro to two registered flags, all ones and all zeros. A cycle later the flag that does not
+match the expected value marks a mismatch, and any mismatch of the group sets its fail flag. Neither the read data
+nor the expected value then travels between regions in one cycle.
 
 .. list-table::
    :header-rows: 1
