@@ -23,7 +23,7 @@ cases:
 model-check:
 	$(PYTHON) -m model.check
 	$(PYTHON) -m model.cases --out build/model/cases
-	diff -r --exclude='*.tmp' build/model/cases tests/cases
+	diff -r --exclude='*.tcl' build/model/cases tests/cases
 
 flood-unit:
 	$(PYTHON) tests/flood/check_flood.py --lanes 4

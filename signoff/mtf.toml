@@ -46,3 +46,15 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[fault]]
 patch = "tests/faults/label_bank_stuck_bit.patch"
 fails = "bench:run/test=bist"
+
+# full load: the flood of one tile while the next one loads, one steady-state period
+# of the workload run; the supply enters at five points a rail on TopMetal1 along the
+# long leg, where the chip's TopMetal2 grid taps it (the coordinates follow the outline
+# that flow/floorplan.py prints)
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+sources.VDD = [["TopMetal1", 350.28, 842.94], ["TopMetal1", 1055.88, 842.94], ["TopMetal1", 1761.48, 842.94], ["TopMetal1", 2467.08, 842.94], ["TopMetal1", 3122.28, 842.94]]
+sources.VSS = [["TopMetal1", 325.08, 842.94], ["TopMetal1", 1030.68, 842.94], ["TopMetal1", 1736.28, 842.94], ["TopMetal1", 2441.88, 842.94], ["TopMetal1", 3147.48, 842.94]]
