@@ -12,3 +12,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 006-t1,2026-12-22,place,-0.58,-1.87,,,,,36354,repository flow on the working tree with the flood core at 654dd05; worst flood register u_level_queue.a_below_q +1.50; worst u_tile_sequencer.tile_count
 005-r005-route,2026-12-22,route,-0.536,,-3.841,0,0,54.62,42121,tree with the scan run's trial settings; detailed route 0 violations and 0 antenna violations; nothing on TopMetal2
 007-r005-feeds,2026-12-22,route,,,,,,,,static drop estimate on r005 at 0.02 toggles per ns (119 mW): worst 9.49 mV with feeds at y 529.2 and 6.69 mV at y 842.94; NB2 at the top of the short leg
+008-ci-a3a15da,2026-12-22,place,0.78,0.00,,,,52.37,36128,.ci/run on a clean clone of a3a15da; slow corner with placement parasitics and ideal clocks; worst u_lb2 A_MEN; 8 chains of 490
