@@ -1,0 +1,31 @@
+// read_liberty leaves out cells defined by a statetable, so the two clock
+// gates of the kit are modelled here from their Liberty tables
+
+module sg13g2_lgcp_1 (GATE, CLK, GCLK);
+    input GATE;
+    input CLK;
+    output GCLK;
+
+    reg enable;
+
+    always @(*)
+        if (!CLK)
+            enable = GATE;
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
+    input GATE;
+    input SCE;
+    input CLK;
+    output GCLK;
+
+    reg enable;
+
+    always @(*)
+        if (!CLK)
+            enable = GATE | SCE;
+
+    assign GCLK = CLK & enable;
+endmodule
