@@ -63,7 +63,7 @@ part of the specification, and the last column names the test or run that covers
      - serious
      - Registers that the other domain reads take their own domain's reset synchronously, on a clock edge
        (Resets).
-     - The reset-domain structure check of the final netlist (to be written, not yet in the repository), bench run
+     - The reset-domain structure check of the final netlist (``flow/check_reset_domains.py``), bench run
        ``resets``.
    * - 7
      - Read as high in the cycle that starts at the SoC's 50 MHz edge, ``ctl_clken`` makes ``ctl_clk`` rise 10 ns
@@ -94,6 +94,51 @@ part of the specification, and the last column names the test or run that covers
      - Figures corrected, and every macro output goes straight into a register at its pins (Timing, SRAM read
        paths).
      - Placed timing of every macro output register.
+   * - 11
+     - A write to ``THRESHOLD`` is held in ``ctl_regs`` when ``ctl_rst_n`` falls just before an edge of
+       ``ctl_clk``. The asynchronous clear of the held write reaches the write enable of ``THRESHOLD`` inside the
+       setup window of that edge, while ``THRESHOLD`` itself is cleared only two edges later by the second
+       synchronizer. ``THRESHOLD`` can take part of the write or go metastable, and the core copies it.
+     - serious
+     - One synchronizer without a clear for each domain, and every register of the domain takes its output, so no
+       register changes between the edges of its clock (Resets).
+     - The reset-domain structure check of the netlist (``flow/check_reset_domains.py``), bench run ``resets``.
+   * - 12
+     - ``THRESHOLD`` is written while a tile loads, and the response comes after the tile's beat 0 was accepted.
+       The core copied ``THRESHOLD`` only when init began, up to a full tile period later, so the tile took the
+       new value, or the value 0 after a control reset in that time, depending on how far the tile before it had
+       got.
+     - serious
+     - The threshold is copied with beat 0, kept with the tile buffer and used until the tile's last node closes.
+       Beat 0 waits while the control domain is in reset (Interface, Threshold of a tile).
+     - Bench runs ``registers`` and ``resets``.
+   * - 13
+     - ``CTRL.BIST_START`` reaches the core in the same cycle as beat 0 of a tile. A start taken then would let the
+       BIST overwrite the buffer that is loading.
+     - minor
+     - None needed in the RTL, which already starts the BIST only with no tile in the block and no beat accepted in
+       that cycle. The rule now counts a partial tile from beat 0 and closes the input from the next cycle (Test,
+       Memory BIST).
+     - Bench run ``bist``.
+   * - 14
+     - ``rst_n`` is pulsed alone after 200 beats of a tile, and the source, which is not reset, goes on with beat
+       200. The block counted 512 beats a tile whatever ``tlast`` said, so every later tile was shifted by 200
+       beats and came out wrong, with only ``FRAMING`` to show it.
+     - serious
+     - A ``tlast`` before beat 511 discards the partial tile without output and sets ``FRAMING``, and the next beat
+       is beat 0 (Interface, Input stream).
+     - Bench runs ``registers`` and ``resets``.
+   * - 15
+     - A frame with a background of 50 and one pixel of 200 at (0, 100), threshold 10. With the border repeated out
+       to the tile edge, the tile holds a row of nine pixels of 200 that touches its edge and is kept, while the
+       filter of the frame removes the pixel.
+     - serious
+     - Pixels outside the frame are sent as 0, and the frame's own border keeps no node (Function, Tile edge and
+       overlap).
+     - The model check (``make model-check``), which compares tiled frames, this one among them, with the filter
+       of the whole frame.
+
+Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the

@@ -119,7 +119,7 @@ Resets
 ------
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous, active low, and may be asserted in any order. Each is synchronized
-inside the block on its own clock, and the registers that the other domain reads are cleared only on clock edges.
+inside the block on its own clock, and every register is cleared and released only at a clock edge of its domain.
 ``clk`` must therefore run while ``rst_n`` is low and at its release, and ``ctl_clken`` must keep toggling while
 ``ctl_rst_n`` is low and at its release. The minimum low times and the effect of each reset alone are given in the
 Interface chapter. In ``test_mode`` both synchronizers are bypassed and the reset ports act on the flops directly,

@@ -63,18 +63,39 @@ Input stream
 ------------
 
 A tile is 64 x 64 pixels of 8 bits, sent as 512 beats in raster order. Pixel (x, y) is byte ``x % 8`` of beat
-``8 * y + x / 8``, so the leftmost pixel of a beat is in ``tdata[7:0]``. ``tlast`` is expected on beat 511 of each
-tile. The block counts beats: every 512 accepted beats form a tile whatever ``tlast`` says. A beat with ``tlast`` at
-another position, or beat 511 without ``tlast``, sets ``IRQ_STATUS.FRAMING``.
+``8 * y + x / 8``, so the leftmost pixel of a beat is in ``tdata[7:0]``. ``tlast`` marks beat 511. The block
+numbers the accepted beats of each tile from 0, and a tile ends at beat 511 or at ``tlast``, whichever comes first.
 
-``s_axis_tready`` is high when one of the two tile buffers can take the beat. It is low while ``rst_n`` is low and
-until the core reset has been released inside the block, while the memory BIST runs, and while both buffers hold
-tiles that have not been read into the label banks, or while the free buffer still holds the labels of a tile
-that is being streamed out. ``STATUS.IN_FULL`` is 1 whenever the input is held for one of the last two reasons.
-A source may hold ``tvalid`` low between beats.
+=================  ==========  ========================================================================
+Beat               ``tlast``   Result
+=================  ==========  ========================================================================
+511                1           The tile is complete.
+511                0           The tile is complete, and ``IRQ_STATUS.FRAMING`` is set.
+0 to 510           1           The beat and the earlier beats of the tile are discarded, and
+                               ``IRQ_STATUS.FRAMING`` is set. No output tile is sent for them and
+                               ``TILE_COUNT`` does not count them.
+=================  ==========  ========================================================================
+
+The beat after the end of a tile, complete or discarded, is beat 0 of the next tile. A source that has lost its
+place, for example because ``rst_n`` was pulsed alone in the middle of a tile while the source went on, is
+realigned at its next ``tlast``. The block discards the misaligned part there, and the tiles after it are whole.
+
+``s_axis_tready`` is high when one of the two tile buffers can take the beat. It is low in these cases:
+
+- from the synchronized assertion of the core reset to its synchronized release (see Resets),
+- for beat 0 of a tile, from the synchronized assertion of the control reset to its synchronized release. Beats 1
+  to 511 of a tile that has already started are still accepted,
+- from the core cycle after an accepted BIST start until the BIST ends,
+- while both buffers hold tiles that have not been read into the label banks, or while the free buffer still holds
+  the labels of a tile that is being streamed out.
+
+``STATUS.IN_FULL`` is 1 whenever the input is held for the last reason. A source may hold ``tvalid`` low between
+beats.
 
 Tiles are sent with an overlap of 16 pixels: for a frame, tile (i, j) starts at pixel (48 i - 8, 48 j - 8), so the
-interiors of neighbouring tiles abut. The block treats every tile alone.
+interiors of neighbouring tiles abut. Pixels of a tile that lie outside the frame are sent as 0. The block treats
+every tile alone, and the interiors together form the filter of the whole frame, in which a node that reaches the
+frame border is removed or kept by its area and box alone (see the specification chapter, Tile edge and overlap).
 
 Output stream
 -------------
@@ -110,7 +131,8 @@ Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================================
 
 The reset value of ``ID`` holds the number of neighbour lanes in its low bits (0x4D544604 with four lanes).
-``STATUS.TILE_BUSY`` is 1 while any beat of a tile has been accepted whose last output beat has not been taken.
+``STATUS.TILE_BUSY`` is 1 from the acceptance of beat 0 of a tile until its last output beat has been taken or the
+tile has been discarded.
 ``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while no tile buffer can
 take a beat outside reset and BIST.
 
@@ -124,21 +146,29 @@ out-level memory), bit 1 the 1024x32 group (the four label banks), bit 2 the two
 the 256x64 pending-node memory, bit 4 the 1024x64 group (the four node banks). ``PASS`` is 1 when the run ended with
 no fail flag. A new BIST start clears the register.
 
-Threshold and tiles
+Threshold of a tile
 ~~~~~~~~~~~~~~~~~~~
 
-The core copies ``THRESHOLD`` when a tile starts its flood preparation (the first cycle in which the tile is read
-from its tile buffer into the label banks), and the tile is filtered with that copy. A write whose response has been
-sent before a tile has its first beat accepted applies to that tile. For a tile already accepted in part or whole,
-the old or the new value may apply (the order is free). A write never changes the threshold of a tile whose
-preparation has started.
+The core copies ``THRESHOLD`` in the core cycle in which beat 0 of a tile is accepted. The copy stays with the tile,
+one for each tile buffer, and the tile is filtered with it until its last node has closed. A written value enters
+``THRESHOLD`` at the rising edge of ``ctl_clk`` at which ``s_axil_bvalid`` rises. The copy takes the value that
+``THRESHOLD`` holds just before the edge of ``clk`` that accepts beat 0.
+
+- A write whose ``bvalid`` rose before that edge applies to the tile.
+- A write whose ``bvalid`` rises at that edge or later never applies to the tile. It applies to the next tile whose
+  beat 0 is accepted after it.
+- A control reset alone never changes the copy of a tile whose beat 0 has been accepted. Tiles whose beat 0 is
+  accepted after the reset use the reset value 0 until ``THRESHOLD`` is written. Beat 0 is not accepted while the
+  control domain is in reset.
+- A tile discarded by an early ``tlast`` keeps no copy. The next tile takes its own with its beat 0.
 
 Memory BIST
 ~~~~~~~~~~~
 
-Writing 1 to ``CTRL.BIST_START`` starts the BIST only when the core is idle: ``STATUS.TILE_BUSY`` is 0 and no beat
-is accepted in that core cycle. Otherwise the write is ignored and no BIST runs; the testbench sees
-``STATUS.BIST_BUSY`` stay 0. A start while the BIST runs is ignored. While the BIST runs, ``s_axis_tready`` is low.
+Writing 1 to ``CTRL.BIST_START`` starts the BIST only when no full or partial tile is in the block and no beat is
+accepted in the core cycle of the start. ``STATUS.TILE_BUSY`` shows the first condition, since it counts a tile
+from its beat 0. Otherwise the write is ignored, no BIST runs and ``STATUS.BIST_BUSY`` stays 0. A start while the
+BIST runs is ignored. ``s_axis_tready`` is low from the core cycle after the accepted start until the BIST ends.
 The BIST runs March C- on every macro, one group of like macros at a time, through the macros' BIST ports, and
 overwrites their contents. It takes at most 40,000 core cycles. At its end ``BIST_RESULT`` is updated,
 ``IRQ_STATUS.BIST_DONE`` is set and the input stream opens again.
@@ -150,8 +180,11 @@ Meeting requests
   the write.
 - A write address and write data may arrive in either order or together. Read and write channels are independent;
   one read and one write can be in progress at once.
-- A ``THRESHOLD`` write during a tile: see Threshold and tiles.
-- A ``CTRL.BIST_START`` write during a tile: ignored.
+- A ``THRESHOLD`` write and beat 0 of a tile: see Threshold of a tile.
+- A ``CTRL.BIST_START`` write during a tile, or in the core cycle in which beat 0 is accepted: the beat is taken
+  and the write is ignored.
+- Beat 0 of a tile offered while the control domain is in reset: it waits, with ``s_axis_tready`` low, until the
+  synchronized release of ``ctl_rst_n``.
 - An ``IRQ_STATUS`` clear and a new event of the same bit in one cycle: the bit stays 1.
 - A stream beat offered in the cycle in which a reset ends: the block does not accept it until ``s_axis_tready``
   is high, which happens at the earliest in the second core cycle after the synchronized release.
@@ -159,8 +192,12 @@ Meeting requests
 Resets
 ------
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous. Each is asserted asynchronously and released inside the block through
-a two-stage synchronizer on its own clock.
+``rst_n`` and ``ctl_rst_n`` are asynchronous. Inside the block each passes through a two-stage synchronizer on its
+own clock, so it both asserts and releases at a rising edge of that clock. The synchronized reset changes at the
+second rising edge after the port changes, or at the third when the port changes close to an edge. Ports and
+registers of the domain reach their reset values at that edge, and the registers that the other domain reads (see
+the specification chapter, Resets) one edge later. Until then the domain runs on, so a transfer can still complete
+in the cycles between the fall of the port and the synchronized assertion.
 
 ===============  =========================  ==================================================================
 Reset            Minimum low time           Effect
@@ -171,15 +208,17 @@ Reset            Minimum low time           Effect
                                             once the reset has been low for its minimum time.
                                             Control registers keep their values.
 ``ctl_rst_n``    80 ns (4 control cycles)   Control registers return to their reset values, the AXI4-Lite ready
-                                            and valid outputs are low, ``irq`` is low. The core goes on with the
-                                            tiles in flight; tiles that start after the reset use the reset
-                                            threshold 0.
+                                            and valid outputs are low, ``irq`` is low, and the input stream takes
+                                            no beat 0. The core goes on with the tiles in flight, each with its
+                                            own threshold copy.
 Both             80 ns                      Everything returns to its reset state.
 ===============  =========================  ==================================================================
 
-The minimum lengths cover the two synchronizer stages and one more edge for registers that are cleared on a clock
-edge. The first access after a reset may come in the first cycle after the port's ready output rises. A reset of one
-domain alone never changes a register of the other domain between clock edges.
+The minimum lengths cover the two synchronizer stages, one edge for a change close to an edge, and one more edge for
+the registers that are cleared on a clock edge, so every output has its reset value before the port rises. The first
+access after a reset may come in the first cycle after the port's ready output rises. No register of a domain
+changes between the rising edges of its clock, so a reset of one domain alone never makes the other domain sample a
+changing value.
 
 Test
 ----

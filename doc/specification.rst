@@ -49,12 +49,20 @@ Neighbouring tiles overlap by 16 pixels, and their interiors abut. For an interi
 - *C* touches the tile edge. It is kept in the tile. *C'* contains *C*, so it reaches from *p* to the edge pixel,
   which spans at least 9 pixels in x or in y. Its box exceeds the 8-pixel limit and it is kept in the image too.
 - *C* does not touch the tile edge. All 4-neighbours of its pixels lie inside the tile, and those outside *C* are
-  darker than *h*. *C* is then a whole component of the image, *C'* equals *C*, and area, box and edge contact are
-  the same in both. The decision is the same.
+  darker than *h*. *C* is then a whole component of the image, *C'* equals *C*, and area and box are the same in
+  both. Neither is kept for touching an edge, so the decision is the same.
 
 The keep decision therefore agrees at every level, and every interior pixel is filtered exactly as in the whole
 image. This holds because the box limit (8 pixels) does not exceed the margin between the interior and the edge
 (8 pixels). A larger box limit would need a larger overlap.
+
+The whole image is the frame, filtered by the same rule except that its border keeps no node. A node that reaches
+the frame border is removed or kept by its area and box alone. The tiles along the border hold pixels outside the
+frame, which the source sends as 0. At every level *h* >= 1 these pixels are darker than *h* and belong to no
+component, so both cases above hold as they stand. At level 0 the component is the whole tile, which touches the edge
+and is kept, as the whole frame is. Repeating the border pixels outward instead would break the second case. With a
+background of 50, one pixel of 200 at (0, 100) and a threshold of 10, the frame removes the pixel, but its tile would
+hold a row of nine pixels of 200 that reaches the tile edge and is kept.
 
 Block structure
 ---------------
@@ -81,11 +89,11 @@ Block structure
      -
    * - ``axis_in``
      - ``clk_in``
-     - Input skid buffer, tile buffer fill, darkest pixel of each tile
+     - Input skid buffer, beat count, tile buffer fill, darkest pixel and threshold copy of each tile
      - TB0, TB1
    * - ``tile_init``
      - ``clk_init``
-     - Copies a tile from its buffer into the label banks, latches the threshold and seed
+     - Copies a tile from its buffer into the label banks, takes the tile's threshold copy and seed
      -
    * - ``label_xbar``
      - ``clk_flood``
@@ -127,7 +135,7 @@ Block structure
      - ``clk_root``
      - Macro wrappers with the read data register
      -
-   * - ``clock_gate``, ``clock_mux``, ``reset_sync``, ``reset_sync_edge``
+   * - ``clock_gate``, ``clock_mux``, ``reset_sync``
      -
      - Cell wrappers
      -
@@ -169,10 +177,18 @@ the sum of init, flood and walk.
      - tile buffer (read), RL (read)
      - 2,304, during init and flood of the next tile
 
+During the load, ``axis_in`` numbers the accepted beats and writes beat *w* of the tile to word *w* of the free
+buffer. With beat 0 it copies ``THRESHOLD``, and the copy goes with the beat through the input register into a
+register beside the buffer, one for each buffer. The copy of a buffer is replaced only when beat 0 of the next tile
+is written there, which needs the buffer free, so the tile before has long been flooded. A ``tlast`` before beat 511
+sets the beat count back to 0 without changing buffers, and the next tile overwrites the partial one in place. The
+discarded tile never completes the seed search or enters the tile sequencer's queue, and the tile sequencer takes
+it off the tile count of ``STATUS.TILE_BUSY`` in the cycle of its last beat.
+
 Init reads the tile from its buffer and writes each pixel's gray level into its label bank with the state
 unvisited. The darkest pixel of the tile, first in raster order among equals, was found by ``axis_in`` during the
-load and is the seed of the flood. Init also copies the threshold from ``THRESHOLD`` (see the Interface chapter for
-when a write takes effect), and the flood latches this copy at its start.
+load and is the seed of the flood. Init also takes the buffer's threshold copy, and the flood latches it at its
+start. When a ``THRESHOLD`` write applies to a tile is given in the Interface chapter (Threshold of a tile).
 
 During the walk, ``axis_out`` copies the 2,304 interior labels from the label banks into the tile buffer that init
 has just emptied. Once the walk and the copy have both finished, the stream starts. It reads the labels back from
@@ -412,9 +428,9 @@ node is created there, taking the closing node's area and box. The parent level 
 the saved context restored or the top of its stack read from HQ.
 
 At the close, the keep decision is made with the area, box and threshold of the closing node. The threshold is
-the value latched when the flood started, so a write to ``THRESHOLD`` during a flood has no effect on it. A record
-with label, level, parent level and kept bit is then written to the node banks at the address given by the closing
-order.
+the tile's own copy, latched when the flood started, so a write to ``THRESHOLD`` after beat 0 has no effect on it.
+A record with label, level, parent level and kept bit is then written to the node banks at the address given by
+the closing order.
 
 Labels are given in creation order. A node is created when the first pixel leaves at a level with no pending
 node, or at a close when the parent level has none. Every node holds at least one pixel of its own level, so a tile
@@ -695,9 +711,10 @@ inputs would keep 1 ns of their 11 ns inside the block, and timing would still r
 constraints cannot see the phase. Every testbench run therefore checks at the ports that the AXI4-Lite outputs and
 ``irq`` change only with the master's 50 MHz edge.
 
-``clk`` and ``ctl_clk`` are synchronous, and every path between them is timed. The core reads ``THRESHOLD`` from
-``ctl_regs`` and ``ctl_regs`` reads the status of the tile sequencer without synchronizers. Events for
-``IRQ_STATUS`` are held in the core until a cycle with ``ctl_clken``, so ``ctl_regs`` samples each of them once.
+``clk`` and ``ctl_clk`` are synchronous, and every path between them is timed. ``axis_in`` copies ``THRESHOLD``
+from ``ctl_regs`` and reads the synchronized control reset, and ``ctl_regs`` reads the status of the tile sequencer,
+all without synchronizers. Events for ``IRQ_STATUS`` are held in the core until a cycle with ``ctl_clken``, so
+``ctl_regs`` samples each of them once.
 
 Synthesis adds register-enable clock gates below the unit gates, also ``sg13g2_slgcp_1``, for every enable group
 of four or more registers. A netlist step then connects the test enable of every clock gate, from RTL or synthesis,
@@ -710,28 +727,41 @@ lanes).
 Resets
 ------
 
-The port view of both resets, with their minimum lengths, is in the Interface chapter. Inside, each reset feeds
-two synchronizers on its own domain's clock (``clk_root`` for ``rst_n``, ``ctl_clk`` for ``ctl_rst_n``).
+The port view of both resets, with their minimum lengths, is in the Interface chapter. Inside, each reset port
+passes through one ``reset_sync`` on its own domain's clock (``clk_root`` for ``rst_n``, ``ctl_clk`` for
+``ctl_rst_n``). It is two flops without a clear, so the synchronized reset asserts and releases only at a rising
+edge of that clock. One synchronizer serves the whole domain, because two synchronizers of one port can resolve in
+different cycles and let parts of a domain leave reset apart.
+
+Every register of a domain, except the two synchronizer flops, takes the synchronized reset of its domain, in one of
+two ways.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 36 40
+   :widths: 30 30 40
 
-   * - Synchronizer
-     - Behaviour
-     - Registers reset
-   * - ``reset_sync``
-     - two flops, asserted asynchronously, released at the second edge
-     - control registers of its domain, except those below, as an asynchronous reset
-   * - ``reset_sync_edge``
-     - two flops without reset, asserted and released at the second edge
-     - registers that the other domain reads, as a synchronous reset
+   * - Registers
+     - Reset
+     - Change
+   * - registers that the other domain reads: ``THRESHOLD`` and the BIST request in ``ctl_regs``, the status,
+       counters, BIST result and event flags of the tile sequencer
+     - synchronous
+     - at the edge after the synchronized assertion
+   * - all others
+     - asynchronous clear pin
+     - just after the edge of the synchronized assertion, like any register output
 
-The registers that the other domain reads are ``THRESHOLD`` and the BIST request in ``ctl_regs``, and the status,
-counters, BIST result and event flags of the tile sequencer. A reset of one domain alone must never change these
-between clock edges, because the other domain can sample them at any edge of ``clk``. Clearing them only on their
-own clock edge keeps them stable and timed. In ``test_mode`` both synchronizers pass the reset port straight
-through.
+No register therefore changes between the rising edges of its clock, and a reset of one domain alone never makes the
+other domain sample a changing value. The clear pins are driven from a register of the same clock, so their recovery
+and removal checks are timed like other paths. The core also reads the synchronized control reset, to hold beat 0 of
+a tile while the control domain is in reset (``axis_in`` gates ``s_axis_tready`` with it and a register that marks
+the next beat as beat 0).
+
+While the core reset is asserted, the tile sequencer holds every unit clock enable high, so that every gated unit
+sees clock edges during the reset. The clear pins do not need them, but a simulation that starts with the
+synchronized reset already low sees no falling edge on it, and the registers of a unit with its clock stopped would
+keep their random start values. In ``test_mode`` the synchronizers are bypassed and each reset port drives its
+domain directly.
 
 Test
 ----
@@ -809,9 +839,10 @@ The elements, over N words, are:
 
 One operation takes one cycle, so a group takes 10 N cycles and the whole run 33,280 cycles plus a few for the
 pipeline, within the 40,000 given in the Interface chapter. The tile sequencer
-starts the BIST only in a ``ctl_clken`` cycle in which no tile is anywhere in the block (no buffer held, no load,
-no phase running, no stream, no beat accepted). A start request at any other time is dropped, which settles the
-outcome of a BIST start during a tile. The input stream is closed from the start until the BIST ends.
+starts the BIST only in a ``ctl_clken`` cycle in which no tile is anywhere in the block (no buffer held, no load
+under way from beat 0 on, no phase running, no stream, and no beat accepted in that cycle). A start request at any
+other time is dropped, which settles the outcome of a BIST start during a tile. The start clears the ready register
+of the input, so the input stream is closed from the next cycle until the BIST ends.
 
 Floorplan
 ---------
