@@ -7,7 +7,7 @@ import numpy as np
 from model import cases
 from model.direct import direct_filter, direct_tree
 from model.flood import flood
-from model.frame import MARGIN, filter_frame, pad_frame
+from model.frame import filter_frame, pad_frame
 from model.hexfile import INTERIOR, read_interiors, read_tiles, read_words
 from model.images import inspection_frame
 
@@ -87,18 +87,31 @@ def check_layouts():
     return not errors
 
 
+def border_defect():
+    # one bright pixel on the left border, removed in the frame and so in its tile too
+    frame = np.full((160, 208), 50, dtype=np.uint8)
+    frame[100, 0] = 200
+    return frame
+
+
 def check_frames():
     failures = 0
-    frames = [(208, 160, 2, threshold) for threshold in (0, 5, 24, 60, 8191)]
-    frames += [(150, 100, 3, 24), (640, 480, cases.WORKLOAD_SEED, cases.WORKLOAD_THRESHOLD)]
-    for width, height, seed, threshold in frames:
-        padded = pad_frame(inspection_frame(width, height, seed))
-        tiled = filter_frame(padded, threshold)
-        whole = direct_filter(padded, threshold)[MARGIN:-MARGIN, MARGIN:-MARGIN]
+    frames = [(f"seed 2, threshold {threshold}", inspection_frame(208, 160, 2), threshold)
+              for threshold in (0, 5, 24, 60, 8191)]
+    frames += [("seed 3, threshold 24", inspection_frame(150, 100, 3), 24),
+               (f"seed {cases.WORKLOAD_SEED}, threshold {cases.WORKLOAD_THRESHOLD}",
+                inspection_frame(640, 480, cases.WORKLOAD_SEED), cases.WORKLOAD_THRESHOLD),
+               ("defect of 200 at (0, 100) on 50, threshold 10", border_defect(), 10)]
+    for title, frame, threshold in frames:
+        height, width = frame.shape
+        tiled = filter_frame(pad_frame(frame), threshold)[:height, :width]
+        whole = direct_filter(frame, threshold, edge=False)
         wrong = int((tiled != whole).sum())
-        print(f"  frame {width} x {height} seed {seed} threshold {threshold}: "
-              f"{tiled.size} interior pixels, {wrong} differ")
+        print(f"  frame {width} x {height}, {title}: {tiled.size} pixels, {wrong} differ")
         failures += wrong > 0
+    if filter_frame(pad_frame(border_defect()), 10)[100, 0] != 50:
+        print("  the border defect is kept")
+        failures += 1
     print(f"tiled frames against the whole-frame direct filter: {len(frames)} frames, {failures} failing")
     return failures == 0
 

@@ -34,7 +34,7 @@ def components(mask):
     return result
 
 
-def level_sets(image, threshold):
+def level_sets(image, threshold, edge=True):
     height, width = image.shape
     y, x = np.mgrid[0:height, 0:width]
     for level in np.unique(image):
@@ -54,14 +54,16 @@ def level_sets(image, threshold):
         np.maximum.at(ymax, inside, y[mask])
 
         touches = (xmin == 0) | (xmax == width - 1) | (ymin == 0) | (ymax == height - 1)
+        touches &= edge
         small_box = (xmax - xmin + 1 <= BOX_LIMIT) & (ymax - ymin + 1 <= BOX_LIMIT)
         kept = ~((area < threshold) & small_box & ~touches)
         yield int(level), mask, component, kept
 
 
-def direct_filter(image, threshold):
+def direct_filter(image, threshold, edge=True):
+    # edge=False filters a whole frame, whose border keeps no node
     output = np.zeros_like(image)
-    for level, mask, component, kept in level_sets(image, threshold):
+    for level, mask, component, kept in level_sets(image, threshold, edge):
         output[mask & kept[np.maximum(component, 0)]] = level
     return output
 

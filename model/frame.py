@@ -8,12 +8,13 @@ MARGIN = 8
 
 
 def pad_frame(frame):
-    # the stream source repeats the border pixels out to whole tiles
+    # Pixels outside the frame are sent as 0. Repeating the border instead would stretch a bright
+    # border pixel out to the tile edge and keep it.
     height, width = frame.shape
     rows = -(-height // STEP)
     columns = -(-width // STEP)
     return np.pad(frame, ((MARGIN, rows * STEP + MARGIN - height), (MARGIN, columns * STEP + MARGIN - width)),
-                  mode="edge")
+                  mode="constant", constant_values=0)
 
 
 def frame_tiles(padded):
