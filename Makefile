@@ -12,9 +12,9 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early views signoff ci clean
+        flow-checks early utilization own-checks signoff ci clean
 
-all: views
+all: signoff
 
 # model and test data
 cases:
@@ -33,7 +33,7 @@ bench:
 	signoff run signoff/mtf.toml --only lock,design,bench --out build/signoff/bench
 
 verify:
-	signoff run signoff/mtf.toml --only lock,design,bench,mutants --out build/signoff/verify -j 6
+	signoff run signoff/mtf.toml --only lock,design,bench,mutants,coverage --out build/signoff/verify -j 6
 
 # physical flow
 synth:
@@ -63,8 +63,49 @@ flow-checks: place
 
 early: flow-checks
 
+# outline at 52% of the synthesized cell and macro area
+utilization: synth
+	openroad -python -no_splash -exit flow/utilization.py $(RESULTS)/1_synth.odb
+
+# the project's own checks of the final netlist and layout, each run even when
+# another fails, and the figures of the targets that sign-off does not measure
+REPORTS = build/reports
+OWN_CHECKS = scan-shift reset-domains gated-flops reset-states clock-tree floorplan-final power-windows ir-drop
+
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+own-scan-shift:
+	$(PYTHON) flow/scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt
+
+own-reset-domains:
+	$(PYTHON) flow/check_reset_domains.py $(RESULTS)/6_final.v
+
+own-gated-flops:
+	$(PYTHON) flow/check_clock_gates.py $(RESULTS)/6_final.v
+
+own-reset-states:
+	$(PYTHON) tests/reset/run_reset_x.py
+
+own-clock-tree:
+	mkdir -p $(REPORTS)
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/clock_tree.txt \
+	  openroad -exit -no_init flow/clock_report.tcl
+	cat $(REPORTS)/clock_tree.txt
+
+own-floorplan-final:
+	openroad -python -exit flow/check_floorplan.py flow/config.mk $(RESULTS)/6_final.odb
+
+own-power-windows:
+	$(PYTHON) flow/power_windows.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
+
+own-ir-drop: own-power-windows
+	$(PYTHON) flow/ir_drop.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef
+
 signoff: final
-	signoff run signoff/mtf.toml
+	status=0; \
+	signoff run signoff/mtf.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks

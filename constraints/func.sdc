@@ -44,12 +44,11 @@ set_output_delay {*}$control -max 9.0 $control_outputs
 set_output_delay {*}$control -min 0.0 $control_outputs
 
 # resets
-# rst_n and ctl_rst_n are asynchronous, so their paths are bounded, not timed
-# against a clock. The bound also covers the asserting edge through the
-# synchronizers' clear pins to every register of the reset tree, and one core
-# cycle keeps that far inside the 40 ns minimum reset. The bound names the
-# capturing clocks, not the synchronizer pins, because scan insertion rebuilds
-# those flops after this file is read.
+# rst_n and ctl_rst_n are asynchronous and reach only the first stage of their
+# synchronizers, so their paths are bounded, not timed against a clock. Every
+# other register takes the synchronized reset, a timed recovery path. The bound
+# names the capturing clocks, not the synchronizer pins, because scan insertion
+# rebuilds those flops after this file is read.
 set reset_ports [get_ports {rst_n ctl_rst_n}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_ports -to [get_clocks {clk ctl_clk}]
 set_false_path -hold -from $reset_ports -to [get_clocks {clk ctl_clk}]

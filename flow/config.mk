@@ -62,5 +62,18 @@ export GPL_TIMING_DRIVEN ?= 0
 # length only.
 export GPL_ROUTABILITY_DRIVEN ?= 0
 
+# clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -distance_between_buffers 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MTF_FLOW)/cts_constraints.tcl
+
+# filler without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # supply pins of the cells that repair adds after the grid
 export POST_DETAIL_PLACE_TCL = $(MTF_FLOW)/connect_supply.tcl
+
+# The clock enable ctl_clken gates the clock ahead of the generated clock, so
+# report_checks -from on its paths never ends in the stage reports.
+export SKIP_REPORT_METRICS = 1

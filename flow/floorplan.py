@@ -379,4 +379,5 @@ def main():
         print(f"floorplan: feed {net} TopMetal1 {x:.3f} {y:.3f}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,147 @@
+# Clock insertion delay and skew by region of the L, SRAM clock pins against
+# their read-data registers, and the unit clock gates' distance from the root.
+# DATABASE, CORNER (slow or fast) and optionally SPEF and REPORT come from the
+# environment.
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+read_db $::env(DATABASE)
+read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+foreach lib [glob $lib_dir/sg13g2_sram/lib/*_$corner_name.lib] {
+    read_liberty $lib
+}
+read_sdc [file dirname [info script]]/../constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+report_checks -path_delay max -group_path_count 1 > /dev/null
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set half_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set half_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+proc region {x y} {
+    upvar half_x half_x half_y half_y
+    if {$y >= $half_y} {
+        return top_left
+    }
+    return [expr {$x < $half_x ? "bottom_left" : "bottom_right"}]
+}
+
+proc centre {inst} {
+    upvar dbu dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc escape {name} {
+    return [string map {[ \[ ] \]} $name]
+}
+
+proc stats {values} {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list [llength $values] $low $high $mean]
+}
+
+if {[info exists ::env(REPORT)]} {
+    set out [open $::env(REPORT) w]
+} else {
+    set out stdout
+}
+puts $out "database $::env(DATABASE), corner $corner"
+
+# register sinks
+set arrivals [dict create]
+set by_name [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {![string match "sg13g2_*df*" [$master getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set pin [get_pins [escape $name]/CLK]
+    set kind flop
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival == "" || $arrival > 1e10 || $arrival < -1e10} {
+        continue
+    }
+    lassign [centre $inst] x y
+    dict lappend arrivals [list $kind [region $x $y]] $arrival
+    dict set by_name $name $arrival
+}
+
+puts $out "\nflop clock arrival (ns) by region: count, min, max, mean, skew"
+set all {}
+foreach key [lsort [dict keys $arrivals]] {
+    lassign $key kind where
+    if {$kind != "flop"} {
+        continue
+    }
+    set values [dict get $arrivals $key]
+    lappend all {*}$values
+    lassign [stats $values] count low high mean
+    puts $out [format "  %-13s %6d  %6.3f  %6.3f  %6.3f  %6.3f" $where $count $low $high $mean [expr {$high - $low}]]
+}
+lassign [stats $all] count low high mean
+puts $out [format "  %-13s %6d  %6.3f  %6.3f  %6.3f  %6.3f" all $count $low $high $mean [expr {$high - $low}]]
+
+# macro clock pins against their read-data registers
+puts $out "\nSRAM clock pin against its read-data registers (ns): pin, registers' mean, difference"
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set wrapper [lindex [split $name .] 0]
+    set pin [get_pins [escape $name]/A_CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    set captures {}
+    dict for {flop value} $by_name {
+        if {[string match "$wrapper.rdata*" $flop] || [string match "$wrapper.?_rdata*" $flop]} {
+            lappend captures $value
+        }
+    }
+    if {$captures == {}} {
+        puts $out "  $name: no read-data registers found"
+        continue
+    }
+    lassign [stats $captures] count low high mean
+    lassign [centre $inst] x y
+    puts $out [format "  %-34s %-12s %6.3f  %6.3f  %+6.3f  (%d registers, %.3f to %.3f)" \
+        $name [region $x $y] $arrival $mean [expr {$arrival - $mean}] $count $low $high]
+}
+
+# unit clock gates
+set root [$block findInst u_clock_reset.u_clock_mux.u_cell]
+if {$root == "NULL"} {
+    puts $out "\nclock mux u_clock_reset.u_clock_mux.u_cell not found"
+    exit 1
+}
+lassign [centre $root] root_x root_y
+puts $out [format "\nclock mux at (%.1f, %.1f)\nunit clock gates: distance from the mux (um), clock arrival at the gate (ns)" $root_x $root_y]
+foreach inst [$block getInsts] {
+    if {![string match "*_gate.u_cell" [$inst getName]]} {
+        continue
+    }
+    lassign [centre $inst] x y
+    set arrival [get_property [get_pins [escape [$inst getName]]/CLK] arrival_max_rise]
+    puts $out [format "  %-36s %7.1f  %6.3f" [$inst getName] [expr {abs($x - $root_x) + abs($y - $root_y)}] $arrival]
+}
+
+if {$out != "stdout"} {
+    close $out
+}
