@@ -44,7 +44,9 @@
       "+test=backpressure +seed=1",
       "+test=bist",
       "+test=directed",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=threshold +seed=1",
+      "+test=framing +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
