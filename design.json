@@ -6,7 +6,6 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
-    "rtl/reset_sync_edge.sv",
     "rtl/clock_reset.sv",
     "rtl/tile_sequencer.sv",
     "rtl/axis_in.sv",
