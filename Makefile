@@ -57,6 +57,7 @@ final:
 # floorplan, scan and constraint checks on the placed database
 flow-checks: place
 	$(PYTHON) flow/check_clock_gates.py $(RESULTS)/1_2_yosys.v
+	$(PYTHON) flow/check_reset_domains.py $(RESULTS)/1_2_yosys.v
 	openroad -python -exit flow/check_floorplan.py flow/config.mk $(RESULTS)/3_place.odb
 	DATABASE=$(RESULTS)/3_place.odb openroad -exit -no_init flow/check_supply.tcl
 	signoff run signoff/mtf.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
