@@ -34,9 +34,10 @@ export HOLD_SLACK_MARGIN ?= 0.05
 export SETUP_SLACK_MARGIN ?= 0.0
 
 # floorplan
-# Cell area in um2 that sizes the outline, or "measured" for the synthesized
-# netlist's own figure. The outline is frozen with the RTL.
-export FLOORPLAN_CELL_AREA ?= 550000
+# Cell area in um2 that sizes the outline: the synthesized cells of the frozen
+# RTL, flops counted as their scan twins (flow/utilization.py), so that 52% of
+# the cell and macro area fixes the L.
+export FLOORPLAN_CELL_AREA ?= 516333
 export FLOORPLAN_UTILIZATION = 0.52
 export PRE_FLOORPLAN_TCL = $(MTF_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(MTF_FLOW)/tracks.tcl

@@ -34,7 +34,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, released through two-stage synchronizers"
+reason = "asynchronous reset inputs, asserted and released through two-stage synchronizers without a clear"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -56,5 +56,5 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-sources.VDD = [["TopMetal1", 350.28, 842.94], ["TopMetal1", 1055.88, 842.94], ["TopMetal1", 1761.48, 842.94], ["TopMetal1", 2467.08, 842.94], ["TopMetal1", 3122.28, 842.94]]
-sources.VSS = [["TopMetal1", 325.08, 842.94], ["TopMetal1", 1030.68, 842.94], ["TopMetal1", 1736.28, 842.94], ["TopMetal1", 2441.88, 842.94], ["TopMetal1", 3147.48, 842.94]]
+sources.VDD = [["TopMetal1", 350.28, 835.38], ["TopMetal1", 1055.88, 835.38], ["TopMetal1", 1761.48, 835.38], ["TopMetal1", 2467.08, 835.38], ["TopMetal1", 3122.28, 835.38]]
+sources.VSS = [["TopMetal1", 325.08, 835.38], ["TopMetal1", 1030.68, 835.38], ["TopMetal1", 1736.28, 835.38], ["TopMetal1", 2441.88, 835.38], ["TopMetal1", 3147.48, 835.38]]
