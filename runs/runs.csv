@@ -13,3 +13,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 005-r005-route,2026-12-22,route,-0.536,,-3.841,0,0,54.62,42121,tree with the scan run's trial settings; detailed route 0 violations and 0 antenna violations; nothing on TopMetal2
 007-r005-feeds,2026-12-22,route,,,,,,,,static drop estimate on r005 at 0.02 toggles per ns (119 mW): worst 9.49 mV with feeds at y 529.2 and 6.69 mV at y 842.94; NB2 at the top of the short leg
 008-ci-a3a15da,2026-12-22,place,0.78,0.00,,,,52.37,36128,.ci/run on a clean clone of a3a15da; slow corner with placement parasitics and ideal clocks; worst u_lb2 A_MEN; 8 chains of 490
+009-t1,2026-12-23,cts,,,-2.936,,,,,tree with -no_insertion_delay and the root cells fixed at the bottom edge; flop skew 3.917 ns; 2932 hold buffers; hold figure from the repair log
+009-t3,2026-12-23,cts,-0.17,-0.18,-0.33,,,,,builder balancing with the ctl gate moved onto the matching ungated net; flop skew 0.566 ns; SRAM pins +0.01 to +0.22 ns; 144 hold buffers; func slow setup and shift slow hold with placement parasitics
