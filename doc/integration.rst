@@ -8,8 +8,7 @@ Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. The figures rest on the estimated cell area and are fixed at RTL freeze (Floorplan, Outline in the
-specification).
+cluster. The figures are those of the frozen RTL (Floorplan, Outline in the specification).
 
 .. list-table::
    :header-rows: 1
@@ -18,13 +17,13 @@ specification).
    * - Item
      - Value
    * - bounding rectangle
-     - 3,496.32 x 2,109.24 um
+     - 3,496.32 x 2,086.56 um
    * - notch (top-right quarter)
-     - 1,748.16 x 1,054.62 um
+     - 1,748.16 x 1,043.28 um
    * - area of the L
-     - 5.5309 mm2
+     - 5.4715 mm2
    * - vertices, counterclockwise from the origin (um)
-     - (0, 0), (3496.32, 0), (3496.32, 1054.62), (1748.16, 1054.62), (1748.16, 2109.24), (0, 2109.24)
+     - (0, 0), (3496.32, 0), (3496.32, 1043.28), (1748.16, 1043.28), (1748.16, 2086.56), (0, 2086.56)
 
 The abstract is the L itself. The notch holds no obstruction, pin or supply of the block, so the cluster can be
 placed right up to the two inner edges. The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid,
@@ -143,10 +142,10 @@ tap positions are given by the supply pins in the LEF abstract. For the outline 
      - y (um)
    * - VDD
      - 350.28, 1055.88, 1761.48, 2467.08, 3122.28
-     - 529.2
+     - 835.38
    * - VSS
      - 325.08, 1030.68, 1736.28, 2441.88, 3147.48
-     - 529.2
+     - 835.38
 
 The block's static drop limit is 24 mV per rail at 1.25 times full-load power, counted from the taps, which is
 1.6% of 1.2 V at full load. The chip's drop down to the taps adds to it and must be budgeted at chip level. Full

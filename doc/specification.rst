@@ -853,7 +853,8 @@ Outline
 The die is an L, drawn as a six-point polygon so that the abstract is the L itself. The SoC's control processor
 cluster takes the top-right quarter of the bounding rectangle. Utilization, macros and cells together, is 52%
 over the core of the L. The floorplan generator (``flow/floorplan.py``) computes the outline from these rules
-and the synthesized netlist, so the figures below are its result for the estimated cell area.
+and the synthesized cell area, which ``flow/utilization.py`` prints (``make utilization``). The figures below
+are those of the frozen RTL, and the outline is fixed with it.
 
 .. list-table::
    :header-rows: 1
@@ -863,24 +864,22 @@ and the synthesized netlist, so the figures below are its result for the estimat
      - Value
    * - 13 macros (LEF sizes of the kit)
      - 2.2563 mm2
-   * - standard cells (estimate, replaced at RTL freeze by the synthesized area)
-     - 0.55 mm2
-   * - core of the L at 52%
-     - 5.3967 mm2
+   * - standard cells, synthesized, flops counted as their scan twins
+     - 0.5163 mm2 (516,333 um2)
    * - widest macro row (LB, LB, PN with two 40 um channels)
      - 1,697.76 um
    * - core margin, left and right edges (21 sites)
      - 10.08 um
    * - core margin, top and bottom edges (3 rows)
      - 11.34 um
-   * - quarter
-     - 1,748.16 x 1,054.62 um
+   * - quarter (the notch)
+     - 1,748.16 x 1,043.28 um
    * - bounding rectangle
-     - 3,496.32 x 2,109.24 um
+     - 3,496.32 x 2,086.56 um (7,295,281.5 um2)
    * - die of the L
-     - 5.5309 mm2
+     - 5.4715 mm2
    * - core of the L
-     - 5.4096 mm2 (51.9%)
+     - 5.3506 mm2 (51.82%)
 
 The macro area is the sum of the LEF sizes, three 512x64 macros of 150,102 um2, four 1024x32 of 140,183 um2,
 one two-port 256x32 of 96,267 um2, one 256x64 of 93,181 um2 and four 1024x64 of 263,946 um2. The quarter width
@@ -888,12 +887,10 @@ holds the lower row of the corner quarter, 2 x 416.64 + 784.48 + 2 x 40 = 1,697.
 and a 40 um channel to the long leg's right quarter. This is 1,747.84 um, rounded up to a whole site.
 
 With quarter width *Q*, quarter height *H* and core margins *mx* and *my*, the core of the L is
-(2 *Q* - 2 *mx*)(*H* - 2 *my*) + (*Q* - 2 *mx*) *H*. Setting it to 5.3967 mm2 gives *H* = 1,052.14 um, rounded up
-to a whole row. The margins are taken on every edge of the L, the notch edges included. At RTL freeze the
-synthesized cell area replaces the estimate (``FLOORPLAN_CELL_AREA=measured``), and the outline then joins the
-locked limits. The first synthesis at four lanes gave 0.503 mm2 of standard cells before scan insertion (run
-record Cell count against the number of lanes), and scan flops, clock tree and repair are expected to bring the
-placed area near 0.6 mm2, which would raise utilization to about 53%.
+(2 *Q* - 2 *mx*)(*H* - 2 *my*) + (*Q* - 2 *mx*) *H*. Setting it to (2.2563 + 0.5163) / 0.52 = 5.3319 mm2 gives
+*H* = 1,039.8 um, rounded up to a whole row (1,043.28 um), which leaves utilization at 51.82%. The margins are
+taken on every edge of the L, the notch edges included. Scan flops are already counted in the cell area; the
+clock tree, hold buffers and timing repair come on top of it in the placed and routed block.
 
 Regions
 ~~~~~~~
@@ -1091,3 +1088,31 @@ Power
 The idle target rests on the unit gates. With no tile, only ``clk_in`` (while ``s_axis_tvalid`` is high),
 ``ctl_clk``, the root, the tile sequencer and the wrapper read-valid flops toggle. Every macro has ``MEN`` low when
 it is not accessed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e344da8, and the outline of Floorplan, Outline is the one that its synthesized area
+gives. The last changes before the freeze and their reasons were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - one synchronizer per reset domain, with no clear, for every register of the domain
+     - design review row 11 (a register of one domain sampled a value being cleared by the other domain's
+       reset), and the reset-domain check of the netlist
+   * - threshold copied with beat 0 of each tile and kept per tile buffer, no beat 0 during a control reset
+     - design review row 12
+   * - early ``tlast`` discards the partial tile
+     - design review row 14
+   * - selects, struct writes and implications rewritten in the label crossbar, level queue, flood controller
+       and pending nodes, logic unchanged
+     - Icarus 13 could not read them, so the four-state reset simulation could not run
+   * - edge-reset synchronizer removed
+     - no longer used
+
+A later change to ``rtl/`` needs a reason from a report, a review case or a failing test, and is recorded in
+the run table with that reason.

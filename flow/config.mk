@@ -69,6 +69,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTF_FLOW)/cts_constraints.tcl
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(MTF_FLOW)/global_route.tcl
+
 # filler without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
