@@ -111,7 +111,7 @@ part of the specification, and the last column names the test or run that covers
      - serious
      - The threshold is copied with beat 0, kept with the tile buffer and used until the tile's last node closes.
        Beat 0 waits while the control domain is in reset (Interface, Threshold of a tile).
-     - Bench runs ``registers`` and ``resets``.
+     - Bench runs ``threshold`` (tile loaded before a write or a control reset, first beat against the write response, resets racing a write) and ``resets``.
    * - 13
      - ``CTRL.BIST_START`` reaches the core in the same cycle as beat 0 of a tile. A start taken then would let the
        BIST overwrite the buffer that is loading.
@@ -127,7 +127,7 @@ part of the specification, and the last column names the test or run that covers
      - serious
      - A ``tlast`` before beat 511 discards the partial tile without output and sets ``FRAMING``, and the next beat
        is beat 0 (Interface, Input stream).
-     - Bench runs ``registers`` and ``resets``.
+     - Bench runs ``framing`` (core reset after 200 beats with a source that is not reset, ``tlast`` on other beats) and ``registers``.
    * - 15
      - A frame with a background of 50 and one pixel of 200 at (0, 100), threshold 10. With the border repeated out
        to the tile edge, the tile holds a row of nine pixels of 200 that touches its edge and is kept, while the

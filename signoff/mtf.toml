@@ -58,3 +58,9 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [["TopMetal1", 350.28, 835.38], ["TopMetal1", 1055.88, 835.38], ["TopMetal1", 1761.48, 835.38], ["TopMetal1", 2467.08, 835.38], ["TopMetal1", 3122.28, 835.38]]
 sources.VSS = [["TopMetal1", 325.08, 835.38], ["TopMetal1", 1030.68, 835.38], ["TopMetal1", 1736.28, 835.38], ["TopMetal1", 2441.88, 835.38], ["TopMetal1", 3147.48, 835.38]]
+
+# coverage
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? reset_in_n : second_stage"]
+reason = "the test_mode arm is the scan bypass: every functional run holds test_mode at 0, and the scan shift simulation of the final netlist drives it with test_mode at 1"
