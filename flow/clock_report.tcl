@@ -5,11 +5,12 @@
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 read_db $::env(DATABASE)
 read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-foreach lib [glob $lib_dir/sg13g2_sram/lib/*_$corner_name.lib] {
+foreach lib [glob $lib_dir/sg13g2_sram/lib/*_$macro_corner.lib] {
     read_liberty $lib
 }
 read_sdc [file dirname [info script]]/../constraints/func.sdc
