@@ -75,6 +75,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(MTF_FLOW)/global_route.tcl
 # filler without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# final report on the polygon die
+export PRE_FINAL_REPORT_TCL = $(MTF_FLOW)/final_report.tcl
+
 # supply pins of the cells that repair adds after the grid
 export POST_DETAIL_PLACE_TCL = $(MTF_FLOW)/connect_supply.tcl
 
