@@ -64,3 +64,14 @@ sources.VSS = [["TopMetal1", 325.08, 835.38], ["TopMetal1", 1030.68, 835.38], ["
 module = "reset_sync"
 text = ["test_mode ? reset_in_n : second_stage"]
 reason = "the test_mode arm is the scan bypass: every functional run holds test_mode at 0, and the scan shift simulation of the final netlist drives it with test_mode at 1"
+
+# AXI4-Lite bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[19]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[25]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "every access completes with OKAY, and no register has a bit above 15 except the constant ID, whose zero bits read 0 at every address"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the widest writable register, THRESHOLD, has 13 bits, so write data above bit 12 and the strobes of bytes 2 and 3 are ignored as the interface specifies"

@@ -6,27 +6,29 @@ of the tile edge, and returns the filtered 48 x 48 interior on a second AXI4-Str
 `mtf`, in IHP SG13G2 at 100 MHz, with 13 SRAM macros, in an L-shaped outline that wraps around the SoC's control
 processor cluster.
 
-![Placed layout, run ci-a3a15da](runs/008-base-placement.png)
+![Routed layout, run 010](runs/010-routed.png)
 
-The design is not signed off. The RTL passes its testbench, and the block has been placed on the L floorplan
-with scan chains and clock gates. One trial run went on through the clock tree and detailed routing with no
-violation (runs/005-tree-and-router). The clock tree settings, GDS, power, drop and the whole sign-off run are the
-next work, and every open item is listed in `signoff/pending`.
+The design is not signed off. The RTL is frozen at commit e344da8, with the outline that 52% utilization of its
+synthesized cell and macro area gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the
+notch (specification, Floorplan and RTL freeze). A later RTL change needs a reason from a report, a review case
+or a failing test. The first full pass (runs/010-first-full-pass) reached GDS with no routing, antenna, LVS or
+drop violation, and misses setup and hold, slew and capacitance, clock-pin slew and the idle and half-rate power
+targets. Every open item is listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 10 ns, setup met | +0.78 ns setup slack at placement, ideal clocks | runs/008, ci-a3a15da |
+| Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -1.618 ns (func, slow); hold -0.254 ns (func), -0.308 ns (shift) | runs/010, sign-off |
 | Tile time, inspection images, 4 lanes | at most 21,000 cycles | 17,359 cycles | bench run `test=workload` |
-| Size | about 30,000 cells (60,000 at most) | 36,128 placed cells with scan and repair buffers | runs/008, ci-a3a15da |
-| Utilization over the L | 52% at RTL freeze | 51.91% of netlist cells, 52.37% with repair buffers | runs/008, ci-a3a15da |
-| Flops behind clock gates | at least 92% | 97.6% of synthesized flops | runs/001-cell-count |
-| Static IR drop at 1.25 x full load | 24 mV (1.6% at full load) | not measured yet | |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Power at half the tile rate | at most 60% of full load | not measured yet | |
-| Memory BIST in simulation | passes | passes on the RTL; netlist not run yet | bench run `test=bist` |
-| Scan shift in simulation | passes | not run yet | |
+| Size | about 30,000 cells (60,000 at most) | 39,561 routed cells without filler, 20,735 logic cells | runs/010, sign-off `size` |
+| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.38% placed, 54.98% with tree and repair buffers | `make utilization`, runs/010 |
+| Flops behind clock gates | at least 92% | 97.6% of the final netlist's flops | runs/010, `flow/check_clock_gates.py` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 7.19 mV, VSS 5.69 mV | runs/010, `flow/ir_drop.py` |
+| Idle standard-cell power | at most 15% of full load | 28.0% (7.22 mW against 25.76 mW of standard-cell power at full load) | runs/010, `flow/power_windows.py` |
+| Power at half the tile rate | at most 60% of full load | 61.2% (26.26 of 42.94 mW) | runs/010, `flow/power_windows.py` |
+| Memory BIST in simulation | passes | passes on the RTL, the synthesized and the final netlist | sign-off `bench`, `gatesim` |
+| Scan shift in simulation | passes | 8 chains of 494 to 495 flops, 0 wrong bits on the final netlist | runs/010, `flow/scan_shift.py` |
 
 ## Using it
 
@@ -37,12 +39,14 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what it uses, then runs `make ci` |
-| `make ci` | model check, bench and mutants on the RTL, the flow through placement and its checks |
+| `make ci` | model check, bench, mutants and coverage on the RTL, the flow through placement and its checks |
 | `make bench` | the self-checking testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make model-check` | the reference model against a direct definition, and the cases against their generator |
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
-| `make signoff` | the flow to GDS and the whole sign-off run |
+| `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
+| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 
@@ -60,16 +64,16 @@ Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
-The RTL's own bench results are those of the sign-off command (`make verify`): all nine runs pass, and the
-mutant check catches 27 of 30 drawn mutants over all modules and 14 of 20 in control logic. Four neighbour lanes
-are built; the cell counts for 2, 3 and 4 lanes lie within 3% of each other, and only 4 lanes meet the tile time
-(runs/001-cell-count).
+The RTL's own bench results are those of the sign-off command (`make verify`): all eleven runs pass, the
+mutant check catches 26 of 30 drawn mutants over all modules and 16 of 20 in control logic, and coverage is
+99.45% of lines and 99.13% of branches. Four neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie
+within 3% of each other, and only 4 lanes meet the tile time (runs/001-cell-count).
 
 ## Open items
 
-Open items stand in `signoff/pending`. The main ones are the clock tree settings (a trial tree clocked the control
-registers 3.8 ns late and missed hold in shift mode, runs/002-scan-trial), the first whole sign-off run, the power
-and drop figures, the project's own scan-shift, four-state reset and reset-domain checks, and the hand-off
-abstract: OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF must be
-written by the project (runs/005-tree-and-router). Icarus 13 does not yet read `rtl/label_xbar.sv` and
-`rtl/level_queue.sv`, which the four-state reset simulation needs.
+Open items stand in `signoff/pending`, each with its figure and cause. The main ones are timing closure (weak
+fanout buffer trees, and hold repair in the flow that reads a mixed-corner latency of `ctl_clk`), electrical
+rules, clock-pin slew, and idle and half-rate power, which the tree's balancing delay buffers ahead of the unit
+gates spoil (runs/010-first-full-pass). The hand-off views are not built yet: OpenROAD writes the bounding
+rectangle with obstructions over the notch, so the L-shaped LEF must be written by the project
+(runs/005-tree-and-router). No item of the sign-off command is listed as a fault of the command itself.
