@@ -3,7 +3,7 @@ First full pass to GDS and the whole sign-off run
 
 The frozen RTL (commit e344da8) went through the committed flow from synthesis to GDS on the frozen outline
 (``make final``, 8 threads, variant ``base``), and then through ``signoff run signoff/mtf.toml --record``
-(8 cores) and the project's own checks (``make own-checks``). The run is dirty on timing, electrical rules and
+(8 cores, started at 02:46) and the project's own checks (``make own-checks``). The run is dirty on timing, electrical rules and
 idle power. Every miss is listed in ``signoff/pending``.
 
 .. image:: 010-routed.png
@@ -65,6 +65,9 @@ slack          setup func slow -1.618 ns (137 endpoints); hold func -0.254 ns sl
 electrical     slew over at 75 pins (worst 4.144 ns, limit 2.507), capacitance at 59 (worst 526 fF,
                limit 300), fanout 16 at one clock buffer
 clocks         clock-pin slew at typical up to 326.5 ps on 35 pins, limit 150 ps
+drc            no marker in the back-end, front-end and well tables and in four of the six extra-rule
+               parts (``drc/*.lyrdb``); the other two extra-rule parts had not ended after two hours, so
+               the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``
 =============  ======================================================================================
 
 Causes, read from the reports:

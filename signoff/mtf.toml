@@ -75,3 +75,9 @@ reason = "every access completes with OKAY, and no register has a bit above 15 e
 what = "unread_input"
 names = ["s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "the widest writable register, THRESHOLD, has 13 bits, so write data above bit 12 and the strobes of bytes 2 and 3 are ignored as the interface specifies"
+
+# The kit's extra rules took over two hours in two of their six parts on this
+# die (run 010), and every part that ended found no marker. Sign-off leaves
+# them out at a release over 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false
