@@ -65,9 +65,9 @@ slack          setup func slow -1.618 ns (137 endpoints); hold func -0.254 ns sl
 electrical     slew over at 75 pins (worst 4.144 ns, limit 2.507), capacitance at 59 (worst 526 fF,
                limit 300), fanout 16 at one clock buffer
 clocks         clock-pin slew at typical up to 326.5 ps on 35 pins, limit 150 ps
-drc            no marker in the back-end, front-end and well tables and in four of the six extra-rule
-               parts (``drc/*.lyrdb``); the other two extra-rule parts had not ended after two hours, so
-               the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``
+drc            no marker in the back-end, front-end and well tables and in five of the six extra-rule
+               parts (``drc/*.lyrdb``, the fifth after 2 h 10 min); the sixth had not ended after
+               2 h 20 min, so the run gave no verdict, no ``report.json`` and no ``runs/signoff.csv``
 =============  ======================================================================================
 
 Causes, read from the reports:

@@ -15,4 +15,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 008-ci-a3a15da,2026-12-22,place,0.78,0.00,,,,52.37,36128,.ci/run on a clean clone of a3a15da; slow corner with placement parasitics and ideal clocks; worst u_lb2 A_MEN; 8 chains of 490
 009-t1,2026-12-23,cts,,,-2.936,,,,,tree with -no_insertion_delay and the root cells fixed at the bottom edge; flop skew 3.917 ns; 2932 hold buffers; hold figure from the repair log
 009-t3,2026-12-23,cts,-0.17,-0.18,-0.33,,,,,builder balancing with the ctl gate moved onto the matching ungated net; flop skew 0.566 ns; SRAM pins +0.01 to +0.22 ns; 144 hold buffers; func slow setup and shift slow hold with placement parasitics
-010,2026-12-23,final,-1.618,-103.9,-0.308,0,0,54.98,39561,frozen RTL e344da8 at the freeze outline; sign-off slow setup and worst hold over func and shift; router and antenna 0; KLayout deck 0 markers in the parts that ended (two extra-rule parts still running after 2 h); drop 7.19 mV at 1.25 x; idle 28.0%; half rate 61.2%
+010,2026-12-23,final,-1.618,-103.9,-0.308,0,0,54.98,39561,frozen RTL e344da8 at the freeze outline; sign-off slow setup and worst hold over func and shift; router and antenna 0; KLayout deck 0 markers in the parts that ended (one extra-rule part still running after 2 h 20 min); drop 7.19 mV at 1.25 x; idle 28.0%; half rate 61.2%
