@@ -16,12 +16,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 # clk and scan_clk never run together, since test_mode is static.
 set_clock_groups -physically_exclusive -group {clk ctl_clk} -group scan_clk
 
-# every port from the tester
-# The reset ports are left out, since their functional bound would take in
-# the tester's delay too, and test_mode, which selects the clock. Their shift
-# paths have the whole 40 ns cycle.
+# scan ports and outputs
+# The functional inputs are constant during shift, so only the scan ports get
+# a delay against scan_clk.
 set test [at_mean_arrival scan_clk]
-set test_inputs [concat $stream_inputs $control_inputs [get_ports {scan_en scan_in*}]]
+set test_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$test -max 10.0 -add_delay $test_inputs
 set_input_delay {*}$test -min 0.0 -add_delay $test_inputs
 set_output_delay {*}$test -max 10.0 -add_delay [all_outputs]

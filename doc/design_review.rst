@@ -137,8 +137,48 @@ part of the specification, and the last column names the test or run that covers
        overlap).
      - The model check (``make model-check``), which compares tiled frames, this one among them, with the filter
        of the whole frame.
+   * - 16
+     - A tile with one kept 10 x 10 square on a flat background has two nodes, so ``restore_walk`` reads NB twice
+       and is done, while the label copy reads LB for 576 cycles. If the walk enable ended with the walk's own
+       work, the label banks' gate would close after about six cycles of the copy, a read would leave its
+       read-valid flag stuck, and the rows of the square would be copied with the background's label.
+     - serious if the walk enable were so timed
+     - None needed in the RTL: the walk phase, and its enable, end only when both the walk and the copy have
+       finished. The rule that every access and read capture falls in a cycle with the gate enabled is stated in
+       Clocks and checked by an assertion at every edge.
+     - The assertion in every bench run (``directed`` has tiles with one and two nodes). It was seen to fire with
+       the walk term left out of the label banks' enable.
+   * - 17
+     - The proposal said that a pending read capture holds the gate open, while the enables listed held only unit
+       enables.
+     - minor
+     - The read-valid flag is not part of the enable. Each unit enable stays high for the first cycle after its
+       phase, which covers the capture of the last read (Clocks).
+     - The assertion in every bench run.
+   * - 18
+     - A run that starts from random state sees a read-valid flag at 1 with every enable at 0 before the core
+       reset has been seen, and an assertion on every edge would stop it with no fault in the hardware.
+     - minor
+     - The assertion is armed from the second edge after the core reset is first seen low, stays armed through
+       later resets, and is off in ``test_mode``.
+     - Bench run ``resets`` (random start values, resets at their minimum lengths).
+   * - 19
+     - The label crossbar's copy pipeline and the new per-bank phase selects run on the ungated clock beside the
+       label banks, away from the root, and exchange data with gated subtrees.
+     - minor
+     - They are listed as the ungated sinks in Clocks, hang behind ``clock_free_root`` at the root, and their
+       subtree is balanced like the gated ones. The always-running cells are counted by the clock report.
+     - The clock-tree run record and ``make own-clock-tree``.
+   * - 20
+     - Synthesis merges four equal registers into one, which would bring back the single ``init_active`` driver
+       and its fanout tree.
+     - minor
+     - Each per-bank copy is a separate ``always_ff`` with a ``keep`` attribute.
+     - The synthesized netlist holds four flops of each select (flow check of the synthesized netlist).
 
-Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification.
+Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
+20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the
+specification and the proposal.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the

@@ -170,8 +170,10 @@ accepted in the core cycle of the start. ``STATUS.TILE_BUSY`` shows the first co
 from its beat 0. Otherwise the write is ignored, no BIST runs and ``STATUS.BIST_BUSY`` stays 0. A start while the
 BIST runs is ignored. ``s_axis_tready`` is low from the core cycle after the accepted start until the BIST ends.
 The BIST runs March C- on every macro, one group of like macros at a time, through the macros' BIST ports, and
-overwrites their contents. It takes at most 40,000 core cycles. At its end ``BIST_RESULT`` is updated,
-``IRQ_STATUS.BIST_DONE`` is set and the input stream opens again.
+overwrites their contents. It takes at most 40,000 core cycles. The input stays closed for 33,283 to 33,296
+core cycles, which are one cycle for each of the ten operations on every word of the six groups in the
+specification chapter (Memory BIST) and 3 to 16 cycles for the compare of the last read and the end of the run.
+At its end ``BIST_RESULT`` is updated, ``IRQ_STATUS.BIST_DONE`` is set and the input stream opens again.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~
@@ -225,4 +227,5 @@ Test
 
 When ``test_mode`` is 1, ``scan_clk`` replaces ``clk`` on every register and the reset synchronizers are bypassed.
 Full scan runs in eight chains from ``scan_in[i]`` to ``scan_out[i]``, shifting while ``scan_en`` is 1. Every clock
-gate passes the clock while ``scan_en`` is 1.
+gate passes the clock while ``scan_en`` is 1. While it shifts, the tester holds ``rst_n`` and ``ctl_rst_n`` high and
+every other functional input at 0.

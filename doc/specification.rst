@@ -235,10 +235,10 @@ Macros
      - 784.48 x 191.34
      - out level of each node
 
-Every macro sits behind a wrapper (``sram_1p`` or ``sram_2p``) on the ungated root clock. A read presented in
-cycle *t* is sampled by the macro at the edge that ends cycle *t*. The wrapper captures the macro output in its own
-register at the next edge, so the data is seen by logic in cycle *t* + 2 and holds until the next read of that port
-returns. ``MEN`` is high only in a cycle with an access, ``*_DLY`` is tied to 1, and the BIST clock pins receive
+Every macro sits behind a wrapper (``sram_1p`` or ``sram_2p``) with a clock gate of its own at the clock root
+(Clocks). A read presented in cycle *t* is sampled by the macro at the edge that ends cycle *t*. The wrapper
+captures the macro output in its own register at the next edge, on the same gated clock as the macro, so the data
+is seen by logic in cycle *t* + 2 and holds until the next read of that port returns. ``MEN`` is high only in a cycle with an access, ``*_DLY`` is tied to 1, and the BIST clock pins receive
 ``clk_bist``, which is stopped outside BIST.
 
 No result depends on the content of a macro after reset. Init writes every label word before the flood reads it,
@@ -697,9 +697,76 @@ Clocks
 and ``clk`` otherwise. Next to it stand eight unit clock gates (``sg13g2_slgcp_1``): ``clk_in``, ``clk_init``,
 ``clk_flood``, ``clk_node``, ``clk_walk``, ``clk_out``, ``clk_bist`` and ``ctl_clk``. The tile sequencer drives
 their enables from registers. Each enable is high while its unit has work, from the first cycle of a phase to the
-first cycle after it. ``ctl_clk`` is enabled by the ``ctl_clken`` port. The macros and their wrapper registers run
-on ``clk_root``, and their read registers are gated by synthesis. The clock tree reaches both legs of the L from the
-root, which is placed at the centre of the long leg next to the ``clk`` pin.
+first cycle after it. ``ctl_clk`` is enabled by the ``ctl_clken`` port.
+
+Each macro has a gate of its own beside them, inside its wrapper, which clocks the macro and the wrapper's read
+registers. Its enable is the OR of the enables of the units that access the macro, and of the BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Macros
+     - Accessed by
+     - Gate enable
+   * - TB0, TB1
+     - ``axis_in`` (load), ``tile_init`` (read), ``axis_out`` (label copy, read-out)
+     - ``in``, ``init``, ``out``, ``bist``
+   * - LB0 to LB3
+     - ``tile_init``, the flood, the label copy of the walk
+     - ``init``, ``flood``, ``walk``, ``bist``
+   * - HQ, PN
+     - the flood
+     - ``flood``, ``bist``
+   * - NB0 to NB3
+     - ``node_store`` (flood), ``restore_walk`` (walk)
+     - ``node``, ``bist``
+   * - RL
+     - ``restore_walk`` (walk), ``axis_out`` (read-out)
+     - ``walk``, ``out``, ``bist``
+
+An edge at which a wrapper has no access and no read to capture changes nothing in it, so the gate may remove it.
+The rule is that every access, and the read capture one cycle after a read, falls in a cycle in which the gate's
+enable is high. Each unit enable stays high for the first cycle after its phase for that reason. An assertion in
+``mtf`` checks the rule at every edge of every testbench run, from the second edge after the core reset is first
+seen. The label copy of the walk runs while the walk phase lasts, which ends only when both the walk and the copy
+have finished, so ``walk`` covers it.
+
+The clock tree reaches both legs of the L from the root, which is placed at the centre of the long leg next to the
+``clk`` pin. The part that never stops is the mux, the 21 gates beside it, and one buffer, ``clock_free_root``,
+also at the root, with the subtree of the registers that run ungated: the reset synchronizers, the tile sequencer
+(with the phase selects of the label banks) and the copy pipeline of ``label_xbar``. The tree builder balances each
+subtree's sinks, and the delay that balances the subtrees against each other is placed at the top of each gated
+subtree, below its gate, so that it stops with the gate.
+
+The budget of the tree follows from the derate and the hold uncertainty. With 5% of derate on each side, a path
+between two subtrees that share only the root loses about a tenth of the insertion delay *L* to the derate, on top
+of the skew between its two registers and the 300 ps of setup or 50 ps of hold uncertainty. A macro and its read
+registers share their gated subtree down to the macro, so the SRAM read paths of Timing lose only the small part
+below their common buffer. The flood's paths between its registers and the label banks cross subtrees, and their
+placed slack with ideal clocks was about 0.8 ns. The tree is therefore held to these limits at the slow corner with
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Limit
+     - Cost on a path between subtrees
+   * - insertion delay *L*, mean over the registers
+     - 4.0 ns
+     - 0.4 ns of derate
+   * - skew, latest minus earliest register
+     - 0.6 ns
+     - up to 0.6 ns
+   * - spread of the subtrees' mean arrivals
+     - 0.2 ns
+     - part of the skew
+
+At the fast corner both are about half as large, so the shortest paths between subtrees need about 0.3 ns of hold
+delay, one or two delay cells. The flow's own clock report (``make own-clock-tree``) gives every figure of the
+table.
 
 ``ctl_clk`` is defined in the constraints on the gate's output as a generated clock with
 ``-source clk -edges {1 2 5}``. It rises with edge 1 of ``clk``, falls with edge 2 and rises again with edge 5,
@@ -719,8 +786,7 @@ all without synchronizers. Events for ``IRQ_STATUS`` are held in the core until 
 Synthesis adds register-enable clock gates below the unit gates, also ``sg13g2_slgcp_1``, for every enable group
 of four or more registers. A netlist step then connects the test enable of every clock gate, from RTL or synthesis,
 to ``scan_en``, and the synthesis script fails if a gate is left without it. Only the reset synchronizers, the
-tile sequencer, the copy pipeline of ``label_xbar`` and the read-valid flops of the wrappers run on the ungated
-root clock. At least 92% of the flops in the final netlist must be behind a clock gate. The first synthesis at four
+tile sequencer and the copy pipeline of ``label_xbar`` run on the ungated root clock. At least 92% of the flops in the final netlist must be behind a clock gate. The first synthesis at four
 lanes put 3,968 of 4,064 flops (97.6%) behind one of 105 gates (run record Cell count against the number of
 lanes).
 
@@ -777,6 +843,12 @@ each output through an AND (``sg13g2_and2_1``) with ``test_mode``, so it stays a
 ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift``, ``test_mode`` is held at 1, ``scan_en``
 is free and timed with its input delay, and ``scan_clk`` drives every register through the clock mux. Every clock
 gate passes the clock while ``scan_en`` is 1.
+
+The tester holds every functional input constant while it shifts. ``rst_n`` and ``ctl_rst_n`` stay high, because
+with the synchronizers bypassed a reset would clear the chains, and the stream inputs, the AXI4-Lite inputs and
+``ctl_clken`` stay at 0. With ``scan_en`` at 1 no scan flop takes a functional input, so these ports carry no
+shift path, and the ``shift`` constraints hold them by case analysis. ``scan_en`` and ``scan_in`` are timed
+against ``scan_clk``, and their hold paths are repaired.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1085,9 +1157,9 @@ Power
      - ``half_rate``
      - total power at most 60% of full load
 
-The idle target rests on the unit gates. With no tile, only ``clk_in`` (while ``s_axis_tvalid`` is high),
-``ctl_clk``, the root, the tile sequencer and the wrapper read-valid flops toggle. Every macro has ``MEN`` low when
-it is not accessed.
+The idle target rests on the unit and macro gates. With no tile, only ``clk_in`` and the tile buffers' clock
+(while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the subtree of ``clock_free_root`` toggle. Every macro
+has ``MEN`` low when it is not accessed, and its clock stopped while none of its units runs.
 
 RTL freeze
 ----------
@@ -1114,5 +1186,21 @@ gives. The last changes before the freeze and their reasons were these.
    * - edge-reset synchronizer removed
      - no longer used
 
-A later change to ``rtl/`` needs a reason from a report, a review case or a failing test, and is recorded in
-the run table with that reason.
+A later change to ``rtl/`` needs a reason from a report, a review case or a failing test, and is recorded here
+with that reason. These were made after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - a clock gate for each macro at the root, clocking the macro and its wrapper's read registers, enabled by the
+       units that access it (Clocks)
+     - run record First full pass: the tree builder balanced the macro clock pins on the ungated root against the
+       gated subtrees with 354 delay buffers that never stop, and idle power was 28% of full load against 15%;
+       reviewed as rows 16 to 20 of the design review
+   * - ``init_active``, ``flood_active`` and ``copy_active`` each as four registers, one per label bank, kept apart
+       in synthesis
+     - run record First full pass: the worst setup path (-1.618 ns) ran from the one ``init_active`` register to the
+       write mask of every label bank through a fanout tree of weak buffers

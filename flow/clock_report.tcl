@@ -143,6 +143,104 @@ foreach inst [$block getInsts] {
     puts $out [format "  %-36s %7.1f  %6.3f" [$inst getName] [expr {abs($x - $root_x) + abs($y - $root_y)}] $arrival]
 }
 
+# subtrees of the root: the gates beside the mux and clock_free_root
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc is_tree_cell {master} {
+    return [regexp {^sg13g2_(buf|inv|dlygate|clkbuf)} $master]
+}
+
+proc subtree_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {$pending != {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "RM_IHPSG13_*" $master]} {
+                lappend sinks [escape [$inst getName]]/[[$iterm getMTerm] getName]
+            } elseif {[is_tree_cell $master] || $master == "sg13g2_slgcp_1"} {
+                set output [output_net $inst]
+                if {$output != "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+                lappend sinks [escape [$inst getName]]/CLK
+            }
+        }
+    }
+    return $sinks
+}
+
+puts $out "
+subtrees of the root: sinks, arrival min, max, mean, skew (ns)"
+set subtree_means {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [$inst getName]
+    if {![string match "*_gate.u_cell" $name] && $name != "clock_free_root"} {
+        continue
+    }
+    set values {}
+    foreach pin [subtree_sinks [output_net $inst]] {
+        lappend values [get_property [get_pins $pin] arrival_max_rise]
+    }
+    if {$values == {}} {
+        puts $out "  $name: no sinks"
+        continue
+    }
+    lassign [stats $values] count low high mean
+    lappend subtree_means $mean
+    puts $out [format "  %-36s %5d  %6.3f  %6.3f  %6.3f  %6.3f" $name $count $low $high $mean [expr {$high - $low}]]
+}
+lassign [stats $subtree_means] count low high mean
+puts $out [format "  spread of the subtree means: %.3f ns" [expr {$high - $low}]]
+
+# cells of the clock network that no gate stops
+set mux_output [output_net $root]
+set always {}
+set pending [list $mux_output]
+while {$pending != {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_tree_cell $master]} {
+            lappend always [escape [$inst getName]]
+            lappend pending [output_net $inst]
+        } elseif {$master == "sg13g2_slgcp_1"} {
+            lappend always [escape [$inst getName]]
+        }
+    }
+}
+lappend always [escape [$root getName]]
+sta::redirect_string_begin
+report_power -instances [get_cells $always]
+set text [sta::redirect_string_end]
+set total 0.0
+foreach line [split $text "\n"] {
+    if {[llength $line] == 5 && [string is double -strict [lindex $line 3]]} {
+        set total [expr {$total + [lindex $line 3]}]
+    }
+}
+puts $out [format "\nalways-running clock cells (mux, gates, ungated buffers): %d, %.3f mW at full activity of clk" \
+    [llength $always] [expr {$total * 1e3}]]
+
 if {$out != "stdout"} {
     close $out
 }

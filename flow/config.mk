@@ -55,6 +55,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MTF_FLOW)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# repair
+# Fanout and slew repair sizes its buffers for estimated wires, which grew in
+# routing by enough to break the slew limit with one-drive buffers (run 010).
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
+
 # placement
 export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN ?= 0
@@ -65,7 +71,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 0
 
 # clock tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                  -distance_between_buffers 100
+                  -distance_between_buffers 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTF_FLOW)/cts_constraints.tcl
 

@@ -49,6 +49,9 @@ if { $::env(SYNTH_INSBUF) } {
   insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 }
 
+# one phase-select register per label bank, each kept apart
+select -assert-count 12 c:*bank_select*_select*
+
 # reports
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
