@@ -19,6 +19,11 @@ WORKLOAD_COLUMNS = range(1, 13)
 # occur in every tile.
 WORKLOAD_THRESHOLD = 24
 
+# frame tiles for the threshold tests, each at both values that the tests write
+THRESHOLD_ROW = 2
+THRESHOLD_COLUMNS = (0, 1, 4, 5)
+THRESHOLD_VALUES = (30, 50)
+
 
 def plateau():
     return np.full((64, 64), PLATEAU, dtype=np.uint8)
@@ -176,9 +181,17 @@ def pocket_builder(turn):
     return build
 
 
+def sparse_impulses():
+    # A quarter of the pixels at random levels on a plateau. Once in this tile every tracker entry is in
+    # use while a compare waits, so the compare reads its neighbours again.
+    rng = np.random.default_rng(19)
+    tile = np.where(rng.random((64, 64)) < 0.25, rng.integers(0, 256, (64, 64)), 120)
+    return tile.astype(np.uint8), 24
+
+
 DIRECTED = [row_50_9_30, row_50_9_30_interior, corner_pair, plateau_pairs, walk_subtrees,
             box_and_area_limits, flat, all_levels, most_nodes, threshold_zero, threshold_max,
-            *(pocket_builder(turn) for turn in range(4))]
+            *(pocket_builder(turn) for turn in range(4)), sparse_impulses]
 
 
 def layout_errors():
@@ -238,6 +251,14 @@ def layout_errors():
                     errors.append(f"level_pockets_{turn}: levels {level} and {other} share lane {lane_of[level]}")
     if len(pushes) != 4 * len(POCKET_LEVELS):
         errors.append(f"level_pockets: {len(pushes)} pairs of level and lane")
+
+    # the output tells every threshold of the tests and 0 apart
+    for column, tile in frame_row(THRESHOLD_ROW, THRESHOLD_COLUMNS):
+        outputs = [tile] + [flood(tile, threshold).output for threshold in THRESHOLD_VALUES]
+        for first in range(len(outputs)):
+            for second in range(first + 1, len(outputs)):
+                if (outputs[first][8:56, 8:56] == outputs[second][8:56, 8:56]).all():
+                    errors.append(f"threshold tile in column {column}: two thresholds give one output")
     return errors
 
 
@@ -263,11 +284,23 @@ def noisy_tiles():
     yield "checkerboard", ((x + y) % 2 * 200 + 20).astype(np.uint8), 2
 
 
-def workload_tiles():
+def frame_row(row, columns):
     padded = pad_frame(inspection_frame(640, 480, WORKLOAD_SEED))
-    for row, column, tile in frame_tiles(padded):
-        if row == WORKLOAD_ROW and column in WORKLOAD_COLUMNS:
-            yield f"frame row {row} column {column}", tile, WORKLOAD_THRESHOLD
+    for tile_row, column, tile in frame_tiles(padded):
+        if tile_row == row and column in columns:
+            yield column, tile
+
+
+def workload_tiles():
+    for column, tile in frame_row(WORKLOAD_ROW, WORKLOAD_COLUMNS):
+        yield f"frame row {WORKLOAD_ROW} column {column}", tile, WORKLOAD_THRESHOLD
+
+
+def threshold_tiles():
+    # the tiles of one input follow each other, one for each threshold
+    for column, tile in frame_row(THRESHOLD_ROW, THRESHOLD_COLUMNS):
+        for threshold in THRESHOLD_VALUES:
+            yield f"frame row {THRESHOLD_ROW} column {column}", tile, threshold
 
 
 def write_case(directory, name, tiles):
@@ -300,6 +333,7 @@ def main():
     write_case(directory, "workload", workload_tiles())
     write_case(directory, "directed", ((build.__name__, *build()) for build in DIRECTED))
     write_case(directory, "noisy", noisy_tiles())
+    write_case(directory, "threshold", threshold_tiles())
 
 
 if __name__ == "__main__":

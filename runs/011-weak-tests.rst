@@ -1,0 +1,220 @@
+Weak tests of the first full pass
+=================================
+
+The first full pass (run 010) left eight mutants alive and three branches of the flood core unreached, and
+the threshold run checked the values 30 and 50 only on bench-made blob tiles. The bench and the case files
+were extended, and a rule for the BIST was added to the interface chapter. The function checks were run on
+23 December 2026. The RTL of the working tree was being changed for the macro clock gates at the start of
+this work, so the comparison uses the frozen RTL of commit 1208b82, unpacked into
+``build/tests-helper/head`` with the new bench and cases copied in. The last run took the working tree
+once the change had been committed as c2798ad::
+
+    signoff run signoff/mtf.toml --only design,bench,mutants --out build/tests-helper/m0-head -j 4
+    signoff run signoff/mtf.toml --only design,coverage --out build/tests-helper/c0-pristine -j 4
+    signoff run signoff/mtf.toml --only design,bench,coverage,mutants --out build/tests-helper/f1-head -j 4
+    signoff run signoff/mtf.toml --only lock,design,bench,coverage,mutants --out build/tests-helper/f2-wt -j 4
+
+``m0-head`` and ``c0-pristine`` (from a second unpacked copy, ``build/tests-helper/pristine``) ran the bench
+of commit 1208b82, ``f1-head`` a first cut of the new one on the same RTL, and ``f2-wt`` the final bench on
+c2798ad. A first run in the working tree (``build/tests-helper/m1``, RTL in mid-edit) drew the same eight
+survivors as ``m0-head``.
+
+Changes
+-------
+
+=================================  ===========================================================================
+file                               change
+=================================  ===========================================================================
+``tb/mtf_tb.sv``                   the BIST run checks how long ``s_axis_tready`` stays closed, and the
+                                   threshold run filters model tiles as well as blob tiles at 30, 50 and 0
+``model/cases.py``                 new case ``threshold`` (four frame tiles of row 2, each at 30 and 50) and
+                                   directed tile 15 (``sparse_impulses``)
+``tests/cases``                    ``threshold_*.hex`` and the longer ``directed_*.hex``, written by
+                                   ``python3 -m model.cases``
+``doc/interface.rst``              Memory BIST gives the closed time of the input, which the bench checks
+=================================  ===========================================================================
+
+The BIST check adds up the words of the six groups in the specification's table, ten March C- operations a
+word, one a cycle, and requires the input to stay closed for those 33,280 cycles plus 3 to 16. The lower
+margin is the compare of the last read three edges after its access. The unchanged RTL closes the input for
+33,286 cycles. The interface chapter had only the 40,000-cycle ceiling, so the closed time was added there.
+
+In the threshold run the three loaded-tile cases (write, control reset, both) run with blob tiles as before,
+and the write and the write with a reset run again with model tiles, which replace the model tiles at 24 and 0
+of the old run. The write during a load uses model tiles, and the write beside a first beat, the first beat in
+a control reset and the write racing a control reset take the two kinds in turn, so the run sends 35 tiles as
+before. A model tile draws its input from the ``threshold`` case and takes its expected output from the case
+tile with the same input at the threshold that the test decides, or its own input interior at 0. With the
+thresholds 30 and 50 swapped in a copy of ``threshold_meta.hex`` (``+cases=build/tests-helper/badcases``) the
+run failed on the first model tile, ``tile 9 (threshold tile 0, threshold 30) beat 4: expected
+5657575757795579, got 56575757577a557a``.
+
+Mutants
+-------
+
+=======  ===================================================  ===========  =========================
+mutant   change                                               ``m0-head``  ``f1-head``
+=======  ===================================================  ===========  =========================
+11       ``tile_init.sv:47`` ``running`` kept at 1            survived     survived, no port sees it
+12       ``sram_1p.sv:44`` NB3 ``ren`` stuck at 1             survived     survived, no port sees it
+13       ``clock_gate.sv:8`` walk gate clock inverted         survived     survived, no port sees it
+23       ``axis_out.sv:332`` ``!beat_pop`` stuck at 1         survived     survived, no port sees it
+91       ``flood_ctrl.sv:669`` bank 2 clash term at 0         survived     survived, not reached
+92       ``mbist.sv:77`` ``second`` kept at 1                 survived     caught by ``test=bist``
+100      ``tile_sequencer.sv:224`` ``phase == WALK`` at 0     survived     survived, no port sees it
+104      ``level_queue.sv:185`` ``a_kind_q == PENDING`` at 0  survived     survived, no port sees it
+all      30 drawn (bar 85%)                                   26 caught    26 caught
+control  20 drawn (bar 70%)                                   16 caught    17 caught
+=======  ===================================================  ===========  =========================
+
+On c2798ad the RTL changes moved the draw. ``f2-wt`` caught 25 of 30 (bar 85%, so the check failed) and 17
+of 20 in control. The survivors are 91, 100, 104 and, under new numbers, 11, 13 and 23 as above (13, 14 and
+24 there), and two new ones that come from the macro clock gates:
+
+- 10, ``mtf.sv:556`` ``in_enable | init_enable | out_enable`` stuck at 1 in the clock enable of TB0 and TB1,
+  which then keeps both tile-buffer clocks running. Every access still has its clock, so only power changes.
+- 12, ``sram_1p.sv:54`` ``read_done`` of TB0 stuck at 1, which reloads the read register from ``A_DOUT`` in
+  every cycle of the macro clock, as mutant 12 of ``m0-head`` does for NB3 (below).
+
+Mutant 92 holds ``second`` at 1 while the BIST runs, where the RTL clears it in the first and the last
+element and toggles it in the others. Every element then takes one write a word and no read, and the run ends after 19,974 closed cycles with ``BIST_RESULT.PASS`` set. The
+old bench allowed up to 40,064 cycles from the write of ``CTRL`` to ``irq``, so it passed. The new check
+fails it with ``input closed for 19974 cycles by the BIST, 33280 operations need 33283 to 33296``.
+
+Mutants that no port shows
+--------------------------
+
+The mutants below change registers or pins that reach no output in any reachable state, or change only a
+latency that the interface does not fix. Mutant 13 was also simulated with the mutant build of ``m0-head``
+(``directed`` run), and the others are argued from the RTL.
+
+11, ``tile_init`` stop
+    ``running`` stays 1 after the 1,024 steps of the pass, so the unit goes on reading tile-buffer words 0 to 2
+    and repeats the label write of word 0 with the value that it already holds. ``clk_init`` runs only to one
+    edge past the INIT phase, and the counter freezes on step 5. Since ``tb_req`` is ``running & ~step[0]``,
+    it is low while frozen, the later writes are dropped because ``init_active`` is low, and the next start
+    restarts the pass, whose own writes follow the residue of the frozen pipeline. The survival rests on the
+    parity of that edge count. One edge more would leave ``tb_req`` high through the next phases, and since
+    the initializer has the first claim on its tile buffer, the label copy of the walk would be blocked.
+    The stop serves a function.
+
+12, NB3 read flag
+    ``read_done`` becomes 1 in every cycle outside BIST, so the read register of NB3 reloads from ``A_DOUT``
+    in every cycle. The kit's model changes ``A_DOUT`` only at the edge of a read, so the register holds the
+    value of the last read either way. The flag is a load enable that saves power.
+
+13, walk gate clock
+    The walk gate's cell sees ``clk_root`` inverted, so ``restore_walk`` is clocked on falling edges. Every
+    signal it exchanges is a registered handshake (``start``, ``rd_valid`` with ``rd_rec``, ``done``) or a
+    memory pin that the RL macro samples at the next rising edge, so in a simulation without delays the walk
+    only runs half a cycle ahead. In the directed run the tiles whose walk outlasts the 576-read label copy
+    left two cycles earlier (tile 7, 646 nodes, last input beat to first output beat 16,614 cycles instead
+    of 16,616), and the others left at the same latency. No interface rule fixes that latency. In silicon the
+    change would halve the time of every path between the walk and the other units, which is a timing
+    matter.
+
+23, output skid buffer
+    ``spare_data`` also loads when a beat is popped and pushed in one cycle with the spare empty. The spare
+    stays empty in that cycle, and every cycle that fills it loads ``spare_data`` as well, so the extra
+    value is overwritten before it is read. The term ``spare_valid || !beat_pop`` is a load enable that
+    saves power.
+
+100, node clock enable
+    Without the ``phase == WALK`` term, ``clk_node`` misses the edge at the end of the first cycle after the
+    WALK phase. ``node_store`` returns the last record two edges after the walk's last read, and the walk
+    raises ``done`` three edges after that, so ``read_q1``, ``rd_valid`` and ``write_valid`` of ``node_store``
+    are already 0 at that edge and it changes no register. The term has no function.
+
+104, level queue fetch return
+    The term ``a_kind_q == PENDING`` sits beside ``a_count_q != 2'd2``, and the cache is always empty while a
+    fetch is pending. The state is entered only by a pop from the linked part, which needs the read, wait and
+    compare stages empty and no push to the current level in that cycle. Until the fetch returns, no compare
+    can fire (``top_known`` is 0), no pop can follow (``top_valid`` is 0) and no pixel stands behind the
+    popped one, so no push, return or climb reaches the current stack. The unit bench (``tests/flood``,
+    built in ``build/tests-helper/probe`` with counters) saw 0 fetch returns with a pending kind and a
+    non-empty cache over the 38 hazard and case tiles and about 1,040 random tiles. The term has no function.
+
+Mutant 91 not reached
+---------------------
+
+Mutant 91 drops the stale-link check of bank 2 for the third-oldest entry of its write queue. It shows only
+when a link fetch in bank 2 is free of lane reads and its word waits in the queue behind exactly two other
+writes. The unit bench counted fetches held by one queue entry alone, by bank and by position, over the 38
+hazard and case tiles and about 1,040 random tiles of sparse impulses, stripes and few-level noise. Fetches
+held by the oldest entry came about ten times a workload tile and by the second-oldest up to seven times a
+tile, but none was held by the third-oldest. No directed tile was found, and it was not shown that none
+exists. The same rule at the second-oldest entry of bank 0 (mutant 98) is caught by ``test=backpressure``.
+
+Coverage
+--------
+
+================================================  ===============  ===========  ===========
+point                                             ``c0-pristine``  ``f1-head``  ``f2-wt``
+================================================  ===============  ===========  ===========
+``flood_ctrl.sv:566`` ``if (pick_pending)``       not reached      not reached  not reached
+``flood_ctrl.sv:578`` ``else if (pick_pending)``  not reached      not reached  not reached
+``flood_ctrl.sv:851`` ``else if (replay)``        not reached      reached      reached
+``level_queue.sv:623`` ``EMPTY`` arm              not reached      not reached  not reached
+``mtf.sv:856`` else of the macro check arming                                   not reached
+lines                                             99.45%           99.57%       99.57%
+branches                                          99.30%           99.48%       99.33%
+================================================  ===============  ===========  ===========
+
+``c0-pristine`` is commit 1208b82 as it stands. The point in ``mtf.sv`` is new in c2798ad: the macro check
+counter is armed by the core reset, which every run applies from time 0, so its idle arm is never taken. The
+replay is reached by directed tile 15, a quarter of its pixels at random levels on a plateau of 120. Once in
+that tile all six tracker entries are taken while a compare waits, so the compare reads its neighbours again.
+The unit bench found that event in 8 of about 1,080 tiles, each time once, and none in the case tiles before.
+It depends on the cycle timing of the flood core.
+
+The other three points cannot be reached:
+
+- The pending bitmap of ``pending_nodes`` and the occupancy bitmap of ``level_queue`` change at the same
+  edges through the same masks of the current level. A climb sets the occupancy bit and loads the pending
+  bit with the pending flag of the level's node, a close clears both (the pending bit also at the close of
+  the root), a push sets occupancy bits only, and both are cleared in the cycle after start. From reset,
+  a pending bit therefore always has its occupancy bit.
+- Both searches are registered in every cycle with the same masks, and the occupancy search also takes the
+  highest push below the level. So ``pending_below_valid`` implies ``occupied_below_valid`` and
+  ``pending_below`` is never above ``occupied_below``, which makes ``pick_pending`` 0 in every cycle.
+- A close in the last arm of the parent choice needs ``occupied_below_valid``, since without it the parent
+  would come from the closing pixel's own pushes or from a pending level. ``parent_occupied`` is then 1,
+  as it is in the first arm, so only the ``pick_pending`` arm could close onto an unoccupied level.
+
+The pending search still decides ``parent_pending``, but the two arms that take a pending parent and the
+``EMPTY`` value of a plain close are logic without a function.
+
+Bench time
+----------
+
+The new checks add 32,714 simulated cycles to the 2,168,893 of the eleven runs (1.5%), all in the
+directed run (tile 15) and in the threshold run, whose model tiles flood longer than blob tiles. The steps
+of the write racing a control reset no longer wait for the tile of the step before to leave, which keeps
+the threshold run at 472,516 cycles against 457,820. Sign-off measured the CPU time of all runs under a
+load average of 10 to 18 from other jobs on the machine:
+
+===========  =======  =======================  ========
+run          RTL      bench                    all runs
+===========  =======  =======================  ========
+``m0-head``  1208b82  old                      49 s
+``f1-head``  1208b82  new, 40 threshold tiles  46 s
+``f2-wt``    c2798ad  new                      59 s
+===========  =======  =======================  ========
+
+The first cut of the new bench ran every loaded-tile case and the write during a load with both kinds of
+tile, 40 tiles in the threshold run. The final one runs 35 tiles there, as the old bench did. The loads
+differed between the three runs, so the figures cannot be compared closely. The 40-second budget is not met
+on this machine with either bench, and it has to be measured again on an idle machine.
+
+Not checked
+-----------
+
+- Mutant 91 was not reached (see above).
+- A BIST six cycles short, as a missing first read in every group would give, also fails the check, since
+  the lower margin of 3 cycles is below the 6 that the RTL takes. Mutant 92 itself shortens the run by
+  13,312 cycles.
+- The BIST check cannot see reads that are dropped while the length stays right. The reads of each group
+  show only through a failing macro, which only the sign-off fault patch of a label bank provides.
+- The replay of tile 15 and the events of the other directed tiles depend on the cycle timing of the flood
+  core, which the model does not follow. A change of that timing can move them without any failure.
+- The runs on 1208b82 left out ``lock``, because the unpacked copy has no ``../shared`` beside it.
