@@ -238,7 +238,7 @@ Macros
 Every macro sits behind a wrapper (``sram_1p`` or ``sram_2p``) with a clock gate of its own at the clock root
 (Clocks). A read presented in cycle *t* is sampled by the macro at the edge that ends cycle *t*. The wrapper
 captures the macro output in its own register at the next edge, on the same gated clock as the macro, so the data
-is seen by logic in cycle *t* + 2 and holds until the next read of that port returns. ``MEN`` is high only in a cycle with an access, ``*_DLY`` is tied to 1, and the BIST clock pins receive
+is seen by logic in cycle *t* + 2 and holds until the next read of that port returns. The register is loaded only at the edge after a read of its port. ``MEN`` is high only in a cycle with an access, ``*_DLY`` is tied to 1, and the BIST clock pins receive
 ``clk_bist``, which is stopped outside BIST.
 
 No result depends on the content of a macro after reset. Init writes every label word before the flood reads it,

@@ -218,3 +218,52 @@ Not checked
 - The replay of tile 15 and the events of the other directed tiles depend on the cycle timing of the flood
   core, which the model does not follow. A change of that timing can move them without any failure.
 - The runs on 1208b82 left out ``lock``, because the unpacked copy has no ``../shared`` beside it.
+
+Survivors of the macro clock gates
+----------------------------------
+
+Mutants 10 and 12 of ``f2-wt`` were to be caught by two bench checks of the power rules of the macro clock gates:
+no edge of a wrapper's ``macro_clk`` while none of the macro's units is enabled, and no load of a read register
+except at the edge after a read of its port. Both would read nets inside ``mtf`` (``macro_clk``, ``read_done``
+and the wrapper's request pins). The design check of sign-off counts every place where the bench reaches inside
+the design (``bench/inside``) and fails on any. The checks were therefore not written, and no port shows either
+mutant:
+
+- Mutant 10 adds edges to the clock of TB0 and TB1 in cycles in which ``axis_in``, ``tile_init`` and
+  ``axis_out`` are idle. Neither port has an access in such a cycle, which the assertion in ``mtf`` checks in
+  every run, so the macro changes nothing, ``read_done`` loads 0 and the read register holds. Only the clock
+  power of the two buffers changes.
+- Mutant 12 loads the read register of TB0 at every edge of its clock. The kit's model changes ``A_DOUT`` only
+  at the edge that samples a read, and the register samples ``A_DOUT`` as it was before that edge. After any
+  edge the register holds the data of the last read sampled at an earlier edge, and so does the register of the
+  RTL, because the edge after every read is passed by the gate. The two registers hold the same value in every
+  cycle after reset, and only the enable differs, so not even a check of the register's value inside the
+  design could tell them apart.
+
+The Memories section of the specification now states the second rule: the read register is loaded only at the
+edge after a read of its port. The clock rule was already given there and in Clocks, where each gate's enable is
+the OR of the enables of the units that access the macro and of the BIST. No check was added, so none was tried
+on a bad input. The function checks were run again in the working tree of 6be0720, with its RTL and bench as
+committed::
+
+    signoff run signoff/mtf.toml --only lock,design,bench,coverage,mutants --out build/tests-helper/f3 -j 4
+
+=====================================  ===========  ===========
+figure                                 ``f2-wt``    ``f3``
+=====================================  ===========  ===========
+mutants, all (bar 85%)                 25 of 30     25 of 30
+mutants, control (bar 70%)             17 of 20     17 of 20
+lines                                  99.57%       99.57%
+branches                               99.33%       99.33%
+CPU time of the eleven bench runs      59 s         53 s
+=====================================  ===========  ===========
+
+``f3`` drew the same mutants and left the same eight survivors. Mutants 18, 19, 97 and 109 were counted as
+hangs, because their registers run was stopped with an empty log, where in ``f2-wt`` the same run failed with
+``BENCH FAIL`` after about 20 s. The bench runs of ``f3`` all passed and took 53 s of CPU time under a load
+average of 15 to 19 from other jobs, of which the threshold run took 11.8 s, the directed run 8.0 s and the
+resets run 7.1 s.
+
+The bar over all modules is still missed by one mutant. Of the survivors in that draw, 10, 12, 13 and 24
+reach no port, and 14 only lets some tiles leave two cycles earlier, a latency that no rule of the interface
+fixes. The 40-second budget of the bench is also still unmet on this machine.
