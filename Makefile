@@ -104,12 +104,17 @@ own-ir-drop: own-power-windows
 
 signoff: final
 	status=0; \
-	signoff run signoff/mtf.toml || status=1; \
+	signoff run signoff/mtf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
+
+# hand-off views of the final database
+include flow/views.mk
 
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
 
 clean:
-	rm -rf build/flow build/signoff build/model build/views
+	rm -rf build/flow build/signoff build/model build/views build/views-work

@@ -19,62 +19,83 @@ cluster. The figures are those of the frozen RTL (Floorplan, Outline in the spec
    * - bounding rectangle
      - 3,496.32 x 2,086.56 um
    * - notch (top-right quarter)
-     - 1,748.16 x 1,043.28 um
+     - 1,748.16 x 1,043.28 um, from (1748.16, 1043.28) to (3496.32, 2086.56) um
+   * - floor of the notch
+     - y = 1043.28 um, x from 1748.16 to 3496.32 um
+   * - wall of the notch
+     - x = 1748.16 um, y from 1043.28 to 2086.56 um
    * - area of the L
      - 5.4715 mm2
    * - vertices, counterclockwise from the origin (um)
      - (0, 0), (3496.32, 0), (3496.32, 1043.28), (1748.16, 1043.28), (1748.16, 2086.56), (0, 2086.56)
 
-The abstract is the L itself. The notch holds no obstruction, pin or supply of the block, so the cluster can be
-placed right up to the two inner edges. The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid,
-so the abstract obstructs these layers over the L. TopMetal2 is left free over the whole block for the chip.
+The abstract is the L itself. Its SIZE is the bounding rectangle, and an OVERLAP obstruction with the six vertices
+above gives the outline for placement, so the cluster can be placed in the notch right up to the two inner edges.
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid, so the abstract obstructs these six layers
+over the L. Each pin is left open on its own layer together with a margin of that layer's minimum spacing (0.21 um
+on Metal2 and Metal3, 1.64 um on TopMetal1). The notch holds no obstruction, pin or supply of the block, and
+TopMetal2 and TopVia2 are left free over the whole block for the chip.
 
 Pins
 ----
 
+Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
+stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. The positions are those of
+the pin centres.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 8 10 12
+   :widths: 18 40 6 9 8 19
 
    * - Edge
-     - Ports
+     - Ports in order
      - Pins
      - Layer
      - Pitch (um)
+     - Centres (um)
    * - bottom, centre of the long leg
      - ``ctl_clken``, ``clk``, ``rst_n``
      - 3
      - Metal2
      - 4.8
+     - x 1743.36 to 1752.96, y 0.36
    * - bottom, under TB0
-     - ``s_axis_*``
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
      - 67
      - Metal2
      - 4.8
+     - x 2046.72 to 2363.52, y 0.36
    * - bottom, under TB1
-     - ``m_axis_*``
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
      - 67
      - Metal2
      - 4.8
+     - x 2871.36 to 3188.16, y 0.36
    * - floor of the notch
-     - AXI4-Lite write address, data and response channels
+     - ``s_axil_awaddr``, ``awvalid``, ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``,
+       ``bvalid``, ``bready``
      - 56
      - Metal2
      - 4.8
+     - x 1828.32 to 2092.32, y 1042.92
    * - wall of the notch
-     - AXI4-Lite read channels, ``irq``, ``ctl_rst_n``
+     - ``s_axil_araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid``, ``rready``, ``irq``,
+       ``ctl_rst_n``
      - 52
      - Metal3
      - 4.2
+     - x 1747.80, y 1123.08 to 1337.28
    * - left, low on the long leg
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - Metal3
      - 4.2
+     - x 0.36, y 79.80 to 155.40
 
 The streams face the DMA below the block, the AXI4-Lite port and the interrupt face the cluster in the notch, and
-the test pins face the chip's test controller on the left. Each pin is 0.20 um wide and 0.72 um deep, and the
-exact positions are given by the LEF abstract.
+the test pins face the chip's test controller on the left. Each signal pin of the LEF carries the gate area of the
+cells that it drives and the diffusion area of its driver and of any antenna diode on its net
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them.
 
 Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The external share of the cycle that
 the chip must meet is listed below, each with a minimum of 0 ns.
@@ -130,8 +151,10 @@ Power
 The block has one supply pair, VDD and VSS at 1.2 V, for cells and macros, and the array supply of every macro is
 connected to VDD. The grid uses Metal1 followpins,
 horizontal Metal5 straps and vertical TopMetal1 straps, and has no ring. Each rail is fed at five TopMetal1 taps
-along the long leg, which must lie under straps of the chip's TopMetal2 grid and be connected to them by vias. The
-tap positions are given by the supply pins in the LEF abstract. For the outline above they are the following.
+along the long leg, which must lie under straps of the chip's TopMetal2 grid and be connected to them by vias. Each
+tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square of TopMetal1 centred on the feed point, on the
+block's own 6 um strap of that rail. These are the only supply pins of the abstract. For the outline above the
+feed points are the following.
 
 .. list-table::
    :header-rows: 1
@@ -163,25 +186,163 @@ Test
 Hand-off views
 --------------
 
+The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant)
+into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``gds/mtf.gds``
+     - the final layout with the SRAM macros, the file that sign-off reads
+   * - netlist
+     - ``netlist/mtf.v``
+     - the scan-inserted final netlist as the flow wrote it, without supply pins, filler cells and antenna diodes
+   * - netlist with supplies
+     - ``netlist/mtf_pg.v``
+     - the same netlist with the ports ``VDD`` and ``VSS`` and every cell's and macro's supply pins connected,
+       antenna diodes included and filler cells left out, for the SoC's LVS
+   * - LEF
+     - ``lef/mtf.lef``
+     - the abstract of the L described under Outline, Pins and Power
+   * - Liberty
+     - ``lib/mtf_slow.lib``, ``mtf_typ.lib``, ``mtf_fast.lib``
+     - timing model of the routed and extracted block in ``func`` mode at each corner
+   * - SPEF
+     - ``spef/mtf_slow.spef``, ``mtf_typ.spef``, ``mtf_fast.spef``
+     - parasitics extracted from the final layout, one file a corner
+   * - SDC
+     - ``sdc/mtf_func.sdc``, ``sdc/mtf_shift.sdc``
+     - the constraints of each mode with every port delay as a plain number
+   * - power and drop
+     - run records
+     - power of each workload and the static drop of each rail at full load
+
+The Liberty of each corner is the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
+for the cells and -55 C for the SRAMs). The parasitics are extracted with OpenRCX as in the flow's final report,
+with the platform's rules, which hold a single model. The three SPEF files therefore hold the same values. The
+kit's own minimum, nominal and maximum rule sets were tried on a small routed block and gave 2.2, 2.5 and 2.7 times
+the wire capacitance of the platform's rules, so they are not mixed with them. A slow corner at maximum and a fast
+corner at minimum RC need a rule set of each from the same source.
+
+Timing model
+~~~~~~~~~~~~
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session of its own, from the final database, that
+corner's SPEF and the ``func`` constraints with three changes. The driving cell is left out, because the model
+maker would count the driver of the ``clk`` port into every arc. The derates are left out, as the model maker
+ignores them. ``ctl_clk`` is folded onto ``clk``, as the model maker keeps only clocks that enter at a port.
+
+The model therefore has the following properties, which the SoC's timing must allow for.
+
+- Every setup, hold and clock-to-output arc is related to ``clk``, the AXI4-Lite ports and ``irq`` too. Their
+  registers run on ``ctl_clk``, which rises with every second rising edge of ``clk`` at the pin. The SoC times these
+  ports with its 50 MHz clock and a multicycle of two ``clk`` periods, with the hold check at the launching edge:
+  ``-setup 2`` and ``-hold 1`` on the inputs, and ``-setup -start 2`` and ``-hold -start 1`` on the outputs.
+- The arcs hold no on-chip variation. The SoC applies its own derates to the clock-to-output arcs and must allow
+  for the block's share of the variation in the setup and hold arcs, which a cell derate does not reach.
+- Each output has one clock-to-output arc, the late delay, which the SoC's timer also uses for hold. The early
+  delay is shorter, so hold at the outputs must be judged with the margin given under Results below.
+- ``rst_n`` and ``ctl_rst_n`` carry setup arcs against ``clk`` that count the clock latency. The block's own bound
+  on them, 10 ns from the port to the synchronizers without clock latency, is not in the model and must be kept in
+  the SoC's constraints.
+- Every input that reaches a register has its pin capacitance. The write data bits above bit 12 and the strobes of
+  bytes 2 and 3 drive nothing (Interface chapter), so their capacitance is 0.
+
+Constraints
+~~~~~~~~~~~
+
+The delivered SDC is the mode's own file with the helpers of the sign-off installation resolved, its comments kept
+and no path of the build machine. Each port delay of the source counts from the clock arrival at a reference
+register near the mean arrival of the clock's registers. In the delivered file it counts from the clock's own pin,
+the ``clk`` port or the output of the control clock gate for ``ctl_clk``. An input delay is therefore increased by
+the reference register's arrival, less the clock's arrival at its own pin, and an output delay decreased by the same,
+taking the late arrivals for an input's ``-max`` and an output's ``-min`` delay and the early ones otherwise. The
+``-max`` delays are resolved at the slow corner and the ``-min`` delays at the fast corner. Each file lists the
+arrivals that it used in its first lines. The file is exact for the inputs. At the outputs it gives up the credit for
+the clock path that the launching register shares with the reference register, so it is more pessimistic there
+than sign-off, by the amounts given under Results.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+The views are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked with
+``make views-check``. Each session of the build runs on one thread. ``make views-bad-inputs`` runs the checks on
+inputs that they must reject. The checks are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - What it holds
+   * - LEF (``flow/check_lef.py``)
+     - The LEF against the database and the GDS. The same outline in the OVERLAP obstruction, the database and the
+       GDS boundary layer, every signal pin with the database's and the GDS's shape, layer and direction, every pin
+       on its edge and layer as in the table above, the supply pins exactly at the feed points of the sign-off
+       configuration and on the straps of their rail in the database and the GDS, obstructions covering the L on
+       Metal1 to TopMetal1 except at the pins, and nothing over the notch or on TopMetal2 and TopVia2.
+   * - drop-in trial (``flow/check_drop_in.py``)
+     - The LEF placed in a chip of the bounding rectangle with 50 um all round, with a block of the notch's size
+       obstructed on every layer in the notch. The block's outline and obstructions must not overlap
+       the notch block, and every pin must be reachable: a signal pin lies on the outline with the strip beyond its
+       outer side free of the L, and a supply pin is open from above.
+   * - Liberty (``flow/check_liberty.py``)
+     - At each corner, the worst setup and hold slack of every port, timed by OpenSTA on the model in a one-instance
+       wrapper and flat on the final netlist with that corner's SPEF, each in a session of its own, under the same
+       constraints. Input setup and hold must agree within 10 ps and output setup within 20 ps. Output hold and the
+       resets are reported, for the reasons under Timing model.
+   * - SDC (``flow/check_sdc.py``)
+     - For each mode, the worst setup slack of every port at the slow corner and the worst hold slack at the fast
+       corner, under the source SDC and under the delivered one. The delivered file may be at most 5 ps looser at any
+       port.
+
+Results
+~~~~~~~
+
+No final database was at hand when the views were first built, so the build and every check ran on a trial
+database. It was the clock-tree database of the base variant (``4_cts.odb``) standing in as ``6_final.odb``, with
+its netlist written out, the placed layout streamed to GDS and placement parasitics from OpenROAD's estimate in
+place of the three SPEF files. The extraction step was run on a small routed block only. The figures below are
+those of the trial and show that the checks hold the views together. They are not the figures of the signed
+block, and every one of them must be taken again on the final database.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
-     - Content
-   * - GDS
-     - layout of the L, with the SRAM macros
+   * - Check
+     - Trial result
    * - LEF
-     - abstract with the L outline, pins, supply taps and obstructions
-   * - Liberty
-     - timing abstract of the ports at the slow and fast corners
-   * - netlist
-     - scan-inserted gate-level Verilog
-   * - SPEF
-     - extracted parasitics of the block
+     - passed: 264 signal pins with the database's and the GDS's shape and layer, 137 on the bottom edge, 56 on the
+       floor and 52 on the wall of the notch and 19 on the left edge, five supply pins a rail at the feed points,
+       the L covered on Metal1 to TopMetal1, nothing over the notch or on TopMetal2
+   * - drop-in trial
+     - passed: no area shared with the notch block, 156 signal pins facing the chip, 108 facing the notch block
+       across an inner edge, both supply pins open from above
+   * - Liberty, input setup and hold
+     - passed at every corner: 112 inputs, largest difference 0.1 ps
+   * - Liberty, output setup
+     - 96 outputs, largest difference 13.1 ps (slow), 10.9 ps (typical) and 11.8 ps (fast), at ``m_axis_tvalid``
+       and ``m_axis_tlast``
+   * - Liberty, output hold
+     - the model's slack exceeds flat timing by up to 1,015 ps (slow), 625 ps (typical) and 401 ps (fast), most of
+       it at ``s_axis_tready``, whose early path runs from another register; the other outputs by about 130 ps
    * - SDC
-     - constraints of each mode (``func`` and ``shift``)
-   * - power and drop
-     - power of each workload and the static drop of each rail at full load
+     - passed in both modes: never looser than the source, and tighter by up to 604 ps (``func`` setup), 319 ps
+       (``func`` hold), 695 ps (``shift`` setup) and 376 ps (``shift`` hold), all at outputs
 
-The Makefile of the repository builds every view from a clean checkout with the installed tools.
+The output setup differences come from the delay table of each output, which has load points at 1.0 and 23.4 fF
+and is read at 20 fF. The tolerance for output setup is therefore 20 ps, against 10 ps for the inputs. Every check
+rejected its bad input (``make views-bad-inputs``): the rectangular abstract that OpenROAD writes failed the LEF
+check (no OVERLAP outline, obstructions over the notch and on TopMetal2, 69 supply pins a rail) and the drop-in
+trial (1,823,820 um2 shared with the notch block), a ``clk`` pin moved by one pitch and a TopMetal2 obstruction
+failed the LEF check, the obstruction also the drop-in trial, a setup value 50 ps off failed the Liberty check, a
+stream input delay 100 ps short failed the SDC check, and a missing GDS stopped the LEF check as unable to run.
+
+Not run: the build on the final database, the extraction of the block itself, the SoC's LVS with
+``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, and any model of the ``shift`` mode.

@@ -16,3 +16,8 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 009-t1,2026-12-23,cts,,,-2.936,,,,,tree with -no_insertion_delay and the root cells fixed at the bottom edge; flop skew 3.917 ns; 2932 hold buffers; hold figure from the repair log
 009-t3,2026-12-23,cts,-0.17,-0.18,-0.33,,,,,builder balancing with the ctl gate moved onto the matching ungated net; flop skew 0.566 ns; SRAM pins +0.01 to +0.22 ns; 144 hold buffers; func slow setup and shift slow hold with placement parasitics
 010,2026-12-23,final,-1.618,-103.9,-0.308,0,0,54.98,39561,frozen RTL e344da8 at the freeze outline; sign-off slow setup and worst hold over func and shift; router and antenna 0; KLayout deck 0 markers in the parts that ended (one extra-rule part still running after 2 h 20 min); drop 7.19 mV at 1.25 x; idle 28.0%; half rate 61.2%
+013-ctsA,2026-12-23,cts,,,,,,,,macro gates at the root; builder delay buffers above the gates replaced by chains below them; -distance_between_buffers 100; latest subtree 4.114 ns (ungated subtree with 25 builder delay buffers left); 93 chain cells; no repair
+013-ctsB,2026-12-23,cts,,,,,,,,as ctsA with -distance_between_buffers 200; ungated subtree's delay buffers removed and one root buffer after the mux; latest subtree 3.602 ns (BIST); 80 chain cells; 64 always-running clock cells; no repair
+013-ctsC,2026-12-23,cts,,,,,,,,-distance_between_buffers 300 before the root buffer; latest subtree 4.015 ns; no repair
+013-ctsD,2026-12-23,cts,,,,,,,,-distance_between_buffers 200 with -buf_list sg13g2_buf_8; latest subtree 3.761 ns; no repair
+013-t13c,2026-12-23,grt,0.288,0.00,,0,,,,committed flow at c2798ad from the placement of t13b; flow's two-corner view after global-route repair; 1005 hold buffers after the tree; stopped during global-route hold repair
