@@ -78,6 +78,9 @@ export POST_CTS_TCL = $(MTF_FLOW)/cts_constraints.tcl
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(MTF_FLOW)/global_route.tcl
 
+# repair on extracted parasitics after routing, ahead of the filler
+export PRE_FILLCELL_TCL = $(MTF_FLOW)/eco.tcl
+
 # filler without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
