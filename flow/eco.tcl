@@ -92,6 +92,37 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -sequence sizeup,swap -repair_tns 100 -verbose
 }
 
+# hold at the fast corner
+# Each endpoint within 60 ps of a miss gets one delay cell at its pin, where the
+# path's setup slack can take it, since repair_timing's hold buffers would need
+# the same trees from the global routes. The margin covers the difference to
+# sign-off's one-corner view, about 40 ps in run 014. The path ends are read
+# out first, because a later timing query frees them.
+set short {}
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max 0.06] {
+  set name [get_full_name [get_property $end endpoint]]
+  if {![dict exists $short $name]} {
+    dict set short $name [get_property $end slack]
+  }
+}
+set hold_cells 0
+dict for {name slack} $short {
+  set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+  if {$pin == "" || [get_property $pin direction] != "input"} {
+    continue
+  }
+  if {[get_property $pin slack_max] < 1.0} {
+    puts "eco: hold at $name left, setup slack [format %.3f [get_property $pin slack_max]] ns"
+    continue
+  }
+  set cell [expr {$slack > 0.0 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name eco_hold_$hold_cells \
+    -net_name eco_hold_$hold_cells
+  incr hold_cells
+}
+puts "eco: $hold_cells delay cells for hold"
+
 # clock drivers over the fanout limit
 # repair_design leaves clock nets alone. Each such driver gets copies on its
 # own input nets, and its sinks are shared out in order along the wider side
