@@ -90,8 +90,8 @@ own-reset-states:
 own-clock-tree:
 	mkdir -p $(REPORTS)
 	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/clock_tree.txt \
-	  openroad -exit -no_init flow/clock_report.tcl
-	cat $(REPORTS)/clock_tree.txt
+	  openroad -exit -no_init flow/clock_report.tcl; \
+	status=$$?; cat $(REPORTS)/clock_tree.txt; exit $$status
 
 own-floorplan-final:
 	openroad -python -exit flow/check_floorplan.py flow/config.mk $(RESULTS)/6_final.odb

@@ -99,6 +99,8 @@ foreach key [lsort [dict keys $arrivals]] {
 }
 lassign [stats $all] count low high mean
 puts $out [format "  %-13s %6d  %6.3f  %6.3f  %6.3f  %6.3f" all $count $low $high $mean [expr {$high - $low}]]
+set mean_all $mean
+set skew_all [expr {$high - $low}]
 
 # macro clock pins against their read-data registers
 puts $out "\nSRAM clock pin against its read-data registers (ns): pin, registers' mean, difference"
@@ -205,7 +207,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     puts $out [format "  %-36s %5d  %6.3f  %6.3f  %6.3f  %6.3f" $name $count $low $high $mean [expr {$high - $low}]]
 }
 lassign [stats $subtree_means] count low high mean
-puts $out [format "  spread of the subtree means: %.3f ns" [expr {$high - $low}]]
+set spread [expr {$high - $low}]
+puts $out [format "  spread of the subtree means: %.3f ns" $spread]
 
 # cells of the clock network that no gate stops
 set mux_output [output_net $root]
@@ -241,6 +244,26 @@ foreach line [split $text "\n"] {
 puts $out [format "\nalways-running clock cells (mux, gates, ungated buffers): %d, %.3f mW at full activity of clk" \
     [llength $always] [expr {$total * 1e3}]]
 
+# the budget of the specification (Clocks), at the slow corner after extraction
+set verdicts {}
+lappend verdicts [list "insertion delay, mean over the registers" $mean_all 4.0]
+lappend verdicts [list "skew, latest minus earliest register" $skew_all 0.6]
+lappend verdicts [list "spread of the subtrees' mean arrivals" $spread 0.2]
+set failed 0
+puts $out "\nbudget (ns): figure, limit"
+foreach verdict $verdicts {
+    lassign $verdict name value limit
+    set pass [expr {$value <= $limit}]
+    if {!$pass} {
+        incr failed
+    }
+    puts $out [format "  %-4s %-42s %6.3f  %5.2f" [expr {$pass ? "PASS" : "FAIL"}] $name $value $limit]
+}
+
 if {$out != "stdout"} {
     close $out
+}
+if {$failed > 0} {
+    puts "clock tree: $failed of [llength $verdicts] budget figures over their limits"
+    exit 1
 }
