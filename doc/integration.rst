@@ -173,7 +173,7 @@ feed points are the following.
 The block's static drop limit is 24 mV per rail at 1.25 times full-load power, counted from the taps, which is
 1.6% of 1.2 V at full load. The chip's drop down to the taps adds to it and must be budgeted at chip level. Full
 load is the flood of one tile while the next tile loads. The power figures of each workload (full load, idle and
-half rate) are handed over with the views.
+half rate) are in the specification's Power chapter (run 014).
 
 Test
 ----
@@ -304,45 +304,44 @@ inputs that they must reject. The checks are the following.
 Results
 ~~~~~~~
 
-No final database was at hand when the views were first built, so the build and every check ran on a trial
-database. It was the clock-tree database of the base variant (``4_cts.odb``) standing in as ``6_final.odb``, with
-its netlist written out, the placed layout streamed to GDS and placement parasitics from OpenROAD's estimate in
-place of the three SPEF files. The extraction step was run on a small routed block only. The figures below are
-those of the trial and show that the checks hold the views together. They are not the figures of the signed
-block, and every one of them must be taken again on the final database.
+These are the figures of run 014, built by ``make signoff`` from its final database. The flat timing that the
+model is held to is OpenSTA on the final netlist with the SPEF of each corner, one corner a session.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Trial result
+     - Result, run 014
    * - LEF
      - passed: 264 signal pins with the database's and the GDS's shape and layer, 137 on the bottom edge, 56 on the
        floor and 52 on the wall of the notch and 19 on the left edge, five supply pins a rail at the feed points,
        the L covered on Metal1 to TopMetal1, nothing over the notch or on TopMetal2
    * - drop-in trial
-     - passed: no area shared with the notch block, 156 signal pins facing the chip, 108 facing the notch block
-       across an inner edge, both supply pins open from above
+     - passed: no area shared with the notch block, every block pin reachable
    * - Liberty, input setup and hold
-     - passed at every corner: 112 inputs, largest difference 0.1 ps
+     - hold within 0.1 ps at every corner; setup within 8.9 ps (typical) and 5.3 ps (fast), and 12.9 ps at the slow
+       corner on 16 AXI4-Lite inputs, against a tolerance of 10 ps, so the check fails there
    * - Liberty, output setup
-     - 96 outputs, largest difference 13.1 ps (slow), 10.9 ps (typical) and 11.8 ps (fast), at ``m_axis_tvalid``
-       and ``m_axis_tlast``
+     - within 12.9 ps (slow), 6.9 ps (typical) and 5.9 ps (fast), tolerance 20 ps
    * - Liberty, output hold
-     - the model's slack exceeds flat timing by up to 1,015 ps (slow), 625 ps (typical) and 401 ps (fast), most of
-       it at ``s_axis_tready``, whose early path runs from another register; the other outputs by about 130 ps
+     - reported, not checked: the model's slack exceeds flat timing by up to 844 ps (slow), 500 ps (typical) and
+       334 ps (fast), because the model has only the late clock-to-output delay
    * - SDC
-     - passed in both modes: never looser than the source, and tighter by up to 604 ps (``func`` setup), 319 ps
-       (``func`` hold), 695 ps (``shift`` setup) and 376 ps (``shift`` hold), all at outputs
+     - passed in both modes: never more than 5 ps looser than the source constraints, and tighter by up to 399 ps
+       (``func`` setup), 185 ps (``func`` hold), 464 ps (``shift`` setup) and 231 ps (``shift`` hold)
 
-The output setup differences come from the delay table of each output, which has load points at 1.0 and 23.4 fF
-and is read at 20 fF. The tolerance for output setup is therefore 20 ps, against 10 ps for the inputs. Every check
-rejected its bad input (``make views-bad-inputs``): the rectangular abstract that OpenROAD writes failed the LEF
-check (no OVERLAP outline, obstructions over the notch and on TopMetal2, 69 supply pins a rail) and the drop-in
-trial (1,823,820 um2 shared with the notch block), a ``clk`` pin moved by one pitch and a TopMetal2 obstruction
-failed the LEF check, the obstruction also the drop-in trial, a setup value 50 ps off failed the Liberty check, a
-stream input delay 100 ps short failed the SDC check, and a missing GDS stopped the LEF check as unable to run.
+The AXI4-Lite ports are timed in the model against ``clk``, with ``ctl_clk`` folded onto it, because the
+model writer drops arcs to registers of a generated clock. At chip level those paths take a multicycle of 2
+against ``clk``. Every check rejected its bad input (``make views-bad-inputs``, on the trial database of the
+first build): the rectangular abstract that OpenROAD writes failed the LEF check and the drop-in trial, a ``clk``
+pin moved by one pitch and a TopMetal2 obstruction failed the LEF check, a setup value 50 ps off failed the
+Liberty check, a stream input delay 100 ps short failed the SDC check, and a missing GDS stopped the LEF check as
+unable to run.
 
-Not run: the build on the final database, the extraction of the block itself, the SoC's LVS with
-``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, and any model of the ``shift`` mode.
+The power of each workload, its drop and the block's share of the chip's IR budget are in the specification's
+Power chapter (run 014). The block drops 5.30 mV of the 24 mV allowed from the chip's TopMetal2 grid at 1.25
+times full load, and the chip's own drop down to the feed points adds to it.
+
+Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
+``shift`` mode, ``views-bad-inputs`` on the final database, and the drop for the idle and half-rate workloads.

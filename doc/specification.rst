@@ -1157,6 +1157,49 @@ Power
      - ``half_rate``
      - total power at most 60% of full load
 
+Measured on run 014 (``make own-checks``: gate-level traces of the bench runs on the final netlist, OpenSTA with
+the extracted parasitics at the typical corner). Every macro figure is an estimate, because it rests on the
+SRAM models' access energy. The macro clock pins' energy is counted edge by edge from the trace, with each edge's
+enables, where OpenSTA weighs the pins' conditions by their duty and reads about half of it. The totals use the
+counted figure, and sign-off's own power check uses OpenSTA's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Workload
+     - Total (mW)
+     - Cells
+     - Clock network
+     - Macros (counted)
+     - Ratio
+     - Drop at 1.25 x, VDD / VSS
+   * - full load
+     - 42.07
+     - 24.88
+     - 14.92
+     - 17.18
+     - reference
+     - 4.35 / 5.30 mV
+   * - idle
+     - 1.82
+     - 1.82
+     - 1.33
+     - 0.01
+     - 7.3% of full-load cell power
+     - not run
+   * - half rate
+     - 23.04
+     - 13.77
+     - 8.14
+     - 9.27
+     - 54.8% of full load
+     - not run
+
+The clock network column is part of the cell column. The drop was computed for full load only. With 42 mW on a
+grid that drops 5.30 mV at 1.25 times that load, the block takes 5.3 mV of the 24 mV of the whole path from the
+chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to it.
+
 The idle target rests on the unit and macro gates. With no tile, only ``clk_in`` and the tile buffers' clock
 (while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the subtree of ``clock_free_root`` toggle. Every macro
 has ``MEN`` low when it is not accessed, and its clock stopped while none of its units runs.

@@ -21,3 +21,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 013-ctsC,2026-12-23,cts,,,,,,,,-distance_between_buffers 300 before the root buffer; latest subtree 4.015 ns; no repair
 013-ctsD,2026-12-23,cts,,,,,,,,-distance_between_buffers 200 with -buf_list sg13g2_buf_8; latest subtree 3.761 ns; no repair
 013-t13c,2026-12-23,grt,0.288,0.00,,0,,,,committed flow at c2798ad from the placement of t13b; flow's two-corner view after global-route repair; 1005 hold buffers after the tree; stopped during global-route hold repair
+014-noeco,2026-12-23,final,-0.74,-1.72,-0.15,0,0,54.80,,routed database of run 014 before the ECO stage, finished in the working checkout; own single-corner OpenSTA with the flow's SPEF; idle 7.3%; half rate 54.8%; clock skew 0.971 ns
+014,2026-12-23,final,-0.752,-6.96,-0.011,0,,54.80,39989,clean clone c2798ad to 83b5495 with the ECO stage; sign-off slow setup and worst hold over func and shift; 1468 hold cells; idle 7.3%; half rate 54.8%; drop 5.30 mV at 1.25 x; mutants 25 of 30; clock skew 0.963 ns

@@ -6,29 +6,38 @@ of the tile edge, and returns the filtered 48 x 48 interior on a second AXI4-Str
 `mtf`, in IHP SG13G2 at 100 MHz, with 13 SRAM macros, in an L-shaped outline that wraps around the SoC's control
 processor cluster.
 
-![Routed layout, run 010](runs/010-routed.png)
+![Routed layout, run 014](runs/014-routed.png)
 
-The design is not signed off. The RTL is frozen at commit e344da8, with the outline that 52% utilization of its
-synthesized cell and macro area gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the
-notch (specification, Floorplan and RTL freeze). A later RTL change needs a reason from a report, a review case
-or a failing test. The first full pass (runs/010-first-full-pass) reached GDS with no routing, antenna, LVS or
-drop violation, and misses setup and hold, slew and capacitance, clock-pin slew and the idle and half-rate power
-targets. Every open item is listed in `signoff/pending`.
+The design is not signed off. The last whole run, run 014 (runs/014-closing-run, commits c2798ad to 83b5495),
+went from a clean clone to GDS with no routing, antenna or LVS-relevant layout fault found by the flow, and its
+sign-off run still misses setup by 0.752 ns at the slow corner and hold by 0.011 ns at one endpoint, slew,
+capacitance and fanout at a few pins, clock-pin slew at the walk unit's registers, and the mutant bar (25 of 30
+against 26). The clock tree's skew is over the budget of the specification. Every open item stands in
+`signoff/pending` with its figure and cause.
+
+The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
+gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
+RTL freeze). Two changes followed, each with its reason in the specification's RTL freeze section: a clock gate for
+every macro at the clock root, and the label banks' phase selects as one register per bank.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
+Figures of run 014 unless another run is named.
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -1.618 ns (func, slow); hold -0.254 ns (func), -0.308 ns (shift) | runs/010, sign-off |
+| Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -0.752 ns (func, slow, 20 endpoints); hold -0.011 ns at one endpoint (func and shift, fast) | sign-off `slack` |
 | Tile time, inspection images, 4 lanes | at most 21,000 cycles | 17,359 cycles | bench run `test=workload` |
-| Size | about 30,000 cells (60,000 at most) | 39,561 routed cells without filler, 20,735 logic cells | runs/010, sign-off `size` |
-| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.38% placed, 54.98% with tree and repair buffers | `make utilization`, runs/010 |
-| Flops behind clock gates | at least 92% | 97.6% of the final netlist's flops | runs/010, `flow/check_clock_gates.py` |
-| Static IR drop at 1.25 x full load | 24 mV | VDD 7.19 mV, VSS 5.69 mV | runs/010, `flow/ir_drop.py` |
-| Idle standard-cell power | at most 15% of full load | 28.0% (7.22 mW against 25.76 mW of standard-cell power at full load) | runs/010, `flow/power_windows.py` |
-| Power at half the tile rate | at most 60% of full load | 61.2% (26.26 of 42.94 mW) | runs/010, `flow/power_windows.py` |
+| Size | about 30,000 cells (60,000 at most) | 39,989 routed cells without filler | sign-off `size`, run record |
+| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.47% of netlist cells at the final step, 54.8% with every cell | `make utilization`, `flow/check_floorplan.py` |
+| Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates | `flow/check_clock_gates.py` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 4.35 mV, VSS 5.30 mV | `flow/ir_drop.py`, sign-off `ir` |
+| Idle standard-cell power | at most 15% of full load | 7.3% (1.82 mW against 24.88 mW) | `flow/power_windows.py` |
+| Power at half the tile rate | at most 60% of full load | 54.8% (23.04 of 42.07 mW) | `flow/power_windows.py` |
+| Every macro disabled when not accessed | `MEN` low, clock stopped | no macro clock edge in the idle window; an assertion checks every access against its gate in every bench run | `flow/power_windows.py`, bench |
 | Memory BIST in simulation | passes | passes on the RTL, the synthesized and the final netlist | sign-off `bench`, `gatesim` |
-| Scan shift in simulation | passes | 8 chains of 494 to 495 flops, 0 wrong bits on the final netlist | runs/010, `flow/scan_shift.py` |
+| Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist | `flow/scan_shift.py` |
+| Clock tree (specification, Clocks) | insertion 4.0 ns, skew 0.6 ns, subtree spread 0.2 ns | 3.390, 0.963 and 0.835 ns at slow after extraction; 64 always-running clock cells | `make own-clock-tree` |
 
 ## Using it
 
@@ -45,7 +54,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | the flow to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | the flow to GDS with the ECO stage, the whole sign-off run (`--record`), the project's own checks and the views |
+| `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
@@ -64,16 +74,17 @@ Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
-The RTL's own bench results are those of the sign-off command (`make verify`): all eleven runs pass, the
-mutant check catches 26 of 30 drawn mutants over all modules and 16 of 20 in control logic, and coverage is
-99.45% of lines and 99.13% of branches. Four neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie
-within 3% of each other, and only 4 lanes meet the tile time (runs/001-cell-count).
+The RTL's own bench results are those of the sign-off command (run 014): all eleven runs pass, the mutant check
+catches 25 of 30 drawn mutants over all modules (bar 26) and 17 of 20 in control logic, and coverage passes. Four
+neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie within 3% of each other, and only 4 lanes meet
+the tile time (runs/001-cell-count).
 
 ## Open items
 
-Open items stand in `signoff/pending`, each with its figure and cause. The main ones are timing closure (weak
-fanout buffer trees, and hold repair in the flow that reads a mixed-corner latency of `ctl_clk`), electrical
-rules, clock-pin slew, and idle and half-rate power, which the tree's balancing delay buffers ahead of the unit
-gates spoil (runs/010-first-full-pass). The hand-off views are not built yet: OpenROAD writes the bounding
-rectangle with obstructions over the notch, so the L-shaped LEF must be written by the project
-(runs/005-tree-and-router). No item of the sign-off command is listed as a fault of the command itself.
+Open items stand in `signoff/pending`, each with its figure and cause: setup through weak synthesis buffers in the
+flood core, one hold endpoint, a few electrical misses that the ECO left, clock-pin slew at the walk unit, the
+mutant bar, the clock tree's skew (the chains below the gates are sized before routing), and the slow timing
+model's AXI4-Lite inputs. The hand-off views are built by `make views` (flow/views.mk) and checked by
+`make views-check`; OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF
+is written by `flow/write_lef.py` (runs/005-tree-and-router). No item of the sign-off command is listed as a fault
+of the command itself.
