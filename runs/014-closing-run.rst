@@ -40,7 +40,15 @@ locked copy beside it to compare with.
 check          result
 =============  ======================================================================================
 passed         design, size, structure, equiv, bench, crossings, parasitics, corners, antenna, grid,
-               placement, coverage, exceptions, constrained, sdc, gatesim, routing, power, macros, ir
+               placement, coverage, exceptions, constrained, sdc, gatesim, routing, power, macros, ir, rtl,
+               lvs, goals
+drc, record    every table of the kit's deck without the extra rules found no marker, and the run's figures
+               were written to ``runs/signoff.csv``; both were marked failed only because the rows
+               ``mtf:drc`` and ``mtf:record`` of the old pending list no longer had a miss under them, and
+               they are removed
+faults         error: the planted fault's patch no longer applied to ``rtl/sram_1p.sv`` after the macro
+               gates. It was written again against the new wrapper, and
+               ``signoff run --only lock,design,faults`` then passed (the BIST run fails with the fault in)
 slack          setup func slow -0.752 ns (20 of 9,733 endpoints, -6.96 ns in all), worst
                ``u_flood_ctrl.x_valid_q`` to ``u_level_queue.occupied_q[250]``; hold -0.011 ns at one
                endpoint in func and shift at the fast corner (run 010: -1.618, -0.254 and -0.308 ns)
@@ -53,7 +61,8 @@ mutants        25 of 30 over all modules against 26 (control 17 of 20): two of t
                macro clock gates (runs/011-weak-tests)
 =============  ======================================================================================
 
-The rest of the verdict is in ``runs/signoff.csv`` for this run.
+The verdict was ``SIGNOFF FAIL`` (mutants, drc, faults, record failed; slack, clocks, electrical open). The
+recorded figures are in ``runs/signoff.csv``.
 
 Causes, read from the reports:
 
