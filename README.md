@@ -9,11 +9,11 @@ processor cluster.
 ![Routed layout, run 014](runs/014-routed.png)
 
 The design is not signed off. The last whole run, run 014 (runs/014-closing-run, commits c2798ad to 83b5495),
-went from a clean clone to GDS with no routing, antenna or LVS-relevant layout fault found by the flow, and its
-sign-off run still misses setup by 0.752 ns at the slow corner and hold by 0.011 ns at one endpoint, slew,
-capacitance and fanout at a few pins, clock-pin slew at the walk unit's registers, and the mutant bar (25 of 30
-against 26). The clock tree's skew is over the budget of the specification. Every open item stands in
-`signoff/pending` with its figure and cause.
+went from a clean clone to GDS with no DRC, LVS, routing or antenna fault. Its sign-off run still misses setup by
+0.752 ns at the slow corner and hold by 0.011 ns at one endpoint, slew, capacitance and fanout at a few pins,
+clock-pin slew at the walk unit's registers, and the mutant bar (25 of 30 against 26). The clock tree's skew is
+over the budget of the specification. Every open item stands in `signoff/pending` with its figure and cause, and
+the hand-off views are built from run 014's database. No release was made.
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
 gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
