@@ -15,7 +15,7 @@ EDGE_TOLERANCE = 1.0
 # buffers that the resizer, the clock tree and the ECO add after synthesis,
 # left out of the utilization that sizes the outline
 INSERTED = (r"^(input|output|fanout|wire|max_cap|max_length|split|rebuffer|load_slew|hold|clkbuf|clkload|delaybuf"
-            r"|clock_root_buffer|clock_root_tap|clock_balance|eco_hold)[_\d]")
+            r"|clock_root_buffer|clock_root_tap|clock_balance|clock_leaf|eco_clock|eco_hold)[_\d]")
 PHYSICAL = r"^sg13g2_(fill|decap|antennanp)"
 
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")

@@ -217,6 +217,8 @@ foreach index {0 1 2} {
 }
 puts "clock balance: [llength $gates] gates fed from three root buffers, $removed builder buffers removed above them"
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # With both corners loaded, the latency of the generated clock ctl_clk mixes
 # them, so it is taken away here and the control registers are timed by clk
 # through their gate. The caller reads the constraints again afterwards.
@@ -242,20 +244,19 @@ if {$free_heads != {}} {
   }
 }
 
-set target 0.0
 foreach name $roots {
   if {$sinks($name) == {}} {
     error "clock balance: no clock sink below $name"
   }
   set before($name) [mean_arrival $sinks($name)]
-  set target [expr {max($target, $before($name))}]
 }
 
-# A chain is a strong buffer that drives the subtree's wire, behind delay
-# cells that drive only the next cell.
-set tolerance 0.05
-set added 0
-foreach name $roots {
+# The gate cell comes in one drive strength, and in run 014 it took up to 3 ns
+# at the slow corner to drive its subtree's routed wire. Every subtree's wire is
+# driven by a strong buffer beside its gate instead, and the balancing delay
+# cells go between the two, where they drive only the next cell.
+proc add_chain_cell {name cell count} {
+  upvar 1 block block dbu dbu mux mux root_net root_net free_heads free_heads free_pins free_pins
   if {$name == "ungated"} {
     set anchor $mux
   } else {
@@ -263,35 +264,48 @@ foreach name $roots {
   }
   lassign [$anchor getLocation] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 10.0}]]
-  set count 0
-  set mean $before($name)
+  set label "clock_balance_[string map {. _} $name]_$count"
+  if {$name == "ungated"} {
+    insert_buffer -buffer_cell $cell -net [get_nets [escape [$root_net getName]]] -load_pins $free_pins \
+      -location $location -buffer_name $label -net_name $label
+    set new_buffer [driver_inst [[[lindex $free_heads 0] findITerm A] getNet]]
+    set free_heads [list $new_buffer]
+    set free_pins [list [get_pins [escape [$new_buffer getName]]/A]]
+  } else {
+    set net [output_net $anchor]
+    insert_buffer -buffer_cell $cell -net [get_nets [escape [$net getName]]] -location $location \
+      -buffer_name $label -net_name $label
+  }
+}
+
+foreach name $roots {
+  add_chain_cell $name sg13g2_buf_16 0
+}
+set target 0.0
+foreach name $roots {
+  set driven($name) [mean_arrival $sinks($name)]
+  set target [expr {max($target, $driven($name))}]
+}
+
+set tolerance 0.05
+set added [llength $roots]
+foreach name $roots {
+  set count 1
+  set mean $driven($name)
   while {$target - $mean > $tolerance} {
     set deficit [expr {$target - $mean}]
-    if {$count == 0} {
-      set cell sg13g2_buf_8
-    } elseif {$deficit > 0.45} {
+    if {$deficit > 0.62} {
       set cell sg13g2_dlygate4sd3_1
-    } elseif {$deficit > 0.2} {
+    } elseif {$deficit > 0.23} {
       set cell sg13g2_dlygate4sd1_1
     } else {
       set cell sg13g2_buf_2
     }
-    set label "clock_balance_[string map {. _} $name]_$count"
-    if {$name == "ungated"} {
-      insert_buffer -buffer_cell $cell -net [get_nets [escape [$root_net getName]]] -load_pins $free_pins \
-        -location $location -buffer_name $label -net_name $label
-      set new_buffer [driver_inst [[[lindex $free_heads 0] findITerm A] getNet]]
-      set free_heads [list $new_buffer]
-      set free_pins [list [get_pins [escape [$new_buffer getName]]/A]]
-    } else {
-      set net [output_net $anchor]
-      insert_buffer -buffer_cell $cell -net [get_nets [escape [$net getName]]] -location $location \
-        -buffer_name $label -net_name $label
-    }
+    add_chain_cell $name $cell $count
     incr count
     incr added
     set new_mean [mean_arrival $sinks($name)]
-    if {$count > 1 && $new_mean - $mean < 0.01} {
+    if {$new_mean - $mean < 0.01} {
       error "clock balance: $cell below $name added no delay"
     }
     set mean $new_mean
@@ -304,8 +318,9 @@ foreach name $roots {
 }
 
 puts "clock balance: target [format %.3f $target] ns, $added cells below the root gates and the mux"
-puts [format "%-36s %6s %8s %8s %6s" subtree sinks before after cells]
+puts [format "%-36s %6s %8s %8s %8s %6s" subtree sinks before driven after cells]
 foreach name $roots {
-  puts [format "%-36s %6d %8.3f %8.3f %6d" $name [llength $sinks($name)] $before($name) $after($name) $chain($name)]
+  puts [format "%-36s %6d %8.3f %8.3f %8.3f %6d" $name [llength $sinks($name)] $before($name) $driven($name) \
+    $after($name) $chain($name)]
 }
 unset_case_analysis [get_ports test_mode]

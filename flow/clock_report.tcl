@@ -8,13 +8,16 @@ set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
+define_corners $corner
 read_db $::env(DATABASE)
-read_liberty $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty -corner $corner $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
 foreach lib [glob $lib_dir/sg13g2_sram/lib/*_$macro_corner.lib] {
-    read_liberty $lib
+    read_liberty -corner $corner $lib
 }
 read_sdc [file dirname [info script]]/../constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::env(CORNERS) $corner
+source [file dirname [info script]]/layer_rc.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)

@@ -10,6 +10,10 @@ export VERILOG_FILES = $(addprefix $(MTF_ROOT)/,$(shell $(PYTHON_EXE) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MTF_ROOT)/design.json))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(MTF_FLOW)/synth.tcl
+# ABC's buffers are left at one drive where it believes timing is met (five in
+# series on the flood control's valid flag in run 014): they are removed at the
+# floorplan, and placement repair buffers the real wires.
+export REMOVE_ABC_BUFFERS = 1
 export SDC_FILE = $(MTF_ROOT)/constraints/flow.sdc
 export CONSTRAINTS_DIR = $(MTF_ROOT)/constraints
 # The flow takes the mapping period from the first -period in SDC_FILE, which
@@ -31,7 +35,12 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 # corners for repair
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN ?= 0.05
-export SETUP_SLACK_MARGIN ?= 0.0
+# Global route's estimate read setup 0.75 ns better than sign-off's extraction
+# in run 014, where the router's detours and the ECO's cells came after it.
+export SETUP_SLACK_MARGIN ?= 0.15
+
+# wire estimates at each corner as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(MTF_FLOW)/layer_rc.tcl
 
 # floorplan
 # Cell area in um2 that sizes the outline: the synthesized cells of the frozen
