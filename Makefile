@@ -100,7 +100,8 @@ own-power-windows:
 	$(PYTHON) flow/power_windows.py --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
 
 own-ir-drop: own-power-windows
-	$(PYTHON) flow/ir_drop.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef
+	$(PYTHON) flow/ir_drop.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --power build/power/base/power.json --runs workload half_rate idle --threads $(NUM_CORES)
 
 signoff: final
 	status=0; \

@@ -11,12 +11,13 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from power_windows import CORNERS, MIN_ANNOTATED, RESULTS, ROOT, SCOPE, Failure, liberty_files, run_logged
+from power_windows import CORNERS, MIN_ANNOTATED, RESULTS, ROOT, RUNS, SCOPE, Failure, liberty_files, run_logged
 
 SCALE = 1.25
 LIMIT_MV = 24.0
 SUPPLY = {"typ": 1.20, "slow": 1.08, "fast": 1.32}
 SOURCE_SIZE_UM = 2.0
+NAMES = {"workload": "full load", "half_rate": "half rate", "idle": "idle"}
 
 # drop map: colour steps from blue to red, one tile per 20 um
 TILE_UM = 20.0
@@ -52,8 +53,7 @@ def rail_reports(text):
     reports = {}
     for block in re.findall(r"^#+ IR report #+$(.*?)^#+$", text, re.M | re.S):
         fields = dict(re.findall(r"^(\w[\w ]*?)\s*:\s*(\S+)", block, re.M))
-        reports[fields["Net"]] = {"power_w": float(fields["Total power"]),
-                                  "supply_v": float(fields["Supply voltage"]),
+        reports[fields["Net"]] = {"supply_v": float(fields["Supply voltage"]),
                                   "worst_drop_v": float(fields["Worstcase IR drop"]),
                                   "average_drop_v": float(fields["Average IR drop"])}
     return reports
@@ -68,7 +68,33 @@ def drop_points(path, supply):
     return points
 
 
-def draw_map(png, die, macros, rails, sources):
+def tap_currents(path, points):
+    # The current of a feed point is the sum over the segments that have
+    # exactly one end on its node, because the file gives only magnitudes.
+    half = SOURCE_SIZE_UM / 2 + 1e-3
+
+    def tap(layer, x, y):
+        for index, (name, px, py) in enumerate(points):
+            if layer == name and abs(float(x) - px) <= half and abs(float(y) - py) <= half:
+                return index
+        return None
+
+    layers = {name for name, _, _ in points}
+    currents = [0.0] * len(points)
+    with open(path, newline="") as stream:
+        rows = csv.reader(stream)
+        next(rows)
+        for row in rows:
+            if row[0] not in layers and row[3] not in layers:
+                continue
+            first, second = tap(*row[0:3]), tap(*row[3:6])
+            if first != second:
+                for index in {first, second} - {None}:
+                    currents[index] += float(row[6])
+    return currents
+
+
+def draw_map(png, die, macros, rails, sources, workload):
     import klayout.db as kdb
     import klayout.lay as klay
 
@@ -115,7 +141,7 @@ def draw_map(png, die, macros, rails, sources):
     key_x = 0.53 * width
     key_y = 0.55 * height
     digits = 1 if full_scale < 10 else 0
-    label(f"drop in mV at {SCALE} x full load, limit {LIMIT_MV:.0f} mV", key_x, key_y + 0.27 * height, 0.025 * height)
+    label(f"drop in mV at {SCALE} x {workload}, limit {LIMIT_MV:.0f} mV", key_x, key_y + 0.27 * height, 0.025 * height)
     for index, colour in enumerate(COLOURS):
         x = key_x + index * 0.052 * width
         top.shapes(steps[index]).insert(kdb.DBox(x, key_y + 0.08 * height, x + 0.048 * width, key_y + 0.2 * height))
@@ -158,23 +184,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", type=Path, default=RESULTS / "6_final.odb")
     parser.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
-    parser.add_argument("--activity", type=Path, default=ROOT / "build/power/base/workload.vcd",
-                        help="trace of the full-load window, as power_windows.py writes it")
-    parser.add_argument("--macros", type=Path,
-                        help="counted SRAM access power of the window, by default the .macros file beside the trace")
+    parser.add_argument("--power", type=Path, default=ROOT / "build/power/base/power.json",
+                        help="summary of power_windows.py, with the trace of each run beside it")
+    parser.add_argument("--runs", nargs="+", choices=list(RUNS), default=list(RUNS))
     parser.add_argument("--config", type=Path, default=ROOT / "signoff/mtf.toml",
                         help="sign-off configuration with the macros and the [power] sources")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power/base/ir")
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
+    parser.add_argument("--threads", type=int, default=4, help="threads in all, one solver a thread")
     parser.add_argument("--connect-supply", action="store_true",
                         help="run global_connect before the analysis, for databases older than the supply fix")
     args = parser.parse_args()
 
-    args.macros = args.macros or args.activity.with_suffix(".macros")
+    traces = {run: args.power.parent / f"{run}.vcd" for run in args.runs}
     try:
-        for path in [args.database, args.spef, args.activity, args.macros, args.config]:
+        for path in [args.database, args.spef, args.power, args.config, *traces.values()]:
             if not path.is_file():
                 raise Failure(f"missing input {path}")
+        windows = json.loads(args.power.read_text())["runs"]
+        for run in args.runs:
+            if run not in windows:
+                raise Failure(f"{args.power} has no run {run}")
         args.out.mkdir(parents=True, exist_ok=True)
         macros, sources = read_sources(args.config)
         libraries = liberty_files(args.corner, macros)
@@ -187,27 +217,39 @@ def main():
                 for _, x, y in points:
                     stream.write(f"{x}, {y}, {SOURCE_SIZE_UM}, {voltages[net]}\n")
 
-        # one solver a rail, side by side
-        env = dict(os.environ, IR_DATABASE=str(args.database), IR_SPEF=str(args.spef), IR_VCD=str(args.activity),
-                   IR_SCOPE=SCOPE, IR_SDC=str(ROOT / "constraints/func.sdc"), IR_OUT=str(args.out),
-                   IR_LIBERTY=" ".join(str(path) for path in libraries),
-                   IR_MACROS=str(args.macros), IR_CONNECT="1" if args.connect_supply else "0")
-        with ThreadPoolExecutor(max_workers=len(sources)) as pool:
-            jobs = {net: pool.submit(run_logged, ["openroad", "-threads", "2", "-no_init", "-exit",
-                                                  ROOT / "flow/ir_drop.tcl"], args.out / f"{net}.log",
-                                     env=dict(env, IR_NET=net, IR_VOLTAGE=str(voltages[net])))
-                    for net in sources}
-            logs = {net: job.result() for net, job in jobs.items()}
+        # SRAM access power counted edge by edge, less OpenSTA's share, by run
+        for run in args.runs:
+            (args.out / run).mkdir(exist_ok=True)
+            with open(args.out / run / "macros", "w") as stream:
+                for instance, entry in sorted(windows[run]["macro_access"].items()):
+                    stream.write(f"{instance} {1e-3 * (entry['counted_mw'] - entry['independent_mw']):.6e}\n")
 
-        reports = {}
-        for net, (code, text) in logs.items():
-            log = args.out / f"{net}.log"
+        # one solver a rail and run, side by side
+        env = dict(os.environ, IR_DATABASE=str(args.database), IR_SPEF=str(args.spef), IR_SCOPE=SCOPE,
+                   IR_SDC=str(ROOT / "constraints/func.sdc"), IR_LIBERTY=" ".join(str(path) for path in libraries),
+                   IR_CONNECT="1" if args.connect_supply else "0")
+        analyses = [(run, net) for run in args.runs for net in sources]
+        workers = max(1, min(len(analyses), args.threads))
+        with ThreadPoolExecutor(max_workers=workers) as pool:
+            jobs = {(run, net): pool.submit(run_logged, ["openroad", "-threads", max(1, args.threads // workers),
+                                                         "-no_init", "-exit", ROOT / "flow/ir_drop.tcl"],
+                                            args.out / run / f"{net}.log",
+                                            env=dict(env, IR_NET=net, IR_VOLTAGE=str(voltages[net]),
+                                                     IR_VCD=str(traces[run]), IR_MACROS=str(args.out / run / "macros"),
+                                                     IR_SOURCES=str(args.out / f"{net}.sources"),
+                                                     IR_OUT=str(args.out / run)))
+                    for run, net in analyses}
+            logs = {key: job.result() for key, job in jobs.items()}
+
+        power_w, reports = {}, {}
+        for (run, net), (code, text) in logs.items():
+            log = args.out / run / f"{net}.log"
             if code != 0 or re.search(r"^(Error|\[ERROR)", text, re.M):
-                raise Failure(f"the grid analysis of {net} failed, see {log}")
+                raise Failure(f"the grid analysis of {net} for {run} failed, see {log}")
             counts = {kind: int(number) for kind, number in re.findall(r"^(\w+)\s+(\d+)$", text, re.M)}
             annotated = counts.get("vcd", 0) / max(1, sum(counts.values()))
             if annotated < MIN_ANNOTATED:
-                raise Failure(f"{args.activity} annotates {100 * annotated:.1f}% of the pins, below {100 * MIN_ANNOTATED:.0f}%")
+                raise Failure(f"{traces[run]} annotates {100 * annotated:.1f}% of the pins, below {100 * MIN_ANNOTATED:.0f}%")
             total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
             report = rail_reports(text).get(net)
             if not total or not report:
@@ -215,49 +257,66 @@ def main():
             added = re.search(r"^macro power added (\S+) W$", text, re.M)
             if not added:
                 raise Failure(f"no counted macro power applied, see {log}")
-            power_w = float(total.group(1)) + float(added.group(1))
-            reports[net] = report
+            power_w[run] = float(total.group(1)) + float(added.group(1))
+            reports[run, net] = report
 
-            die, blocks, layers = outline_of(args.out / f"{net}.outline")
+            die, blocks, layers = outline_of(args.out / run / f"{net}.outline")
             wrong = {layer for layer, _, _ in sources[net]} - {layers.get(net)}
             if wrong:
                 raise Failure(f"feed points of {net} on {', '.join(sorted(wrong))}, but its grid ends on {layers.get(net)}")
-    except (Failure, subprocess.TimeoutExpired, OSError) as error:
+    except (Failure, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
         print(f"IR FAIL {error}")
         return 1
 
-    print(f"full-load power {1e3 * power_w:.3f} mW ({args.activity}, {100 * annotated:.1f}% of pins annotated)")
-    print(f"Static drop is linear in the load current, so the drop at {SCALE} times full-load power is "
-          f"{SCALE} times the drop that the solver finds at full load.")
+    print(f"Static drop is linear in the load current, so the drop at {SCALE} times a workload's power is "
+          f"{SCALE} times the drop that the solver finds at that power.")
     failures = []
-    rails = {}
-    summary = {"database": str(args.database), "activity": str(args.activity), "corner": args.corner,
-               "power_mw": 1e3 * power_w, "scale": SCALE, "limit_mv": LIMIT_MV, "rails": {}}
-    for net, report in reports.items():
-        # The solver prints three digits, and the pin voltages carry six
-        # decimals, so the larger of the two is judged.
-        points = drop_points(args.out / f"{net}.voltage.csv", voltages[net])
-        full_mv = max([1e3 * report["worst_drop_v"]] + [drop / SCALE for _, _, drop in points])
-        drop_mv = full_mv * SCALE
-        print(f"{net}: {1e3 * report['power_w']:.3f} mW on the grid, worst drop {full_mv:.3f} mV at full load, "
-              f"{drop_mv:.3f} mV at {SCALE} x ({100 * drop_mv / 1e3 / supply:.2f}% of {supply} V)")
-        summary["rails"][net] = {"grid_power_mw": 1e3 * report["power_w"], "drop_full_mv": full_mv, "drop_mv": drop_mv}
-        if report["power_w"] < 0.99 * power_w:
-            failures.append(f"{net} carries {1e3 * report['power_w']:.3f} mW of the {1e3 * power_w:.3f} mW drawn: "
-                            f"some cells are not on the grid")
-        if drop_mv > LIMIT_MV:
-            failures.append(f"{net} drops {drop_mv:.2f} mV at {SCALE} x full load, above {LIMIT_MV} mV")
-        rails[net] = (points, drop_mv)
+    summary = {"database": str(args.database), "power": str(args.power), "corner": args.corner, "scale": SCALE,
+               "limit_mv": LIMIT_MV, "sources": sources, "runs": {}}
+    for run in args.runs:
+        counted_mw = windows[run]["counted_total_mw"]
+        print(f"\n{NAMES[run]} ({run}): {1e3 * power_w[run]:.3f} mW in the analysis, {counted_mw:.3f} mW from the power "
+              f"windows, trace {traces[run]}")
+        if abs(1e3 * power_w[run] - counted_mw) > 0.01 * counted_mw:
+            failures.append(f"{run} draws {1e3 * power_w[run]:.3f} mW in the analysis, but the power windows counted "
+                            f"{counted_mw:.3f} mW")
+        rails = {}
+        summary["runs"][run] = {"power_mw": 1e3 * power_w[run], "rails": {}}
+        for net, points in sources.items():
+            report = reports[run, net]
+            # The solver prints three digits, and the pin voltages carry six
+            # decimals, so the larger of the two is judged.
+            drops = drop_points(args.out / run / f"{net}.voltage.csv", voltages[net])
+            full_mv = max([1e3 * report["worst_drop_v"]] + [drop / SCALE for _, _, drop in drops])
+            drop_mv = full_mv * SCALE
+            taps_ma = [1e3 * SCALE * amps for amps in tap_currents(args.out / run / f"{net}.current.csv", points)]
+            drawn_ma = 1e3 * SCALE * power_w[run] / supply
+            print(f"{net}: worst drop {full_mv:.3f} mV at the workload's power, {drop_mv:.3f} mV at {SCALE} x "
+                  f"({100 * drop_mv / 1e3 / supply:.3f}% of {supply} V)")
+            print(f"{net}: current at {SCALE} x by feed point, mA at x in um: "
+                  + ", ".join(f"{current:.3f} at {x}" for (_, x, _), current in zip(points, taps_ma))
+                  + f" (sum {sum(taps_ma):.3f}, drawn {drawn_ma:.3f})")
+            summary["runs"][run]["rails"][net] = {"drop_full_mv": full_mv, "drop_mv": drop_mv, "taps_ma": taps_ma}
 
-    png = args.out / "drop_map.png"
-    try:
-        draw_map(png, die, blocks, rails, sources)
-    except (ImportError, OSError, RuntimeError) as error:
-        failures.append(f"no drop map: {error}")
-    print(f"drop map {png}")
+            # A cell off the grid draws nothing in the solver, and a feed point
+            # off its strap reaches no node, so either shows here.
+            if abs(sum(taps_ma) - drawn_ma) > 0.01 * drawn_ma:
+                failures.append(f"the feed points of {net} carry {sum(taps_ma):.3f} mA in {run}, but the cells draw "
+                                f"{drawn_ma:.3f} mA")
+            if drop_mv > LIMIT_MV:
+                failures.append(f"{net} drops {drop_mv:.2f} mV at {SCALE} x the power of {run}, above {LIMIT_MV} mV")
+            rails[net] = (drops, drop_mv)
+
+        png = args.out / run / "drop_map.png"
+        try:
+            draw_map(png, die, blocks, rails, sources, NAMES[run])
+            print(f"drop map {png}")
+        except (ImportError, OSError, RuntimeError) as error:
+            failures.append(f"no drop map for {run}: {error}")
     summary["failures"] = failures
     (args.out / "ir.json").write_text(json.dumps(summary, indent=2) + "\n")
 
+    print()
     for failure in failures:
         print(f"IR FAIL {failure}")
     if failures:

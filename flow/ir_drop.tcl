@@ -9,13 +9,15 @@ read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
 report_activity_annotation
 report_power -digits 5
 
-# SRAM access power counted edge by edge, in place of the duty-weighted figure
+# SRAM access power counted edge by edge, in place of the duty-weighted figure.
+# The solver adds a power set here to the one that it takes from the activity,
+# so only the difference is set. Its report then leaves that share out of the
+# total, which is why the current is judged at the feed points.
 set added 0.0
 set stream [open $::env(IR_MACROS)]
 while {[gets $stream line] >= 0} {
   lassign $line name extra
-  set watts [lindex [sta::instance_power [get_cells $name] [sta::cmd_scene]] 3]
-  set_pdnsim_inst_power -inst $name -power [expr {$watts + $extra}]
+  set_pdnsim_inst_power -inst $name -power $extra
   set added [expr {$added + $extra}]
 }
 close $stream
@@ -61,5 +63,5 @@ close $outline
 
 # static drop
 set_pdnsim_net_voltage -net $net -voltage $::env(IR_VOLTAGE)
-analyze_power_grid -net $net -vsrc $::env(IR_OUT)/$net.sources \
-  -voltage_file $::env(IR_OUT)/$net.voltage.csv -error_file $::env(IR_OUT)/$net.errors
+analyze_power_grid -net $net -vsrc $::env(IR_SOURCES) -voltage_file $::env(IR_OUT)/$net.voltage.csv \
+  -enable_em -em_outfile $::env(IR_OUT)/$net.current.csv -error_file $::env(IR_OUT)/$net.errors

@@ -397,11 +397,6 @@ def main():
         result["counted_total_mw"] = result["total_mw"] + counted - independent
         result["macro_access"] = access[run]
 
-    # the workload's macro corrections, for the drop analysis
-    with open(args.out / "workload.macros", "w") as stream:
-        for instance, entry in sorted(access["workload"].items()):
-            stream.write(f"{instance} {1e-3 * (entry['counted_mw'] - entry['independent_mw']):.6e}\n")
-
     full = results["workload"]
     idle_ratio = results["idle"]["cells_mw"] / full["cells_mw"]
     half_ratio = results["half_rate"]["counted_total_mw"] / full["counted_total_mw"]

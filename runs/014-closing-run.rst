@@ -1,5 +1,5 @@
 Closing run: macro clock gates, balancing below the gates, ECO stage
-===================================================================
+====================================================================
 
 The RTL with the macro clock gates and the per-bank phase selects (commit c2798ad) went through the flow from a
 clean clone with an empty build folder (``make route``, 8 threads). The ECO stage of run 012, with the hold cells
@@ -109,12 +109,66 @@ Views
 pass. The Liberty check fails at the slow corner, where the input setup of 16 AXI4-Lite ports differs from flat
 timing by up to 12.9 ps against its 10 ps tolerance; the model folds ``ctl_clk`` onto ``clk``.
 
+Drop by workload
+----------------
+
+After the run, ``flow/ir_drop.py`` was extended to take the drop of every workload at 1.25 times its own power and
+the current at each feed point, and it was run on this run's final database and power traces (two threads). Its
+first pass found more current leaving the feed points than the cells and macros draw:
+
+.. code-block:: text
+
+   IR FAIL the feed points of VDD carry 51.798 mA in workload, but the cells draw 43.820 mA
+   IR FAIL the feed points of VDD carry 25.426 mA in half_rate, but the cells draw 24.005 mA
+
+The difference, 7.66 mW at full load and 1.36 mW at half rate, is exactly OpenSTA's own macro power. The solver
+adds a power set with ``set_pdnsim_inst_power`` to the power that it takes from the activity, while its report
+shows only the set power. The script had set each macro to OpenSTA's power plus the counted difference, so
+OpenSTA's share was counted twice. It now sets only the difference. The feed points then carry the drawn current
+within 0.01%, and the power in the analysis matches the power windows' counted totals (42.067 against 42.065 mW).
+The figures before the fix are those of the run (full load) and of the first pass (half rate, idle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Workload
+     - Power (mW)
+     - VDD at 1.25 x, before / after (mV)
+     - VSS at 1.25 x, before / after (mV)
+   * - full load
+     - 42.07
+     - 4.35 / 4.12
+     - 5.30 / 4.78
+   * - half rate
+     - 23.04
+     - 2.25 / 2.21
+     - 3.54 / 3.45
+   * - idle
+     - 1.82
+     - 1.09 / 1.09
+     - 1.92 / 1.92
+
+The idle drop is local, at single buffers of the clock subtree that never stops, and 99% of the cell pins drop less
+than 0.16 mV there. The new checks were seen to fail on bad inputs: the full-load trace given as the idle one
+(``idle draws 32.540 mW in the analysis, but the power windows counted 1.823 mW``), and a VDD feed point moved
+20 um off its strap, which the solver attaches to a strap nearby without a message
+(``the feed points of VDD carry 1.423 mA in idle, but the cells draw 1.899 mA``).
+
+.. image:: 014-drop-full-load.png
+
+.. image:: 014-drop-half-rate.png
+
+.. image:: 014-drop-idle.png
+
 What failed or went unchecked
 -----------------------------
 
 - The ECO was judged in the flow's view with typical extraction rules at both corners, which read setup 0.69 ns
   better than sign-off.
-- The static drop was computed for full load only, not for the idle and half-rate windows.
+- The static drop of the run itself was computed for full load only, with OpenSTA's macro power counted twice
+  (Drop by workload). Every drop is taken at the typical corner only, and the current density in the grid, which
+  the analysis writes segment by segment, is not judged.
 - The hold cells of the ECO were chosen in the flow's two-corner view, in which the capture latency of
   ``ctl_clk`` at the fast corner reads 0.42 ns late; its one remaining miss (-0.011 ns) is at an ``axis_out``
   scan input.
