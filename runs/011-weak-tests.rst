@@ -267,3 +267,160 @@ resets run 7.1 s.
 The bar over all modules is still missed by one mutant. Of the survivors in that draw, 10, 12, 13 and 24
 reach no port, and 14 only lets some tiles leave two cycles earlier, a latency that no rule of the interface
 fixes. The 40-second budget of the bench is also still unmet on this machine.
+
+Survivors of run 014
+--------------------
+
+Run 014 caught 25 of 30 mutants in the draw over all modules, one short of the bar of 26, and 17 of 20 in the
+draw from control logic, where the bar is 14. Each draw is judged on its own survivors:
+
+=======  ======  ===================================================  ==============================
+draw     mutant  change                                               reason it survives
+=======  ======  ===================================================  ==============================
+all      10      ``mtf.sv:556`` TB clock enable terms stuck at 1      changes only power
+all      12      ``sram_1p.sv:54`` TB0 ``read_done`` stuck at 1       changes only power
+all      13      ``tile_init.sv:47`` ``running`` kept at 1            reaches no port
+all      14      ``clock_gate.sv:8`` walk gate clock inverted         changes only a latency
+all      24      ``axis_out.sv:332`` ``!beat_pop`` stuck at 1         changes only power
+control  91      ``flood_ctrl.sv:669`` bank 2 clash term at 0         not reached
+control  100     ``tile_sequencer.sv:218`` ``phase == WALK`` at 0     no change at any port
+control  104     ``level_queue.sv:185`` ``a_kind_q == PENDING`` at 0  no change at any port
+=======  ======  ===================================================  ==============================
+
+Mutants 91, 100 and 104 belong to the control draw, which passes. A test that caught them would not move the
+figure over all modules, which only a test for 10, 12, 13, 14 or 24 can raise. The work below looked for a test
+of each survivor in both draws. The mutant numbers are those of run 014, and the check repeated on the working
+tree drew the same mutants.
+
+Changes
+~~~~~~~
+
+==============================  ===============================================================================
+file                            change
+==============================  ===============================================================================
+``tests/flood/build.sh``        compiles ``clock_gate.sv`` and the kit's standard-cell models, because every
+                                wrapper has had a clock gate since c2798ad and the flood unit bench had not
+                                built since then
+``tests/flood/flood_tb.sv``     drives the wrappers' clock enables from its phases and the crossbar's phase
+                                selects one per bank, and counts the link fetches held by a queued write of
+                                their own word, by the place of that write in its bank queue
+``tests/flood/check_flood.py``  prints those counts for every tile and set
+``tb/mtf_tb.sv``                the workload run fails when ``tile_cycles`` exceeds 21,000 with four lanes
+==============================  ===============================================================================
+
+The repaired unit bench passes the hazard tiles and the directed, noisy, workload and threshold cases against the
+model (``FLOOD PASS``).
+
+Mutant 91
+~~~~~~~~~
+
+Mutant 91 lets a link fetch in bank 2 go ahead while the write of the fetched word waits as the third-oldest entry
+of that bank's queue. A fetch is checked in a cycle in which its bank has no lane read, and the queue gives up its
+oldest entry in every such cycle that no fetch takes. An entry therefore only moves forward, and the third-oldest
+one must have entered behind two others with no free cycle of its bank since. The fetched word belongs to the
+pixel below the two cached entries of the current level.
+
+In the unit bench that write is still queued only after a close that returns to the saved level. The close takes
+the saved top into the cache, and the fetch of the entry below it follows in the next cycle. The closing pixel's
+compare needs an empty stack and no pixel behind it, so in its compare and execute cycles the bank has no lane
+read and no fetch, and it gives up two entries. The compare fired only with at most two entries and reservations
+in the closing pixel's own bank and three in the others. At most one entry, the closing pixel's own label write,
+can therefore stand ahead of the fetched word.
+
+The other ways in leave more free cycles. A fill after a close has no pixel in flight from the close until the
+pop of the level's top. A new pixel goes below the cache only when one pixel pushes three at the current level
+and no pop takes one of them in that cycle. Its write then enters with at most three entries ahead, and the two
+cycles after it free the bank before the fetch can come, so at most one stays ahead. The fetches of a chain read
+words written before the word of the entry above them. This is an argument from the RTL, not a proof.
+
+The unit bench counted, in every cycle with a fetch request and no lane read of its bank, the fetches held by
+exactly one queued write of their word, by the place of that write. A held fetch counts once for each cycle.
+
+==========================================  ======  ========  ========  =====  ======
+tiles                                       number  oldest    second    third  fourth
+==========================================  ======  ========  ========  =====  ======
+hazard tiles of the unit bench              5       777       1         0      0
+directed case                               16      304       22        0      0
+noisy case                                  5       728       5         0      0
+workload case                               12      411       15        0      0
+threshold case                              8       314       14        0      0
+``stress40`` of the unit bench, seeds 1-16  640     32,554    1,954     0      0
+random textures                             7,500   490,294   27,811    0      0
+==========================================  ======  ========  ========  =====  ======
+
+Every set passed against the model. The random textures came from a search script kept outside the repository,
+run with the same counter in the unit bench: sparse impulses of random density on a random plateau, noise of 2
+to 7 levels, blocks of 2 to 4 pixels, ramps with impulses, stripes, plateaus with darker holes and uniform noise,
+3,000 of the 7,500 from the three textures richest in second-place holds. All 76 second-place holds that were
+traced, in the case tiles and in three noise tiles, came in the cycle after a close that returned to the saved
+level. No tile was found that holds a fetch by the third-oldest entry in any bank, so none was added to the
+directed case, and mutant 91 remains a survivor.
+
+Latency
+~~~~~~~
+
+The specification's Cycle budget gives the tile period as ``T_init + T_flood + T_walk``, with ``T_init`` of 1,024
+and ``T_walk`` of the larger of the node count and 576, but ``T_flood`` only as an estimate, and its one limit is
+21,000 cycles a tile on the workload images with four lanes. The Interface chapter fixes no time from the input of
+a tile to its output. No figure of either chapter is exact enough to tell a tile that leaves a few cycles early.
+
+Mutants 100, 104 and 14 were run in the mutant build of run 014 (``bench0``, commit 83b5495, with the RTL and
+cases of this tree and the bench before the change above) with each of the eleven bench runs, and the logs were
+compared with the same build without a mutant:
+
+======  ==================================================================================================
+mutant  result
+======  ==================================================================================================
+100     every log identical, including the first and last cycle of every input and output tile
+104     every log identical
+14      every run passes. Tiles with more than 576 nodes leave two cycles earlier (workload
+        ``tile_cycles`` 17,357 against 17,359), and in the backpressure run the input takes 4 beats
+        instead of 17 while the output is held from cycle 78,167, which the tiles reach two cycles
+        further on.
+======  ==================================================================================================
+
+Mutants 100 and 104 change nothing that a port shows, as argued above, and mutant 14 changes a latency that the
+specification leaves free. The tile-time limit is fixed, so the workload run now fails when ``tile_cycles``
+exceeds 21,000 with four lanes (the lane count read from ``ID``). Before, only the sign-off goal on
+``bench_tile_cycles`` held it, which the mutant check does not see. None of the three survivors comes near the
+limit, and none is caught by it. With the limit set to 17,000 in a copy of the bench, the workload run failed
+with ``BENCH FAIL tile time 17359 cycles with four lanes, limit 17000``.
+
+Power and unreachable state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 10 and 12 stay as recorded under Survivors of the macro clock gates. Mutant 10 adds edges to the clock
+of TB0 and TB1 in cycles without an access, and 12 reloads the read register of TB0 with the value that it
+already holds. Mutant 24 is mutant 23 of the first full pass, a load of the spare beat that is overwritten before
+it is read. Mutant 13 is mutant 11 of the first full pass. ``tile_init`` freezes on step 5 one edge after the
+INIT phase, and every pass starts again from step 0. The number of edges after INIT is fixed by the tile
+sequencer, and a core reset clears ``running``, so no input sequence reaches the state in which the frozen step
+is even.
+
+Results
+~~~~~~~
+
+The bench and the mutant check were run on the working tree with the changes above, at most three processes at
+a time::
+
+    signoff run signoff/mtf.toml --only lock,design,bench --out /var/cache/mtf-mut/bench -j 1
+    signoff run signoff/mtf.toml --only mutants --out /var/cache/mtf-mut/mutants -j 3
+
+==================================  ============  ============
+figure                              run 014       this tree
+==================================  ============  ============
+mutants, all (bar 26 of 30)         25 of 30      25 of 30
+mutants, control (bar 14 of 20)     17 of 20      17 of 20
+bench runs passing                  11 of 11      11 of 11
+CPU time of the eleven runs         52 s          45 s
+workload ``tile_cycles``            17,359        17,359
+==================================  ============  ============
+
+Open
+~~~~
+
+- The bar over all modules is missed by one mutant. Its five survivors change only power, reach no port or
+  change only a latency that the specification leaves free, so no test from the specification catches them.
+- A test could catch mutant 14 only if the specification fixed when a tile leaves, which it does not.
+- Mutant 91 was not reached, and it was not proved that no tile reaches it.
+- The 40-second budget of the bench is still unmet on this machine (45 s under other jobs).

@@ -204,11 +204,14 @@ def run(lanes, cases, tag):
               f"seen {stats['seen']:4d} forwards {stats['forwards']:4d} "
               f"hold_top {stats.get('hold_top', 0)} hold_room {stats.get('hold_room', 0)} "
               f"hold_track {stats.get('hold_track', 0)} hold_queue {stats.get('hold_queue', 0)} idle {stats.get('idle', 0)} "
-              f"replays {stats.get('replays', 0)}")
+              f"replays {stats.get('replays', 0)} clashes {stats.get('clash_0', 0)} {stats.get('clash_1', 0)} "
+              f"{stats.get('clash_2', 0)} {stats.get('clash_3', 0)}")
         for e in errors[:5]:
             print("   ", e)
     if cycles:
         print(f"lanes {lanes} {tag}: flood cycles min {min(cycles)} mean {sum(cycles) / len(cycles):.0f} max {max(cycles)}")
+        clashes = [sum(result["stats"].get(f"clash_{k}", 0) for result in tiles) for k in range(4)]
+        print(f"lanes {lanes} {tag}: fetches held by the oldest to the fourth-oldest queued write " + " ".join(map(str, clashes)))
     return ok
 
 

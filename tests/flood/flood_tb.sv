@@ -94,9 +94,9 @@ module flood_tb;
         .clk_root(clk),
         .clk_flood(clk_flood),
         .rst_n(rst_n),
-        .init_active(init_active),
-        .flood_active(flood_active),
-        .copy_active(copy_active),
+        .init_active({4{init_active}}),
+        .flood_active({4{flood_active}}),
+        .copy_active({4{copy_active}}),
         .init_req(init_req),
         .init_addr(init_addr),
         .init_gray(init_gray),
@@ -167,6 +167,8 @@ module flood_tb;
     for (genvar b = 0; b < 4; b++) begin : g_lb
         sram_1p #(.WORDS(1024), .BITS(32)) u_lb (
             .clk(clk),
+            .clock_enable(init_active | flood_active | copy_active),
+            .test_enable(1'b0),
             .req(lb_req[b]),
             .write(lb_write[b]),
             .addr(lb_addr[b]),
@@ -184,6 +186,8 @@ module flood_tb;
 
     sram_2p u_hq (
         .clk(clk),
+        .clock_enable(flood_active),
+        .test_enable(1'b0),
         .a_req(hq_a_req),
         .a_write(hq_a_write),
         .a_addr(hq_a_addr),
@@ -210,6 +214,8 @@ module flood_tb;
 
     sram_1p #(.WORDS(256), .BITS(64)) u_pn (
         .clk(clk),
+        .clock_enable(flood_active),
+        .test_enable(1'b0),
         .req(pn_req),
         .write(pn_write),
         .addr(pn_addr),
@@ -262,6 +268,7 @@ module flood_tb;
     int hold_queue;
     int idle;
     int replays;
+    int clash_depth [4];
 
     always @(posedge clk) begin
         if (rst_n && flood_active) begin
@@ -303,6 +310,29 @@ module flood_tb;
             end
             if (u_flood.pop) begin
                 pops++;
+            end
+        end
+    end
+
+    // link fetches to a bank free of lane reads, by the only queue entry that holds their word
+    always @(posedge clk) begin
+        if (rst_n && flood_active && u_flood.state_q == 2 && u_flood.fetch_req
+            && !u_flood.bank_busy[u_flood.fetch_bank]) begin
+            int bank;
+            int holders;
+            int entry;
+            bank = int'(u_flood.fetch_bank);
+            holders = 0;
+            entry = 0;
+            for (int k = 0; k < 4; k++) begin
+                if (k < int'(u_flood.wq_count_q[bank])
+                    && u_flood.wq_q[bank][2'(u_flood.wq_rd_q[bank] + 2'(k))].addr == u_flood.fetch_index[11:2]) begin
+                    holders++;
+                    entry = k;
+                end
+            end
+            if (holders == 1) begin
+                clash_depth[entry]++;
             end
         end
     end
@@ -394,6 +424,7 @@ module flood_tb;
             hold_queue = 0;
             idle = 0;
             replays = 0;
+            clash_depth = '{default: 0};
             record_count = 0;
             flood_active = 1'b1;
             @(negedge clk);
@@ -421,8 +452,9 @@ module flood_tb;
             @(negedge clk);
             flood_active = 1'b0;
             copy_labels();
-            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d hold_top %0d hold_room %0d hold_track %0d hold_queue %0d idle %0d replays %0d",
-                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards, hold_top, hold_room, hold_track, hold_queue, idle, replays);
+            $display("TILE %0d cycles %0d nodes %0d records %0d pops %0d climbs %0d restores %0d fills %0d fetches %0d holds %0d returns %0d seen %0d forwards %0d hold_top %0d hold_room %0d hold_track %0d hold_queue %0d idle %0d replays %0d clash_0 %0d clash_1 %0d clash_2 %0d clash_3 %0d",
+                     t, cycles, node_count, record_count, pops, climbs, restores, fills, fetches, holds, returns, seen_hits, forwards, hold_top, hold_room, hold_track, hold_queue, idle, replays,
+                     clash_depth[0], clash_depth[1], clash_depth[2], clash_depth[3]);
             for (int a = 0; a < int'(node_count); a++) begin
                 $display("REC %0d %0d %0d %0d %0d", a, records[a][11:0], records[a][19:12], records[a][27:20], records[a][28]);
             end
