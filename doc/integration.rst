@@ -3,6 +3,9 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
+The figures below are those of run 014 (run record Closing run) unless another run is named. The block is not signed
+off, and neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has
+been tried.
 
 Outline
 -------
@@ -35,6 +38,11 @@ The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid, so the a
 over the L. Each pin is left open on its own layer together with a margin of that layer's minimum spacing (0.21 um
 on Metal2 and Metal3, 1.64 um on TopMetal1). The notch holds no obstruction, pin or supply of the block, and
 TopMetal2 and TopVia2 are left free over the whole block for the chip.
+
+As a keep-out toward the cluster, the block holds its cells 10.08 um from the wall and 11.34 um from the floor of
+the notch (its core margins, which are taken on every edge of the L), so that only its pins reach the inner edges.
+TopMetal2 belongs to the chip. The chip's TopMetal2 grid runs over the block and feeds it at the supply taps
+(Power), and the chip may route its own wires on TopMetal2 anywhere over the L.
 
 Pins
 ----
@@ -97,43 +105,105 @@ the test pins face the chip's test controller on the left. Each signal pin of th
 cells that it drives and the diffusion area of its driver and of any antenna diode on its net
 (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them.
 
-Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The external share of the cycle that
-the chip must meet is listed below, each with a minimum of 0 ns.
+Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The chip must meet the external share
+of the cycle listed below for each edge, with a minimum of 0 ns. The shares count from the clock at the block's
+registers, not at its clock pin (Clocks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 24 30 22 12 12
 
-   * - Ports
+   * - Edge
+     - Ports
      - Clock
      - Input (ns)
      - Output (ns)
-   * - ``s_axis_*``, ``m_axis_*``, ``ctl_clken``
+   * - bottom, centre of the long leg
+     - ``ctl_clken``
+     - ``clk``, 10 ns
+     - 4.5
+     - none
+   * - bottom, centre of the long leg
+     - ``clk``, ``rst_n``
+     - clock entry and asynchronous reset
+     - none
+     - none
+   * - bottom, under TB0 and TB1
+     - ``s_axis_*``, ``m_axis_*``
      - ``clk``, 10 ns
      - 4.5
      - 4.0
-   * - ``s_axil_*``, ``irq``
+   * - floor and wall of the notch
+     - ``s_axil_*``, ``irq``
      - ``ctl_clk``, 20 ns
      - 9.0
      - 9.0
-   * - every port in scan shift
-     - ``scan_clk``, 40 ns
+   * - wall of the notch
+     - ``ctl_rst_n``
+     - asynchronous reset
+     - none
+     - none
+   * - left, low on the long leg
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_clk``, 40 ns, ``shift`` only
      - 10.0
      - 10.0
+   * - left, low on the long leg
+     - ``scan_clk``, ``test_mode``
+     - scan clock entry and static select
+     - none
+     - none
+
+In ``shift`` every port is timed at 10.0 ns each way against ``scan_clk``, and the functional inputs are held
+constant (Test). ``rst_n`` and ``ctl_rst_n`` have no budget against a clock. Inside the block each is bounded to
+10 ns from its port to its synchronizer.
 
 Clocks
 ------
 
-``clk`` (100 MHz) enters at the centre of the bottom edge, where the root of the block's clock tree sits. The
-AXI4-Lite master runs on the SoC's 50 MHz clock, and the block builds its own 50 MHz ``ctl_clk`` by gating
-``clk`` with ``ctl_clken``. The chip's clock generator must assert ``ctl_clken`` in every second core cycle,
-exactly in the cycle that ends at each rising edge of the 50 MHz clock, and the 50 MHz clock must rise with ``clk``
-at the block's pin. Any other phase moves ``ctl_clk`` by 10 ns without any timing report showing it (Clocks in the
-specification).
+``clk`` (100 MHz) enters on the Metal2 pin at x 1748.16 um in the centre of the bottom edge. The root of the
+block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.2) um, and the tree reaches both
+legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
+It is used only while ``test_mode`` is 1 and may stop otherwise.
 
-``scan_clk`` (25 MHz) is used only while ``test_mode`` is 1 and may stop otherwise. The delivered constraints
-define the three clocks, the generated clock ``ctl_clk`` with ``-source clk -edges {1 2 5}``, the case analysis of
-each mode and the port budgets above.
+The port budgets count from the clock at a reference register near the mean arrival of the clock's registers. They
+hold for SoC registers that are clocked together with the block's registers, so the SoC's tree must reach the
+``clk`` pin earlier than its own registers at the block's ports by the block's insertion delay, and must balance
+the pin as a sink with that delay. The delays below are the late and early arrivals at the reference register,
+counted from the clock pin with the 5% derate and extracted parasitics. They are the arrivals that the resolved
+constraints of run 014 list in their first lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock, from its pin
+     - Slow corner, late / early (ns)
+     - Fast corner, late / early (ns)
+   * - ``clk``
+     - 3.389 / 2.990
+     - 1.520 / 1.335
+   * - ``ctl_clk``
+     - 3.546 / 3.159
+     - 1.573 / 1.385
+   * - ``scan_clk``
+     - 4.037 / 3.573
+     - 1.862 / 1.631
+
+The insertion delay at the typical corner was not reported. At the slow corner the block's registers see ``clk``
+between 2.881 and 3.844 ns after the pin, 3.390 ns on average (``make own-clock-tree``). This skew of 0.963 ns
+is above the specification's 0.6 ns and stands as an open item.
+
+The AXI4-Lite master runs on the SoC's 50 MHz clock, and the block builds its own 50 MHz ``ctl_clk`` by gating
+``clk`` with ``ctl_clken`` in a clock gate at the root. The gate's output sees the clock 0.647 / 0.566 ns (slow)
+and 0.283 / 0.243 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above include. The chip's clock
+generator must assert ``ctl_clken`` in every second core cycle, exactly in the cycle that ends at each rising edge
+of the 50 MHz clock, and the 50 MHz clock must rise with ``clk`` at the block's pin. ``ctl_clk`` then rises with
+the SoC's 50 MHz edge. Any other phase moves ``ctl_clk`` by 10 ns without any timing report showing it (Clocks in
+the specification).
+
+The delivered constraints define the three clocks, the generated clock ``ctl_clk`` with
+``-source clk -edges {1 2 5}``, the case analysis of each mode and the port budgets above.
 
 Resets
 ------
@@ -149,12 +219,11 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS at 1.2 V, for cells and macros, and the array supply of every macro is
-connected to VDD. The grid uses Metal1 followpins,
-horizontal Metal5 straps and vertical TopMetal1 straps, and has no ring. Each rail is fed at five TopMetal1 taps
-along the long leg, which must lie under straps of the chip's TopMetal2 grid and be connected to them by vias. Each
-tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square of TopMetal1 centred on the feed point, on the
-block's own 6 um strap of that rail. These are the only supply pins of the abstract. For the outline above the
-feed points are the following.
+connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and vertical TopMetal1 straps, and has
+no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
+TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
+of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
+of the abstract. For the outline above the feed points are the following.
 
 .. list-table::
    :header-rows: 1
@@ -171,63 +240,243 @@ feed points are the following.
      - 835.38
 
 The block's static drop limit is 24 mV per rail at 1.25 times full-load power, counted from the taps, which is
-1.6% of 1.2 V at full load. The chip's drop down to the taps adds to it and must be budgeted at chip level. Full
-load is the flood of one tile while the next tile loads. The power figures of each workload (full load, idle and
-half rate) are in the specification's Power chapter (run 014).
+1.6% of 1.2 V at full load. The chip's drop down to the taps adds to it and must be budgeted at chip level.
+
+Workloads
+~~~~~~~~~
+
+Full load is the flood of one tile while the next tile loads. The power of each workload is taken from gate-level
+traces of its testbench run on the final netlist, with OpenSTA at the typical corner and extracted parasitics, and
+its drop at 1.25 times that power (``make own-ir-drop``, specification, Power). The drops and tap currents were
+computed on run 014's final database and traces after the run (run record Closing run, Drop by workload), and
+replace the full-load drop that the run first recorded. Every drop assumes the ten taps listed above as ideal
+sources, each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding
+the block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and
+the full-load and half-rate drops carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 21 21
+
+   * - Workload
+     - Power (mW)
+     - of which macros (mW, estimate)
+     - Drop at 1.25 x, VDD (mV)
+     - Drop at 1.25 x, VSS (mV)
+   * - full load
+     - 42.07
+     - 17.18
+     - 4.12
+     - 4.78
+   * - half rate
+     - 23.04
+     - 9.27
+     - 2.21
+     - 3.45
+   * - idle
+     - 1.82
+     - 0.01
+     - 1.09
+     - 1.92
+
+The SoC's grid must hold the five taps of each rail at one voltage and deliver at each tap the current below, which
+is that of 1.25 times each workload's power. The current of a rail is 43.82 mA at full load, 24.00 mA at half rate
+and 1.90 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks lie in
+the left half of the L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 12 12 12 12
+
+   * - Rail
+     - Workload
+     - Tap 1 (mA)
+     - Tap 2
+     - Tap 3
+     - Tap 4
+     - Tap 5
+   * - VDD
+     - full load
+     - 13.03
+     - 16.78
+     - 6.07
+     - 4.17
+     - 3.76
+   * - VDD
+     - half rate
+     - 7.15
+     - 9.39
+     - 3.38
+     - 2.19
+     - 1.90
+   * - VDD
+     - idle
+     - 0.29
+     - 0.88
+     - 0.48
+     - 0.15
+     - 0.11
+   * - VSS
+     - full load
+     - 13.34
+     - 15.17
+     - 7.05
+     - 4.48
+     - 3.79
+   * - VSS
+     - half rate
+     - 7.31
+     - 8.47
+     - 3.95
+     - 2.36
+     - 1.91
+   * - VSS
+     - idle
+     - 0.28
+     - 0.77
+     - 0.58
+     - 0.17
+     - 0.10
+
+The taps are numbered from the left, in the order of the tap table above. If the whole path is held to the 24 mV
+of the specification, the chip's grid may drop at most 19.88 mV to the VDD taps and 19.22 mV to the VSS taps at
+1.25 times full load.
 
 Test
 ----
 
-``test_mode`` is static. It is 0 in functional operation and 1 for scan. Scan is full, in eight chains from
-``scan_in[i]`` to ``scan_out[i]``, shifting while ``scan_en`` is 1 on ``scan_clk``. ``scan_out`` is 0 while
-``test_mode`` is 0. The memory BIST is started from the ``CTRL`` register and runs on ``clk`` in functional mode
-(Interface chapter, Memory BIST).
+Scan
+~~~~
+
+Scan is full. The test pins stand low on the left edge, facing the chip's test controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - static, 0 in functional operation and 1 for scan. At 1 it selects ``scan_clk`` at the clock root and
+       bypasses both reset synchronizers.
+   * - ``scan_clk``
+     - shift clock, 25 MHz
+   * - ``scan_en``
+     - 1 while shifting. Every clock gate passes the clock while it is 1.
+   * - ``scan_in[7:0]``
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - chain outputs, 0 while ``test_mode`` is 0
+
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each takes one horizontal strip of the die and
+starts and ends at the left edge. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Scan flops
+     - 496
+     - 496
+     - 496
+     - 495
+     - 496
+     - 496
+     - 496
+     - 495
+
+While it shifts, the test controller holds both resets high (Resets) and every other functional input,
+``ctl_clken`` included, at 0. The scan shift simulation of the final netlist (``flow/scan_shift.py``) shifted
+4,466 cycles through all 3,966 scan flops with no wrong bit.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs on ``clk`` in functional mode and is driven from the AXI4-Lite port (Interface chapter, Memory
+BIST). The SoC runs it in this sequence:
+
+1. Stop the input stream and wait until ``STATUS.TILE_BUSY`` reads 0, so that no tile is in the block.
+2. Write 1 to ``CTRL.BIST_START`` (offset 0x004). ``STATUS.BIST_BUSY`` reads 1 once the start is accepted. A
+   start during a tile, or in a cycle in which a beat is accepted, is dropped and must be repeated.
+3. Wait for ``IRQ_STATUS.BIST_DONE``, with ``irq`` if ``IRQ_ENABLE`` bit 1 is set, or for ``STATUS.BIST_BUSY``
+   to fall.
+4. Read ``BIST_RESULT``. Bit 8 (``PASS``) is 1 when no group failed, and bits 4 to 0 flag the failing groups.
+   Write 1 to ``IRQ_STATUS`` bit 1 to clear the event.
+
+March C- runs on one group of like macros at a time, in the order 512x64 (TB0, TB1, RL), 1024x32 (LB0 to LB3),
+the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 33,280 cycles, and the input
+stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
+Interface chapter. The BIST overwrites every macro.
 
 Hand-off views
 --------------
 
-The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant)
-into ``build/views``.
+The views are built by ``make views`` from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v``
+of the variant) into ``build/views``. Each file is made by the script named in the table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 13 22 43 22
 
    * - View
      - File
      - Content
+     - Made by
    * - GDS
      - ``gds/mtf.gds``
      - the final layout with the SRAM macros, the file that sign-off reads
+     - a copy of ``6_final.gds``
    * - netlist
      - ``netlist/mtf.v``
      - the scan-inserted final netlist as the flow wrote it, without supply pins, filler cells and antenna diodes
+     - a copy of ``6_final.v``
    * - netlist with supplies
      - ``netlist/mtf_pg.v``
      - the same netlist with the ports ``VDD`` and ``VSS`` and every cell's and macro's supply pins connected,
        antenna diodes included and filler cells left out, for the SoC's LVS
+     - ``flow/write_netlist.tcl``
    * - LEF
      - ``lef/mtf.lef``
      - the abstract of the L described under Outline, Pins and Power
+     - ``flow/write_lef.py``
    * - Liberty
      - ``lib/mtf_slow.lib``, ``mtf_typ.lib``, ``mtf_fast.lib``
      - timing model of the routed and extracted block in ``func`` mode at each corner
+     - ``flow/write_liberty.tcl``
+   * - Liberty, early
+     - ``lib/mtf_slow_early.lib``, ``mtf_typ_early.lib``, ``mtf_fast_early.lib``
+     - the same model with the early clock-to-output delays, the library for the min side of the analysis
+     - ``flow/write_liberty.tcl``
    * - SPEF
      - ``spef/mtf_slow.spef``, ``mtf_typ.spef``, ``mtf_fast.spef``
      - parasitics extracted from the final layout, one file a corner
+     - ``flow/write_spef.tcl``
    * - SDC
      - ``sdc/mtf_func.sdc``, ``sdc/mtf_shift.sdc``
      - the constraints of each mode with every port delay as a plain number
+     - ``flow/write_sdc.tcl``
    * - power and drop
      - run records
      - power of each workload and the static drop of each rail at full load
+     - ``make own-checks``
 
 The Liberty of each corner is the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
-for the cells and -55 C for the SRAMs). The parasitics are extracted with OpenRCX as in the flow's final report,
-with the platform's rules, which hold a single model. The three SPEF files therefore hold the same values. The
-kit's own minimum, nominal and maximum rule sets were tried on a small routed block and gave 2.2, 2.5 and 2.7 times
-the wire capacitance of the platform's rules, so they are not mixed with them. A slow corner at maximum and a fast
-corner at minimum RC need a rule set of each from the same source.
+for the cells and -55 C for the SRAMs). The parasitics are extracted as sign-off extracts them. Each cut layer
+first gets its resistance per cut on the technology (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm and TopVia2
+2.2 ohm, the values of the technology LEF), and OpenRCX then extracts the layout once with the platform's
+``IHP_rcx_patterns.rules``. That extraction is written three times, with ``*C_UNIT 1.12 PF`` for the slow corner,
+``*C_UNIT 1 PF`` for the typical one and ``*C_UNIT 0.88 PF`` for the fast one, so every capacitance is scaled by
+the corner and every resistance is nominal.
 
 Timing model
 ~~~~~~~~~~~~
@@ -235,7 +484,10 @@ Timing model
 Each model is written by OpenROAD's ``write_timing_model`` in a session of its own, from the final database, that
 corner's SPEF and the ``func`` constraints with three changes. The driving cell is left out, because the model
 maker would count the driver of the ``clk`` port into every arc. The derates are left out, as the model maker
-ignores them. ``ctl_clk`` is folded onto ``clk``, as the model maker keeps only clocks that enter at a port.
+ignores them. ``ctl_clk`` is folded onto ``clk``, as the model maker keeps only clocks that enter at a port. The
+folded clock still reaches the registers of ``ctl_clk`` through the control clock gate and the gate's subtree, so
+their arcs count the latency of ``ctl_clk`` itself, early and late, at every corner. The Liberty check puts the
+generated clock back and compares the two latencies (Results).
 
 The model therefore has the following properties, which the SoC's timing must allow for.
 
@@ -245,8 +497,14 @@ The model therefore has the following properties, which the SoC's timing must al
   ``-setup 2`` and ``-hold 1`` on the inputs, and ``-setup -start 2`` and ``-hold -start 1`` on the outputs.
 - The arcs hold no on-chip variation. The SoC applies its own derates to the clock-to-output arcs and must allow
   for the block's share of the variation in the setup and hold arcs, which a cell derate does not reach.
-- Each output has one clock-to-output arc, the late delay, which the SoC's timer also uses for hold. The early
-  delay is shorter, so hold at the outputs must be judged with the margin given under Results below.
+- The model maker writes one clock-to-output arc for each output, the late one. The early library of the same
+  corner has the same cell, pins and arcs, with early clock-to-output tables. These are the late tables less the
+  difference between the late and the early arrival at the port in flat timing at that corner, found at each load
+  point of the table with the port loaded by that point less the output's pin capacitance (the table's index is
+  the whole net's capacitance). The SoC reads the early library as the min library of the corner (in OpenSTA,
+  ``read_liberty -min``), so that hold at the outputs is judged on the early delay. One file cannot carry both,
+  because OpenSTA was seen to keep only the first of two arcs between the same pins. A timer given only
+  ``mtf_CORNER.lib`` takes the late delay for hold as well, which is optimistic.
 - ``rst_n`` and ``ctl_rst_n`` carry setup arcs against ``clk`` that count the clock latency. The block's own bound
   on them, 10 ns from the port to the synchronizers without clock latency, is not in the model and must be kept in
   the SoC's constraints.
@@ -271,8 +529,9 @@ Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
 The views are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked with
-``make views-check``. Each session of the build runs on one thread. ``make views-bad-inputs`` runs the checks on
-inputs that they must reject. The checks are the following.
+``make views-check``. Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the
+timing sessions that a check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must
+reject. The checks are the following.
 
 .. list-table::
    :header-rows: 1
@@ -293,19 +552,30 @@ inputs that they must reject. The checks are the following.
        outer side free of the L, and a supply pin is open from above.
    * - Liberty (``flow/check_liberty.py``)
      - At each corner, the worst setup and hold slack of every port, timed by OpenSTA on the model in a one-instance
-       wrapper and flat on the final netlist with that corner's SPEF, each in a session of its own, under the same
-       constraints. Input setup and hold must agree within 10 ps and output setup within 20 ps. Output hold and the
-       resets are reported, for the reasons under Timing model.
+       wrapper and flat on the final database with that corner's SPEF, each in a session of its own, under the same
+       constraints, the model read with its early library as the min library. The flat side reads the database, as
+       the model maker does, because the netlist of the views leaves out the antenna diodes and so their load. Input
+       setup and hold must agree within 10 ps, and output setup and hold within 20 ps. The early library must have
+       the model's cell, pins and arcs, with no clock-to-output delay later than the model's. The resets are
+       reported, for the reason under Timing model, and so is the largest difference between the latency that the
+       folded clock gives each register of ``ctl_clk`` and the latency of the generated clock.
    * - SDC (``flow/check_sdc.py``)
      - For each mode, the worst setup slack of every port at the slow corner and the worst hold slack at the fast
        corner, under the source SDC and under the delivered one. The delivered file may be at most 5 ps looser at any
        port.
+   * - SPEF (``flow/check_spef.py``)
+     - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics``, from
+       ``make signoff``). The same nets, total capacitance and total resistance within 1%, and the capacitance and
+       resistance of about 500 nets, spread evenly over the sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
 Results
 ~~~~~~~
 
-These are the figures of run 014, built by ``make signoff`` from its final database. The flat timing that the
-model is held to is OpenSTA on the final netlist with the SPEF of each corner, one corner a session.
+These are the figures of run 014's final database, with the views built by ``make views`` and checked by
+``make views-check`` and ``make views-bad-inputs``. The flat timing that the model is held to is OpenSTA on the
+final database with the SPEF of each corner, one corner a session. Both sides are timed under the model's
+constraints, in which the AXI4-Lite ports face a 10 ns relation to ``clk``, so the worst slacks of the Liberty
+check belong to the comparison and not to the block.
 
 .. list-table::
    :header-rows: 1
@@ -319,29 +589,85 @@ model is held to is OpenSTA on the final netlist with the SPEF of each corner, o
        the L covered on Metal1 to TopMetal1, nothing over the notch or on TopMetal2
    * - drop-in trial
      - passed: no area shared with the notch block, every block pin reachable
-   * - Liberty, input setup and hold
-     - hold within 0.1 ps at every corner; setup within 8.9 ps (typical) and 5.3 ps (fast), and 12.9 ps at the slow
-       corner on 16 AXI4-Lite inputs, against a tolerance of 10 ps, so the check fails there
-   * - Liberty, output setup
-     - within 12.9 ps (slow), 6.9 ps (typical) and 5.9 ps (fast), tolerance 20 ps
-   * - Liberty, output hold
-     - reported, not checked: the model's slack exceeds flat timing by up to 844 ps (slow), 500 ps (typical) and
-       334 ps (fast), because the model has only the late clock-to-output delay
+   * - Liberty
+     - passed at every corner, with the differences in the table below; 96 outputs with a clock-to-output arc, each
+       with an early delay in the early library no later than the late one; the 74 registers of ``ctl_clk`` get
+       exactly the generated clock's latency from the folded clock (0.0 ps early and late at every corner)
    * - SDC
-     - passed in both modes: never more than 5 ps looser than the source constraints, and tighter by up to 399 ps
-       (``func`` setup), 185 ps (``func`` hold), 464 ps (``shift`` setup) and 231 ps (``shift`` hold)
+     - passed in both modes: never more than 5 ps looser than the source constraints, and tighter by up to 410 ps
+       (``func`` setup), 183 ps (``func`` hold), 475 ps (``shift`` setup) and 215 ps (``shift`` hold)
+   * - SPEF
+     - passed at every corner: the same 40,477 nets as sign-off's files, total capacitance 670.132 pF (slow),
+       598.332 pF (typical) and 526.532 pF (fast) and total resistance 7,522.060 kohm, each equal to sign-off's,
+       and no difference on any of the 506 sampled nets
 
-The AXI4-Lite ports are timed in the model against ``clk``, with ``ctl_clk`` folded onto it, because the
-model writer drops arcs to registers of a generated clock. At chip level those paths take a multicycle of 2
-against ``clk``. Every check rejected its bad input (``make views-bad-inputs``, on the trial database of the
-first build): the rectangular abstract that OpenROAD writes failed the LEF check and the drop-in trial, a ``clk``
-pin moved by one pitch and a TopMetal2 obstruction failed the LEF check, a setup value 50 ps off failed the
-Liberty check, a stream input delay 100 ps short failed the SDC check, and a missing GDS stopped the LEF check as
-unable to run.
+The Liberty check compares the worst slack of every port, the model less flat timing. The resets are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - Input setup, 112 ports
+     - Input hold, 112 ports
+     - Output setup, 96 ports
+     - Output hold, 96 ports
+   * - slow
+     - +0.1 ps
+     - -0.1 ps
+     - +7.1 ps (``m_axis_tvalid``)
+     - -6.0 ps (``m_axis_tvalid``)
+   * - typical
+     - +0.1 ps
+     - +0.1 ps
+     - +5.2 ps (``m_axis_tvalid``)
+     - -5.1 ps (``m_axis_tvalid``)
+   * - fast
+     - +0.1 ps
+     - -0.1 ps
+     - +5.9 ps (``m_axis_tvalid``)
+     - -4.6 ps (``m_axis_tvalid``)
+
+The first build of the views from this database failed the Liberty check at the slow corner, where 16 AXI4-Lite
+inputs of the write channels had up to 12.9 ps less setup slack in the model than flat. Their paths end at
+registers of ``ctl_regs`` through a net that carries an antenna diode, whose load the model maker took from the
+database and the flat timing of the netlist left out. The latency of ``ctl_clk`` was not the cause, as the
+comparison of latencies above shows. Timed flat on the database, the same inputs agree within 0.1 ps at every
+corner. Before the early library was written, the model's output hold slack exceeded flat timing by up to 823 ps
+(slow), 500 ps (typical) and 348 ps (fast), which is the optimism of a model with only the late delay.
+
+Every check rejected its bad input (``make views-bad-inputs`` on run 014's final database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - the rectangular abstract that OpenROAD writes
+     - LEF check failed (no OVERLAP outline), drop-in trial failed (1.824 mm2 shared with the notch block)
+   * - ``clk`` moved by one pin pitch
+     - LEF check failed (pin shape differs from the database)
+   * - an obstruction on TopMetal2
+     - LEF check failed, drop-in trial failed (supply pins not open from above)
+   * - a missing GDS
+     - LEF check could not run and failed
+   * - a setup value of ``s_axis_tvalid`` 50 ps off, fast corner
+     - Liberty check failed (input setup 33.7 ps off)
+   * - the early clock-to-output delay of ``m_axis_tvalid`` 50 ps long, fast corner
+     - Liberty check failed (output hold 45.4 ps off, early delay later than the late one)
+   * - the slow SPEF written with the typical unit of capacitance (the views of run 014's first build)
+     - SPEF check failed (total capacitance 10.7% low, 506 sampled nets off)
+   * - the typical SPEF with every resistance 10% low
+     - SPEF check failed (total resistance 10.0% low, 506 sampled nets off)
+   * - sign-off's SPEF missing
+     - SPEF check could not run and failed
+   * - a stream input delay 100 ps short in the delivered ``func`` SDC
+     - SDC check failed (68 stream inputs about 100 ps looser than the source)
 
 The power of each workload, its drop and the block's share of the chip's IR budget are in the specification's
 Power chapter (run 014). The block drops 5.30 mV of the 24 mV allowed from the chip's TopMetal2 grid at 1.25
 times full load, and the chip's own drop down to the feed points adds to it.
 
 Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
-``shift`` mode, ``views-bad-inputs`` on the final database, and the drop for the idle and half-rate workloads.
+``shift`` mode, a timer other than OpenSTA on the early library, and the drop for the idle and half-rate workloads.

@@ -17,8 +17,7 @@ OUTPUT_TOLERANCE_NS = 0.020
 CLOCK_PORTS = ("clk", "scan_clk")
 
 # The resets are bounded from the port without clock latency, which a clocked
-# arc cannot hold, and the model has one clock-to-output delay, the late one,
-# which it also uses for hold. Both are reported, not compared.
+# arc cannot hold, so they are reported, not compared.
 ASYNCHRONOUS = ("rst_n", "ctl_rst_n")
 TIMEOUT_S = 3600
 
@@ -108,11 +107,16 @@ def model_pins(root):
     def collect(group):
         for child in group["groups"]:
             if child["kind"] == "pin":
+                timings = [timing for timing in child["groups"] if timing["kind"] == "timing"]
                 arcs = [(timing["attributes"].get("related_pin"), timing["attributes"].get("timing_type"))
-                        for timing in child["groups"] if timing["kind"] == "timing"]
+                        for timing in timings]
+                # delay tables of each clock-to-output arc
+                edges = [{table["kind"]: [float(value) for value in table["attributes"]["values"][0].split(",")]
+                          for table in timing["groups"] if table["kind"] in ("cell_rise", "cell_fall")}
+                         for timing in timings if timing["attributes"].get("timing_type") == "rising_edge"]
                 pins[child["name"]] = {"direction": child["attributes"].get("direction"),
                                        "capacitance": float(child["attributes"].get("capacitance", "0")),
-                                       "arcs": arcs}
+                                       "arcs": arcs, "edges": edges}
             elif child["kind"] == "bus":
                 collect(child)
 
@@ -178,41 +182,42 @@ def compare(flat, model, names, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--database", required=True)
     parser.add_argument("--sdc", required=True, help="the SDC that the models were written from")
-    parser.add_argument("--corner", action="append", required=True, metavar="CORNER=LIBERTY,SPEF")
+    parser.add_argument("--corner", action="append", required=True, metavar="CORNER=LIBERTY,EARLY_LIBERTY,SPEF")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time")
     args = parser.parse_args()
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        for path in [args.netlist, args.sdc]:
+        for path in [args.database, args.sdc]:
             if not Path(path).is_file():
                 raise Failure(f"missing {path}")
-        netlist_text = Path(args.netlist).read_text()
-        macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist_text, flags=re.M)))
-        if not macros:
-            raise Failure(f"{args.netlist} holds no SRAM macro")
 
         jobs = []
         corners = {}
         for item in args.corner:
             corner, files = item.split("=", 1)
-            liberty, spef = files.split(",")
-            for path in (liberty, spef):
+            liberty, early, spef = files.split(",")
+            for path in (liberty, early, spef):
                 if not Path(path).is_file():
                     raise Failure(f"missing {path}")
             library, cell, pins = model_pins(read_liberty(liberty))
-            corners[corner] = (library, cell, pins)
+            corners[corner] = (library, cell, pins, model_pins(read_liberty(early)))
             wrapper(cell, pins, work / f"wrapper_{corner}.v")
             common = {"CORNER": corner, "CLOCK_PORTS": " ".join(CLOCK_PORTS)}
-            jobs.append((corner, "flat", {**common, "NETLIST": args.netlist, "SPEF": spef, "MACROS": " ".join(macros),
-                                          "SDC": args.sdc, "SLACKS": str(work / f"flat_{corner}.txt")}))
-            jobs.append((corner, "model", {**common, "MODEL": liberty, "WRAPPER": str(work / f"wrapper_{corner}.v"),
+            (work / f"latency_{corner}.txt").unlink(missing_ok=True)
+            jobs.append((corner, "flat", {**common, "DATABASE": args.database, "SPEF": spef, "SDC": args.sdc,
+                                          "SLACKS": str(work / f"flat_{corner}.txt"),
+                                          "LATENCY": str(work / f"latency_{corner}.txt")}))
+            jobs.append((corner, "model", {**common, "MODEL": liberty, "EARLY_MODEL": early,
+                                           "WRAPPER": str(work / f"wrapper_{corner}.v"),
                                            "SDC": args.sdc, "SLACKS": str(work / f"model_{corner}.txt")}))
-        with ThreadPoolExecutor(max_workers=4) as pool:
-            running = [pool.submit(run, ["sta", "-no_init", "-no_splash", "-exit", str(FLOW / "check_liberty.tcl")],
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            tools = {"flat": ["openroad", "-threads", "1"], "model": ["sta"]}
+            running = [pool.submit(run, tools[kind] + ["-no_init", "-no_splash", "-exit", str(FLOW / "check_liberty.tcl")],
                                    environment, work / f"{kind}_{corner}.log")
                        for corner, kind, environment in jobs]
             for future in running:
@@ -223,15 +228,15 @@ def main():
         print(f"FAIL check_liberty cannot run: {error}")
         sys.exit(2)
 
-    for corner, (library, cell, pins) in corners.items():
+    for corner, (library, cell, pins, (early_library, early_cell, early_pins)) in corners.items():
         flat, model = results[corner]
         inputs = [name for name, pin in pins.items() if pin["direction"] == "input" and name not in CLOCK_PORTS]
         outputs = [name for name, pin in pins.items() if pin["direction"] == "output"]
         setup = [name for name in inputs if any(kind == "setup_rising" for _, kind in pins[name]["arcs"])]
         hold = [name for name in inputs if any(kind == "hold_rising" for _, kind in pins[name]["arcs"])]
-        driven = [name for name in outputs if any(kind == "rising_edge" for _, kind in pins[name]["arcs"])]
+        driven = [name for name in outputs if pins[name]["edges"]]
         related = {related for pin in pins.values() for related, _ in pin["arcs"] if related}
-        report(set(flat) - set(CLOCK_PORTS) == set(pins) - set(CLOCK_PORTS), f"{corner}: model pins are the netlist's ports",
+        report(set(flat) - set(CLOCK_PORTS) == set(pins) - set(CLOCK_PORTS), f"{corner}: model pins are the database's ports",
                f"{library}, cell {cell}, {len(pins)} pins, {len(setup)} inputs with setup, {len(hold)} with hold, "
                f"{len(driven)} outputs with a clock-to-output arc, arcs related to {listed(related)}")
         # an input that reaches no register, such as an unused write data bit, loads nothing
@@ -243,8 +248,22 @@ def main():
                f"{min(values, default=0):.1f} to {max(values, default=0):.1f} fF over {len(timed)} inputs" +
                (f"; none at {listed(no_capacitance)}" if no_capacitance else ""))
 
+        # the early library: the same cell and arcs, no clock-to-output delay later than the late one
+        unlike = sorted(name for name in set(pins) | set(early_pins)
+                        if name not in pins or name not in early_pins or pins[name]["arcs"] != early_pins[name]["arcs"])
+        later = [name for name in driven if name in early_pins and any(
+            early > late for table in ("cell_rise", "cell_fall") for late_arc, early_arc in
+            zip(pins[name]["edges"], early_pins[name]["edges"])
+            for late, early in zip(late_arc.get(table, []), early_arc.get(table, [])))]
+        report(early_cell == cell and driven and not unlike and not later,
+               f"{corner}: the early library has the model's pins and arcs, each clock-to-output delay no later",
+               f"{early_library}, cell {early_cell}, {len(driven)} outputs" +
+               (f"; pins or arcs unlike the model's: {listed(unlike)}" if unlike else "") +
+               (f"; early later than late: {listed(later)}" if later else ""))
+
         compared_checks = [("inputs", "setup", inputs, TOLERANCE_NS), ("inputs", "hold", inputs, TOLERANCE_NS),
-                           ("outputs", "setup", outputs, OUTPUT_TOLERANCE_NS)]
+                           ("outputs", "setup", outputs, OUTPUT_TOLERANCE_NS),
+                           ("outputs", "hold", outputs, OUTPUT_TOLERANCE_NS)]
         for group, check, names, tolerance in compared_checks:
             names = [name for name in names if name not in ASYNCHRONOUS]
             differences, one_sided = compare(flat, model, names, check)
@@ -259,10 +278,12 @@ def main():
                    f"{flat_worst} ns, model {model_worst} ns" +
                    (f"; off: {listed(far)}" if far else "") + (f"; timed on one side only: {listed(one_sided)}" if one_sided else ""))
 
-        differences, one_sided = compare(flat, model, outputs, "hold")
-        worst = max(differences.values(), default=0.0)
-        print(f"NOTE {corner}: output hold slack in the model exceeds flat timing by up to {worst * 1000:.1f} ps "
-              f"({len(differences)} outputs), as the model has no early clock-to-output delay")
+        # the model's constraints fold generated clocks onto clk
+        latency = work / f"latency_{corner}.txt"
+        for line in latency.read_text().splitlines() if latency.is_file() else []:
+            clock, count, late, early = line.split()
+            print(f"NOTE {corner}: the {count} registers of {clock} get its latency from the folded clock within "
+                  f"{float(late) * 1000:.1f} ps late and {float(early) * 1000:.1f} ps early")
         for name in ASYNCHRONOUS:
             if name in flat and name in model:
                 print(f"NOTE {corner}: {name} setup slack flat {flat[name]['setup']} ns, model {model[name]['setup']} ns")

@@ -1,7 +1,7 @@
-# Worst setup and hold slack of every port, either flat on the final netlist
+# Worst setup and hold slack of every port, either flat on the final database
 # or on the timing model in a one-instance wrapper. CORNER, SDC, SLACKS and
-# either NETLIST and SPEF (flat) or MODEL and WRAPPER (model) come from the
-# environment.
+# either DATABASE and SPEF (flat) or MODEL, EARLY_MODEL and WRAPPER (model)
+# come from the environment.
 set corner $::env(CORNER)
 set libraries [dict create \
   slow {slow_1p08V_125C slow_1p08V_125C} \
@@ -10,20 +10,30 @@ set libraries [dict create \
 lassign [dict get $libraries $corner] cell_corner macro_corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The flat side reads the database, as the model maker does, because the
+# netlist of the views leaves out the antenna diodes and so their load.
 if {[info exists ::env(MODEL)]} {
-  read_liberty $::env(MODEL)
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -max $::env(MODEL)
+  read_liberty -min $::env(EARLY_MODEL)
   read_verilog $::env(WRAPPER)
   link_design mtf_trial
 } else {
-  foreach macro $::env(MACROS) {
+  read_db $::env(DATABASE)
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [[$inst getMaster] getName]
+    }
+  }
+  if {![llength $macros]} {
+    error "$::env(DATABASE) holds no SRAM macro"
+  }
+  foreach macro [lsort -unique $macros] {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
   }
-  read_verilog $::env(NETLIST)
-  link_design mtf
-  if {$::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
-  }
+  read_spef $::env(SPEF)
 }
 read_sdc $::env(SDC)
 
@@ -45,6 +55,9 @@ foreach port [get_ports *] {
     continue
   }
   set direction [get_property $port direction]
+  if {$direction ni {input output inout}} {
+    continue
+  }
   if {$direction eq "input"} {
     set from [list -from $port]
   } else {
@@ -53,3 +66,35 @@ foreach port [get_ports *] {
   puts $handle "$name $direction [worst max {*}$from] [worst min {*}$from]"
 }
 close $handle
+
+# latency of each folded clock's registers, with and without its definition
+set handle [open $::env(SDC)]
+set definitions [regexp -all -inline -line {^# folded onto clk: (create_generated_clock .*)$} [read $handle]]
+close $handle
+if {[info exists ::env(LATENCY)] && [llength $definitions]} {
+  set folded [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set folded [get_full_name $pin] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  foreach {line definition} $definitions {
+    eval $definition
+  }
+  set_propagated_clock [all_clocks]
+  set handle [open $::env(LATENCY) w]
+  foreach {line definition} $definitions {
+    if {![regexp -- {-name (\S+)} $definition -> name]} {
+      error "folded clock without a name: $definition"
+    }
+    set count 0
+    set late 0.0
+    set early 0.0
+    foreach pin [all_registers -clock $name -clock_pins] {
+      lassign [dict get $folded [get_full_name $pin]] folded_late folded_early
+      set late [expr {max($late, abs([get_property $pin arrival_max_rise] - $folded_late))}]
+      set early [expr {max($early, abs([get_property $pin arrival_min_rise] - $folded_early))}]
+      incr count
+    }
+    puts $handle "$name $count [format %.4f $late] [format %.4f $early]"
+  }
+  close $handle
+}

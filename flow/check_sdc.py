@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--spef", required=True, metavar="PATTERN", help="SPEF path with {corner}")
     parser.add_argument("--mode", action="append", required=True, metavar="SOURCE=RESOLVED")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions at a time")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -50,7 +51,7 @@ def main():
                     jobs.append(({"DATABASE": args.database, "CORNER": corner, "SPEF": spef, "SDC": sdc,
                                   "SLACKS": str(work / f"{mode}_{corner}_{kind}.txt")},
                                  work / f"{mode}_{corner}_{kind}.log"))
-        with ThreadPoolExecutor(max_workers=4) as pool:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             running = [pool.submit(run, ["openroad", "-threads", "1", "-no_init", "-no_splash", "-exit",
                                          str(FLOW / "check_sdc.tcl")], environment, log)
                        for environment, log in jobs]

@@ -117,12 +117,12 @@ proc word {value} {
   return "{$value}"
 }
 
-proc command {name arguments} {
+proc command {name arguments {prefix ""}} {
   set words [list $name]
   foreach argument $arguments {
     lappend words [word $argument]
   }
-  emit [join $words " "]
+  emit $prefix[join $words " "]
 }
 
 foreach name {set_clock_uncertainty set_case_analysis unset_case_analysis set_load
@@ -138,10 +138,10 @@ proc create_clock {args} {
   command create_clock $args
 }
 
+# the model variant keeps a folded clock's definition as a comment, from
+# which the Liberty check compares its latency
 proc create_generated_clock {args} {
-  if {!$::model} {
-    command create_generated_clock $args
-  }
+  command create_generated_clock $args [expr {$::model ? "# folded onto clk: " : ""}]
 }
 
 proc set_timing_derate {args} {

@@ -37,6 +37,43 @@ def shifted_setup(text):
     return text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):]
 
 
+def later_hold(text, name="m_axis_tvalid"):
+    # the early clock-to-output arc of one output 50 ps later
+    start = text.index(f'pin("{name}")')
+    early = text.index("timing()", start)
+    end = text.index("\n      }\n", early)
+    lines, group = [], ""
+    for line in text[early:end].split("\n"):
+        match = re.match(r"\s*(\w+)\(template_1\) \{$", line)
+        group = match.group(1) if match else group
+        values = re.match(r'(\s*values\(")([^"]*)("\);)$', line)
+        if values and group in ("cell_rise", "cell_fall"):
+            shifted = ",".join(f"{float(value) + 0.050:.5f}" for value in values.group(2).split(","))
+            line = values.group(1) + shifted + values.group(3)
+        lines.append(line)
+    return text[:early] + "\n".join(lines) + text[end:]
+
+
+def nominal_capacitance(source, target):
+    # the slow corner written with the typical unit of capacitance
+    with open(source) as reading, open(target, "w") as writing:
+        for line in reading:
+            writing.write("*C_UNIT 1 PF\n" if line.startswith("*C_UNIT") else line)
+
+
+def lower_resistance(source, target):
+    # every resistance 10% low
+    section = False
+    with open(source) as reading, open(target, "w") as writing:
+        for line in reading:
+            if line.startswith("*"):
+                section = line.startswith("*RES")
+            elif section and line.strip():
+                words = line.split()
+                line = " ".join(words[:3] + [f"{float(words[3]) * 0.9:g}"]) + "\n"
+            writing.write(line)
+
+
 def looser_input(text):
     # stream inputs 100 ps later than the budget allows
     match = re.search(r"^set_input_delay -clock clk -max (\S+) ", text, re.M)
@@ -49,6 +86,7 @@ def main():
     parser.add_argument("--results", default="build/flow/results/ihp-sg13g2/mtf/base")
     parser.add_argument("--work", default="build/views-work/bad")
     parser.add_argument("--model-sdc", default="build/views-work/mtf_func_model.sdc")
+    parser.add_argument("--signoff-parasitics", default="build/signoff/mtf/parasitics")
     parser.add_argument("--pdk-root", required=True)
     parser.add_argument("--corner", default="fast")
     args = parser.parse_args()
@@ -86,24 +124,48 @@ def main():
 
     corner = args.corner
     liberty = views / f"lib/mtf_{corner}.lib"
+    early = views / f"lib/mtf_{corner}_early.lib"
     (work / f"mtf_{corner}.lib").write_text(shifted_setup(liberty.read_text()))
     cases.append((f"s_axis_tvalid setup 50 ps off at {corner}, Liberty check",
-                  [sys.executable, "flow/check_liberty.py", "--netlist", str(views / "netlist/mtf.v"),
+                  [sys.executable, "flow/check_liberty.py", "--database", database, "--jobs", "2",
                    "--sdc", str(ROOT / args.model_sdc), "--work", str(work / "liberty"),
-                   "--corner", f"{corner}={work}/mtf_{corner}.lib,{views}/spef/mtf_{corner}.spef"]))
+                   "--corner", f"{corner}={work}/mtf_{corner}.lib,{early},{views}/spef/mtf_{corner}.spef"],
+                  "setup slack of the inputs"))
+
+    (work / f"mtf_{corner}_early.lib").write_text(later_hold(early.read_text()))
+    cases.append((f"m_axis_tvalid minimum delay 50 ps long at {corner}, Liberty check",
+                  [sys.executable, "flow/check_liberty.py", "--database", database, "--jobs", "2",
+                   "--sdc", str(ROOT / args.model_sdc), "--work", str(work / "liberty_hold"),
+                   "--corner", f"{corner}={liberty},{work}/mtf_{corner}_early.lib,{views}/spef/mtf_{corner}.spef"],
+                  "hold slack of the outputs"))
+
+    signoff = ROOT / args.signoff_parasitics
+    nominal_capacitance(views / "spef/mtf_slow.spef", work / "mtf_slow.spef")
+    cases.append(("slow SPEF at the typical unit of capacitance, SPEF check",
+                  [sys.executable, "flow/check_spef.py",
+                   "--corner", f"slow={work}/mtf_slow.spef,{signoff}/slow_1p08V_125C.spef"], "total capacitance"))
+    lower_resistance(views / "spef/mtf_typ.spef", work / "mtf_typ.spef")
+    cases.append(("typical SPEF with every resistance 10% low, SPEF check",
+                  [sys.executable, "flow/check_spef.py",
+                   "--corner", f"typ={work}/mtf_typ.spef,{signoff}/typ_1p20V_25C.spef"], "total resistance"))
+    cases.append(("missing sign-off parasitics, SPEF check",
+                  [sys.executable, "flow/check_spef.py",
+                   "--corner", f"fast={views}/spef/mtf_fast.spef,{work}/none.spef"]))
 
     (work / "mtf_func.sdc").write_text(looser_input((views / "sdc/mtf_func.sdc").read_text()))
     cases.append(("stream input delay 100 ps short, SDC check",
                   [sys.executable, "flow/check_sdc.py", "--database", database,
                    "--spef", str(views / "spef/mtf_{corner}.spef"), "--work", str(work / "sdc"),
-                   "--mode", f"constraints/func.sdc={work}/mtf_func.sdc"]))
+                   "--mode", f"constraints/func.sdc={work}/mtf_func.sdc", "--jobs", "2"]))
 
     passed = failed = 0
-    for index, (name, command) in enumerate(cases):
+    for index, (name, command, *rule) in enumerate(cases):
         log = work / f"case{index}.log"
         code = run(command, log)
         expected = 2 if name.startswith("missing") else 1
         failures = [line for line in log.read_text().splitlines() if line.startswith("FAIL")]
+        # where a rule is named, that rule must be among the failures
+        failures = [line for line in failures if not rule or rule[0] in line]
         if code == expected and failures:
             passed += 1
             print(f"caught: {name} (exit {code}): {failures[0]}")
