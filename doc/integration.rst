@@ -467,7 +467,7 @@ of the variant) into ``build/views``. Each file is made by the script named in t
      - ``flow/write_sdc.tcl``
    * - power and drop
      - run records
-     - power of each workload and the static drop of each rail at full load
+     - power of each workload and the static drop of each rail for each workload
      - ``make own-checks``
 
 The Liberty of each corner is the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
@@ -666,8 +666,8 @@ Every check rejected its bad input (``make views-bad-inputs`` on run 014's final
      - SDC check failed (68 stream inputs about 100 ps looser than the source)
 
 The power of each workload, its drop and the block's share of the chip's IR budget are in the specification's
-Power chapter (run 014). The block drops 5.30 mV of the 24 mV allowed from the chip's TopMetal2 grid at 1.25
-times full load, and the chip's own drop down to the feed points adds to it.
+Power chapter (run 014). At 1.25 times full load the block drops 4.12 mV on VDD and 4.78 mV on VSS of the 24 mV
+allowed from the chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to it.
 
 Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
-``shift`` mode, a timer other than OpenSTA on the early library, and the drop for the idle and half-rate workloads.
+``shift`` mode, and a timer other than OpenSTA on the early library.
