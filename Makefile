@@ -89,7 +89,7 @@ own-reset-states:
 
 own-clock-tree:
 	mkdir -p $(REPORTS)
-	DATABASE=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef REPORT=$(REPORTS)/clock_tree.txt \
+	DATABASE=$(RESULTS)/6_final.odb SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef REPORT=$(REPORTS)/clock_tree.txt \
 	  openroad -exit -no_init flow/clock_report.tcl; \
 	status=$$?; cat $(REPORTS)/clock_tree.txt; exit $$status
 
