@@ -23,3 +23,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 013-t13c,2026-12-23,grt,0.288,0.00,,0,,,,committed flow at c2798ad from the placement of t13b; flow's two-corner view after global-route repair; 1005 hold buffers after the tree; stopped during global-route hold repair
 014-noeco,2026-12-23,final,-0.74,-1.72,-0.15,0,0,54.80,,routed database of run 014 before the ECO stage, finished in the working checkout; own single-corner OpenSTA with the flow's SPEF; idle 7.3%; half rate 54.8%; clock skew 0.971 ns
 014,2026-12-23,final,-0.752,-6.96,-0.011,0,,54.80,39989,clean clone c2798ad to 83b5495 with the ECO stage; sign-off slow setup and worst hold over func and shift; 1468 hold cells; idle 7.3%; half rate 54.8%; drop 5.30 mV at 1.25 x; mutants 25 of 30; clock skew 0.963 ns
+016-t1,2026-12-23,grt,0.129,0.00,-0.33,0,,,,5b363fe settings with the committed balancing step; flow's two-corner view after global-route repair; one corner loaded: setup -0.14 ns in clk at slow and hold -0.33 ns at fast; tree step insertion 3.853 ns and skew 0.606 ns (placement estimates)
+016-t1b,2026-12-23,cts,,,,,,,,buffer at each root gate and leaf buffers beyond 150 um; insertion 3.172 ns; skew 0.716 ns; spread of subtree means 0.219 ns
+016-v1,2026-12-23,cts,,,,,,,,leaf buffers beyond 300 um; insertion 3.181 ns; skew 0.833 ns; spread 0.180 ns
+016-v2,2026-12-23,cts,,,,,,,,whole leaf buffered beyond 200 um (kept); insertion 3.177 ns; skew 0.716 ns; spread 0.219 ns
