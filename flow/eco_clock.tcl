@@ -105,24 +105,34 @@ foreach name $roots {
   if {$sinks($name) == {}} {
     error "eco clock: no clock sink below $name"
   }
-  set before($name) [eco_arrivals $sinks($name)]
-  set target [expr {max($target, [lindex $before($name) 0])}]
+  set subtree_before($name) [eco_arrivals $sinks($name)]
+  set target [expr {max($target, [lindex $subtree_before($name) 0])}]
+}
+
+# The tree step's strong buffer heads the ungated subtree. insert_buffer
+# appends a number to the names it is given, so it is found by its prefix.
+set ungated_head "NULL"
+foreach inst [$block getInsts] {
+  if {[string match "clock_balance_ungated_*" [$inst getName]]
+      && [[$inst getMaster] getName] == "sg13g2_buf_16"} {
+    set ungated_head $inst
+  }
 }
 
 # The entry is the pin that the new cells drive: the first chain cell below a
-# gate, or the last one that the tree step put above the ungated registers.
+# gate, or the tree step's buffer above the ungated registers.
 set added 0
 foreach name $roots {
-  set mean [lindex $before($name) 0]
+  set mean [lindex $subtree_before($name) 0]
   set count 0
   while {$target - $mean > $eco_clock_tolerance} {
     set strong 0
     if {$name == "ungated"} {
-      set anchor [$block findInst clock_balance_ungated_0]
-      if {$anchor == "NULL"} {
-        error "eco clock: the ungated subtree has no balancing chain"
+      if {$ungated_head == "NULL"} {
+        error "eco clock: the ungated subtree has no buffer from the tree step"
       }
-      set pins [list [get_pins clock_balance_ungated_0/A]]
+      set anchor $ungated_head
+      set pins [list [get_pins [eco_escape [$anchor getName]]/A]]
     } else {
       set anchor [$block findInst $name]
       set loads {}
@@ -166,7 +176,7 @@ foreach name $roots {
       error "eco clock: $name still [format %.3f [expr {$target - $mean}]] ns short after 20 cells"
     }
   }
-  set cells($name) $count
+  set subtree_cells($name) $count
 }
 
 puts "eco clock: target [format %.3f $target] ns, $added cells added"
@@ -175,14 +185,14 @@ set low 1e9
 set high -1e9
 set means {}
 foreach name $roots {
-  lassign $before($name) mean min max
-  set after($name) [eco_arrivals $sinks($name)]
-  lappend means [lindex $after($name) 0]
-  set low [expr {min($low, [lindex $after($name) 1])}]
-  set high [expr {max($high, [lindex $after($name) 2])}]
+  lassign $subtree_before($name) mean min max
+  set subtree_after($name) [eco_arrivals $sinks($name)]
+  lappend means [lindex $subtree_after($name) 0]
+  set low [expr {min($low, [lindex $subtree_after($name) 1])}]
+  set high [expr {max($high, [lindex $subtree_after($name) 2])}]
   puts [format "eco clock: %-36s %6d %8.3f %8.3f %8.3f %8.3f %6d" $name [llength $sinks($name)] \
-    $mean $min $max [lindex $after($name) 0] $cells($name)]
+    $mean $min $max [lindex $subtree_after($name) 0] $subtree_cells($name)]
 }
-puts [format "eco clock: skew after %.3f ns, spread of subtree means %.3f ns" [expr {$high - $low}] \
+puts [format "eco clock: sinks from %.3f ns apart, macros included, spread of subtree means %.3f ns" [expr {$high - $low}] \
   [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 unset_case_analysis [get_ports test_mode]

@@ -27,3 +27,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 016-t1b,2026-12-23,cts,,,,,,,,buffer at each root gate and leaf buffers beyond 150 um; insertion 3.172 ns; skew 0.716 ns; spread of subtree means 0.219 ns
 016-v1,2026-12-23,cts,,,,,,,,leaf buffers beyond 300 um; insertion 3.181 ns; skew 0.833 ns; spread 0.180 ns
 016-v2,2026-12-23,cts,,,,,,,,whole leaf buffered beyond 200 um (kept); insertion 3.177 ns; skew 0.716 ns; spread 0.219 ns
+015,2026-12-23,eco,-0.195,-0.298,-0.013,,0,,,ECO stage on run 014 routed database in sign-off's view (one corner a session); sign-off timing only; 11 repair buffers and 33 hold cells; slew 0 and fanout 0 over; capacitance 1 pin at 301.9 fF; stage 55 min on 4 threads
