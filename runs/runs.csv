@@ -28,3 +28,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 016-v1,2026-12-23,cts,,,,,,,,leaf buffers beyond 300 um; insertion 3.181 ns; skew 0.833 ns; spread 0.180 ns
 016-v2,2026-12-23,cts,,,,,,,,whole leaf buffered beyond 200 um (kept); insertion 3.177 ns; skew 0.716 ns; spread 0.219 ns
 015,2026-12-23,eco,-0.195,-0.298,-0.013,,0,,,ECO stage on run 014 routed database in sign-off's view (one corner a session); sign-off timing only; 11 repair buffers and 33 hold cells; slew 0 and fanout 0 over; capacitance 1 pin at 301.9 fF; stage 55 min on 4 threads
+017,2026-12-23,final,-0.244,-1.607,-0.044,0,,,,clean clone 5b363fe moved to 120c771 during detailed routing (no input of the earlier stages changed); sign-off slow setup and worst hold over func and shift (slow -0.044 at 5 RL inputs, fast -0.005 at one); no slew, capacitance, fanout or clock-pin slew miss; 1306 hold cells; clock skew 0.620 ns, subtree spread 0.272 ns, insertion 3.247 ns
