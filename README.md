@@ -6,14 +6,15 @@ of the tile edge, and returns the filtered 48 x 48 interior on a second AXI4-Str
 `mtf`, in IHP SG13G2 at 100 MHz, with 13 SRAM macros, in an L-shaped outline that wraps around the SoC's control
 processor cluster.
 
-![Routed layout, run 014](runs/014-routed.png)
+![Routed layout, run 017](runs/017-routed.png)
 
-The design is not signed off. The last whole run, run 014 (runs/014-closing-run, commits c2798ad to 83b5495),
-went from a clean clone to GDS with no DRC, LVS, routing or antenna fault. Its sign-off run still misses setup by
-0.752 ns at the slow corner and hold by 0.011 ns at one endpoint, slew, capacitance and fanout at a few pins,
-clock-pin slew at the walk unit's registers, and the mutant bar (25 of 30 against 26). The clock tree's skew is
-over the budget of the specification. Every open item stands in `signoff/pending` with its figure and cause, and
-the hand-off views are built from run 014's database. No release was made.
+The design is not signed off, and no release was made. The last whole run, run 017 (runs/017-closing-run,
+commits 5b363fe to 120c771), went from a clean clone to GDS with the locked limits compared, and no DRC, routing or
+antenna fault was left by the flow. Every repair, the ECO stage included, now times the design as sign-off does
+(runs/015-matched-view). Its sign-off run misses setup by 0.244 ns at the slow corner (20 endpoints in the flood
+control), hold by 44 ps at five of RL's inputs at the slow corner and by 5 ps at one endpoint at the fast corner,
+and the mutant bar (25 of 30 against 26). The clock tree is just over the specification's skew and spread budget.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
 gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
@@ -22,22 +23,22 @@ every macro at the clock root, and the label banks' phase selects as one registe
 
 ## Targets
 
-Figures of run 014 unless another run is named.
+Figures of run 017 unless another run is named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -0.752 ns (func, slow, 20 endpoints); hold -0.011 ns at one endpoint (func and shift, fast) | sign-off `slack` |
+| Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -0.244 ns (func, slow, 20 endpoints, worst `u_flood_ctrl.x_valid_q` to `u_flood_ctrl.u_pending_nodes.next_label_1_q[5]`); hold -0.044 ns at 5 endpoints (slow) and -0.005 ns at one (fast), func and shift | sign-off `slack` |
 | Tile time, inspection images, 4 lanes | at most 21,000 cycles | 17,359 cycles | bench run `test=workload` |
-| Size | about 30,000 cells (60,000 at most) | 39,989 routed cells without filler | sign-off `size`, run record |
-| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.47% of netlist cells at the final step, 54.8% with every cell | `make utilization`, `flow/check_floorplan.py` |
-| Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates | `flow/check_clock_gates.py` |
-| Static IR drop at 1.25 x full load | 24 mV | VDD 4.12 mV, VSS 4.78 mV (half rate 2.21 and 3.45 mV, idle 1.09 and 1.92 mV, each at 1.25 x its own power) | `flow/ir_drop.py`, sign-off `ir` |
-| Idle standard-cell power | at most 15% of full load | 7.3% (1.82 mW against 24.88 mW) | `flow/power_windows.py` |
-| Power at half the tile rate | at most 60% of full load | 54.8% (23.04 of 42.07 mW) | `flow/power_windows.py` |
+| Size | about 30,000 cells (60,000 at most) | 39,989 routed cells without filler, run 014 | sign-off `size`, run record |
+| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.47% of netlist cells at the final step, 54.8% with every cell, run 014 | `make utilization`, `flow/check_floorplan.py` |
+| Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates, run 014 | `flow/check_clock_gates.py` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 4.12 mV, VSS 4.78 mV (half rate 2.21 and 3.45 mV, idle 1.09 and 1.92 mV, each at 1.25 x its own power), run 014 | `flow/ir_drop.py`, sign-off `ir` |
+| Idle standard-cell power | at most 15% of full load | 7.3% (1.82 mW against 24.88 mW), run 014 | `flow/power_windows.py` |
+| Power at half the tile rate | at most 60% of full load | 54.8% (23.04 of 42.07 mW), run 014 | `flow/power_windows.py` |
 | Every macro disabled when not accessed | `MEN` low, clock stopped | no macro clock edge in the idle window; an assertion checks every access against its gate in every bench run | `flow/power_windows.py`, bench |
 | Memory BIST in simulation | passes | passes on the RTL, the synthesized and the final netlist | sign-off `bench`, `gatesim` |
-| Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist | `flow/scan_shift.py` |
-| Clock tree (specification, Clocks) | insertion 4.0 ns, skew 0.6 ns, subtree spread 0.2 ns | 3.390, 0.963 and 0.835 ns at slow after extraction; 64 always-running clock cells | `make own-clock-tree` |
+| Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist, run 014 | `flow/scan_shift.py` |
+| Clock tree (specification, Clocks) | insertion 4.0 ns, skew 0.6 ns, subtree spread 0.2 ns | 3.247, 0.620 and 0.272 ns at slow on sign-off's extraction; 84 always-running clock cells | `make own-clock-tree` |
 
 ## Using it
 
@@ -74,17 +75,16 @@ Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
-The RTL's own bench results are those of the sign-off command (run 014): all eleven runs pass, the mutant check
+The RTL's own bench results are those of the sign-off command (run 017): all eleven runs pass, the mutant check
 catches 25 of 30 drawn mutants over all modules (bar 26) and 17 of 20 in control logic, and coverage passes. Four
 neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie within 3% of each other, and only 4 lanes meet
 the tile time (runs/001-cell-count).
 
 ## Open items
 
-Open items stand in `signoff/pending`, each with its figure and cause: setup through weak synthesis buffers in the
-flood core, one hold endpoint, a few electrical misses that the ECO left, clock-pin slew at the walk unit, the
-mutant bar, the clock tree's skew (the chains below the gates are sized before routing), and the slow timing
-model's AXI4-Lite inputs. The hand-off views are built by `make views` (flow/views.mk) and checked by
+Open items stand in `signoff/pending`, each with its figure and cause: setup through the fanout trees of the
+flood control's valid flag, the hold misses at RL's inputs and at one LB3 input, the mutant bar, and the clock
+tree's skew and subtree spread. The hand-off views are built by `make views` (flow/views.mk) and checked by
 `make views-check`; OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF
 is written by `flow/write_lef.py` (runs/005-tree-and-router). No item of the sign-off command is listed as a fault
 of the command itself.
