@@ -43,6 +43,18 @@ The one fanout count left is a buffer whose ninth load is an antenna diode, whic
 Results
 -------
 
+The sign-off run ended in ``SIGNOFF FAIL``: 26 checks passed (``lock``, ``drc``, ``lvs``, ``antenna``, ``routing``,
+``equiv``, ``gatesim``, ``ir``, ``power``, ``faults`` and ``goals`` among them), ``slack`` failed on the slow-corner
+hold misses that the clone's pending list did not yet name, ``clocks`` and ``electrical`` failed only because
+their pending rows had nothing under them (both rows are now removed), and ``mutants`` stayed open. With the
+pending list as committed after the run, the same figures give ``SIGNOFF OPEN``, not a pass. The figures are in
+``runs/signoff.csv``.
+
+::
+
+    SIGNOFF FAIL mtf (not signed off): 26 passed; failed: slack, clocks, electrical; open: mutants;
+    not applicable: frozen, rebuilt, levels, record
+
 Sign-off's figures of run 017, with run 014 for comparison:
 
 =========================================  ===================  ===================
@@ -55,7 +67,10 @@ slew, capacitance, fanout                  10, 9 and 2 pins     none
 clock-pin slew at typical                  39 pins, 300 ps      none over 150 ps
 clock tree: insertion, skew, spread        3.390, 0.963, 0.835  3.247, 0.620, 0.272
 hold cells (flow and ECO)                  1,468                1,306
-mutants                                    25 of 30             see below
+mutants                                    25 of 30             25 of 30
+placed cells                               40,089               34,423
+power (sign-off workload)                  32.39 mW             31.80 mW
+static drop (sign-off ir)                  2.571 mV             2.433 mV
 =========================================  ===================  ===================
 
 The worst setup path runs from ``u_flood_ctrl.x_valid_q`` to ``u_flood_ctrl.u_pending_nodes.next_label_1_q[5]``
