@@ -30,14 +30,14 @@ Figures of run 017 unless another run is named.
 | Core clock, slow corner | 10 ns, setup and hold met in every mode and corner | setup -0.244 ns (func, slow, 20 endpoints, worst `u_flood_ctrl.x_valid_q` to `u_flood_ctrl.u_pending_nodes.next_label_1_q[5]`); hold -0.044 ns at 5 endpoints (slow) and -0.005 ns at one (fast), func and shift | sign-off `slack` |
 | Tile time, inspection images, 4 lanes | at most 21,000 cycles | 17,359 cycles | bench run `test=workload` |
 | Size | about 30,000 cells (60,000 at most) | 34,423 placed cells (run 014: 40,089), the synthesis buffers removed at the floorplan | sign-off `size`, run record |
-| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 52.47% of netlist cells at the final step, 54.8% with every cell, run 014 | `make utilization`, `flow/check_floorplan.py` |
-| Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates, run 014 | `flow/check_clock_gates.py` |
+| Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 51.19% of netlist cells at the final step, 53.95% with every cell | `make utilization`, `flow/check_floorplan.py` |
+| Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates | `flow/check_clock_gates.py` |
 | Static IR drop at 1.25 x full load | 24 mV | VDD 4.12 mV, VSS 4.78 mV (half rate 2.21 and 3.45 mV, idle 1.09 and 1.92 mV, each at 1.25 x its own power), run 014 | `flow/ir_drop.py`, sign-off `ir` |
 | Idle standard-cell power | at most 15% of full load | 7.3% (1.82 mW against 24.88 mW), run 014 | `flow/power_windows.py` |
 | Power at half the tile rate | at most 60% of full load | 54.8% (23.04 of 42.07 mW), run 014 | `flow/power_windows.py` |
 | Every macro disabled when not accessed | `MEN` low, clock stopped | no macro clock edge in the idle window; an assertion checks every access against its gate in every bench run | `flow/power_windows.py`, bench |
 | Memory BIST in simulation | passes | passes on the RTL, the synthesized and the final netlist | sign-off `bench`, `gatesim` |
-| Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist, run 014 | `flow/scan_shift.py` |
+| Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist | `flow/scan_shift.py` |
 | Clock tree (specification, Clocks) | insertion 4.0 ns, skew 0.6 ns, subtree spread 0.2 ns | 3.247, 0.620 and 0.272 ns at slow on sign-off's extraction; 84 always-running clock cells | `make own-clock-tree` |
 
 ## Using it
