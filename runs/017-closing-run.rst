@@ -71,6 +71,8 @@ mutants                                    25 of 30             25 of 30
 placed cells                               40,089               34,423
 power (sign-off workload)                  32.39 mW             31.80 mW
 static drop (sign-off ir)                  2.571 mV             2.433 mV
+idle, half rate (own power windows)        7.3%, 54.8%          7.6%, 54.9%
+skew, subtree spread (own)                 0.963, 0.835 ns      0.620, 0.272 ns
 =========================================  ===================  ===================
 
 The worst setup path runs from ``u_flood_ctrl.x_valid_q`` to ``u_flood_ctrl.u_pending_nodes.next_label_1_q[5]``

@@ -33,8 +33,8 @@ Figures of run 017 unless another run is named.
 | Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 51.19% of netlist cells at the final step, 53.95% with every cell | `make utilization`, `flow/check_floorplan.py` |
 | Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates | `flow/check_clock_gates.py` |
 | Static IR drop at 1.25 x full load | 24 mV | VDD 4.12 mV, VSS 4.78 mV (half rate 2.21 and 3.45 mV, idle 1.09 and 1.92 mV, each at 1.25 x its own power), run 014 | `flow/ir_drop.py`, sign-off `ir` |
-| Idle standard-cell power | at most 15% of full load | 7.3% (1.82 mW against 24.88 mW), run 014 | `flow/power_windows.py` |
-| Power at half the tile rate | at most 60% of full load | 54.8% (23.04 of 42.07 mW), run 014 | `flow/power_windows.py` |
+| Idle standard-cell power | at most 15% of full load | 7.6% (1.86 mW against 24.29 mW) | `flow/power_windows.py` |
+| Power at half the tile rate | at most 60% of full load | 54.9% (22.76 of 41.48 mW) | `flow/power_windows.py` |
 | Every macro disabled when not accessed | `MEN` low, clock stopped | no macro clock edge in the idle window; an assertion checks every access against its gate in every bench run | `flow/power_windows.py`, bench |
 | Memory BIST in simulation | passes | passes on the RTL, the synthesized and the final netlist | sign-off `bench`, `gatesim` |
 | Scan shift in simulation | passes | 8 chains, 3,966 flops, 0 wrong bits on the final netlist | `flow/scan_shift.py` |
