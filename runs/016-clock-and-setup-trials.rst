@@ -1,5 +1,5 @@
 Wire estimates, the root-gate drive and far clock pins
-=====================================================
+======================================================
 
 Run 014 missed setup by 0.752 ns at sign-off where its global-route repair had seen none, and its clock tree had
 a skew of 0.963 ns and a spread of subtree means of 0.835 ns after extraction, against 0.6 and 0.2 in the
@@ -41,15 +41,15 @@ old balancing step (4 threads). The tree trials started from ``t1``'s placement 
 from ``flow/clock_report.tcl`` on the tree step's database, slow corner, placement estimates with the new wire
 values, registers only.
 
-=====  =============================================  =========  ======  ==========  ======================
-trial  tree step                                      insertion  skew    spread of   leaf buffers
-                                                      delay (ns) (ns)    means (ns)
-=====  =============================================  =========  ======  ==========  ======================
-t1     committed balancing, gates drive their wires   3.853      0.606   0.252       none
-t1b    buffer at each gate, far pins beyond 150 um    3.172      0.716   0.219       131 for 298 pins
-v1     buffer at each gate, far pins beyond 300 um    3.181      0.833   0.180       81 for 168 pins
-v2     buffer at each gate, whole leaf beyond 200 um  3.177      0.716   0.219       125 for 299 pins
-=====  =============================================  =========  ======  ==========  ======================
+=====  =============================================  ===========  ========  ============  ==================
+trial  tree step                                      insertion    skew      spread of     leaf buffers
+                                                      delay (ns)   (ns)      means (ns)
+=====  =============================================  ===========  ========  ============  ==================
+t1     committed balancing, gates drive their wires   3.853        0.606     0.252         none
+t1b    buffer at each gate, far pins beyond 150 um    3.172        0.716     0.219         131 for 298 pins
+v1     buffer at each gate, far pins beyond 300 um    3.181        0.833     0.180         81 for 168 pins
+v2     buffer at each gate, whole leaf beyond 200 um  3.177        0.716     0.219         125 for 299 pins
+=====  =============================================  ===========  ========  ============  ==================
 
 The buffer at each gate took 0.67 ns off the insertion delay, and the delay no longer depends on a weak cell
 driving a long wire. Neither leaf setting narrowed the subtrees themselves: at the tree step the BIST subtree's
