@@ -72,6 +72,7 @@ placed cells                               40,089               34,423
 power (sign-off workload)                  32.39 mW             31.80 mW
 static drop (sign-off ir)                  2.571 mV             2.433 mV
 idle, half rate (own power windows)        7.3%, 54.8%          7.6%, 54.9%
+drop at 1.25 x full load, VDD and VSS      4.12, 4.78 mV        5.94, 5.04 mV
 skew, subtree spread (own)                 0.963, 0.835 ns      0.620, 0.272 ns
 =========================================  ===================  ===================
 
@@ -103,7 +104,7 @@ up to 44 ps. The one fast-corner miss is a delay cell that added 5 ps less than 
 The BIST, output and flood subtrees spread 0.645, 0.547 and 0.432 ns inside, mostly from a few registers placed
 far from the rest of their unit.
 
-Layout: ``runs/017-routed.png``.
+Layout: ``runs/017-routed.png``. Drop map at full load: ``runs/017-drop-map.png``.
 
 Not done
 --------

@@ -32,7 +32,7 @@ Figures of run 017 unless another run is named.
 | Size | about 30,000 cells (60,000 at most) | 34,423 placed cells (run 014: 40,089), the synthesis buffers removed at the floorplan | sign-off `size`, run record |
 | Utilization over the L | 52% at RTL freeze | 51.82% at the freeze outline, 51.19% of netlist cells at the final step, 53.95% with every cell | `make utilization`, `flow/check_floorplan.py` |
 | Flops behind clock gates | at least 92% | 97.7% of the final netlist's flops, 112 gates | `flow/check_clock_gates.py` |
-| Static IR drop at 1.25 x full load | 24 mV | VDD 4.12 mV, VSS 4.78 mV (half rate 2.21 and 3.45 mV, idle 1.09 and 1.92 mV, each at 1.25 x its own power), run 014 | `flow/ir_drop.py`, sign-off `ir` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 5.94 mV, VSS 5.04 mV (half rate 3.25 and 2.77 mV, idle 1.49 and 0.91 mV, each at 1.25 x its own power) | `flow/ir_drop.py`, sign-off `ir` |
 | Idle standard-cell power | at most 15% of full load | 7.6% (1.86 mW against 24.29 mW) | `flow/power_windows.py` |
 | Power at half the tile rate | at most 60% of full load | 54.9% (22.76 of 41.48 mW) | `flow/power_windows.py` |
 | Every macro disabled when not accessed | `MEN` low, clock stopped | no macro clock edge in the idle window; an assertion checks every access against its gate in every bench run | `flow/power_windows.py`, bench |
