@@ -571,7 +571,11 @@ reject. The checks are the following.
 Results
 ~~~~~~~
 
-These are the figures of run 014's final database, with the views built by ``make views`` and checked by
+Run 017's ``make signoff`` built the views from its final database and ``make views-check`` passed every check
+there: the LEF and the drop-in trial, the Liberty model within 0.1 ps of flat timing on the inputs and 7.5 ps on the
+outputs at every corner, both SDC modes, and SPEF equal to sign-off's extraction at every corner. The bad-input
+trials were not run again on that database. The tables below are the figures of run 014's final database, with
+the views built by ``make views`` and checked by
 ``make views-check`` and ``make views-bad-inputs``. The flat timing that the model is held to is OpenSTA on the
 final database with the SPEF of each corner, one corner a session. Both sides are timed under the model's
 constraints, in which the AXI4-Lite ports face a 10 ns relation to ``clk``, so the worst slacks of the Liberty

@@ -106,6 +106,14 @@ far from the rest of their unit.
 
 Layout: ``runs/017-routed.png``. Drop map at full load: ``runs/017-drop-map.png``.
 
+Own checks and views
+--------------------
+
+``make own-checks`` passed the scan shift (8 chains, 0 wrong bits), reset domains, gated flops (97.7%), the
+four-state reset, the floorplan (51.19% of netlist cells), the power windows and the drop, and failed the clock
+tree as above. ``make views`` and ``make views-check`` passed every check on this database (Liberty within 0.1 ps
+on inputs and 7.5 ps on outputs, SPEF equal to sign-off's at each corner). The bad-input trials were not run again.
+
 Not done
 --------
 
