@@ -1116,7 +1116,7 @@ Each budget is the external share of the cycle, with a minimum of 0 ns. Every po
    * - ``clk``
      - stream outputs, ``s_axis_tready``
      - 4.0 ns
-     - 5.7 ns for clock insertion, clock to output and path to the pin
+     - 5.7 ns for clock to output and the path to the pin
    * - ``ctl_clk`` (20 ns)
      - AXI4-Lite inputs
      - 9.0 ns
@@ -1133,8 +1133,12 @@ Each budget is the external share of the cycle, with a minimum of 0 ns. Every po
 The stream inputs feed the skid buffers of ``axis_in`` and ``axis_out``, whose handshake logic must fit in the
 5.2 ns, and the stream data outputs come straight from registers. ``ctl_clken``
 feeds the control clock gate at the root, whose latch needs the enable before the rising edge of ``clk``. The
-budgets are counted from the clock edge at the ``clk`` port, so the insertion delay of the tree is taken from the
-output budget and credited to the input budget. The reset ports are asynchronous and untimed up to their
+budgets are counted from the clock's mean arrival at the block's registers, as the sign-off constraints count them
+(``at_mean_arrival``), and not from the ``clk`` port. The SoC's registers at the block's ports are clocked together
+with the block's registers, so the SoC's tree balances the ``clk`` pin as a sink with the block's insertion delay
+(Integration notes, Clocks). Counted from the port, an insertion delay of 3.2 ns (run 017) would come off the
+output budget and be credited to the inputs by an amount that changes with every tree, so the mean arrival is the
+reference that the block and the SoC can both hold to. The reset ports are asynchronous and untimed up to their
 synchronizers.
 
 Power
@@ -1256,3 +1260,9 @@ with that reason. These were made after the freeze.
        in synthesis
      - run record First full pass: the worst setup path (-1.618 ns) ran from the one ``init_active`` register to the
        write mask of every label bank through a fanout tree of weak buffers
+   * - the flood execute stage's leave, climb, parent-search and close terms registered from the compare stage,
+       with the close and the execute valid flag in two kept copies, one for the pending nodes and one for the queue,
+       the node store and the tile state; the logic is unchanged and an assertion holds every copy equal to the
+       term it replaces
+     - run record Closing run (run 017): the worst setup path (-0.244 ns at the slow corner, 20 endpoints) ran from
+       ``x_valid_q`` through about twenty stages of fanout buffers and the close logic into the pending-node labels

@@ -52,6 +52,10 @@ if { $::env(SYNTH_INSBUF) } {
 # one phase-select register per label bank, each kept apart
 select -assert-count 12 c:*bank_select*_select*
 
+# the flood execute stage's valid flag and its two copies of close and valid, each kept apart
+select -assert-count 1 c:*u_flood_ctrl.x_valid_q*
+select -assert-count 4 c:*u_flood_ctrl.close_copy*
+
 # reports
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args

@@ -223,6 +223,7 @@ def main():
     parser.add_argument("--seed", type=int, default=5)
     args = parser.parse_args()
     ok = True
+    BUILD.mkdir(parents=True, exist_ok=True)
     for lanes in args.lanes:
         if not args.no_build:
             subprocess.run([str(ROOT / "tests" / "flood" / "build.sh"), str(lanes), str(BUILD / f"obj{lanes}")],
