@@ -60,14 +60,15 @@ the copy were compared cycle by cycle with those of the unchanged RTL on ``s_axi
 ======  ==============================================================================================
 mutant  result
 ======  ==============================================================================================
-10      no port differs in any run
-12      no port differs in any run
-13      no port differs in any run. The RTL's own macro clock check (``TB0 accessed with its clock
-        stopped``) fails in 8 of the 11 runs, but the mutant check reads the RTL without assertions.
+10      none of these ports differs in any run
+12      none of these ports differs in any run
+13      none of these ports differs in any run, with the RTL's assertions left out as in the mutant
+        check. With them, its macro clock check (``TB0 accessed with its clock stopped``, once TB1)
+        fails in 8 of the 11 runs.
 14      every beat carries the same data and ``tlast``. The workload run's tiles 5 to 11 leave 2 to 14
         cycles earlier (``tile_cycles`` 17,357 against 17,359), and in the backpressure run the input
         takes 4 beats instead of 17 while the output is held.
-24      no port differs in any run
+24      none of these ports differs in any run
 ======  ==============================================================================================
 
 Mutant 14 changes when beats leave, not what an output shows while its valid is low. No output moves while
