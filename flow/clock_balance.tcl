@@ -225,7 +225,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 set_case_analysis 0 [get_ports test_mode]
 delete_generated_clock [get_clocks ctl_clk]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+source [file join [file dirname [info script]] clock_level.tcl]
 
 # subtrees: each gate, and the ungated registers below the mux
 set roots $gates
