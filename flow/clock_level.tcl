@@ -269,7 +269,8 @@ for {set round 1} {$round <= $level_rounds} {incr round} {
       level_delay {*}$delay
     }
     incr changed [expr {[llength $moves] + [llength $delays]}]
-    puts "clock level: round $round, [llength $moves] moves and [llength $delays] delay cells at the ${phase}s"
+    set where [dict get {gate gates leaf {leaf drivers}} $phase]
+    puts "clock level: round $round, [llength $moves] moves and [llength $delays] delay cells at the $where"
   }
   if {$changed == 0} {
     break
