@@ -19,7 +19,7 @@ before and after the change.
 subtree   sinks                                       count  run 017      run 017      run 021      cause
                                                              final, SPEF  tree, est.   tree, est.
 ========  ==========================================  =====  ===========  ===========  ===========  ==================================
-output    ``u_axis_out.slot[1..2]``                   2      +0.385       +0.500       +0.232       1,136 um from the builder's leaf 
+output    ``u_axis_out.slot[1..2]``                   2      +0.385       +0.500       +0.232       1,136 um from the builder's leaf
 output    ``u_axis_out.pixel[8..9]``                  2      +0.343       +0.486       +0.192       leaf buffer, stream registers
 output    ``u_axis_out.copy_req``                     1      +0.319       +0.542       -0.058       at x = 711 um by the label SRAMs
 output    ``u_axis_out.last_q2, beats_owed[0]``       2      +0.310       +0.463       +0.226       leaf buffer, stream registers
