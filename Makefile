@@ -71,7 +71,7 @@ utilization: synth
 # the project's own checks of the final netlist and layout, each run even when
 # another fails, and the figures of the targets that sign-off does not measure
 REPORTS = build/reports
-OWN_CHECKS = scan-shift reset-domains gated-flops reset-states clock-tree floorplan-final power-windows ir-drop
+OWN_CHECKS = scan-shift reset-domains gated-flops reset-states mutant-ports clock-tree floorplan-final power-windows ir-drop
 
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
@@ -86,6 +86,9 @@ own-gated-flops:
 
 own-reset-states:
 	$(PYTHON) tests/reset/run_reset_x.py
+
+own-mutant-ports:
+	$(PYTHON) tests/mutants/compare_ports.py --threads 3
 
 own-clock-tree:
 	mkdir -p $(REPORTS)

@@ -76,6 +76,68 @@ Mutant 14 changes when beats leave, not what an output shows while its valid is 
 ``tlast`` changes. The specification fixes no time from an input tile to its output (Interface, Output stream, and
 the Cycle budget), so no check that it supports catches mutant 14, and none was added to the bench.
 
+Own port comparison
+-------------------
+
+The comparison above is kept as an own check, ``make own-mutant-ports``
+(``tests/mutants/compare_ports.py --threads 3``), which stands in for the mutant check's undecided proofs of these
+survivors. Each survivor is a patch, ``tests/mutants/mNUMBER.patch``, that is applied to a copy of ``rtl/`` in
+``build/mutant-ports/``. Mutant 12 changes ``read_done`` in ``u_tb0`` alone, so its patch gives ``sram_1p`` a
+parameter that only ``u_tb0`` sets. The clean copy and every patched copy are built by Verilator
+(``--binary --timing``) from the files of ``design.json``, the bench and the kit's SRAM and cell models, with
+``FUNCTIONAL`` defined. Assertions are left out and ``SYNTHESIS`` is defined in every build, as in the mutant
+check, which reads the RTL through Yosys. A probe module (``tests/mutants/port_probe.sv``) is bound into
+``mtf_tb``, so the bench is unchanged. It prints the ports whenever one changes, at the bench's sampling point
+0.05 ns after the falling edge of ``clk``. The eleven runs of ``design.json`` start from all ones with seed 1, as
+the mutant check's runs do.
+
+Every output of ``mtf`` is compared: ``s_axis_tready``, the output stream, the AXI4-Lite write and read channels,
+``irq`` and ``scan_out``. Mutants 10, 12, 13 and 24 must leave every output equal in every cycle of every run.
+Mutant 14 is held only to equal output beats, the sequence of ``m_axis_tdata`` and ``m_axis_tlast`` taken while
+``m_axis_tvalid`` and ``m_axis_tready`` are high, because it changes latency alone. The check fails if a tool, a kit
+model or a patch is missing, a patch does not apply, a build fails, a run takes over 600 s, a probe line cannot be
+read, a run prints no trace, or the clean RTL fails one of its runs.
+
+The C++ is compiled at ``-O0``. In trial builds of this commit at ``-O1``, the bench's main process became one
+9 MB file that took 565 s to compile, against 82 s at ``-O0``, while the threshold run, the longest, took 61 s at
+``-O0`` instead of 10 s.
+
+=======  ==========================================================================================
+mutant   result of ``make own-mutant-ports`` on commit f01f873
+=======  ==========================================================================================
+10       no output differs in any run
+12       no output differs in any run
+13       no output differs in any run
+14       all output beats equal in every run. Their timing differs in 7 runs (workload, half_rate,
+         resets, backpressure, directed, noisy and framing), first in ``m_axis_tvalid`` and
+         ``m_axis_tdata``. In idle, registers, bist and threshold no output differs.
+24       no output differs in any run
+=======  ==========================================================================================
+
+The check passed in 687 s at three threads beside other jobs on the machine, of which 182 s went to the six
+builds and 502 s to the 66 runs. It is part of ``make own-checks``.
+
+Trials
+~~~~~~
+
+The check was run on inputs whose answer is known. Mutants 2 (``u_axis_out.label[6]`` stuck at 1) and 3
+(``pending_is_occupied`` stuck at 1 in the parent search) are caught by the bench, and their patches were held
+to each criterion in turn. An unpatched second copy of the RTL (``--self``) was run beside the survivors.
+
+================================================  ======  ===========================================================
+command                                           exit    result
+================================================  ======  ===========================================================
+``compare_ports.py 2 3``                          1       mutant 2 differs in 10 runs, mutant 3 in 9, first in
+                                                          ``m_axis_tdata``. Only idle, and registers for mutant 3,
+                                                          are equal, and each differing run also fails the bench.
+``compare_ports.py --criterion beats 2 3``        1       the same runs break the beat criterion, for example
+                                                          3,282 of 3,457 output beats of mutant 2's workload run
+                                                          and 2,604 of mutant 3's differ
+``compare_ports.py --self``                       0       the unpatched copy equals the clean RTL in every run,
+                                                          and the survivors give the results above (813 s)
+``compare_ports.py 99``                           1       ``tests/mutants/m99.patch is missing``
+================================================  ======  ===========================================================
+
 Results
 -------
 

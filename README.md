@@ -58,6 +58,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make signoff` | the flow to GDS with the ECO stage, the whole sign-off run (`--record`), the project's own checks and the views |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
+| `make own-mutant-ports` | the surviving mutants, each patched into a copy of the RTL, against the clean RTL at the ports in every bench run, also part of `make own-checks` |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 
