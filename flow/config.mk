@@ -85,7 +85,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MTF_FLOW)/cts_constraints.tcl
 
 # global route
+# The stock repair after global route is replaced by flow/grt_repair.tcl,
+# which judges hold in sign-off's view, one corner a session. The stock
+# antenna repair is skipped too, because repair_design stops with EST-0104
+# after it. flow/grt_repair.tcl repairs antennas last.
 export PRE_GLOBAL_ROUTE_TCL = $(MTF_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MTF_FLOW)/grt_repair.tcl
+# Extraction read setup 0.39 ns worse than the calibrated estimate, on average
+# over the 137 endpoints that failed on run 017's routed database.
+export GRT_SETUP_MARGIN ?= 0.4
 
 # repair on extracted parasitics after routing, ahead of the filler
 export PRE_FILLCELL_TCL = $(MTF_FLOW)/eco.tcl
