@@ -2,6 +2,8 @@ set ::grt_dir $::env(OBJECTS_DIR)/grt
 set ::grt_flow [file dirname [file normalize [info script]]]
 file mkdir $::grt_dir
 set ::grt_laps {}
+# Endpoints beyond this slack (ns) are not listed by the views and count as this.
+set ::grt_window 2.0
 set ::grt_clock [clock seconds]
 
 proc ::grt_lap {name} {
@@ -26,7 +28,7 @@ proc ::grt_views {name} {
       lassign $run mode corner
       set out $::grt_dir/${name}_${mode}_$corner
       set command [list env GRT_LIBS=$::env([string toupper $corner]_LIB_FILES) GRT_CORNER=$corner \
-        GRT_DATABASE=$database GRT_MODE=$mode GRT_OUT=$out.txt GRT_WINDOW=1.0 \
+        GRT_DATABASE=$database GRT_MODE=$mode GRT_OUT=$out.txt GRT_WINDOW=$::grt_window \
         $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 $::grt_flow/grt_timing.tcl >& $out.log]
       lappend started [list [open |$command w] $mode $corner $out.txt]
     }
@@ -117,10 +119,9 @@ grt_lap "setup"
 
 # hold
 # Each endpoint under HOLD_SLACK_MARGIN in any mode and corner gets one delay
-# cell at its pin, the shortest that covers the miss at both corners, unless
-# setup at the slow corner would fall below GRT_SETUP_MARGIN with it.
-set views [grt_views grt_setup]
-grt_lap "views after setup"
+# cell at its pin per round, the shortest that covers the miss at both
+# corners, unless setup at the slow corner would fall below GRT_SETUP_MARGIN
+# with it. Rounds repeat on new views until none places a cell, at most three.
 set hold_target $::env(HOLD_SLACK_MARGIN)
 set setup_floor $::env(GRT_SETUP_MARGIN)
 # Delay into one pin (ns): least at the fast corner, least and most at the
@@ -131,56 +132,80 @@ set hold_cells {
   sg13g2_dlygate4sd2_1 0.13 0.27 0.36
   sg13g2_dlygate4sd3_1 0.25 0.52 0.68
 }
-set short {}
-foreach mode {func shift} {
-  foreach corner {slow fast} {
-    dict for {name slack} [dict get $views $mode $corner min] {
-      if {![dict exists $short $name $corner] || $slack < [dict get $short $name $corner]} {
-        dict set short $name $corner $slack
+set views [grt_views grt_setup]
+grt_lap "views after setup"
+set hold_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      dict for {name slack} [dict get $views $mode $corner min] {
+        if {![dict exists $short $name $corner] || $slack < [dict get $short $name $corner]} {
+          dict set short $name $corner $slack
+        }
       }
     }
   }
-}
-set setup_slacks [dict get $views func slow max]
-set hold_count 0
-set hold_left 0
-dict for {name slacks} $short {
-  set slow [expr {[dict exists $slacks slow] ? [dict get $slacks slow] : 1.0}]
-  set fast [expr {[dict exists $slacks fast] ? [dict get $slacks fast] : 1.0}]
-  if {min($slow, $fast) >= $hold_target} {
-    continue
-  }
-  set pin [grt_pin $name]
-  if {$pin == "" || [get_property $pin is_port] || [get_property $pin direction] != "input"} {
-    puts "grt: hold at $name left, not a cell input"
-    incr hold_left
-    continue
-  }
-  set setup [expr {[dict exists $setup_slacks $name] ? [dict get $setup_slacks $name] : 1.0}]
-  set chosen ""
-  foreach {cell fast_delay slow_delay slow_late} $hold_cells {
-    if {$setup - $slow_late < $setup_floor} {
-      break
+  set setup_slacks [dict get $views func slow max]
+
+  # The cells go in on placement estimates of their new wires. On the
+  # global-route estimate insert_buffer took 14 s a cell (run 018). The
+  # router must follow the edits from the start, or legalization crashes it.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set placed 0
+  set left 0
+  dict for {name slacks} $short {
+    set slow [expr {[dict exists $slacks slow] ? [dict get $slacks slow] : $::grt_window}]
+    set fast [expr {[dict exists $slacks fast] ? [dict get $slacks fast] : $::grt_window}]
+    if {min($slow, $fast) >= $hold_target} {
+      continue
     }
-    set chosen $cell
-    if {$fast + $fast_delay >= $hold_target && $slow + $slow_delay >= $hold_target} {
-      break
+    set pin [grt_pin $name]
+    if {$pin == "" || [get_property $pin is_port] || [get_property $pin direction] != "input"} {
+      puts "grt: hold at $name left, not a cell input"
+      incr left
+      continue
     }
+    set setup [expr {[dict exists $setup_slacks $name] ? [dict get $setup_slacks $name] : $::grt_window}]
+    set chosen ""
+    foreach {cell fast_delay slow_delay slow_late} $hold_cells {
+      if {$setup - $slow_late < $setup_floor} {
+        break
+      }
+      set chosen $cell
+      if {$fast + $fast_delay >= $hold_target && $slow + $slow_delay >= $hold_target} {
+        break
+      }
+    }
+    set text "hold [format %.3f $fast] ns fast, [format %.3f $slow] ns slow, setup [format %.3f $setup] ns"
+    if {$chosen == ""} {
+      puts "grt: hold at $name left, $text"
+      incr left
+      continue
+    }
+    insert_buffer -buffer_cell $chosen -load_pins [list $pin] -location [grt_microns [sta::sta_to_db_pin $pin]] \
+      -buffer_name grt_hold_$hold_count -net_name grt_hold_$hold_count
+    puts "grt: $chosen at $name, $text"
+    incr hold_count
+    incr placed
   }
-  set text "hold [format %.3f $fast] ns fast, [format %.3f $slow] ns slow, setup [format %.3f $setup] ns"
-  if {$chosen == ""} {
-    puts "grt: hold at $name left, $text"
-    incr hold_left
-    continue
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "grt: hold round $round, $placed delay cells, $left endpoints left"
+  grt_lap "hold round $round"
+  if {$placed == 0} {
+    puts "grt: hold rounds end, no cell to place"
+    break
   }
-  insert_buffer -buffer_cell $chosen -load_pins [list $pin] -location [grt_microns [sta::sta_to_db_pin $pin]] \
-    -buffer_name grt_hold_$hold_count -net_name grt_hold_$hold_count
-  puts "grt: $chosen at $name, $text"
-  incr hold_count
+  set views [grt_views grt_hold_$round]
+  grt_lap "views after round $round"
 }
-puts "grt: $hold_count delay cells for hold, $hold_left endpoints left"
-grt_legalize
-grt_lap "hold"
+if {$round > 3} {
+  puts "grt: hold rounds end after three rounds"
+}
+puts "grt: $hold_count delay cells for hold"
 
 # antennas, after every change
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
