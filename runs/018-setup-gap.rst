@@ -87,52 +87,58 @@ Change
   the stock step does, then repairs setup in the step's own session, where the slow corner reads as sign-off
   reads it, with ``GRT_SETUP_MARGIN`` (0.4 ns, the mean residual above). Hold is judged in four sessions of
   ``flow/grt_timing.tcl``, func and shift at slow and fast, one corner each, on the step's estimate. Each endpoint
-  below ``HOLD_SLACK_MARGIN`` gets one delay cell from the ECO's table, unless setup at slow would fall below the
-  margin. Antennas are repaired last and the guides written again.
+  below ``HOLD_SLACK_MARGIN`` gets one delay cell from the ECO's table per round, unless setup at slow would fall
+  below the margin. The rounds repeat on new views until one places nothing, at most three. The cells go in on
+  placement estimates of their own wires, with the router following the edits, and the global-route estimate is
+  made again after legalization. Antennas are repaired last and the guides written again.
 
 Global-route step from run 017's tree
 -------------------------------------
 
-``make do-5_1_grt`` from run 017's ``4_cts.odb`` with 3 threads. All figures are sign-off's views on the fitted
-estimate, and the first column is run 017's ``5_1_grt.odb`` in the same view.
+``make do-5_1_grt`` from run 017's ``4_cts.odb`` with 3 threads, twice. The first attempt (``018a``) made one round
+of delay cells on the global-route estimate. Each ``insert_buffer`` then took about 14 seconds, so its 167 cells
+took 40 minutes, and one cell was not enough at 30 fast-corner endpoints. The second (``018``) is the committed
+script. All figures are sign-off's views on the fitted estimate, and the first column is run 017's ``5_1_grt.odb``
+in the same view.
 
-=====================================  ======================  ======================  ======================
-view                                   run 017, stock repair   run 018, before repair  run 018, after repair
-=====================================  ======================  ======================  ======================
-func slow setup                        -0.506 ns               -1.048 ns               +0.118 ns
-func slow hold                         -0.105 ns, 2 ends       -0.102 ns, 11 ends      +0.061 ns
-func fast hold                         -0.017 ns, 2 ends       -0.240 ns, 101 ends     -0.166 ns, 30 ends
-shift slow hold                        +0.100 ns               -0.102 ns, 9 ends       +0.061 ns
-shift fast hold                        +0.012 ns               -0.240 ns, 102 ends     -0.166 ns, 30 ends
-cells added by the repairs             84 + 25 + 21 buffers    none                    97 + 30 buffers,
-                                                                                       167 delay cells
-step time                              50 min, 8 threads       none                    58 min, 3 threads
-=====================================  ======================  ======================  ======================
+=====================  ====================  ====================  ====================  ====================
+view                   run 017, stock        018, before repair    018a, after repair    018, after repair
+=====================  ====================  ====================  ====================  ====================
+func slow setup        -0.506 ns             -1.048 ns             +0.118 ns             +0.118 ns
+func slow hold         -0.105 ns, 2 ends     -0.102 ns, 11 ends    +0.061 ns             +0.100 ns
+func fast hold         -0.017 ns, 2 ends     -0.240 ns, 101 ends   -0.166 ns, 30 ends    -0.054 ns, 2 ends
+shift slow hold        +0.100 ns             -0.102 ns, 9 ends     +0.061 ns             +0.100 ns
+shift fast hold        +0.012 ns             -0.240 ns, 102 ends   -0.166 ns, 30 ends    -0.054 ns, 2 ends
+delay cells for hold   21                    none                  167                   223
+step time              50 min, 8 threads     none                  58 min, 3 threads     21 min, 3 threads
+=====================  ====================  ====================  ====================  ====================
 
-From the step's log::
+Both attempts added 97 buffers and resized 12 cells for slew, capacitance and fanout, and 30 buffers, 79 upsized
+cells and 15 pin swaps for setup (run 017: 84 buffers, then 25 buffers and 49 upsized cells). Global routing has no
+overflow. From the second attempt's log::
 
-    grt after   func  slow setup    0.118 ns, hold    0.061 ns, 0 hold misses
-    grt after   func  fast setup    3.171 ns, hold   -0.166 ns, 30 hold misses
+    grt after   func  slow setup    0.118 ns, hold    0.100 ns, 0 hold misses
+    grt after   func  fast setup    3.171 ns, hold   -0.054 ns, 2 hold misses
     grt after   func slow setup    0.118 ns at u_flood_ctrl.wq_q[105]$_DFFE_PP_/D
-    grt: 167 delay cells for hold, 31 endpoints left
-    grt: repair design         1.5 min
+    grt: hold round 1, 167 delay cells, 31 endpoints left
+    grt: hold round 2, 51 delay cells, 32 endpoints left
+    grt: hold round 3, 5 delay cells, 34 endpoints left
+    grt: hold rounds end after three rounds
     grt: setup                 1.6 min
-    grt: hold                 40.0 min
+    grt: hold round 1          0.5 min
 
-The step took 58 minutes: pin access 7.6, global route 2.4 and the repair 48, of which the delay cells took 40.
-Each ``insert_buffer`` took about 14 seconds with the global-route estimate in use, so the hold pass is no faster
-than run 017's. The 30 fast-corner misses left are mostly label bank 0's data, mask and address pins, where one
-delay cell of the table was not enough (worst ``u_lb0.g_1024x32.u_macro/A_DIN[13]``, -0.166 ns), and the 31 ends
-left include the ``m_axis_tdata`` output ports. Setup did not reach the margin at
-``u_tile_sequencer.in_enable_held`` (+0.210 ns in the step's session).
+The step took 21 minutes: pin access 6.8, global route 2.0, and the repair 11.8, of which the views took 5.3. The
+two fast-corner misses left are ``u_mbist.group_q3[0]`` (D and SCD, -0.054 ns), which held +0.106 ns in every round's
+view and lost 0.16 ns in the antenna repair that follows (248 diodes, 229 jumpers). The endpoints left are
+the ``m_axis_tdata`` output ports and three label-bank address pins whose setup would fall below the margin. Setup
+did not reach the margin at ``u_tile_sequencer.in_enable_held`` (+0.210 ns in the step's session).
 
 Not done
 --------
 
 - No detailed route was run on the new ``5_1_grt.odb``, so whether the step now predicts the routed figure within
   0.1 ns is not shown. On run 017's databases the fitted estimate still reads the 20 worst routed endpoints
-  0.559 ns better than extraction.
-- The hold pass makes one round. Setup slack beyond the 1 ns window of ``flow/grt_timing.tcl`` counts as 1 ns, so
-  the longest delay cell is never chosen there. Neither was changed after this run.
+  0.559 ns better than extraction, which is more than the 0.1 ns asked for.
+- Hold after the antenna repair is not repaired again, so the two misses above stay for the ECO.
 - The fitted values come from one run and were not checked on another database.
 - The hold cells of the tree step's repair, which also runs in the merged two-corner view, were not examined.
