@@ -83,7 +83,8 @@ Change
   for the global-route estimate at each corner, scaled by 1.12 and 0.88. The values were fitted on nets of 100 um
   or more with four or more pins.
 - The stock repair and antenna pass of the global-route step are skipped (``SKIP_INCREMENTAL_REPAIR``,
-  ``SKIP_ANTENNA_REPAIR``). ``flow/grt_repair.tcl`` runs as ``POST_GLOBAL_ROUTE_TCL``. It runs ``repair_design`` as
+  ``SKIP_ANTENNA_REPAIR``), the latter because ``repair_design`` stopped with EST-0104 after it in a first try.
+  ``flow/grt_repair.tcl`` runs as ``POST_GLOBAL_ROUTE_TCL``. It runs ``repair_design`` as
   the stock step does, then repairs setup in the step's own session, where the slow corner reads as sign-off
   reads it, with ``GRT_SETUP_MARGIN`` (0.4 ns, the mean residual above). Hold is judged in four sessions of
   ``flow/grt_timing.tcl``, func and shift at slow and fast, one corner each, on the step's estimate. Each endpoint
