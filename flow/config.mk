@@ -72,7 +72,10 @@ export CAP_MARGIN ?= 20
 
 # placement
 export PLACE_DENSITY ?= 0.70
-export GPL_TIMING_DRIVEN ?= 0
+# Wire-length placement left the flood control's pixel path to a 55-stage chain
+# of repair buffers and -1.42 ns after the tree (slow, sign-off's mode), where
+# timing-driven placement of the same netlist read +0.20 ns with no chain.
+export GPL_TIMING_DRIVEN ?= 1
 # The placer's congestion estimate counts the SRAMs' area as full and inflated the
 # cells by 40%, where global routing found no overflow: placement is driven by wire
 # length only.
