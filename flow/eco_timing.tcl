@@ -38,10 +38,52 @@ puts $out [list fanout [sta::max_fanout_violation_count] \
   [expr {round([sta::max_fanout_check_limit])}]]
 
 # endpoints within the window, one line each
-foreach side {max min} {
+foreach {side window} [list max $::env(ECO_SETUP_WINDOW) min $::env(ECO_WINDOW)] {
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
-                 -slack_max $::env(ECO_WINDOW)] {
+                 -slack_max $window] {
     puts $out [list $side [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+}
+
+# added delay of each hold cell: its load's arrival against its input's
+foreach inst [get_cells -quiet {hold* eco_hold_*}] {
+  set name [get_full_name $inst]
+  set input [get_pins -quiet $name/A]
+  set output [get_pins -quiet $name/X]
+  if {$input == "" || $output == ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set early {}
+  set late {}
+  foreach edge {rise fall} {
+    set load_early [get_property $loads arrival_min_$edge]
+    set input_early [get_property $input arrival_min_$edge]
+    set load_late [get_property $loads arrival_max_$edge]
+    set input_late [get_property $input arrival_max_$edge]
+    if {[string is double -strict $load_early] && [string is double -strict $input_early]
+        && abs($load_early) < 1e6 && abs($input_early) < 1e6} {
+      lappend early [expr {$load_early - $input_early}]
+      lappend late [expr {$load_late - $input_late}]
+    }
+  }
+  if {$early != {}} {
+    puts $out [list delay [get_property $inst ref_name] $name [tcl::mathfunc::min {*}$early] \
+      [tcl::mathfunc::max {*}$late]]
+  }
+}
+
+# register clock arrivals and subtree means, as the clock-tree report reads them
+if {[info exists ::env(ECO_CLOCK)]} {
+  source [file join [file dirname [info script]] eco_clock_figures.tcl]
+  foreach {name arrival} [eco_flop_arrivals] {
+    puts $out [list flop $name $arrival]
+  }
+  foreach {name figures} [eco_subtree_means] {
+    puts $out [list subtree $name {*}$figures]
   }
 }
 close $out
