@@ -334,6 +334,8 @@ set hold_target 0.03
 set hold_setup_floor 0.3
 set clock_tolerance 0.08
 set skew_goal 0.55
+set clock_margin 0.03
+set sized_round 0
 set database $::env(RESULTS_DIR)/5_2_route.odb
 set history {}
 set round 0
@@ -377,6 +379,10 @@ while {1} {
   }
   if {$round >= $rounds} {
     set ending "stopped at the limit of $rounds rounds"
+    break
+  }
+  if {$sized_round > 0 && [dict get $figures setup] < 0 && [eco_met [dict replace $figures setup 0.0]]} {
+    set ending "setup is the only miss left after round $round, and sizing ran in round $sized_round"
     break
   }
   incr round
@@ -506,13 +512,20 @@ while {1} {
   eco_lap "round $round electrical"
 
   # clock balance
-  # The control clock's arrivals are the slow corner's only with test_mode
-  # held, as in the report's functional constraints.
+  # Each figure is balanced only while the report reads it within
+  # clock_margin of its limit, because every clock cell moves hold. The
+  # control clock's arrivals are the slow corner's only with test_mode held,
+  # as in the report's functional constraints.
+  set clock_cells 0
   set_case_analysis 0 [get_ports test_mode]
   set base_flops [dict create {*}[eco_flop_arrivals]]
-  set clock_cells [eco_balance_means [dict get $views func slow subtrees] [dict get $views func slow flops] \
-    $clock_tolerance]
-  incr clock_cells [eco_balance_leaves [dict get $views func slow flops] $base_flops $skew_goal $hold_setup_floor]
+  if {[dict get $figures spread] > 0.2 - $clock_margin} {
+    incr clock_cells [eco_balance_means [dict get $views func slow subtrees] [dict get $views func slow flops] \
+      $clock_tolerance]
+  }
+  if {[dict get $figures skew] > 0.6 - $clock_margin} {
+    incr clock_cells [eco_balance_leaves [dict get $views func slow flops] $base_flops $skew_goal $hold_setup_floor]
+  }
   unset_case_analysis [get_ports test_mode]
   eco_lap "round $round clock"
 
@@ -521,6 +534,7 @@ while {1} {
   # routes, which fail on a routed database (RSZ-0074).
   if {[dict get $views func slow worst_max] < 0} {
     repair_timing -setup -sequence sizeup,swap -repair_tns 100 -verbose
+    set sized_round $round
   }
 
   # hold
