@@ -29,3 +29,9 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 016-v2,2026-12-23,cts,,,,,,,,whole leaf buffered beyond 200 um (kept); insertion 3.177 ns; skew 0.716 ns; spread 0.219 ns
 015,2026-12-23,eco,-0.195,-0.298,-0.013,,0,,,ECO stage on run 014 routed database in sign-off's view (one corner a session); sign-off timing only; 11 repair buffers and 33 hold cells; slew 0 and fanout 0 over; capacitance 1 pin at 301.9 fF; stage 55 min on 4 threads
 017,2026-12-23,final,-0.244,-1.607,-0.044,0,,,,clean clone 5b363fe moved to 120c771 during detailed routing (no input of the earlier stages changed); sign-off slow setup and worst hold over func and shift (slow -0.044 at 5 RL inputs, fast -0.005 at one); no slew, capacitance, fanout or clock-pin slew miss; 1306 hold cells; clock skew 0.620 ns, subtree spread 0.272 ns, insertion 3.247 ns
+018-gap,2026-12-23,grt,-0.506,,-0.105,,,,,run 017 5_1_grt.odb in sign-off's views on the fitted estimate (layer_rc.tcl alone: -0.008); routed 5_2_route.odb -1.420 at u_lb0 A_ADDR[2]; 20 worst routed endpoints 0.559 ns apart (1.085 with layer_rc.tcl)
+018a,2026-12-23,grt,0.118,,-0.166,0,,,,global route from run 017 4_cts.odb; one hold round on the global-route estimate; 167 hold cells; fast hold 30 ends; 58 min on 3 threads
+018,2026-12-23,grt,0.118,,-0.054,0,,,,global route from run 017 4_cts.odb with flow/grt_repair.tcl; sign-off's views on the fitted estimate; slow hold +0.100; fast hold -0.054 at 2 ends; 223 hold cells; 21 min on 3 threads; no detailed route
+019,2026-12-23,mutants,,,,,,,,mutant check on the RTL at 6a348cc: 25 of 30 over all modules and 17 of 20 control; proofs of 10 12 13 24 91 100 104 stop at fixed 20 s and 19 s CPU limits undecided also with patience 10; 14 proved to change an output in latency only; 847 s at 4 jobs
+020,2026-12-23,eco,-0.056,-0.101,0.031,,0,,,ECO loop at 8ceeb11 on a copy of run 017's routed database with 4 threads; sign-off timing group only; 3 rounds then antenna repair (stopped at the round limit with setup the only miss); hold +0.031 ns at every corner; no electrical or clock-pin slew miss (worst 132.9 ps); own clock tree skew 0.541 ns spread 0.135 ns insertion 3.216 ns; 1309 hold cells (29 from the ECO); stage 122 min
+021,2026-12-23,cts,,,,,,,,run 017 3_place.odb through the tree with flow/clock_level.tcl; placement estimates at slow; insertion 3.172 ns; skew 0.481 ns; spread of subtree means 0.135 ns; 865 hold cells in the tree repair
