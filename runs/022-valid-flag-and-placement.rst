@@ -1,0 +1,79 @@
+Run 022: the flood valid flag and timing-driven placement
+========================================================
+
+Run 017 missed setup at the slow corner by 0.244 ns at 20 endpoints, all on one path shape. It started at
+``u_flood_ctrl.x_valid_q``, went through a ``nor2b`` for the leave term, a fanout tree of ``buf_1`` and ``buf_2``
+cells, the close logic and the parent selection, and ended at ``u_pending_nodes.next_label_1_q`` and
+``next_label_2_q``. From the flag's clock pin to the ``a22oi`` that forms the close, the path took 2.9 ns, and the
+close then drove 206 fF and 241 fF through ``buf_2`` cells before it reached the label logic::
+
+    3.2064 ^ u_flood_ctrl.x_valid_q$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    3.5429 ^ u_flood_ctrl.x_valid_q$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    6.4258 v _24820_/Y (sg13g2_a22oi_1)
+    7.6772 v fanout11149/X (sg13g2_buf_2)
+   12.5177 v u_flood_ctrl.u_pending_nodes.next_label_1_q[5]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+   -0.2442   slack (VIOLATED)
+
+RTL change
+----------
+
+The execute stage's terms that the wide consumers use are now registered from the compare stage, where their
+inputs already are: the leave and the climb for the pending nodes, the parent search's ``under``, and the close of
+a leaving pixel. The close and the execute valid flag are kept in two copies, one for the pending nodes and one for
+the level queue, the node store and the tile state. The logic is unchanged, and the assertion ``valid_copies``
+holds every register equal to the term that it replaces in every bench run. It failed in 10 of the 15 bench items
+when one copy was given a wrong input, and passes on the design.
+
+Yosys merges equal registers even when they are marked ``keep``, unless each is a kept process of its own, and it
+merged ``x_valid_q`` into one copy in the first synthesis. Every copy and ``x_valid_q`` are now separate kept
+processes, and the synthesis script asserts that the flag and the four copies are distinct cells in the netlist.
+
+After the change, on the RTL: the bench passes its 15 items, the flood unit bench passes, the four-state reset
+simulation passes, coverage passes, and the mutant check draws the same 30 and 20 mutants with the same verdicts
+(25 and 17 caught). Equivalence and the gate-level bench were not run on this RTL, because no final netlist of it
+exists yet.
+
+Placement
+---------
+
+The same netlist was placed twice and built through the tree step, once with wire-length placement as in run 017
+and once with ``GPL_TIMING_DRIVEN = 1``. Each was timed at the slow corner in sign-off's func mode, with one corner
+loaded and placement estimates. With wire-length placement, the tree step's repair left a chain of 55 ``rebuffer``
+cells of one ``buf_1`` each on a side branch from ``x_pix_q[0]`` to ``u_level_queue.fifo_q[43]``, which read
+-1.418 ns. Timing-driven placement left no ``rebuffer`` cell at that step. Timing-driven placement is now the
+flow's setting.
+
+==========================================  ===========  ================  ==================
+tree step, slow, placement estimates        run 017      new RTL,          new RTL,
+                                                         wire length       timing-driven
+==========================================  ===========  ================  ==================
+worst setup (ns)                            0.000        -1.418            +0.204
+``next_label_1_q`` setup (ns)               worst path   not read          +1.80
+``rebuffer`` cells                          49           116               0
+==========================================  ===========  ================  ==================
+
+Global route
+------------
+
+Two global-route databases of the new RTL and timing-driven placement were timed in sign-off's views on the fitted
+estimate of run record 018. Trial ``td`` used the tree and global-route steps of run 017. Trial ``int`` used every
+change of runs 018 to 021 as well: the tree's levelling and the global-route repair in sign-off's views.
+
+==========================================  ==============  ==============  ==============
+global route, sign-off's views (ns)         td, after       int, before     int, after
+                                            stock repair    repair          repair
+==========================================  ==============  ==============  ==============
+func slow setup                             +0.094          -0.003          +0.030
+func slow hold                              -0.048          -0.206          +0.061
+func fast hold                              not read        -0.249          +0.033
+shift slow hold                             not read        -0.175          +0.095
+==========================================  ==============  ==============  ==============
+
+Run 018 read -1.048 ns before repair on run 017's tree, where ``int`` reads -0.003 ns. The repair of ``int`` stopped
+at +0.030 ns, below the 0.4 ns margin that run record 018 sets against the estimate's remaining error.
+
+Not run
+-------
+
+No whole run has used this RTL yet. The routed figures of the two trials follow below where they were read within
+the session, and sign-off was not run on either.
