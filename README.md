@@ -10,16 +10,25 @@ processor cluster.
 
 The design is not signed off, and no release was made. The last whole run, run 017 (runs/017-closing-run,
 commits 5b363fe to 120c771), went from a clean clone to GDS with the locked limits compared, and no DRC, routing or
-antenna fault was left by the flow. Every repair, the ECO stage included, now times the design as sign-off does
-(runs/015-matched-view). Its sign-off run misses setup by 0.244 ns at the slow corner (20 endpoints in the flood
-control), hold by 44 ps at five of RL's inputs at the slow corner and by 5 ps at one endpoint at the fast corner,
-and the mutant bar (25 of 30 against 26). The clock tree is just over the specification's skew and spread budget.
-Every open item stands in `signoff/pending` with its figure and cause.
+antenna fault was left by the flow. Its sign-off run misses setup by 0.244 ns at the slow corner (20 endpoints in the
+flood control), hold by 44 ps at five of RL's inputs at the slow corner and by 5 ps at one endpoint at the fast
+corner, and the mutant bar (25 of 30 against 26). The clock tree is just over the specification's skew and spread
+budget. Every open item stands in `signoff/pending` with its figure and cause.
+
+The changes made since then were judged on stage trials and have not yet been through a whole run. The flood
+control's valid flag no longer drives the close through a fanout tree (runs/022-valid-flag-and-placement), and
+placement is timing-driven. The global-route repair times the design in sign-off's views on a wire estimate fitted
+to run 017's extraction (runs/018-setup-gap). The clock tree is levelled inside each subtree (runs/021-clock-outliers),
+and the ECO stage is a measured loop on the routed database (runs/020-eco-loop). On a copy of run 017's routed
+database the ECO loop left hold met at every corner, the clock tree within budget (skew 0.541 ns, spread 0.135 ns)
+and setup at -0.056 ns at 2 endpoints, in sign-off's timing group (run 020). The mutant bar stays open as a fault
+of the sign-off command, since its proofs keep their CPU limits under `patience` (runs/019-mutant-proofs).
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
 gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
-RTL freeze). Two changes followed, each with its reason in the specification's RTL freeze section: a clock gate for
-every macro at the clock root, and the label banks' phase selects as one register per bank.
+RTL freeze). Three changes followed, each with its reason in the specification's RTL freeze section: a clock gate for
+every macro at the clock root, the label banks' phase selects as one register per bank, and the flood execute
+stage's valid terms registered per consumer.
 
 ## Targets
 
@@ -85,7 +94,11 @@ the tile time (runs/001-cell-count).
 
 Open items stand in `signoff/pending`, each with its figure and cause: setup through the fanout trees of the
 flood control's valid flag, the hold misses at RL's inputs and at one LB3 input, the mutant bar, and the clock
-tree's skew and subtree spread. The hand-off views are built by `make views` (flow/views.mk) and checked by
-`make views-check`; OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF
-is written by `flow/write_lef.py` (runs/005-tree-and-router). No item of the sign-off command is listed as a fault
-of the command itself.
+tree's skew and subtree spread, all as run 017 measured them. The mutant bar's row is a fault of the sign-off
+command (`tool:`). The proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s and 19 s, which
+`patience = 10` leaves unchanged, although the command's help says that the key multiplies every tool's time-out.
+`make own-mutant-ports` stands in for those proofs. It patches each survivor into a copy of the RTL and finds no
+output of 10, 12, 13 or 24 changed in the eleven bench runs, and only the timing of the output beats of 14, a
+latency that the specification leaves free. The hand-off views are built by `make views` (flow/views.mk) and
+checked by `make views-check`; OpenROAD writes the bounding rectangle with obstructions over the notch, so the
+L-shaped LEF is written by `flow/write_lef.py` (runs/005-tree-and-router).
