@@ -72,8 +72,31 @@ shift slow hold                             not read        -0.175          +0.0
 Run 018 read -1.048 ns before repair on run 017's tree, where ``int`` reads -0.003 ns. The repair of ``int`` stopped
 at +0.030 ns, below the 0.4 ns margin that run record 018 sets against the estimate's remaining error.
 
+Routed database of trial td
+---------------------------
+
+Trial ``td`` was routed with the flow's detailed route and antenna repair (4 threads), and the ECO stage's first
+measurement (its round 0, sign-off's extraction, one corner a session) read the routed database before any repair.
+
+====================================  ==============  ==================
+trial td, func (ns)                   run 017 routed  td routed
+====================================  ==============  ==================
+slow setup                            -1.420          -0.582
+endpoints failing slow setup          137             7
+slow hold                             not read        -0.287
+fast hold                             not read        -0.126
+clock skew / subtree spread (slow)    0.976 / 0.765   1.046 / 0.817
+====================================  ==============  ==================
+
+None of the failing endpoints is on the valid flag's paths any more. All seven are address pins of LB0 and LB1, and
+the worst, ``u_lb0.g_1024x32.u_macro/A_ADDR[9]``, reads -0.582 ns routed against +0.246 ns at global route on the
+fitted estimate. ``A_ADDR[1]`` reads -0.232 ns against +0.714 ns. The fitted estimate of run record 018 still reads
+these long address nets 0.8 to 0.95 ns light, more than the 0.4 ns margin allows for, so the gap to the routed
+database is not yet within 0.1 ns at the worst endpoints. The tree of trial ``td`` is run 017's, without the
+levelling of run 021, and its skew and spread are those that the ECO loop has to balance.
+
 Not run
 -------
 
-No whole run has used this RTL yet. The routed figures of the two trials follow below where they were read within
-the session, and sign-off was not run on either.
+No whole run has used this RTL yet. Sign-off was not run on either trial. The ECO loop on trial ``td`` and the
+detailed route of trial ``int`` had not finished when this record was written.
