@@ -35,3 +35,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 019,2026-12-23,mutants,,,,,,,,mutant check on the RTL at 6a348cc: 25 of 30 over all modules and 17 of 20 control; proofs of 10 12 13 24 91 100 104 stop at fixed 20 s and 19 s CPU limits undecided also with patience 10; 14 proved to change an output in latency only; 847 s at 4 jobs
 020,2026-12-23,eco,-0.056,-0.101,0.031,,0,,,ECO loop at 8ceeb11 on a copy of run 017's routed database with 4 threads; sign-off timing group only; 3 rounds then antenna repair (stopped at the round limit with setup the only miss); hold +0.031 ns at every corner; no electrical or clock-pin slew miss (worst 132.9 ps); own clock tree skew 0.541 ns spread 0.135 ns insertion 3.216 ns; 1309 hold cells (29 from the ECO); stage 122 min
 021,2026-12-23,cts,,,,,,,,run 017 3_place.odb through the tree with flow/clock_level.tcl; placement estimates at slow; insertion 3.172 ns; skew 0.481 ns; spread of subtree means 0.135 ns; 865 hold cells in the tree repair
+022-base,2026-12-23,cts,-1.418,,,,,,,flood valid-flag RTL at e2c8891 with wire-length placement; slow sign-off mode on placement estimates; 116 rebuffer cells incl. a 55-cell chain from x_pix_q[0]
+022-td,2026-12-23,route,-0.582,,-0.287,,,,,same RTL with timing-driven placement; tree step +0.204 ns and 0 rebuffer cells; global route (stock repair) +0.094 on the fitted estimate; routed before the ECO in sign-off's view: 7 failing endpoints all at LB0 and LB1 address pins; 4 threads
+022-int,2026-12-23,grt,0.030,,0.033,0,,,,every change of runs 018 to 022 at 470df19; global route in sign-off's views before repair -0.003 ns setup; after repair setup +0.030 and hold met at every corner (slow +0.061 fast +0.033); 6 threads
