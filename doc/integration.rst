@@ -573,8 +573,7 @@ Results
 
 Run 017's ``make signoff`` built the views from its final database and ``make views-check`` passed every check
 there: the LEF and the drop-in trial, the Liberty model within 0.1 ps of flat timing on the inputs and 7.5 ps on the
-outputs at every corner, both SDC modes, and SPEF equal to sign-off's extraction at every corner. The bad-input
-trials were not run again on that database. The tables below are the figures of run 014's final database, with
+outputs at every corner, both SDC modes, and SPEF equal to sign-off's extraction at every corner. The tables below are the figures of run 014's final database, with
 the views built by ``make views`` and checked by
 ``make views-check`` and ``make views-bad-inputs``. The flat timing that the model is held to is OpenSTA on the
 final database with the SPEF of each corner, one corner a session. Both sides are timed under the model's
@@ -640,7 +639,10 @@ comparison of latencies above shows. Timed flat on the database, the same inputs
 corner. Before the early library was written, the model's output hold slack exceeded flat timing by up to 823 ps
 (slow), 500 ps (typical) and 348 ps (fast), which is the optimism of a model with only the late delay.
 
-Every check rejected its bad input (``make views-bad-inputs`` on run 014's final database).
+Every check rejected its bad input (``make views-bad-inputs`` on run 014's final database, and again on run 017's).
+On run 017's database the Liberty trial first passed unnoticed: it raised only the rise setup constraint of
+``s_axis_tvalid``, and there the fall constraint is the larger one and sets the slack. The trial now raises both,
+and all twelve trials failed their checks. The results below are those of run 017 where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +659,9 @@ Every check rejected its bad input (``make views-bad-inputs`` on run 014's final
    * - a missing GDS
      - LEF check could not run and failed
    * - a setup value of ``s_axis_tvalid`` 50 ps off, fast corner
-     - Liberty check failed (input setup 33.7 ps off)
+     - Liberty check failed (input setup 50.0 ps off; run 014: 33.7 ps)
    * - the early clock-to-output delay of ``m_axis_tvalid`` 50 ps long, fast corner
-     - Liberty check failed (output hold 45.4 ps off, early delay later than the late one)
+     - Liberty check failed (output hold 45.7 ps off, early delay later than the late one)
    * - the slow SPEF written with the typical unit of capacitance (the views of run 014's first build)
      - SPEF check failed (total capacitance 10.7% low, 506 sampled nets off)
    * - the typical SPEF with every resistance 10% low
@@ -667,7 +669,7 @@ Every check rejected its bad input (``make views-bad-inputs`` on run 014's final
    * - sign-off's SPEF missing
      - SPEF check could not run and failed
    * - a stream input delay 100 ps short in the delivered ``func`` SDC
-     - SDC check failed (68 stream inputs about 100 ps looser than the source)
+     - SDC check failed (the stream inputs about 100 ps looser than the source)
 
 The power of each workload, its drop and the block's share of the chip's IR budget are in the specification's
 Power chapter (run 014). At 1.25 times full load the block drops 4.12 mV on VDD and 4.78 mV on VSS of the 24 mV

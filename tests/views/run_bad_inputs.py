@@ -29,12 +29,14 @@ def chip_layer(text):
 
 
 def shifted_setup(text):
-    # first setup constraint of s_axis_tvalid 50 ps larger
+    # Both the rise and the fall setup constraint of s_axis_tvalid 50 ps larger,
+    # since only the larger of the two sets the slack.
     start = text.index('pin("s_axis_tvalid")')
     setup = text.index("setup_rising", start)
-    match = re.compile(r'values\("(-?[\d.]+)"\)').search(text, setup)
-    value = float(match.group(1)) + 0.050
-    return text[:match.start(1)] + f"{value:.5f}" + text[match.end(1):]
+    end = text.index("\n      }\n", setup)
+    group = re.sub(r'values\("(-?[\d.]+)"\)', lambda match: f'values("{float(match.group(1)) + 0.050:.5f}")',
+                   text[setup:end])
+    return text[:setup] + group + text[end:]
 
 
 def later_hold(text, name="m_axis_tvalid"):
