@@ -95,8 +95,22 @@ these long address nets 0.8 to 0.95 ns light, more than the 0.4 ns margin allows
 database is not yet within 0.1 ns at the worst endpoints. The tree of trial ``td`` is run 017's, without the
 levelling of run 021, and its skew and spread are those that the ECO loop has to balance.
 
+ECO loop on trial td
+--------------------
+
+The ECO loop of run record 020 then ran on trial ``td`` (4 threads). Its measurements are its own, on sign-off's
+extraction with one corner a session, the view that matched sign-off to the last digit on runs 014 and 017::
+
+    eco round 0: setup -0.582, hold -0.287 ns at 10 endpoints, skew 1.046, spread 0.817, insertion 2.982 ns, 25 electrical misses, 1328 hold cells
+    eco round 1: setup 0.038, hold -0.000 ns at 1 endpoints, skew 0.563, spread 0.151, insertion 3.354 ns, 0 electrical misses, 1343 hold cells
+
+After one round, setup is met at the slow corner, the clock tree is within the specification's budget, no slew,
+capacitance or fanout limit is broken, and one hold endpoint misses by less than 1 ps. The loop went on to a second
+round with 26 nets to route again, which had not ended when this record was written, so sign-off itself was not
+run on the result.
+
 Not run
 -------
 
-No whole run has used this RTL yet. Sign-off was not run on either trial. The ECO loop on trial ``td`` and the
-detailed route of trial ``int`` had not finished when this record was written.
+No whole run has used this RTL yet. Sign-off was not run on either trial. The ECO loop's second round on trial
+``td`` and the detailed route of trial ``int`` had not finished when this record was written.
