@@ -104,13 +104,16 @@ extraction with one corner a session, the view that matched sign-off to the last
     eco round 0: setup -0.582, hold -0.287 ns at 10 endpoints, skew 1.046, spread 0.817, insertion 2.982 ns, 25 electrical misses, 1328 hold cells
     eco round 1: setup 0.038, hold -0.000 ns at 1 endpoints, skew 0.563, spread 0.151, insertion 3.354 ns, 0 electrical misses, 1343 hold cells
 
-After one round, setup is met at the slow corner, the clock tree is within the specification's budget, no slew,
-capacitance or fanout limit is broken, and one hold endpoint misses by less than 1 ps. The loop went on to a second
-round with 26 nets to route again, which had not ended when this record was written, so sign-off itself was not
-run on the result.
+    eco round 2: setup 0.040, hold 0.031 ns at 0 endpoints, skew 0.563, spread 0.151, insertion 3.354 ns, 0 electrical misses, 1356 hold cells
+    eco: every figure met after 2 rounds
+
+After one round, setup was met at the slow corner, the clock tree was within the specification's budget, no slew,
+capacitance or fanout limit was broken, and one hold endpoint missed by less than 1 ps. The second round added 13
+delay cells, routed 26 nets again and met every figure, and the loop stopped itself there. Its antenna repair and
+the final step had not ended when this record was written, so sign-off itself was not run on the result.
 
 Not run
 -------
 
-No whole run has used this RTL yet. Sign-off was not run on either trial. The ECO loop's second round on trial
+No whole run has used this RTL yet. Sign-off was not run on either trial. The ECO stage's antenna repair on trial
 ``td`` and the detailed route of trial ``int`` had not finished when this record was written.
