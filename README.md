@@ -22,8 +22,9 @@ to run 017's extraction (runs/018-setup-gap). The clock tree is levelled inside 
 and the ECO stage is a measured loop on the routed database (runs/020-eco-loop). On a copy of run 017's routed
 database the ECO loop left hold met at every corner, the clock tree within budget (skew 0.541 ns, spread 0.135 ns)
 and setup at -0.056 ns at 2 endpoints, in sign-off's timing group (run 020). With the new RTL and placement, trial
-td read setup +0.038 ns, the clock tree within budget and one hold endpoint short by under 1 ps after the loop's
-first round, in the ECO's own view, which matched sign-off on runs 014 and 017 (runs/022-valid-flag-and-placement). The mutant bar stays open as a fault
+td met every figure after the loop's second round (setup +0.040 ns, hold +0.031 ns, skew 0.563 ns, spread 0.151 ns),
+in the ECO's own view, which matched sign-off on runs 014 and 017; sign-off itself has not read it
+(runs/022-valid-flag-and-placement). The mutant bar stays open as a fault
 of the sign-off command, since its proofs keep their CPU limits under `patience` (runs/019-mutant-proofs).
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
