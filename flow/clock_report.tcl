@@ -4,14 +4,16 @@
 # environment.
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The Liberty that sign-off's timing reads: the flow platform's copies of the
+# standard cells and the macros (they differ from the kit's libs.ref copies).
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 define_corners $corner
 read_db $::env(DATABASE)
-read_liberty -corner $corner $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
-foreach lib [glob $lib_dir/sg13g2_sram/lib/*_$macro_corner.lib] {
+read_liberty -corner $corner $lib_dir/sg13g2_stdcell_$corner_name.lib
+foreach lib [glob $lib_dir/RM_IHPSG13_*_$macro_corner.lib] {
     read_liberty -corner $corner $lib
 }
 read_sdc [file dirname [info script]]/../constraints/func.sdc
