@@ -40,3 +40,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 022-int,2026-12-23,grt,0.030,,0.033,0,,,,every change of runs 018 to 022 at 470df19; global route in sign-off's views before repair -0.003 ns setup; after repair setup +0.030 and hold met at every corner (slow +0.061 fast +0.033); 6 threads
 022-td-eco,2026-12-23,eco,0.038,,-0.000,,,,,trial td after the ECO loop's first round in its own sign-off-matched view (not sign-off): hold -0.0004 ns at 1 endpoint; skew 0.563 ns spread 0.151 ns insertion 3.354 ns; 0 electrical misses; 1343 hold cells; second round not finished
 022-td-eco2,2026-12-23,eco,0.040,,0.031,,,,,trial td after the ECO loop's second round in its own sign-off-matched view (not sign-off): every figure met and the loop stopped itself; skew 0.563 ns spread 0.151 ns insertion 3.354 ns; 0 electrical misses; 1356 hold cells; antenna repair and final step not finished at landing
+023,2026-12-24,mutants,,,,,,,,mutant check on the bench at 5495c37 with the RTL unchanged: 25 of 30 over all modules and 17 of 20 control; survivors 10 12 13 14 24 as before; the bench adds STATUS and TILE_COUNT reads during traffic and the input hold with both tile buffers full; a hierarchical check of the macro pins was refused by bench/inside and not kept; 512 s at 4 jobs
