@@ -24,8 +24,9 @@ database the ECO loop left hold met at every corner, the clock tree within budge
 and setup at -0.056 ns at 2 endpoints, in sign-off's timing group (run 020). With the new RTL and placement, trial
 td met every figure after the loop's second round (setup +0.040 ns, hold +0.031 ns, skew 0.563 ns, spread 0.151 ns),
 in the ECO's own view, which matched sign-off on runs 014 and 017; sign-off itself has not read it
-(runs/022-valid-flag-and-placement). The mutant bar stays open as a fault
-of the sign-off command, since its proofs keep their CPU limits under `patience` (runs/019-mutant-proofs).
+(runs/022-valid-flag-and-placement). The mutant bar stays open: four survivors change no port, the fifth only
+latency, and the macro rules that two of them break can be seen only inside the design, where the bench may not
+reach (runs/023-macro-rule-checks).
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
 gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
@@ -97,11 +98,13 @@ the tile time (runs/001-cell-count).
 
 Open items stand in `signoff/pending`, each with its figure and cause: setup through the fanout trees of the
 flood control's valid flag, the hold misses at RL's inputs and at one LB3 input, the mutant bar, and the clock
-tree's skew and subtree spread, all as run 017 measured them. The mutant bar's row is a fault of the sign-off
-command (`tool:`). The proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s and 19 s, which
-`patience = 10` leaves unchanged, although the command's help says that the key multiplies every tool's time-out.
-`make own-mutant-ports` stands in for those proofs. It patches each survivor into a copy of the RTL and finds no
-output of 10, 12, 13 or 24 changed in the eleven bench runs, and only the timing of the output beats of 14, a
-latency that the specification leaves free. The hand-off views are built by `make views` (flow/views.mk) and
+tree's skew and subtree spread, all as run 017 measured them. The mutant bar's row names the bench's gap. The
+proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s and 19 s, which `patience = 10` leaves
+unchanged (runs/019-mutant-proofs). `make own-mutant-ports` patches each survivor into a copy of the RTL and finds
+no output of 10, 12, 13 or 24 changed in the eleven bench runs, and only the timing of the output beats of 14, a
+latency that the specification leaves free. Two of them break the macro rules of the specification (access and
+clock of each macro), which only a check inside the design could see, and sign-off refuses a bench that reaches
+there. Two port checks added for run 023, registers read during traffic and the input hold with both tile buffers
+full, catch none of the five. The hand-off views are built by `make views` (flow/views.mk) and
 checked by `make views-check`; OpenROAD writes the bounding rectangle with obstructions over the notch, so the
 L-shaped LEF is written by `flow/write_lef.py` (runs/005-tree-and-router).
