@@ -4,17 +4,20 @@
 # environment.
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-# The Liberty that sign-off's timing reads: the flow platform's copies of the
-# standard cells and the macros (they differ from the kit's libs.ref copies).
-set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 
 define_corners $corner
 read_db $::env(DATABASE)
-read_liberty -corner $corner $lib_dir/sg13g2_stdcell_$corner_name.lib
-foreach lib [glob $lib_dir/RM_IHPSG13_*_$macro_corner.lib] {
-    read_liberty -corner $corner $lib
+
+# Liberty as sign-off's timing reads it: the flow platform's copy where it
+# has one (they differ from the kit's), the kit's otherwise (1024x32).
+read_liberty -corner $corner $platform_dir/sg13g2_stdcell_$corner_name.lib
+foreach lib [glob $kit_dir/sg13g2_sram/lib/*_$macro_corner.lib] {
+    set copy $platform_dir/[file tail $lib]
+    read_liberty -corner $corner [expr {[file exists $copy] ? $copy : $lib}]
 }
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -127,9 +127,11 @@ proc ::eco_hold_slacks {corner} {
 proc ::eco_violations {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::env(REPORTS_DIR)/5_3_eco_$name.rpt
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
   set result [dict create \
-    slew [sta::max_slew_violation_count] \
-    cap [sta::max_capacitance_violation_count] \
+    slew [expr {[sta::max_slew_check_slack] < 0 ? max($slew, 1) : $slew}] \
+    cap [expr {[sta::max_capacitance_check_slack] < 0 ? max($cap, 1) : $cap}] \
     fanout [sta::max_fanout_violation_count] \
     setup_ns [expr {[sta::worst_slack_cmd max] * 1e9}] \
     hold_ns [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -407,6 +409,12 @@ while {1} {
   # a buffer halfway to its far loads, or at the pin of a macro output. A load
   # pin over on a net whose driver is within limits gets a buffer of its own.
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_3_eco_repair.rpt
+  # The violator list leaves out a pin that is over by less than the timer's
+  # rounding, which sign-off fails. The worst pin of each check is added while
+  # its slack is negative.
+  if {[sta::max_slew_check_slack] < 0 || [sta::max_capacitance_check_slack] < 0} {
+    report_check_types -max_slew -max_capacitance >> $::env(REPORTS_DIR)/5_3_eco_repair.rpt
+  }
   set report [open $::env(REPORTS_DIR)/5_3_eco_repair.rpt]
   set over {}
   set crowded {}

@@ -28,9 +28,15 @@ foreach side {max min} {
 # electrical
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file rootname $::env(ECO_OUT)].rpt
-puts $out [list slew [sta::max_slew_violation_count] \
+# The timer's violation counts pass a pin that is over by less than its
+# rounding (u_rl A_DOUT[3] at 64.76 fF against 64 in the closing run), which
+# sign-off fails, so a negative worst slack counts as one miss at least.
+proc eco_count {count slack} {
+  return [expr {$slack < 0 ? max($count, 1) : $count}]
+}
+puts $out [list slew [eco_count [sta::max_slew_violation_count] [sta::max_slew_check_slack]] \
   [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit]]
-puts $out [list capacitance [sta::max_capacitance_violation_count] \
+puts $out [list capacitance [eco_count [sta::max_capacitance_violation_count] [sta::max_capacitance_check_slack]] \
   [expr {([sta::max_capacitance_check_limit] - [sta::max_capacitance_check_slack]) * 1e3}] \
   [expr {[sta::max_capacitance_check_limit] * 1e3}]]
 puts $out [list fanout [sta::max_fanout_violation_count] \
