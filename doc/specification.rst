@@ -1161,7 +1161,7 @@ Power
      - ``half_rate``
      - total power at most 60% of full load
 
-Measured on run 014 (``make own-checks``: gate-level traces of the bench runs on the final netlist, OpenSTA with
+Measured on run 024 (``make own-checks``: gate-level traces of the bench runs on the final netlist, OpenSTA with
 the extracted parasitics at the typical corner). Every macro figure is an estimate, because it rests on the
 SRAM models' access energy. The macro clock pins' energy is counted edge by edge from the trace, with each edge's
 enables, where OpenSTA weighs the pins' conditions by their duty and reads about half of it. The totals use the
@@ -1179,39 +1179,34 @@ counted figure, and sign-off's own power check uses OpenSTA's.
      - Ratio
      - Drop at 1.25 x its total, VDD / VSS
    * - full load
-     - 42.07
-     - 24.88
-     - 14.92
+     - 41.59
+     - 24.41
+     - 14.89
      - 17.18
      - reference
-     - 4.12 / 4.78 mV
+     - 5.49 / 5.15 mV
    * - idle
-     - 1.82
-     - 1.82
-     - 1.33
+     - 1.93
+     - 1.93
+     - 1.44
      - 0.01
-     - 7.3% of full-load cell power
-     - 1.09 / 1.92 mV
+     - 7.9% of full-load cell power
+     - 1.02 / 2.15 mV
    * - half rate
-     - 23.04
-     - 13.77
-     - 8.14
+     - 22.88
+     - 13.61
+     - 8.22
      - 9.27
-     - 54.8% of full load
-     - 2.21 / 3.45 mV
+     - 55.0% of full load
+     - 2.99 / 2.95 mV
 
 The clock network column is part of the cell column. The drop of each workload is taken at 1.25 times its own
-total, with the counted macro power, on run 014's final database and the same traces (``make own-ir-drop``). The
+total, with the counted macro power, on run 024's final database and the same traces (``make own-ir-drop``). The
 five feed points of each rail (Power grid) are ideal sources at one voltage. The drops rest on the macro estimate
-too, except at idle, where the macros draw 0.01 mW. The idle drop is high for its power because it is local. Its
-worst points lie at single buffers of the clock subtree that never stops (``clkbuf_1_1_0_clk_root_regs`` on VDD,
-``clkbuf_4_1_0_clk_root_regs`` on VSS), and 99% of the cell pins drop less than 0.16 mV.
-
-The current that leaves the feed points equals the current that the cells and macros draw, within 0.01%. The
-full-load drop first recorded for run 014, 4.35 / 5.30 mV, counted OpenSTA's share of the macro power twice (run
-record Closing run, Drop by workload). Sign-off's own check reads 2.57 mV at OpenSTA's full-load power of
-32.39 mW, with the kit's resistances. The block takes 4.8 mV of the 24 mV at 1.25 times full load, and the chip's
-own drop down to the feed points adds to it.
+too, except at idle, where the macros draw 0.01 mW. The current that leaves the feed points equals the current that
+the cells and macros draw, within 0.01%. Sign-off's own check reads 2.44 mV at OpenSTA's full-load power of 31.93
+mW, with the kit's resistances. The block takes 5.5 mV of the 24 mV at 1.25 times full load, and the chip's own
+drop down to the feed points adds to it.
 
 The idle target rests on the unit and macro gates. With no tile, only ``clk_in`` and the tile buffers' clock
 (while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the subtree of ``clock_free_root`` toggle. Every macro
