@@ -41,3 +41,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 022-td-eco,2026-12-23,eco,0.038,,-0.000,,,,,trial td after the ECO loop's first round in its own sign-off-matched view (not sign-off): hold -0.0004 ns at 1 endpoint; skew 0.563 ns spread 0.151 ns insertion 3.354 ns; 0 electrical misses; 1343 hold cells; second round not finished
 022-td-eco2,2026-12-23,eco,0.040,,0.031,,,,,trial td after the ECO loop's second round in its own sign-off-matched view (not sign-off): every figure met and the loop stopped itself; skew 0.563 ns spread 0.151 ns insertion 3.354 ns; 0 electrical misses; 1356 hold cells; antenna repair and final step not finished at landing
 023,2026-12-24,mutants,,,,,,,,mutant check on the bench at 5495c37 with the RTL unchanged: 25 of 30 over all modules and 17 of 20 control; survivors 10 12 13 14 24 as before; the bench adds STATUS and TILE_COUNT reads during traffic and the input hold with both tile buffers full; a hierarchical check of the macro pins was refused by bench/inside and not kept; 512 s at 4 jobs
+024-eco1,2026-12-24,eco,0.013,,0.023,,,,,closing run's first ECO pass (flow files of bc0a753) in its own sign-off-matched view: every figure met after two rounds; sign-off then failed electrical at u_rl A_DOUT[3] 64.76 fF against 64 (timer's count passed it); 10 threads
+024,2026-12-24,signoff,0.013,0,0.021,0,0,53.82,34625,closing run from an empty build at bc0a753 with the ECO stage run again at a786687 on the same routed database; SIGNOFF OPEN with 29 checks passed and mutants open at 25 of 30 against 26; own checks pass; clock tree skew 0.567 spread 0.141 insertion 3.403 ns; no release; 10 threads
