@@ -3,7 +3,9 @@
 
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# detailed routing and the ECO stage give a different database at another
+# thread count: 10 gives run 024's
+NUM_CORES ?= 10
 VARIANT ?= base
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
