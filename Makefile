@@ -12,7 +12,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks signoff ci clean
+        flow-checks early utilization own-checks signoff eco-sources eco-model-check eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -116,6 +116,32 @@ signoff: final
 
 # hand-off views of the final database
 include flow/views.mk
+
+# release 1.1: copies of the 1.0 sources with the patches of eco/, and the cases of the
+# patched model, whose 1.0 cases must equal the committed ones
+ECO = build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-sources:
+	rm -rf $(ECO)
+	mkdir -p $(ECO)/tests/cases
+	cp -r rtl tb model $(ECO)/
+	rm -rf $(ECO)/model/__pycache__
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(ECO) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO) && $(PYTHON) -m model.cases --out tests/cases
+	diff -r --exclude='box_limit_*' --exclude='*.tcl' $(ECO)/tests/cases tests/cases
+
+eco-model-check: eco-sources
+	cd $(ECO) && $(PYTHON) -m model.check --cases tests/cases
+
+eco-bench: eco-sources
+	signoff run signoff/mtf_eco.toml --only lock,design,bench --out build/signoff/eco-bench
+
+eco-verify: eco-sources
+	signoff run signoff/mtf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco-verify -j 4
 
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
