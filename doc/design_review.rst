@@ -175,10 +175,60 @@ part of the specification, and the last column names the test or run that covers
      - minor
      - Each per-bank copy is a separate ``always_ff`` with a ``keep`` attribute.
      - The synthesized netlist holds four flops of each select (flow check of the synthesized netlist).
+   * - 21
+     - Release 1.0 software writes ``THRESHOLD`` as a full word, for example 0x00000028. A box-limit field placed
+       above bit 15 with a reset value of 8 is set to 0 by that write, and a 3 x 3 speck of area 9 is then kept
+       where release 1.0 removes it. The register's reset value would no longer be 0 either. A field across bytes
+       1 and 2 is written only in part by strobes 0011.
+     - serious
+     - A 3-bit field in bits 15:13, in the byte of the threshold's upper bits, holding the limit modulo 8. Code 0
+       stands for 8 and is the reset value (Interface, Registers).
+     - Bench run ``box_limit`` (full-word write of 0x00000028 compared with the model at limit 8, limits 1 and 7,
+       strobes 0011 and byte 1 alone, limit changed between tiles, read back after every write).
+   * - 22
+     - The ECO loop of release 1.0 (``flow/eco.tcl``, run from the flow's pre-fill hook) times ``5_2_route.odb``
+       from its results folder, not the database of its session. On release 1.0's variant, round 0 would time the
+       database from before 1.0's own ECO (-0.295 ns, skew 0.930 ns), and on a new variant the file is missing.
+       The final database is also full of filler, which the loop never removes.
+     - serious
+     - The ECO stage removes the filler from release 1.0's final database, makes its edits and writes
+       ``5_2_route.odb`` with 1.0's constraints in a variant of its own. The flow's fill and final steps then run
+       there with the loop unchanged.
+     - Run record ECO of release 1.1 (round 0's figures).
+   * - 23
+     - The ``[frozen]`` keep list cannot hold as first planned. Synthesis sweeps dead constant compares, the ECO
+       loop resizes and legalizes start cells, and it rebalances clock leaves above 0.57 ns of skew, where release
+       1.0 ends at 0.567 ns.
+     - serious
+     - The list keeps ports, pins, pin order and outline. Placement and clock tree are kept only with an
+       ``except`` entry, with its reason, for each swept, resized or re-clocked cell, and are otherwise reported
+       as figures. ``cells_removed`` is given.
+     - The ``frozen`` check of the ``mtf_eco`` sign-off.
+   * - 24
+     - The pending row of the mutant bar has the key ``mtf:mutants:all``, which does not cover a configuration
+       named ``mtf_eco``. With the bar still open, ``mtf_eco`` would fail instead of standing open.
+     - minor
+     - A row of its own, ``mtf_eco:mutants:all``, with the figure and survivors of its own run.
+     - The ``mutants`` check of ``mtf_eco``.
+   * - 25
+     - The planted fault (a stuck bit of the label banks) patches ``rtl/``, but the bench of release 1.1 reads the
+       patched copies under ``build/eco/``. Run ``bist`` still passes there, and the ``faults`` check fails.
+     - minor
+     - The fault entry of ``mtf_eco`` remakes the copies (``make eco-sources``) after the fault is planted.
+     - The ``faults`` check of ``mtf_eco``.
+   * - 26
+     - The project's own checks default to release 1.0's folders and extraction. The power windows and the drop
+       would overwrite 1.0's figures, and the clock report would time the new clock nets without their
+       parasitics.
+     - minor
+     - The ECO's make target passes its own output folder, power file and extraction to each own check.
+     - The ECO's make target.
 
 Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
 20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the
-specification and the proposal.
+specification and the proposal. Rows 21 to 26 come from a review of release 1.1, the programmable box limit made as
+an ECO on release 1.0's routed database, with only the requirements, the specification, the interface and the
+change.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the

@@ -106,8 +106,8 @@ in input order. ``m_axis_tvalid`` stays high with ``tdata`` and ``tlast`` unchan
 pressure on ``m_axis_tready`` for any time loses no data: when the output is held, the block stops taking input
 once its buffers are full.
 
-The output pixel is defined in the specification chapter (max-tree attribute filter with the area threshold of
-``THRESHOLD`` and the 8-pixel box limit, nodes touching the tile edge kept).
+The output pixel is defined in the specification chapter (max-tree attribute filter with the area threshold and
+the box limit of ``THRESHOLD``, nodes touching the tile edge kept).
 
 Registers
 ---------
@@ -122,7 +122,7 @@ Offset   Name             Access  Reset       Fields
 0x000    ``ID``           RO      0x4D5446nn  [31:8] constant 0x4D5446, [3:0] number of neighbour lanes
 0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below)
 0x008    ``STATUS``       RO      0           [0] ``TILE_BUSY``, [1] ``BIST_BUSY``, [2] ``IN_FULL``
-0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes
+0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes, [15:13] ``BOX_LIMIT``
 0x010    ``IRQ_STATUS``   RW1C    0           [0] ``TILE_DONE``, [1] ``BIST_DONE``, [2] ``FRAMING``
 0x014    ``IRQ_ENABLE``   RW      0           [2:0] enables, one per ``IRQ_STATUS`` bit
 0x018    ``TILE_COUNT``   RO      0           [15:0] tiles sent on the output stream since the core reset, wraps
@@ -141,6 +141,23 @@ and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears i
 write meet in one ``ctl_clk`` cycle, the event wins and the bit stays 1. ``irq`` is high while any bit of
 ``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit.
 
+``THRESHOLD.BOX_LIMIT`` holds the box limit of removed nodes modulo 8 and reads back as written. Bits 15:13 share
+byte 1 with bits 12:8 of the area threshold, so both are written with ``s_axil_wstrb[1]``, and a write with
+strobes 0011 or 0010 writes the whole field. The field and its encoding come with release 1.1. Release 1.0 has a
+fixed limit of 8, ignores write data in bits 15:13 and reads them as 0.
+
+======  ==============================
+Code    Box limit (width and height)
+======  ==============================
+0       8 pixels, the reset value
+1 to 7  1 to 7 pixels
+======  ==============================
+
+A full-word write with bits 15:13 at 0, as software for release 1.0 makes it (0x00000028 for an area threshold
+of 40), sets the limit to 8, so such software sees the filter of release 1.0. Every code is a valid limit. A limit
+above 8 cannot be set, because the 16-pixel overlap keeps the tile edge exact only for limits up to 8 (see the
+specification chapter, Tile edge and overlap).
+
 ``BIST_RESULT`` holds the outcome of the last completed BIST run: bit 0 the 512x64 group (both tile buffers and the
 out-level memory), bit 1 the 1024x32 group (the four label banks), bit 2 the two-port 256x32 queue memory, bit 3
 the 256x64 pending-node memory, bit 4 the 1024x64 group (the four node banks). ``PASS`` is 1 when the run ended with
@@ -149,17 +166,19 @@ no fail flag. A new BIST start clears the register.
 Threshold of a tile
 ~~~~~~~~~~~~~~~~~~~
 
-The core copies ``THRESHOLD`` in the core cycle in which beat 0 of a tile is accepted. The copy stays with the tile,
-one for each tile buffer, and the tile is filtered with it until its last node has closed. A written value enters
-``THRESHOLD`` at the rising edge of ``ctl_clk`` at which ``s_axil_bvalid`` rises. The copy takes the value that
-``THRESHOLD`` holds just before the edge of ``clk`` that accepts beat 0.
+The core copies ``THRESHOLD``, area threshold and box limit together, in the core cycle in which beat 0 of a tile
+is accepted. The copy stays with the tile, one for each tile buffer, and the flood latches it when it starts, so
+the tile is filtered with it until its last node has closed. A write therefore changes only tiles whose beat 0 is
+accepted later, and the rules below apply to both fields alike. A written value enters ``THRESHOLD`` at the rising
+edge of ``ctl_clk`` at which ``s_axil_bvalid`` rises. The copy takes the value that ``THRESHOLD`` holds just before
+the edge of ``clk`` that accepts beat 0.
 
 - A write whose ``bvalid`` rose before that edge applies to the tile.
 - A write whose ``bvalid`` rises at that edge or later never applies to the tile. It applies to the next tile whose
   beat 0 is accepted after it.
 - A control reset alone never changes the copy of a tile whose beat 0 has been accepted. Tiles whose beat 0 is
-  accepted after the reset use the reset value 0 until ``THRESHOLD`` is written. Beat 0 is not accepted while the
-  control domain is in reset.
+  accepted after the reset use the reset value 0 (nothing removed, box limit 8) until ``THRESHOLD`` is written.
+  Beat 0 is not accepted while the control domain is in reset.
 - A tile discarded by an early ``tlast`` keeps no copy. The next tile takes its own with its beat 0.
 
 Memory BIST

@@ -25,12 +25,17 @@ Removal rule
 
 A node is removed when all of the following hold, and kept otherwise:
 
-- its area is less than the tile's threshold,
-- its bounding box is at most 8 pixels wide and at most 8 pixels high
-  (``xmax - xmin + 1 <= 8`` and ``ymax - ymin + 1 <= 8``),
+- its area is less than the tile's area threshold,
+- its bounding box is at most *B* pixels wide and at most *B* pixels high
+  (``xmax - xmin + 1 <= B`` and ``ymax - ymin + 1 <= B``), where *B* is the tile's box limit,
 - it does not touch the tile edge, which means ``xmin > 0``, ``xmax < 63``, ``ymin > 0`` and ``ymax < 63``.
 
 A threshold of 0 removes nothing. The root always touches the edge and is always kept.
+
+The area threshold and the box limit are the two fields of ``THRESHOLD``. Release 1.0 has a fixed box limit of 8.
+Release 1.1 makes it programmable from 1 to 8 in bits 15:13, which hold the limit modulo 8, so code 0 stands for 8.
+Code 0 is the reset value and the value that every write of release 1.0 software leaves, so such software sees the
+filter of release 1.0. The encoding is given in the Interface chapter (Registers).
 
 Each output pixel takes the level of the nearest kept node on the path from its own node to the root. The
 criterion is increasing. A descendant of a removed node has a smaller area and a box inside its ancestor's box, and
@@ -47,14 +52,15 @@ Neighbouring tiles overlap by 16 pixels, and their interiors abut. For an interi
 *C'*. Two cases cover every level.
 
 - *C* touches the tile edge. It is kept in the tile. *C'* contains *C*, so it reaches from *p* to the edge pixel,
-  which spans at least 9 pixels in x or in y. Its box exceeds the 8-pixel limit and it is kept in the image too.
+  which spans at least 9 pixels in x or in y. Its box exceeds any box limit of 8 or less, and it is kept in the
+  image too.
 - *C* does not touch the tile edge. All 4-neighbours of its pixels lie inside the tile, and those outside *C* are
   darker than *h*. *C* is then a whole component of the image, *C'* equals *C*, and area and box are the same in
   both. Neither is kept for touching an edge, so the decision is the same.
 
 The keep decision therefore agrees at every level, and every interior pixel is filtered exactly as in the whole
-image. This holds because the box limit (8 pixels) does not exceed the margin between the interior and the edge
-(8 pixels). A larger box limit would need a larger overlap.
+image. This holds because the box limit does not exceed the margin between the interior and the edge (8 pixels).
+A larger box limit would need a larger overlap, so no limit above 8 can be programmed.
 
 The whole image is the frame, filtered by the same rule except that its border keeps no node. A node that reaches
 the frame border is removed or kept by its area and box alone. The tiles along the border hold pixels outside the
@@ -178,12 +184,13 @@ the sum of init, flood and walk.
      - 2,304, during init and flood of the next tile
 
 During the load, ``axis_in`` numbers the accepted beats and writes beat *w* of the tile to word *w* of the free
-buffer. With beat 0 it copies ``THRESHOLD``, and the copy goes with the beat through the input register into a
-register beside the buffer, one for each buffer. The copy of a buffer is replaced only when beat 0 of the next tile
-is written there, which needs the buffer free, so the tile before has long been flooded. A ``tlast`` before beat 511
-sets the beat count back to 0 without changing buffers, and the next tile overwrites the partial one in place. The
-discarded tile never completes the seed search or enters the tile sequencer's queue, and the tile sequencer takes
-it off the tile count of ``STATUS.TILE_BUSY`` in the cycle of its last beat.
+buffer. With beat 0 it copies ``THRESHOLD``, area threshold and box limit together, and the copy goes with the
+beat through the input register into a register beside the buffer, one for each buffer. The copy of a buffer is
+replaced only when beat 0 of the next tile is written there, which needs the buffer free, so the tile before has
+long been flooded. A ``tlast`` before beat 511 sets the beat count back to 0 without changing buffers, and the next
+tile overwrites the partial one in place. The discarded tile never completes the seed search or enters the tile
+sequencer's queue, and the tile sequencer takes it off the tile count of ``STATUS.TILE_BUSY`` in the cycle of its
+last beat.
 
 Init reads the tile from its buffer and writes each pixel's gray level into its label bank with the state
 unvisited. The darkest pixel of the tile, first in raster order among equals, was found by ``axis_in`` during the
@@ -427,8 +434,10 @@ is pending in PN, it is read and merged, which takes two more cycles. If no node
 node is created there, taking the closing node's area and box. The parent level becomes the current level, with
 the saved context restored or the top of its stack read from HQ.
 
-At the close, the keep decision is made with the area, box and threshold of the closing node. The threshold is
-the tile's own copy, latched when the flood started, so a write to ``THRESHOLD`` after beat 0 has no effect on it.
+At the close, the keep decision is made with the area and box of the closing node and the tile's area threshold
+and box limit. Both are the tile's own copy, latched when the flood started, so a write to ``THRESHOLD`` after
+beat 0 has no effect on it. The box's width and height less one (``xmax - xmin`` and ``ymax - ymin``) are compared
+with the box code less one, taken modulo 8, so code 0 gives 7 and the limit of 8.
 A record with label, level, parent level and kept bit is then written to the node banks at the address given by
 the closing order.
 
@@ -1261,3 +1270,39 @@ with that reason. These were made after the freeze.
        term it replaces
      - run record Closing run (run 017): the worst setup path (-0.244 ns at the slow corner, 20 endpoints) ran from
        ``x_valid_q`` through about twenty stages of fanout buffers and the close logic into the pending-node labels
+
+Release 1.1
+-----------
+
+Release 1.1 adds the programmable box limit (Function, Removal rule) as an ECO on the routed database of release
+1.0. ``rtl/`` and ``tb/`` stay at release 1.0, so the flow still rebuilds that database. Every change to the RTL,
+the reference model and the testbench is a patch in ``eco/``. ``make eco-sources`` copies ``rtl/``, ``tb/`` and
+``model/`` to ``build/eco/``, applies the patches there without fuzz, and makes the cases again with the patched
+model. It fails when a patch does not apply or when a case of release 1.0 comes out changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Patch
+     - Change
+   * - ``eco/box_limit_rtl.patch``
+     - ``ctl_regs`` holds the box code in ``THRESHOLD`` bits 15:13, written with the strobe of byte 1. The code
+       goes beside the area threshold through the head copy of ``axis_in``, the copy of each tile buffer,
+       ``tile_init`` and the latch of ``pending_nodes`` at the start of the flood, where the keep decision uses it.
+   * - ``eco/box_limit_model.patch``
+     - The model and the direct definition take the area threshold and the box limit from the ``THRESHOLD`` word.
+       The model check adds random limits and tiled frames at limits 1, 4 and 7. The new case ``box_limit`` holds a
+       tile of bars, L shapes and squares with boxes of 1 to 9 pixels and two frame tiles, each at every limit with
+       an area threshold of 40.
+   * - ``eco/box_limit_tb.patch``
+     - The testbench reads the cases from ``build/eco/tests/cases``, expects bits 15:13 of ``THRESHOLD`` to read
+       back, and has a twelfth run, ``box_limit``.
+
+The ``box_limit`` run writes limits 1 and 7, then the full word 0x00000028 that release 1.0 software writes, which
+restores the limit of 8. It then writes with strobes 0011 and the upper half all ones, with byte 1 alone and with
+byte 0 alone. Last, it changes the limit while the next tile is loaded in full, part way through a load, and at
+edges around the acceptance of beat 0. Every tile is compared with the model at the limit that applies to it
+(Interface, Threshold of a tile), and ``THRESHOLD`` is read back after every write. The sign-off configuration of
+release 1.1 is ``signoff/mtf_eco.toml``. It includes the locked limits of the block, as release 1.0 does, and names
+the patched copies and the twelve runs.
