@@ -145,6 +145,9 @@ eco-bench: eco-sources
 eco-verify: eco-sources
 	signoff run signoff/mtf_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco-verify -j 4
 
+# the ECO stage, its sign-off, own checks and views
+include eco/eco.mk
+
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
 

@@ -525,6 +525,58 @@ if {$antennas > 0} {
   error "eco: $antennas nets break the antenna rule"
 }
 
+# The loop of flow/eco.tcl counts antenna diodes as fanout, which sign-off
+# does not. On a net that only its diodes put over the limit, a repair round
+# would split the driver again and stop on the name that release 1.0's own
+# split took. Those diodes leave, the net is routed again, and the loop's
+# antenna repair puts diodes back after its rounds, in release 1.0's order.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set diodes {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] != "INPUT"} {
+      continue
+    }
+    incr loads
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes [$iterm getInst]
+    }
+  }
+  if {[llength $diodes] > 0 && $loads > $::eco_clock_limit && $loads - [llength $diodes] <= $::eco_clock_limit} {
+    puts "eco: [llength $diodes] antenna diodes taken off [$net getName]"
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    lappend diode_nets [$net getName]
+  }
+}
+if {[llength $diode_nets] > 0} {
+  global_route -start_incremental
+  foreach name $diode_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  route
+  set drc [drt::detailed_route_num_drvs]
+  if {$drc > 0} {
+    error "eco: $drc routing violations left after the diodes left, see 5_eco_edit_drc.rpt"
+  }
+  if {![design_is_routed -verbose]} {
+    error "eco: unrouted nets left after the diodes left"
+  }
+  set antennas [check_antennas]
+  if {$antennas > [llength $diode_nets]} {
+    error "eco: $antennas nets break the antenna rule, more than the [llength $diode_nets] left to the loop"
+  }
+}
+
 # scan chains with the new registers
 set in [open $::env(ECO_CHAINS_IN)]
 set lines [split [string trimright [read $in] "\n"] "\n"]
@@ -565,5 +617,6 @@ dict for {chain names} $chains {
 close $out
 
 set added [llength $::eco_new]
-puts "eco: $added cells added, [llength $removed] removed, $rerouted nets rerouted, [expr {[llength $::eco_chain_inserts] / 2}] scan flops stitched"
+puts "eco: $added cells added, [llength $removed] removed, $rerouted nets rerouted, [expr {[llength $::eco_chain_inserts] / 2}] scan flops stitched,\
+  [llength $diode_nets] nets left to the loop's antenna repair"
 write_db $::env(RESULTS_DIR)/5_2_route.odb

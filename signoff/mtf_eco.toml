@@ -6,6 +6,15 @@ synth = "build/flow/results/ihp-sg13g2/mtf/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mtf/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mtf/eco/6_final.gds"
 
+# The ECO starts from release 1.0's final database. The stage sweeps cells
+# whose loads are gone, and the timing loop resizes and legalizes start cells
+# and may rebalance clock leaves, so placement and the clock tree are given as
+# figures (cells added, removed, resized and moved) and not kept.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mtf/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 is a functional ECO on release 1.0's final database, whose ports, pin shapes, pin order and outline must not change"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
