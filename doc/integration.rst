@@ -3,15 +3,25 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-The figures below are those of run 014 (run record Closing run) unless another run is named. The block is not signed
-off, and neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has
-been tried.
+Release 1.0 is made from run 024, the closing run (run record Run 024: closing run), and the figures below are
+those of run 024 unless another run is named.
+
+Release 1.0 is not signed off. Sign-off of run 024 ends in ``SIGNOFF OPEN`` with 29 checks passed, among them
+timing in both modes at every corner, the electrical limits, the clock tree, the power grid and its drop, DRC and
+LVS. The one open check is the mutant bar, with 25 of 30 mutants caught against the 26 required. Its row in
+``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop undecided
+at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four changed
+in any bench run, and the fifth survivor changes only the latency of the output beats, which the specification
+leaves free. The release run of sign-off (``signoff run signoff/mtf.toml --release``) fails at the mutant bar.
+Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
+tried.
 
 Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. The figures are those of the frozen RTL (Floorplan, Outline in the specification).
+cluster. The figures are those of the frozen RTL (Floorplan, Outline in the specification), and run 024's database,
+GDS and abstract have exactly this outline (Results).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +59,7 @@ Pins
 
 Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
 stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. The positions are those of
-the pin centres.
+the pin centres in run 024's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -166,41 +176,79 @@ block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.
 legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
 It is used only while ``test_mode`` is 1 and may stop otherwise.
 
-The port budgets count from the clock at a reference register near the mean arrival of the clock's registers. They
-hold for SoC registers that are clocked together with the block's registers, so the SoC's tree must reach the
-``clk`` pin earlier than its own registers at the block's ports by the block's insertion delay, and must balance
-the pin as a sink with that delay. The delays below are the late and early arrivals at the reference register,
-counted from the clock pin with the 5% derate and extracted parasitics. They are the arrivals that the resolved
-constraints of run 014 list in their first lines.
+The port budgets count from the clock at a reference register. It is the register whose clock arrival, taken
+midway between early and late, lies nearest the mean arrival of the clock's registers (``at_mean_arrival`` in the
+constraints). The budgets hold for SoC registers that are clocked together with the block's registers, so the SoC's
+tree must reach the ``clk`` pin earlier than its own registers at the block's ports by the arrival at the
+reference register, and must balance the pin as a sink with that delay. The table gives the late and early
+arrivals at the reference register of run 024, counted from the clock pin with the 5% derate and the extracted
+parasitics of the views. They are the arrivals that the delivered constraints of run 024 list in their first
+lines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 14 18 18 50
 
    * - Clock, from its pin
      - Slow corner, late / early (ns)
      - Fast corner, late / early (ns)
+     - Reference register, slow / fast
    * - ``clk``
-     - 3.389 / 2.990
-     - 1.520 / 1.335
+     - 3.430 / 3.040
+     - 1.494 / 1.305
+     - ``u_axis_in.done_buffer`` / ``u_label_xbar.pop_bank_q1[1]``
    * - ``ctl_clk``
-     - 3.546 / 3.159
-     - 1.573 / 1.385
+     - 3.450 / 3.052
+     - 1.490 / 1.299
+     - ``u_ctl_regs.address_held`` / ``u_ctl_regs.s_axil_rdata[13]``
    * - ``scan_clk``
-     - 4.037 / 3.573
-     - 1.862 / 1.631
+     - 4.031 / 3.544
+     - 1.738 / 1.514
+     - ``u_node_store.write_addr[8]`` / ``u_flood_ctrl.u_level_queue.fifo_q[26]``
 
-The insertion delay at the typical corner was not reported. At the slow corner the block's registers see ``clk``
-between 2.881 and 3.844 ns after the pin, 3.390 ns on average (``make own-clock-tree``). This skew of 0.963 ns
-is above the specification's 0.6 ns and stands as an open item.
+The delivered constraints resolve the ``-max`` delays at the slow corner and the ``-min`` delays at the fast
+corner, so they list no typical arrival. Sign-off's clock check of run 024 gives the mean arrival of each clock's
+registers at every corner, each arrival taken midway between early and late, and the largest distance of a port
+register from that mean. Every port register is within sign-off's limit of 0.5 ns for ``clk``, 0.6 ns for
+``ctl_clk`` and 1.2 ns for ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Clock, from its pin
+     - Slow, mean (ns)
+     - Typical, mean (ns)
+     - Fast, mean (ns)
+     - Port register farthest from the mean, slow (ns)
+   * - ``clk``
+     - 3.237
+     - 2.062
+     - 1.401
+     - 0.201, 165 port registers
+   * - ``ctl_clk``
+     - 3.239
+     - 2.060
+     - 1.398
+     - 0.099, 73 port registers
+   * - ``scan_clk``
+     - 3.790
+     - 2.402
+     - 1.627
+     - 0.337, 3,809 port registers in ``shift``
+
+The flow's clock report (``make own-clock-tree``) times the late arrival at every flop on sign-off's slow
+extraction. In run 024 the 3,971 flops see ``clk`` between 3.189 and 3.756 ns after the pin, 3.403 ns on average.
+The skew of 0.567 ns, the spread of the subtrees' mean arrivals of 0.141 ns and the insertion delay are within
+the specification's limits of 0.6, 0.2 and 4.0 ns (Clocks in the specification).
 
 The AXI4-Lite master runs on the SoC's 50 MHz clock, and the block builds its own 50 MHz ``ctl_clk`` by gating
-``clk`` with ``ctl_clken`` in a clock gate at the root. The gate's output sees the clock 0.647 / 0.566 ns (slow)
-and 0.283 / 0.243 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above include. The chip's clock
-generator must assert ``ctl_clken`` in every second core cycle, exactly in the cycle that ends at each rising edge
-of the 50 MHz clock, and the 50 MHz clock must rise with ``clk`` at the block's pin. ``ctl_clk`` then rises with
-the SoC's 50 MHz edge. Any other phase moves ``ctl_clk`` by 10 ns without any timing report showing it (Clocks in
-the specification).
+``clk`` with ``ctl_clken`` in a clock gate at the root. In run 024 the gate's output sees the clock
+0.687 / 0.595 ns (slow) and 0.290 / 0.250 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above
+include. The chip's clock generator must assert ``ctl_clken`` in every second core cycle, exactly in the cycle that
+ends at each rising edge of the 50 MHz clock, and the 50 MHz clock must rise with ``clk`` at the block's pin.
+``ctl_clk`` then rises with the SoC's 50 MHz edge. Any other phase moves ``ctl_clk`` by 10 ns without any timing
+report showing it (Clocks in the specification).
 
 The delivered constraints define the three clocks, the generated clock ``ctl_clk`` with
 ``-source clk -edges {1 2 5}``, the case analysis of each mode and the port budgets above.
@@ -223,7 +271,8 @@ connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and 
 no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
 TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
 of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
-of the abstract. For the outline above the feed points are the following.
+of the abstract. For the outline above the feed points are the following. They are the power sources of the
+sign-off configuration, and run 024's abstract has its supply pins there (Results).
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +296,12 @@ Workloads
 
 Full load is the flood of one tile while the next tile loads. The power of each workload is taken from gate-level
 traces of its testbench run on the final netlist, with OpenSTA at the typical corner and extracted parasitics, and
-its drop at 1.25 times that power (``make own-ir-drop``, specification, Power). The drops and tap currents were
-computed on run 014's final database and traces after the run (run record Closing run, Drop by workload), and
-replace the full-load drop that the run first recorded. Every drop assumes the ten taps listed above as ideal
-sources, each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding
-the block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and
-the full-load and half-rate drops carry it.
+its drop at 1.25 times that power (``make own-ir-drop``, Power in the specification). The figures below were
+computed by these checks on run 024's final database and traces. The totals count the energy of the macro clock
+pins edge by edge, as the specification describes. Every drop assumes the ten taps listed above as ideal sources,
+each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding the
+block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and the
+full-load and half-rate drops carry it.
 
 .. list-table::
    :header-rows: 1
@@ -264,25 +313,29 @@ the full-load and half-rate drops carry it.
      - Drop at 1.25 x, VDD (mV)
      - Drop at 1.25 x, VSS (mV)
    * - full load
-     - 42.07
+     - 41.59
      - 17.18
-     - 4.12
-     - 4.78
+     - 5.49
+     - 5.15
    * - half rate
-     - 23.04
+     - 22.88
      - 9.27
-     - 2.21
-     - 3.45
+     - 2.99
+     - 2.95
    * - idle
-     - 1.82
+     - 1.93
      - 0.01
-     - 1.09
-     - 1.92
+     - 1.02
+     - 2.15
+
+Sign-off's own drop check of run 024 reads 2.44 mV on VDD and 2.36 mV on VSS, at OpenSTA's full-load power of
+31.93 mW and without the factor of 1.25. OpenSTA reads about half of the macro clock pins' energy (Power in the
+specification).
 
 The SoC's grid must hold the five taps of each rail at one voltage and deliver at each tap the current below, which
-is that of 1.25 times each workload's power. The current of a rail is 43.82 mA at full load, 24.00 mA at half rate
-and 1.90 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks lie in
-the left half of the L.
+is that of 1.25 times each workload's power in run 024. The current of a rail is 43.33 mA at full load, 23.84 mA at
+half rate and 2.01 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks
+lie in the left half of the L.
 
 .. list-table::
    :header-rows: 1
@@ -297,50 +350,50 @@ the left half of the L.
      - Tap 5
    * - VDD
      - full load
-     - 13.03
-     - 16.78
-     - 6.07
-     - 4.17
-     - 3.76
+     - 13.92
+     - 15.21
+     - 7.12
+     - 3.64
+     - 3.45
    * - VDD
      - half rate
-     - 7.15
-     - 9.39
-     - 3.38
-     - 2.19
-     - 1.90
+     - 7.66
+     - 8.51
+     - 4.01
+     - 1.92
+     - 1.74
    * - VDD
      - idle
-     - 0.29
-     - 0.88
-     - 0.48
-     - 0.15
+     - 0.35
+     - 0.78
+     - 0.59
+     - 0.18
      - 0.11
    * - VSS
      - full load
-     - 13.34
-     - 15.17
-     - 7.05
-     - 4.48
-     - 3.79
+     - 13.70
+     - 14.41
+     - 7.93
+     - 3.82
+     - 3.46
    * - VSS
      - half rate
-     - 7.31
-     - 8.47
-     - 3.95
-     - 2.36
-     - 1.91
+     - 7.53
+     - 8.06
+     - 4.48
+     - 2.02
+     - 1.75
    * - VSS
      - idle
-     - 0.28
-     - 0.77
-     - 0.58
-     - 0.17
-     - 0.10
+     - 0.32
+     - 0.72
+     - 0.66
+     - 0.20
+     - 0.11
 
 The taps are numbered from the left, in the order of the tap table above. If the whole path is held to the 24 mV
-of the specification, the chip's grid may drop at most 19.88 mV to the VDD taps and 19.22 mV to the VSS taps at
-1.25 times full load.
+of the specification, the chip's grid may drop at most 18.51 mV to the VDD taps and 18.85 mV to the VSS taps at
+1.25 times full load, which leaves run 024's drops of 5.49 and 5.15 mV to the block.
 
 Test
 ----
@@ -385,19 +438,19 @@ database.
      - 5
      - 6
      - 7
-   * - Scan flops
+   * - Scan flops, run 024
+     - 497
+     - 496
+     - 497
      - 496
      - 496
-     - 496
-     - 495
-     - 496
+     - 497
      - 496
      - 496
-     - 495
 
 While it shifts, the test controller holds both resets high (Resets) and every other functional input,
-``ctl_clken`` included, at 0. The scan shift simulation of the final netlist (``flow/scan_shift.py``) shifted
-4,466 cycles through all 3,966 scan flops with no wrong bit.
+``ctl_clken`` included, at 0. The scan shift simulation of run 024's final netlist (``flow/scan_shift.py``) shifted
+4,475 cycles through all 3,971 scan flops with no wrong bit.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -416,13 +469,16 @@ BIST). The SoC runs it in this sequence:
 March C- runs on one group of like macros at a time, in the order 512x64 (TB0, TB1, RL), 1024x32 (LB0 to LB3),
 the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 33,280 cycles, and the input
 stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
-Interface chapter. The BIST overwrites every macro.
+Interface chapter. In run 024's BIST run of the testbench, on the RTL and on the synthesized and final netlists,
+the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start. The BIST overwrites
+every macro.
 
 Hand-off views
 --------------
 
 The views are built by ``make views`` from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v``
-of the variant) into ``build/views``. Each file is made by the script named in the table.
+of the variant) into ``build/views``. Each file is made by the script named in the table. Release 1.0 hands over
+the views built from run 024's final database (Results).
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +560,9 @@ The model therefore has the following properties, which the SoC's timing must al
   the whole net's capacitance). The SoC reads the early library as the min library of the corner (in OpenSTA,
   ``read_liberty -min``), so that hold at the outputs is judged on the early delay. One file cannot carry both,
   because OpenSTA was seen to keep only the first of two arcs between the same pins. A timer given only
-  ``mtf_CORNER.lib`` takes the late delay for hold as well, which is optimistic.
+  ``mtf_CORNER.lib`` takes the late delay for hold as well, which is optimistic. On run 014's database, before the
+  early library was written, the model's output hold slack exceeded flat timing by up to 823 ps at the slow
+  corner.
 - ``rst_n`` and ``ctl_rst_n`` carry setup arcs against ``clk`` that count the clock latency. The block's own bound
   on them, 10 ns from the port to the synchronizers without clock latency, is not in the model and must be kept in
   the SoC's constraints.
@@ -571,40 +629,43 @@ reject. The checks are the following.
 Results
 ~~~~~~~
 
-Run 017's ``make signoff`` built the views from its final database and ``make views-check`` passed every check
-there: the LEF and the drop-in trial, the Liberty model within 0.1 ps of flat timing on the inputs and 7.5 ps on the
-outputs at every corner, both SDC modes, and SPEF equal to sign-off's extraction at every corner. The tables below are the figures of run 014's final database, with
-the views built by ``make views`` and checked by
-``make views-check`` and ``make views-bad-inputs``. The flat timing that the model is held to is OpenSTA on the
-final database with the SPEF of each corner, one corner a session. Both sides are timed under the model's
-constraints, in which the AXI4-Lite ports face a 10 ns relation to ``clk``, so the worst slacks of the Liberty
-check belong to the comparison and not to the block.
+Release 1.0's views are those of run 024. They were built by ``make views`` from its final database after its
+sign-off run, checked by ``make views-check``, which passed every check, and then by ``make views-bad-inputs``. The
+flat timing that the model is held to is OpenSTA on the final database with the SPEF of each corner, one corner a
+session. Both sides are timed under the model's constraints, in which the AXI4-Lite ports face a 10 ns relation to
+``clk``, so the worst slacks of the Liberty check belong to the comparison and not to the block.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result, run 014
+     - Result, run 024
    * - LEF
-     - passed: 264 signal pins with the database's and the GDS's shape and layer, 137 on the bottom edge, 56 on the
-       floor and 52 on the wall of the notch and 19 on the left edge, five supply pins a rail at the feed points,
-       the L covered on Metal1 to TopMetal1, nothing over the notch or on TopMetal2
+     - Passed. The OVERLAP outline has the database's 5,471,461.1 um2 in one polygon, as has the GDS boundary
+       layer. The 264 signal pins have the database's and the GDS's shape, layer and direction, with 137 on the
+       bottom edge, 56 on the floor and 52 on the wall of the notch and 19 on the left edge. Five supply pins a
+       rail lie at the feed points on the TopMetal1 straps of their rail. The L is covered on Metal1 to TopMetal1,
+       and nothing lies over the notch or on TopMetal2 and TopVia2.
    * - drop-in trial
-     - passed: no area shared with the notch block, every block pin reachable
+     - Passed. The block and the notch block share no area, and every one of the 266 ports has a reachable pin
+       (156 signal pins facing the chip, 108 facing the cluster across an inner edge, both supply nets open from
+       above).
    * - Liberty
-     - passed at every corner, with the differences in the table below; 96 outputs with a clock-to-output arc, each
-       with an early delay in the early library no later than the late one; the 74 registers of ``ctl_clk`` get
-       exactly the generated clock's latency from the folded clock (0.0 ps early and late at every corner)
+     - Passed at every corner, with the differences in the table below. The 96 outputs have a clock-to-output arc,
+       and no early delay in the early library is later than the late one. The 74 registers of ``ctl_clk`` get
+       exactly the generated clock's latency from the folded clock (0.0 ps early and late at every corner).
    * - SDC
-     - passed in both modes: never more than 5 ps looser than the source constraints, and tighter by up to 410 ps
-       (``func`` setup), 183 ps (``func`` hold), 475 ps (``shift`` setup) and 215 ps (``shift`` hold)
+     - Passed in both modes. No port is more than 5 ps looser than under the source constraints, and ports are
+       tighter by up to 389.8 ps (``func`` setup, 210 ports), 189.0 ps (``func`` hold, 208 ports), 487.1 ps
+       (``shift`` setup, 84 ports) and 223.8 ps (``shift`` hold, 84 ports).
    * - SPEF
-     - passed at every corner: the same 40,477 nets as sign-off's files, total capacitance 670.132 pF (slow),
-       598.332 pF (typical) and 526.532 pF (fast) and total resistance 7,522.060 kohm, each equal to sign-off's,
-       and no difference on any of the 506 sampled nets
+     - Passed at every corner. The files hold the same 35,011 nets as sign-off's, with total capacitance
+       603.252 pF (slow), 538.618 pF (typical) and 473.984 pF (fast) and total resistance 7,054.928 kohm, each
+       equal to sign-off's, and no difference on any of the 501 sampled nets.
 
-The Liberty check compares the worst slack of every port, the model less flat timing. The resets are left out.
+The Liberty check compares the worst slack of every port, the model less flat timing. The largest difference is
+5.5 ps, on the output setup of ``m_axis_tdata[47]`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -617,63 +678,67 @@ The Liberty check compares the worst slack of every port, the model less flat ti
      - Output hold, 96 ports
    * - slow
      - +0.1 ps
-     - -0.1 ps
-     - +7.1 ps (``m_axis_tvalid``)
-     - -6.0 ps (``m_axis_tvalid``)
+     - +0.1 ps
+     - +5.5 ps (``m_axis_tdata[47]``)
+     - -4.6 ps (``m_axis_tdata[47]``)
    * - typical
-     - +0.1 ps
-     - +0.1 ps
-     - +5.2 ps (``m_axis_tvalid``)
-     - -5.1 ps (``m_axis_tvalid``)
+     - -0.1 ps
+     - -0.1 ps
+     - +5.2 ps (``m_axis_tdata[47]``)
+     - -4.5 ps (``m_axis_tdata[47]``)
    * - fast
      - +0.1 ps
      - -0.1 ps
-     - +5.9 ps (``m_axis_tvalid``)
-     - -4.6 ps (``m_axis_tvalid``)
+     - +4.3 ps (``m_axis_tdata[47]``)
+     - -4.3 ps (``m_axis_tdata[47]``)
 
-The first build of the views from this database failed the Liberty check at the slow corner, where 16 AXI4-Lite
-inputs of the write channels had up to 12.9 ps less setup slack in the model than flat. Their paths end at
-registers of ``ctl_regs`` through a net that carries an antenna diode, whose load the model maker took from the
-database and the flat timing of the netlist left out. The latency of ``ctl_clk`` was not the cause, as the
-comparison of latencies above shows. Timed flat on the database, the same inputs agree within 0.1 ps at every
-corner. Before the early library was written, the model's output hold slack exceeded flat timing by up to 823 ps
-(slow), 500 ps (typical) and 348 ps (fast), which is the optimism of a model with only the late delay.
+The resets are left out of the comparison and only reported. At the slow corner ``rst_n`` has 9.54 ns of setup
+slack flat, under the block's 10 ns bound, and 12.53 ns in the model, which counts the clock latency instead
+(``ctl_rst_n`` 9.38 and 12.63 ns).
 
-Every check rejected its bad input (``make views-bad-inputs`` on run 014's final database, and again on run 017's).
-On run 017's database the Liberty trial first passed unnoticed: it raised only the rise setup constraint of
-``s_axis_tvalid``, and there the fall constraint is the larger one and sets the slack. The trial now raises both,
-and all twelve trials failed their checks. The results below are those of run 017 where they differ.
+At the outputs the delivered constraints are more pessimistic than the source, as described under Constraints. At
+the fast corner the worst port hold slack is -85.7 ps in ``func`` and -116.3 ps in ``shift`` under the delivered
+files, both at ``m_axis_tdata[48]``, where the source constraints give +103.3 and +107.4 ps. The view checks'
+sessions read the kit's Liberty, while sign-off reads the flow platform's copies where the platform has them, and
+the two timings differ. In ``shift`` at the fast corner, the SDC check's session gives ``scan_in[3]`` -6.5 ps of
+hold slack under the source constraints, where sign-off's timing of run 024 gives the same port +49.3 ps. This
+difference was not investigated further.
+
+``make views-bad-inputs`` ran on run 024's final database, and each of its twelve trials failed its check. The
+Liberty trial raises both the rise and the fall setup constraint of ``s_axis_tvalid``, because the fall
+constraint is the larger one and sets the slack.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Bad input
-     - Result
+     - Result, run 024
    * - the rectangular abstract that OpenROAD writes
      - LEF check failed (no OVERLAP outline), drop-in trial failed (1.824 mm2 shared with the notch block)
    * - ``clk`` moved by one pin pitch
-     - LEF check failed (pin shape differs from the database)
+     - LEF check failed (pin shape differs from the database and the GDS)
    * - an obstruction on TopMetal2
      - LEF check failed, drop-in trial failed (supply pins not open from above)
    * - a missing GDS
      - LEF check could not run and failed
    * - a setup value of ``s_axis_tvalid`` 50 ps off, fast corner
-     - Liberty check failed (input setup 50.0 ps off; run 014: 33.7 ps)
+     - Liberty check failed (input setup 50.1 ps off)
    * - the early clock-to-output delay of ``m_axis_tvalid`` 50 ps long, fast corner
-     - Liberty check failed (output hold 45.7 ps off, early delay later than the late one)
-   * - the slow SPEF written with the typical unit of capacitance (the views of run 014's first build)
-     - SPEF check failed (total capacitance 10.7% low, 506 sampled nets off)
+     - Liberty check failed (output hold 48.0 ps off, early delay later than the late one)
+   * - the slow SPEF written with the typical unit of capacitance
+     - SPEF check failed (total capacitance 10.7% low, 481 of 501 sampled nets off)
    * - the typical SPEF with every resistance 10% low
-     - SPEF check failed (total resistance 10.0% low, 506 sampled nets off)
+     - SPEF check failed (total resistance 10.0% low, 501 sampled nets off)
    * - sign-off's SPEF missing
      - SPEF check could not run and failed
    * - a stream input delay 100 ps short in the delivered ``func`` SDC
-     - SDC check failed (the stream inputs about 100 ps looser than the source)
+     - SDC check failed (the stream inputs and ``ctl_clken`` about 100 ps looser than the source)
 
-The power of each workload, its drop and the block's share of the chip's IR budget are in the specification's
-Power chapter (run 014). At 1.25 times full load the block drops 4.12 mV on VDD and 4.78 mV on VSS of the 24 mV
-allowed from the chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to it.
+The power of each workload, its drop and the block's share of the chip's IR budget are given under Power and in
+the specification's Power chapter (run 024). At 1.25 times full load the block drops 5.49 mV on VDD and 5.15 mV on
+VSS of the 24 mV allowed from the chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to
+it.
 
 Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
 ``shift`` mode, and a timer other than OpenSTA on the early library.
