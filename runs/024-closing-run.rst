@@ -152,13 +152,53 @@ views, views-check               every check passes, Liberty within 0.1 ps (inpu
 views-bad-inputs                 each of the 12 bad inputs fails its check
 ===============================  ======================================================================
 
+Release 1.0
+-----------
+
+Release 1.0 is made from this run's database, and it is not signed off. The release run read run 024's build
+with the repository at commit 4513eac, which changes only the pending row and the Makefile's thread default from
+e50cc4b::
+
+    $ signoff run signoff/mtf.toml --release -j 10 --out build/signoff/release
+    FAIL  mutants      1 of 2 items passed, 1212 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL mtf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+The one failed bar is ``mutants`` over all modules, the row that ``signoff/pending``
+holds, and ``record`` passed, so every figure lies within 2% of ``runs/signoff.csv``. The inputs that the report
+lists include the final database with SHA-256 ``50e6d69df675...`` and the GDS with ``5ab6f2718724...``.
+
+Detailed routing and the ECO stage give another database at another thread count. Every stage of this run ran
+at 10 threads, and the Makefile's ``NUM_CORES`` now defaults to 10, so that a plain ``make signoff`` repeats
+it. No rebuild at 8 threads was tried.
+
+The pending row of the mutant bar now starts with ``tool:``. Its proofs of survivors 10, 12, 13 and 24 run
+under ``prlimit --cpu=20`` and ``prlimit --cpu=19`` (run record Mutant proofs of run 017). The check was run again
+under sign-off 1.6d in a scratch copy with ``patience = 10`` at the top of the configuration
+(``signoff run signoff/mtf.toml --only mutants -j 4``, 404 s). The 67 proof command files kept the same two
+limits, and the result was the same, 25 of 30 with survivors 10, 12, 13, 14 and 24. The key was not kept.
+
+The ECO stage's timing and the view scripts read the kit's SRAM Liberty, while sign-off reads the flow
+platform's copies where the platform has them. The pairs were compared in full with ``diff``. The platform has
+copies of the 512x64, 1024x64 and 256x64 single-port macros at all three corners, and each of the nine pairs has
+the same number of lines and differs in one line only, the ``max_capacitance`` of ``A_DOUT``::
+
+    platform:       max_capacitance  : "6.4e-14" ;
+    kit:            max_capacitance  : 0.064 ;
+
+The library's capacitance unit is 1 pF, so the kit gives 64 fF, the figure that sign-off applied to
+``u_rl A_DOUT[3]`` (above). How each tool reads the platform's quoted value was not tested. The platform has no
+copy of the 1024x32 single-port and 256x32 two-port macros, and every tool reads the kit's for those.
+
 Not done
 --------
 
-- The mutant bar is missed by one (25 of 30 against 26), so the run cannot reach SIGNOFF PASS and no release was
-  made. The cause and the attempts are in run record Macro rules and the port checks.
+- The mutant bar is missed by one (25 of 30 against 26), so the run cannot reach SIGNOFF PASS, and release 1.0
+  is not signed off. The cause and the attempts are in run record Run 023: macro rules and the port checks.
 - Setup is met by 0.013 ns at sign-off, so the margin is thin. The worst endpoints lie in the level queue
   (``u_flood_ctrl.u_level_queue.a_below_q[4]``) and at the label banks' address pins (LB1 ``A_ADDR[6]``,
-  +0.067 ns), the limiter that run record Valid flag and placement named. No RTL change was made for it.
+  +0.067 ns), the limiter that run record Run 022: the flood valid flag and timing-driven placement named. No RTL
+  change was made for it.
 - The tree step's repair still judges hold in its two-corner view and adds 894 hold cells.
+- Antenna repair put eight diodes on the clock net of ``clkbuf_1_1_0_clk_out_regs``.
 - Run 017's clock-tree figure was not read again with the corrected report, since its database was gone.

@@ -43,3 +43,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 023,2026-12-24,mutants,,,,,,,,mutant check on the bench at 5495c37 with the RTL unchanged: 25 of 30 over all modules and 17 of 20 control; survivors 10 12 13 14 24 as before; the bench adds STATUS and TILE_COUNT reads during traffic and the input hold with both tile buffers full; a hierarchical check of the macro pins was refused by bench/inside and not kept; 512 s at 4 jobs
 024-eco1,2026-12-24,eco,0.013,,0.023,,,,,closing run's first ECO pass (flow files of bc0a753) in its own sign-off-matched view: every figure met after two rounds; sign-off then failed electrical at u_rl A_DOUT[3] 64.76 fF against 64 (timer's count passed it); 10 threads
 024,2026-12-24,signoff,0.013,0,0.021,0,0,53.82,34625,closing run from an empty build at bc0a753 with the ECO stage run again at a786687 on the same routed database; SIGNOFF OPEN with 29 checks passed and mutants open at 25 of 30 against 26; own checks pass; clock tree skew 0.567 spread 0.141 insertion 3.403 ns; no release; 10 threads
+024-release,2026-12-24,release,0.013,0,0.021,0,0,53.82,34625,release run (signoff --release -j 10) on run 024's build at 4513eac: SIGNOFF FAIL with 30 passed and mutants the one failed bar (25 of 30 against 26); record passes; release 1.0 made from run 024 and not signed off; 10 threads

@@ -8,21 +8,18 @@ processor cluster.
 
 ![Routed layout, run 024](runs/024-routed.png)
 
-The design is not signed off, and no release was made. The closing run, run 024 (runs/024-closing-run, commits
-bc0a753 and a786687), went from an empty build folder to GDS with the locked limits compared. Its sign-off run
-ends in `SIGNOFF OPEN`: 29 checks pass, setup (+0.013 ns), hold (+0.021 ns), electrical limits, clocks, DRC, LVS,
+Release 1.0 is made from run 024, the closing run, and it is not signed off. Run 024 went from an empty build
+folder to GDS with the locked limits compared (run record Run 024: closing run). Its sign-off run ends in
+`SIGNOFF OPEN`: 29 checks pass, setup (+0.013 ns), hold (+0.021 ns), electrical limits, clocks, DRC, LVS,
 antenna, equivalence and gate-level simulation among them, and the clock tree is within the specification's
-budget. The one open check is the mutant bar, 25 of 30 caught against 26, and it blocks release 1.0, which needs
-`SIGNOFF PASS`. Four survivors change no port, the fifth only latency, and the macro rules that two of them break
-can be seen only inside the design, where the bench may not reach (runs/023-macro-rule-checks). Its row stands
-in `signoff/pending`.
+budget. The one open check is the mutant bar, 25 of 30 caught against 26, so the release run fails (Release 1.0
+below).
 
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
-consumer (runs/022-valid-flag-and-placement), timing-driven placement, the global-route repair in sign-off's views
-on a fitted wire estimate (runs/018-setup-gap), the clock tree levelled inside each subtree (runs/021-clock-outliers)
-and the ECO stage as a measured loop on the routed database (runs/020-eco-loop). During the run the ECO stage was
-made to repair a pin over its capacitance limit by less than the timer's rounding, which sign-off failed on the
-first pass, and it was run again on the same routed database.
+consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
+clock tree levelled inside each subtree and the ECO stage as a measured loop on the routed database. During the
+run the ECO stage was made to repair a pin over its capacitance limit by less than the timer's rounding, which
+sign-off failed on the first pass, and it was run again on the same routed database.
 
 The RTL was frozen at commit e344da8 with the outline that 52% utilization of its synthesized cell and macro area
 gives: 3,496.32 x 2,086.56 um, the top-right 1,748.16 x 1,043.28 um being the notch (specification, Floorplan and
@@ -30,7 +27,25 @@ RTL freeze). Three changes followed, each with its reason in the specification's
 every macro at the clock root, the label banks' phase selects as one register per bank, and the flood execute
 stage's valid terms registered per consumer.
 
-## Targets
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its database is run 024's: the flow from an empty build at commit
+bc0a753, with the ECO stage run again at a786687 on the same routed database, every stage at 10 threads. The
+Makefile's `NUM_CORES` defaults to 10, because detailed routing and the ECO stage give another database at
+another thread count. No RTL, bench, constraint or flow file changed from a786687 to the release (run record Run
+024: closing run, Release 1.0).
+
+Release 1.0 is not signed off. Sign-off of run 024 ends in `SIGNOFF OPEN` with 29 checks passed, and the release
+run on the same build ends in
+
+    SIGNOFF FAIL mtf (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+The one failed bar is the mutant bar over all modules: the bench catches 25 of 30 drawn mutants where 26 are
+required. Four of the five survivors change nothing at the block's ports, and the check's proofs of them stop at
+a fixed CPU limit, so the row stands in `signoff/pending` as a fault of the check, with `make own-mutant-ports` in
+its place (Open items). Every other check and bar passes, `record` included.
+
+### Targets
 
 Figures of run 024.
 
@@ -50,6 +65,24 @@ Figures of run 024.
 | Clock tree (specification, Clocks) | insertion 4.0 ns, skew 0.6 ns, subtree spread 0.2 ns | 3.403, 0.567 and 0.141 ns at slow on sign-off's extraction | `make own-clock-tree` |
 | Mutants (sign-off bar) | 26 of 30 over all modules, 14 of 20 in control | 25 of 30 (open), 17 of 20 | sign-off `mutants` |
 
+### Hand-off views
+
+`make views` writes the views of the final database to `build/views/`, and `make views-check` checks them
+(flow/views.mk). On run 024 every view check passed, and each of the 12 bad inputs of `make views-bad-inputs`
+failed its check.
+
+| View | File | Check on run 024 |
+|---|---|---|
+| layout | `gds/mtf.gds`, the flow's GDS | sign-off `drc`, `lvs`, `antenna`; outline and pin shapes against the database (`flow/check_lef.py`) |
+| netlists | `netlist/mtf.v`, the flow's netlist; `netlist/mtf_pg.v` with supplies | sign-off `equiv` and `gatesim` on the final netlist, `lvs` on the layout; the supply netlist has no check of its own |
+| abstract | `lef/mtf.lef`, the L with its notch, written by `flow/write_lef.py` because OpenROAD writes the bounding rectangle | outline, pins, obstructions and supply pins against the database and GDS (`flow/check_lef.py`); placement beside the cluster in a chip (`flow/check_drop_in.py`) |
+| timing | `lib/mtf_{slow,typ,fast}.lib` and `_early` arcs, one session a corner | port slack within 10 ps (inputs) and 20 ps (outputs) of flat timing at every corner; largest difference 5.5 ps (`flow/check_liberty.py`) |
+| parasitics | `spef/mtf_{slow,typ,fast}.spef` | nets, total and sampled R and C equal to sign-off's extraction (`flow/check_spef.py`) |
+| constraints | `sdc/mtf_{func,shift}.sdc` with the helpers resolved | port slack no more than 5 ps looser than the source constraints (`flow/check_sdc.py`) |
+
+OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF is written by
+`flow/write_lef.py` (run record Clock tree and routing on the polygon die).
+
 ## Using it
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured in
@@ -65,7 +98,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | the flow to GDS with the ECO stage, the whole sign-off run (`--record`), the project's own checks and the views |
+| `make signoff` | the flow to GDS with the ECO stage, the whole sign-off run (`--record`), the project's own checks and the views, at `NUM_CORES=10` by default, which gives run 024's database |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make views-bad-inputs` | each view check run on a bad input that it must fail (12 trials) |
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
@@ -90,33 +123,30 @@ Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
 The RTL's own bench results are those of the sign-off command (run 024): all eleven runs pass, the mutant check
 catches 25 of 30 drawn mutants over all modules (bar 26) and 17 of 20 in control logic, and coverage passes. Four
 neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie within 3% of each other, and only 4 lanes meet
-the tile time (runs/001-cell-count).
+the tile time (run record Cell count against the number of lanes).
 
 ## Open items
 
-One item stands open in `signoff/pending`, and it blocks release 1.0: the mutant bar, 25 of 30 over all modules
-against 26 (run 024). Its row names the bench's gap. The proofs of survivors 10, 12, 13 and 24 stop undecided at
-CPU limits of 20 s and 19 s, which `patience = 10` leaves unchanged (runs/019-mutant-proofs). `make
-own-mutant-ports` patches each survivor into a copy of the RTL and finds no output of 10, 12, 13 or 24 changed in
-the eleven bench runs, and only the timing of the output beats of 14, a latency that the specification leaves
-free. Two of them break the macro rules of the specification (access and clock of each macro), which only a check
-inside the design could see, and sign-off refuses a bench that reaches there. Two port checks added for run 023,
-registers read during traffic and the input hold with both tile buffers full, catch none of the five.
+- **Mutant bar.** 25 of 30 over all modules against 26 (run 024), the one row in `signoff/pending`. It starts
+  with `tool:`, because the check's proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s
+  and 19 s, which `patience = 10` leaves unchanged under sign-off 1.6d as well (run record Mutant proofs of run
+  017, and run record Run 024: closing run, Release 1.0). `make own-mutant-ports` stands in: it patches each
+  survivor into a copy of the RTL and finds no output of 10, 12, 13 or 24 changed in the eleven bench runs, and
+  only the timing of the output beats of 14, a latency that the specification leaves free. Two of them break the
+  macro rules of the specification (access and clock of each macro), which only a check inside the design could
+  see, and sign-off refuses a bench that reaches there. Two port checks, registers read during traffic and the
+  input hold with both tile buffers full, catch none of the five (run record Run 023: macro rules and the port
+  checks).
+- **Setup margin.** +0.013 ns at sign-off, at `u_flood_ctrl.u_level_queue.a_below_q[4]` in the level queue,
+  then at the label banks' address pins (LB1 `A_ADDR[6]`, +0.067 ns).
+- **Hold cells of the tree step.** The tree step's repair judges hold in a view with both corners loaded and adds
+  894 hold cells, which sign-off's one-corner view does not all need.
+- **Liberty of the SRAMs.** The ECO stage's timing (`flow/eco_timing.tcl`) and the view scripts
+  (`flow/write_arrivals.tcl`, `write_liberty.tcl`, `check_liberty.tcl`, `check_sdc.tcl`) read the kit's SRAM
+  Liberty, while sign-off reads the flow platform's copies where they exist. The nine pairs (512x64, 1024x64 and
+  256x64 at three corners) were compared in full, and each differs in one line, the `max_capacitance` of
+  `A_DOUT`: `"6.4e-14"` in the platform's copy, `0.064` (pF) in the kit's. How each tool reads the quoted value
+  was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
+- **Antenna diodes on a clock net.** Antenna repair put eight diodes on the net of `clkbuf_1_1_0_clk_out_regs`.
+  Sign-off counts them as capacitance and not as fanout, and the net meets its limits.
 
-## Hand-off views
-
-`make views` writes the views of the final database to `build/views/`, and `make views-check` checks them
-(flow/views.mk). On run 024 every view check passed, and each of the 12 bad inputs of `make views-bad-inputs`
-failed its check.
-
-| View | File | Check on run 024 |
-|---|---|---|
-| layout | `gds/mtf.gds`, the flow's GDS | sign-off `drc`, `lvs`, `antenna`; outline and pin shapes against the database (`flow/check_lef.py`) |
-| netlists | `netlist/mtf.v`, the flow's netlist; `netlist/mtf_pg.v` with supplies | sign-off `equiv` and `gatesim` on the final netlist, `lvs` on the layout; the supply netlist has no check of its own |
-| abstract | `lef/mtf.lef`, the L with its notch, written by `flow/write_lef.py` because OpenROAD writes the bounding rectangle | outline, pins, obstructions and supply pins against the database and GDS (`flow/check_lef.py`); placement beside the cluster in a chip (`flow/check_drop_in.py`) |
-| timing | `lib/mtf_{slow,typ,fast}.lib` and `_early` arcs, one session a corner | port slack within 10 ps (inputs) and 20 ps (outputs) of flat timing at every corner; largest difference 5.5 ps (`flow/check_liberty.py`) |
-| parasitics | `spef/mtf_{slow,typ,fast}.spef` | nets, total and sampled R and C equal to sign-off's extraction (`flow/check_spef.py`) |
-| constraints | `sdc/mtf_{func,shift}.sdc` with the helpers resolved | port slack no more than 5 ps looser than the source constraints (`flow/check_sdc.py`) |
-
-OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF is written by
-`flow/write_lef.py` (runs/005-tree-and-router).
