@@ -172,6 +172,25 @@ Detailed routing and the ECO stage give another database at another thread count
 at 10 threads, and the Makefile's ``NUM_CORES`` now defaults to 10, so that a plain ``make signoff`` repeats
 it. No rebuild at 8 threads was tried.
 
+From the database's commit to the release, only documents, records, the pending row and the Makefile's thread
+default changed (the record's own last edit aside)::
+
+    $ git diff --stat a786687 v1.0
+    Makefile                 |   4 +-
+    README.md                | 138 ++++++++++++-------
+    doc/integration.rst      | 347 ++++++++++++++++++++++++++++-------------------
+    doc/specification.rst    |  45 +++---
+    runs/024-closing-run.rst | 204 ++++++++++++++++++++++++++++
+    runs/024-drop-map.png    | Bin 0 -> 24279 bytes
+    runs/024-routed.png      | Bin 0 -> 17530 bytes
+    runs/runs.csv            |   3 +
+    runs/signoff.csv         |  14 +-
+    signoff/pending          |   2 +-
+    10 files changed, 534 insertions(+), 223 deletions(-)
+
+The Makefile's change is the default of ``NUM_CORES`` and its comment. Run 024 gave every stage
+``NUM_CORES=10`` on the command line, so it reads no changed flow input.
+
 The pending row of the mutant bar now starts with ``tool:``. Its proofs of survivors 10, 12, 13 and 24 run
 under ``prlimit --cpu=20`` and ``prlimit --cpu=19`` (run record Mutant proofs of run 017). The check was run again
 under sign-off 1.6d in a scratch copy with ``patience = 10`` at the top of the configuration
