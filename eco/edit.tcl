@@ -112,8 +112,10 @@ proc input_loads {net} {
 }
 
 # Loads join the port's buffer, not the port. An input that release 1.0 left
-# unread gets the chain of buffers and hold delay cells that the next lower
-# bit of its bus has, since both have the same budget.
+# unread gets the buffers that the next lower bit of its bus has, without its
+# hold delay cells, which the loop's hold repair adds in sign-off's view. That
+# repair round also gives the loop the detailed route that its last checks
+# need: it stops with DRT-0002 when it has routed nothing.
 proc port_net {name} {
   set block [ord::get_db_block]
   if {[dict exists $::eco_port_chains $name]} {
@@ -149,7 +151,9 @@ proc port_net {name} {
       if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} {
         break
       }
-      lappend masters [[$cell getMaster] getName]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        lappend masters [[$cell getMaster] getName]
+      }
       set chain [pin_net $cell X]
     }
   }
@@ -528,8 +532,9 @@ if {$antennas > 0} {
 # The loop of flow/eco.tcl counts antenna diodes as fanout, which sign-off
 # does not. On a net that only its diodes put over the limit, a repair round
 # would split the driver again and stop on the name that release 1.0's own
-# split took. Those diodes leave, the net is routed again, and the loop's
-# antenna repair puts diodes back after its rounds, in release 1.0's order.
+# split took. Those diodes leave and the net is routed again. Where the new
+# route breaks the antenna rule, the loop's antenna repair puts diodes back
+# after its rounds, in release 1.0's order.
 set diode_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
