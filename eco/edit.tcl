@@ -113,9 +113,8 @@ proc input_loads {net} {
 
 # Loads join the port's buffer, not the port. An input that release 1.0 left
 # unread gets the buffers that the next lower bit of its bus has, without its
-# hold delay cells, which the loop's hold repair adds in sign-off's view. That
-# repair round also gives the loop the detailed route that its last checks
-# need: it stops with DRT-0002 when it has routed nothing.
+# hold delay cells, which the loop's hold repair adds in sign-off's view where
+# they are needed.
 proc port_net {name} {
   set block [ord::get_db_block]
   if {[dict exists $::eco_port_chains $name]} {
@@ -289,43 +288,19 @@ source $::env(ECO_PATCH)
 puts "eco: [llength $::eco_new] cells added, [dict size $::eco_inverted] of them inverters, [dict size $::eco_leaf_clones]\
   clock buffers and $::eco_ties tie cells"
 
-# nets of release 1.0 over the fanout limit: their new loads move to a buffer
-set ::eco_fanout_buffers 0
+# Nets of release 1.0 that the new loads put over the fanout limit are left to
+# the loop's repair_design in sign-off's view. That repair round also gives the
+# loop the detailed route that its last checks need: it stops with DRT-0002
+# when it has routed nothing.
+set over {}
 dict for {name iterms} $::eco_joined {
   set net [$block findNet $name]
-  if {[$net getSigType] == "CLOCK" || [sinks $net] <= $::eco_clock_limit} {
-    continue
-  }
-  incr ::eco_fanout_buffers
-  set buffer [new_inst sg13g2_buf_2 eco_fanout_$::eco_fanout_buffers]
-  set output [odb::dbNet_create $block eco_fanout_net_$::eco_fanout_buffers]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-
-  # a net that was full in release 1.0 hands scan enables, then other loads, to the buffer as well
-  set others {}
-  foreach iterm [input_loads $net] {
-    set cell [$iterm getInst]
-    if {$cell == $buffer || [string match sg13g2_antenna* [[$cell getMaster] getName]]} {
-      continue
-    }
-    lappend others [list [expr {[[$iterm getMTerm] getName] == "SCE" ? 0 : 1}] $iterm]
-  }
-  set excess [expr {[sinks $net] - $::eco_clock_limit}]
-  foreach entry [lrange [lsort -integer -index 0 $others] 0 [expr {$excess - 1}]] {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  if {[sinks $net] > $::eco_clock_limit || [sinks $output] > $::eco_clock_limit} {
-    error "eco: $name is still over the fanout limit"
+  if {[$net getSigType] != "CLOCK" && [sinks $net] > $::eco_clock_limit} {
+    lappend over $name
   }
 }
-puts "eco: $::eco_fanout_buffers buffers for fanout, [dict size $::eco_port_chains] inputs given a buffer chain"
+puts "eco: [llength $over] nets of release 1.0 over the fanout limit left to the loop,\
+  [dict size $::eco_port_chains] inputs given a buffer chain"
 
 # cells that drive nothing any more
 proc loads {net} {
