@@ -194,7 +194,7 @@ part of the specification, and the last column names the test or run that covers
      - The ECO stage removes the filler from release 1.0's final database, makes its edits and writes
        ``5_2_route.odb`` with 1.0's constraints in a variant of its own. The flow's fill and final steps then run
        there with the loop unchanged.
-     - Run record ECO of release 1.1 (round 0's figures).
+     - Run record Run 025: box-limit ECO of release 1.1 (round 0's figures).
    * - 23
      - The ``[frozen]`` keep list cannot hold as first planned. Synthesis sweeps dead constant compares, the ECO
        loop resizes and legalizes start cells, and it rebalances clock leaves above 0.57 ns of skew, where release

@@ -1306,3 +1306,20 @@ edges around the acceptance of beat 0. Every tile is compared with the model at 
 (Interface, Threshold of a tile), and ``THRESHOLD`` is read back after every write. The sign-off configuration of
 release 1.1 is ``signoff/mtf_eco.toml``. It includes the locked limits of the block, as release 1.0 does, and names
 the patched copies and the twelve runs.
+
+The layout of release 1.1 is made by an ECO stage on release 1.0's final database (``make eco-final``). The patched
+RTL is synthesized with the flow's script in a variant of its own, ``eco``. ``eco/patch.py`` reads that netlist.
+Every register that release 1.0 lacks is new, and a register of release 1.0 changes when its next state reads a
+new register. The stage copies the fan-in cone of each new or changed register, up to registers, macros and ports,
+from the new netlist. Where a net of the cone has the same value as a net of release 1.0 over 1,024 random states
+of the registers, macros and ports, that net is used instead, through an inverter where the values are inverted.
+The equivalence check of the release's sign-off proves the result against the new netlist. Synthesis names four
+registers differently from release 1.0, and ``eco/renamed.txt`` maps them.
+
+``eco/edit.tcl`` then removes the filler from release 1.0's final database and makes the edits. New registers are
+scan flops. Each goes on the clock leaf of a register of release 1.0 behind the same clock gate, or on a copy of
+that leaf's buffer when every such leaf has eight sinks, and into the scan chain just ahead of that register. Cells
+that drive nothing any more are removed. The new cells are placed next to the cells they connect to and legalized
+with every cell of release 1.0 locked, and the touched nets are routed again. The stage writes ``5_2_route.odb``,
+and the flow's fill and final steps run on it with the ECO loop of release 1.0 (``flow/eco.tcl``) unchanged. The
+loop times the edited database in sign-off's view and repairs what misses, fanout and hold among them.
