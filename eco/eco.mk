@@ -5,7 +5,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 ECO_RESULTS = build/flow/results/ihp-sg13g2/mtf/eco
 BASE_RESULTS = build/flow/results/ihp-sg13g2/mtf/base
 
-.PHONY: eco-synth eco-edit eco-final eco-signoff
+.PHONY: eco-synth eco-edit eco-final eco-signoff eco-picture
 
 eco-synth: eco-sources
 	rm -f $(ECO_RESULTS)/1_*
@@ -68,3 +68,7 @@ eco-own-ir-drop: eco-own-power-windows
 	$(PYTHON) flow/ir_drop.py --database $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
 	  --power $(ECO_POWER)/power.json --out $(ECO_POWER)/ir --config signoff/mtf_eco.toml \
 	  --runs workload half_rate idle --threads $(NUM_CORES)
+
+# layout picture of the ECO: cells added in red, removed in blue
+eco-picture:
+	$(PYTHON_EXE) eco/picture.py $(BASE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def runs/025-eco-cells.png

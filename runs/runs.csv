@@ -44,3 +44,5 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 024-eco1,2026-12-24,eco,0.013,,0.023,,,,,closing run's first ECO pass (flow files of bc0a753) in its own sign-off-matched view: every figure met after two rounds; sign-off then failed electrical at u_rl A_DOUT[3] 64.76 fF against 64 (timer's count passed it); 10 threads
 024,2026-12-24,signoff,0.013,0,0.021,0,0,53.82,34625,closing run from an empty build at bc0a753 with the ECO stage run again at a786687 on the same routed database; SIGNOFF OPEN with 29 checks passed and mutants open at 25 of 30 against 26; own checks pass; clock tree skew 0.567 spread 0.141 insertion 3.403 ns; no release; 10 threads
 024-release,2026-12-24,release,0.013,0,0.021,0,0,53.82,34625,release run (signoff --release -j 10) on run 024's build at 4513eac: SIGNOFF FAIL with 30 passed and mutants the one failed bar (25 of 30 against 26); record passes; release 1.0 made from run 024 and not signed off; 10 threads
+025-eco,2026-12-24,eco,0.011,,0.019,,,,,release 1.1 box-limit ECO on run 024's final database: ECO stage 175 cells added 58 removed 323 nets rerouted 21 scan flops stitched; 1.0's loop round 0 read the edited database (setup 0.011 hold 0.009 ns 11 fanout misses) and round 1 met every figure (11 fanout buffers 9 hold cells); 10 threads
+025,2026-12-24,signoff,0.011,0,0.019,0,0,53.86,34760,release 1.1 sign-off of mtf_eco: SIGNOFF OPEN with 30 checks passed and mutants open at 25 of 30 against 26; frozen ports pins pin order outline pass (195 added 58 removed 0 moved 0 resized); equiv against the resynthesized patched RTL passes; own checks pass; clock tree skew 0.562 spread 0.140 insertion 3.404 ns

@@ -20,3 +20,24 @@ mtf,setup_slack_ns,0.012878
 mtf,synth_cells,30327
 mtf,timed_endpoints,24493
 mtf,wire_length_um,3.07494e+06
+mtf_eco,bench_cycles,195650
+mtf_eco,bench_half_end_ns,1.51898e+06
+mtf_eco,bench_half_start_ns,922425
+mtf_eco,bench_idle_end_ns,21065
+mtf_eco,bench_idle_start_ns,1065
+mtf_eco,bench_load_end_ns,938035
+mtf_eco,bench_load_start_ns,781275
+mtf_eco,bench_tile_cycles,17359
+mtf_eco,cell_area_um2,626924
+mtf_eco,core_area_um2,7.17438e+06
+mtf_eco,die_area_um2,7.29528e+06
+mtf_eco,excepted_endpoints,4
+mtf_eco,exceptions,9
+mtf_eco,hold_slack_ns,0.01933
+mtf_eco,max_delays_ns,10
+mtf_eco,period_ns,10
+mtf_eco,power_mw,31.9468
+mtf_eco,setup_slack_ns,0.011029
+mtf_eco,synth_cells,29451
+mtf_eco,timed_endpoints,24568
+mtf_eco,wire_length_um,3.09394e+06

@@ -15,6 +15,10 @@ antenna, equivalence and gate-level simulation among them, and the clock tree is
 budget. The one open check is the mutant bar, 25 of 30 caught against 26, so the release run fails (Release 1.0
 below).
 
+Release 1.1 makes the box limit of the removal rule programmable, as a functional ECO on release 1.0's final
+database (run 025). Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.1
+below).
+
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
 consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
 clock tree levelled inside each subtree and the ECO stage as a measured loop on the routed database. During the
@@ -83,6 +87,56 @@ failed its check.
 OpenROAD writes the bounding rectangle with obstructions over the notch, so the L-shaped LEF is written by
 `flow/write_lef.py` (run record Clock tree and routing on the polygon die).
 
+## Release 1.1
+
+Release 1.1 makes the box limit of the removal rule programmable from 1 to 8 pixels, in bits 15:13 of `THRESHOLD`
+(Interface, Registers). Software written for release 1.0 writes those bits as 0, which selects 8, and sees release
+1.0's filter. Release 1.1 is the commit tagged `v1.1`, and its layout is run 025, a functional ECO on release 1.0's
+final database (run record Run 025: box-limit ECO of release 1.1). The RTL, testbench, model and case changes are
+patches in `eco/` applied to copies under `build/eco/`, and `rtl/`, `tb/`, the constraints and release 1.0's flow
+scripts are unchanged. `make eco-signoff` rebuilds it from an empty build: release 1.0's flow, the ECO stage, the
+whole sign-off of `signoff/mtf_eco.toml`, the own checks on the ECO's database and its views with their checks.
+
+Release 1.1 is not signed off. Its sign-off run on run 025 ends in
+
+    SIGNOFF OPEN mtf_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+The one open check is again the mutant bar, 25 of 30 against 26, with release 1.0's five survivors at the same
+places of the patched copies and a row of its own in `signoff/pending`. Every other check passes, `frozen`,
+`equiv` against the resynthesized patched RTL, DRC, LVS and the twelve bench runs among them. `record` had no
+figures of `mtf_eco` to compare until this run's `--record`.
+
+### Targets of the ECO
+
+| Target | Measured in run 025 |
+|---|---|
+| Cells added and removed | 175 added by the ECO stage (121 copied logic cells, 21 scan flops, 8 inverters, 4 clock buffers, 18 tie cells, 3 input buffers) and 58 removed; 20 more added by the loop's round 1 (11 buffers for fanout, 9 for hold) and 1 antenna diode; 8 diodes taken off a clock net. Sign-off's `frozen` figures: 195 cells added, 58 removed, 0 resized. |
+| Start cells moved | none by the ECO stage, which locks every start cell while it legalizes. Sign-off's `frozen` figure: 0 moved. |
+| Nets rerouted | 323 by the ECO stage, 40 by the loop's round 1. Sign-off's `frozen` figure: 859 nets whose wires differ from release 1.0's. |
+| Time from release 1.0's database to sign-off | 2 min synthesis, 15 min ECO stage, 30 min loop, fill, final report and GDS, 35 min sign-off (`-j 10`) |
+| Frozen ports, pins, pin order, outline | sign-off `frozen` passes |
+
+Every target of release 1.0 was measured again on run 025's database:
+
+| Target | Specification | Measured in run 025 | Source |
+|---|---|---|---|
+| Timing, both modes, slow and fast | met | setup +0.011 ns (func, slow), hold +0.019 ns (fast), +0.110 ns (slow), both modes | sign-off `slack` |
+| Electrical limits | met | passes | sign-off `electrical` |
+| Clock tree | insertion 4.0 ns, skew 0.6 ns, spread 0.2 ns | 3.404, 0.562 and 0.140 ns at slow on sign-off's extraction | `make eco-own-clock-tree` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 5.49 mV, VSS 5.16 mV (half rate 2.99 and 2.94 mV, idle 1.02 and 2.14 mV); sign-off `ir` passes | `flow/ir_drop.py`, sign-off `ir` |
+| Idle standard-cell power | at most 15% of full load | 7.9% | `flow/power_windows.py` |
+| Power at half the tile rate | at most 60% of full load | 55.0% (22.90 of 41.61 mW) | `flow/power_windows.py` |
+| Scan shift in simulation | passes | 8 chains (497, 511, 503, 496, 496, 497, 496, 496 flops), 3,992 flops, 0 wrong bits | `flow/scan_shift.py` |
+| Flops behind clock gates | at least 92% | 97.7% of 3,992 | `flow/check_clock_gates.py` |
+| Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass | sign-off |
+| Bench, 12 runs, and gate-level simulation | pass | sign-off `bench` and `gatesim` pass | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open, as release 1.0), 17 of 20 | sign-off `mutants` |
+
+### Hand-off views of release 1.1
+
+`make eco-signoff` writes the views of run 025 to `build/eco-views/` with the targets of `flow/views.mk`, and checks
+them as release 1.0's. VIEWS_TEXT
+
 ## Using it
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured in
@@ -103,8 +157,12 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make views-bad-inputs` | each view check run on a bad input that it must fail (12 trials) |
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
 | `make own-mutant-ports` | the surviving mutants, each patched into a copy of the RTL, against the clean RTL at the ports in every bench run, also part of `make own-checks` |
+| `make eco-sources`, `make eco-bench`, `make eco-verify` | release 1.1: the patched copies under `build/eco/`, their bench, and bench with mutants and coverage |
+| `make eco-final` | release 1.1's layout: the patched RTL synthesized, the ECO stage on release 1.0's final database, and the flow's fill and final steps with the ECO loop |
+| `make eco-signoff` | `make eco-final`, then the sign-off of `signoff/mtf_eco.toml` (`--record`), `make eco-own-checks` and release 1.1's views with their checks |
+| `make eco-picture` | the picture of the cells that the ECO added and removed (`runs/025-eco-cells.png`) |
 
-Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`.
+Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, and those of release 1.1 to `.../mtf/eco`.
 
 ## Layout of the repository
 
@@ -147,6 +205,12 @@ the tile time (run record Cell count against the number of lanes).
   256x64 at three corners) were compared in full, and each differs in one line, the `max_capacitance` of
   `A_DOUT`: `"6.4e-14"` in the platform's copy, `0.064` (pF) in the kit's. How each tool reads the quoted value
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
+- **No spare cells in release 1.0.** Release 1.0 has no spare cells, so a change on the metal layers alone is not
+  possible on it. Release 1.1 places new cells in the rows that the filler left free.
+- **ECO loop of release 1.0.** `flow/eco.tcl` counts antenna diodes as fanout, so a repair round on release 1.0's
+  final database splits `clkbuf_1_1_0_clk_out_regs` again and stops on the name of release 1.0's own split, and a
+  loop that routes nothing stops with DRT-0002 at its last check. The ECO stage works round both (run record Run
+  025: box-limit ECO of release 1.1), and the script stays as release 1.0 has it.
 - **Antenna diodes on a clock net.** Antenna repair put eight diodes on the net of `clkbuf_1_1_0_clk_out_regs`.
   Sign-off counts them as capacitance and not as fanout, and the net meets its limits.
 
