@@ -121,7 +121,11 @@ drop                             5.49 / 5.16 mV (VDD / VSS) at 1.25 x full load
 clock tree                       insertion 3.404, skew 0.562, spread 0.140 ns, all within budget
 ===============================  ======================================================================
 
-VIEWS_PLACEHOLDER
+The views (``make views views-check`` with the ECO's folders, as ``make eco-signoff`` gives them) passed all 74
+checks on the second start: Liberty within 0.1 ps (inputs) and 5.6 ps (outputs) of flat timing at every corner,
+SPEF equal to sign-off's extraction, SDC no looser than the source, LEF and drop-in. The first start stopped with
+exit 1 at ``arrival_func_fast.tcl`` after a complete log, while a synthesis of the ECO variant ran beside it; the
+cause was not found. ``make views-bad-inputs`` was not run on this database.
 
 Not done
 --------
