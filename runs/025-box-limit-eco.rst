@@ -125,7 +125,7 @@ The views (``make views views-check`` with the ECO's folders, as ``make eco-sign
 checks on the second start: Liberty within 0.1 ps (inputs) and 5.6 ps (outputs) of flat timing at every corner,
 SPEF equal to sign-off's extraction, SDC no looser than the source, LEF and drop-in. The first start stopped with
 exit 1 at ``arrival_func_fast.tcl`` after a complete log, while a synthesis of the ECO variant ran beside it; the
-cause was not found. ``make views-bad-inputs`` was not run on this database.
+cause was not found. ``make views-bad-inputs`` with the same folders then caught each of its 12 bad inputs.
 
 Not done
 --------

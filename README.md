@@ -138,8 +138,8 @@ Every target of release 1.0 was measured again on run 025's database:
 them as release 1.0's. On run 025 every view check passed (74 checks): the Liberty models within 0.1 ps
 (inputs) and 5.6 ps (outputs) of flat timing, the SPEF equal to sign-off's extraction of `mtf_eco`, the SDC no
 looser than the source, the LEF and drop-in checks as release 1.0's. The first run of the views stopped once
-with exit 1 after a complete log of the fast arrivals of mode `func`, and the same command then passed. The
-bad-input trials of `make views-bad-inputs` were not run on release 1.1.
+with exit 1 after a complete log of the fast arrivals of mode `func`, and the same command then passed. Each of the
+12 bad inputs of `make views-bad-inputs` failed its check on release 1.1's views.
 
 ## Using it
 
