@@ -14,7 +14,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks signoff eco-sources eco-model-check eco-bench eco-verify ci clean
+        flow-checks early utilization own-checks signoff signoff-1.0 eco-sources eco-model-check eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -108,7 +108,14 @@ own-ir-drop: own-power-windows
 	$(PYTHON) flow/ir_drop.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 	  --power build/power/base/power.json --runs workload half_rate idle --threads $(NUM_CORES)
 
-signoff: final
+# every release in one piece from an empty build, with each release's sign-off
+# and own checks, and the views of the newest (flow/releases.sh); the parts'
+# logs and a summary table go to build/logs/releases
+signoff:
+	NUM_CORES=$(NUM_CORES) bash flow/releases.sh
+
+# release 1.0 alone: its flow, sign-off, own checks and views
+signoff-1.0: final
 	status=0; \
 	signoff run signoff/mtf.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -152,4 +159,5 @@ include eco/eco.mk
 ci: model-check verify flow-checks
 
 clean:
-	rm -rf build/flow build/signoff build/model build/views build/views-work
+	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
+	  build/reports build/power build/scan build/logs
