@@ -31,9 +31,21 @@ RTL freeze). Three changes followed, each with its reason in the specification's
 every macro at the clock root, the label banks' phase selects as one register per bank, and the flood execute
 stage's valid terms registered per consumer.
 
+## Releases
+
+A release is named by its commit. The tags `v1.0` and `v1.1` name the same commits in the repository where they
+were made, and a clone without tags reaches each release by the commit below.
+
+| Release | Commit | Run | Sign-off verdict |
+|---|---|---|---|
+| 1.0 | a2aa798 | 024 | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
+| 1.1 | 08ffee1 | 025 | `SIGNOFF OPEN` (30 passed, mutants open) |
+
+`make signoff` rebuilds every release in one piece from an empty build (Release chain).
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its database is run 024's: the flow from an empty build at commit
+Release 1.0 is commit a2aa798. Its database is run 024's: the flow from an empty build at commit
 bc0a753, with the ECO stage run again at a786687 on the same routed database, every stage at 10 threads. The
 Makefile's `NUM_CORES` defaults to 10, because detailed routing and the ECO stage give another database at
 another thread count. No RTL, bench, constraint or flow file changed from a786687 to the release (run record Run
@@ -91,7 +103,7 @@ OpenROAD writes the bounding rectangle with obstructions over the notch, so the 
 
 Release 1.1 makes the box limit of the removal rule programmable from 1 to 8 pixels, in bits 15:13 of `THRESHOLD`
 (Interface, Registers). Software written for release 1.0 writes those bits as 0, which selects 8, and sees release
-1.0's filter. Release 1.1 is the commit tagged `v1.1`, and its layout is run 025, a functional ECO on release 1.0's
+1.0's filter. Release 1.1 is commit 08ffee1, and its layout is run 025, a functional ECO on release 1.0's
 final database (run record Run 025: box-limit ECO of release 1.1). The RTL, testbench, model and case changes are
 patches in `eco/` applied to copies under `build/eco/`, and `rtl/`, `tb/`, the constraints and release 1.0's flow
 scripts are unchanged. `make eco-signoff` rebuilds it from an empty build: release 1.0's flow, the ECO stage, the
