@@ -14,7 +14,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks signoff signoff-1.0 eco-sources eco-model-check eco-bench eco-verify ci clean
+        flow-checks early utilization own-checks signoff signoff-1.0 eco-sources eco-model-check eco-flood-unit eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -145,6 +145,10 @@ eco-sources:
 
 eco-model-check: eco-sources
 	cd $(ECO) && $(PYTHON) -m model.check --cases tests/cases
+
+eco-flood-unit: eco-sources
+	$(PYTHON) tests/flood/check_flood.py --lanes 4 --eco --box-limits 1 7 8 \
+	  --sets hazards directed noisy workload box_limit
 
 eco-bench: eco-sources
 	signoff run signoff/mtf_eco.toml --only lock,design,bench --out build/signoff/eco-bench

@@ -9,11 +9,22 @@ import numpy as np
 
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build" / "flood"
-CASES = ROOT / "tests" / "cases"
-sys.path.insert(0, str(ROOT))
 
-from model.flood import flood  # noqa: E402
-from model.hexfile import read_tiles, read_words  # noqa: E402
+# release 1.1's patched copies, written by make eco-sources
+ECO = ROOT / "build" / "eco"
+ECO_BUILD = ROOT / "build" / "eco-flood"
+
+# THRESHOLD holds the area threshold in bits 12:0 and the box code in bits 15:13, code 0 for a limit of 8
+AREA_MASK = 0x1FFF
+CODE_SHIFT = 13
+
+
+def load_source(source):
+    global CASES, flood, read_tiles, read_words
+    sys.path.insert(0, str(source))
+    from model.flood import flood
+    from model.hexfile import read_tiles, read_words
+    CASES = source / "tests" / "cases"
 
 
 def tile(value=10):
@@ -81,6 +92,11 @@ def stress(count, seed):
         img = np.clip(img, 0, 255).astype(np.uint8)
         cases.append((f"stress_{n}", [int(v) for v in img.ravel()], int(rng.integers(0, 40)), None))
     return cases
+
+
+def at_box_limit(cases, limit):
+    return [(f"{name}_limit{limit}", img, threshold & AREA_MASK | (limit % 8) << CODE_SHIFT, event)
+            for name, img, threshold, event in cases]
 
 
 def case_file(name):
@@ -153,20 +169,20 @@ def check(name, img, threshold, records, labels):
     return errors, counts
 
 
-def run(lanes, cases, tag):
-    BUILD.mkdir(parents=True, exist_ok=True)
-    tiles_file = BUILD / f"{tag}_tiles.hex"
-    thr_file = BUILD / f"{tag}_thresholds.hex"
+def run(lanes, cases, tag, build):
+    build.mkdir(parents=True, exist_ok=True)
+    tiles_file = build / f"{tag}_tiles.hex"
+    thr_file = build / f"{tag}_thresholds.hex"
     with open(tiles_file, "w") as f:
         for _, img, _, _ in cases:
             f.write("\n".join(f"{v:02x}" for v in img) + "\n")
     with open(thr_file, "w") as f:
         f.write("\n".join(f"{t:04x}" for _, _, t, _ in cases) + "\n")
-    binary = BUILD / f"obj{lanes}" / "flood_tb"
+    binary = build / f"obj{lanes}" / "flood_tb"
     cmd = [str(binary), f"+tiles={tiles_file}", f"+thresholds={thr_file}", f"+count={len(cases)}"]
     proc = subprocess.run(cmd, capture_output=True, text=True, cwd=ROOT)
     text = proc.stdout
-    (BUILD / f"{tag}_lanes{lanes}.log").write_text(text + proc.stderr)
+    (build / f"{tag}_lanes{lanes}.log").write_text(text + proc.stderr)
     tiles = []
     current = None
     for line in text.splitlines():
@@ -221,13 +237,29 @@ def main():
     parser.add_argument("--sets", nargs="+", default=["hazards", "directed", "noisy", "workload"])
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--seed", type=int, default=5)
+    parser.add_argument("--eco", action="store_true")
+    parser.add_argument("--box-limits", type=int, nargs="+", choices=range(1, 9))
     args = parser.parse_args()
+    if args.box_limits and not args.eco:
+        parser.error("--box-limits needs --eco, because the flood core of release 1.0 has no box code")
+
+    if args.eco:
+        if not (ECO / "rtl").is_dir():
+            parser.error(f"{ECO} is missing, make eco-sources writes it")
+        load_source(ECO)
+        build = ECO_BUILD
+        build_options = [str(ECO / "rtl"), "-DBOX_CODE"]
+    else:
+        load_source(ROOT)
+        build = BUILD
+        build_options = []
+
     ok = True
-    BUILD.mkdir(parents=True, exist_ok=True)
+    build.mkdir(parents=True, exist_ok=True)
     for lanes in args.lanes:
         if not args.no_build:
-            subprocess.run([str(ROOT / "tests" / "flood" / "build.sh"), str(lanes), str(BUILD / f"obj{lanes}")],
-                           check=True)
+            subprocess.run([str(ROOT / "tests" / "flood" / "build.sh"), str(lanes), str(build / f"obj{lanes}"),
+                            *build_options], check=True)
         for name in args.sets:
             if name == "hazards":
                 cases = hazards()
@@ -235,7 +267,12 @@ def main():
                 cases = stress(int(name[6:] or 20), args.seed)
             else:
                 cases = case_file(name)
-            ok = run(lanes, cases, name) and ok
+            if args.box_limits:
+                runs = [(f"{name}_limit{limit}", at_box_limit(cases, limit)) for limit in args.box_limits]
+            else:
+                runs = [(name, cases)]
+            for tag, tag_cases in runs:
+                ok = run(lanes, tag_cases, tag, build) and ok
     print("FLOOD PASS" if ok else "FLOOD FAIL")
     return 0 if ok else 1
 

@@ -7,11 +7,11 @@ module flood_tb;
 
     always #5 clk = ~clk;
 
-    // tiles and thresholds from the checker
+    // tiles and THRESHOLD words from the checker
     localparam int MAX_TILES = 64;
 
     logic [7:0]  tiles [MAX_TILES * 4096];
-    logic [12:0] thresholds [MAX_TILES];
+    logic [15:0] thresholds [MAX_TILES];
     int          tile_count;
     string       tile_file;
     string       threshold_file;
@@ -45,6 +45,7 @@ module flood_tb;
     logic [11:0] seed_index = '0;
     logic [7:0]  seed_level = '0;
     logic [12:0] threshold = '0;
+    logic [2:0]  box_code = '0;
     logic        busy;
     logic        done;
     logic [12:0] node_count;
@@ -129,6 +130,10 @@ module flood_tb;
         .seed_index(seed_index),
         .seed_level(seed_level),
         .threshold(threshold),
+        // release 1.1 only
+`ifdef BOX_CODE
+        .box_code(box_code),
+`endif
         .busy(busy),
         .done(done),
         .node_count(node_count),
@@ -431,7 +436,7 @@ module flood_tb;
             start = 1'b1;
             seed_index = 12'(seed);
             seed_level = tiles[t * 4096 + seed];
-            threshold = thresholds[t];
+            {box_code, threshold} = thresholds[t];
             @(negedge clk);
             start = 1'b0;
             cycles = 1;

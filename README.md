@@ -162,6 +162,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
 | `make own-mutant-ports` | the surviving mutants, each patched into a copy of the RTL, against the clean RTL at the ports in every bench run, also part of `make own-checks` |
 | `make eco-sources`, `make eco-bench`, `make eco-verify` | release 1.1: the patched copies under `build/eco/`, their bench, and bench with mutants and coverage |
+| `make eco-flood-unit` | the flood core's own bench on release 1.1's patched copies against the patched model, at box limits 1, 7 and 8 |
 | `make eco-final` | release 1.1's layout: the patched RTL synthesized, the ECO stage on release 1.0's final database, and the flow's fill and final steps with the ECO loop |
 | `make eco-signoff` | `make eco-final`, then the sign-off of `signoff/mtf_eco.toml` (`--record`), `make eco-own-checks` and release 1.1's views with their checks |
 | `make eco-picture` | the picture of the cells that the ECO added and removed (`runs/025-eco-cells.png`) |
