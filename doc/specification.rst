@@ -1145,10 +1145,10 @@ feeds the control clock gate at the root, whose latch needs the enable before th
 budgets are counted from the clock's mean arrival at the block's registers, as the sign-off constraints count them
 (``at_mean_arrival``), and not from the ``clk`` port. The SoC's registers at the block's ports are clocked together
 with the block's registers, so the SoC's tree balances the ``clk`` pin as a sink with the block's insertion delay
-(Integration notes, Clocks). Counted from the port, an insertion delay of 3.2 ns (run 017) would come off the
-output budget and be credited to the inputs by an amount that changes with every tree, so the mean arrival is the
-reference that the block and the SoC can both hold to. The reset ports are asynchronous and untimed up to their
-synchronizers.
+(Integration notes, Clocks). Counted from the port, an insertion delay of 3.403 ns (run 024) would come off
+the output budget and be credited to the inputs by an amount that changes with every tree, so the mean arrival is
+the reference that the block and the SoC can both hold to. The reset ports are asynchronous and untimed up to
+their synchronizers.
 
 Power
 -----
