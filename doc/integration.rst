@@ -3,18 +3,63 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-Release 1.0 is made from run 024, the closing run (run record Run 024: closing run), and the figures below are
-those of run 024 unless another run is named.
+Two releases exist. Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release
+1.1 makes the box limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and
+its layout is run 025 (run record Run 025: box-limit ECO of release 1.1). These notes describe release 1.1 with the
+figures of run 025, unless another run is named. Each section says where release 1.0 differs, and the figures of
+run 024 that differ are listed under Release 1.0.
 
-Release 1.0 is not signed off. Sign-off of run 024 ends in ``SIGNOFF OPEN`` with 29 checks passed, among them
-timing in both modes at every corner, the electrical limits, the clock tree, the power grid and its drop, DRC and
-LVS. The one open check is the mutant bar, with 25 of 30 mutants caught against the 26 required. Its row in
-``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop undecided
-at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four changed
-in any bench run, and the fifth survivor changes only the latency of the output beats, which the specification
-leaves free. The release run of sign-off (``signoff run signoff/mtf.toml --release``) fails at the mutant bar.
-Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
-tried.
+Releases
+--------
+
+Release 1.1 keeps the outline, the ports, the pins and their order, the supply taps and the constraints of release
+1.0. Sign-off's frozen check of run 025 compares its database with release 1.0's and finds no change to ports,
+pins, pin order or outline. By the same check, release 1.1 adds 195 cells, removes 58, and moves or resizes none of
+release 1.0's. The SoC sees one new register field and two longer scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - layout
+     - run 024
+     - run 025, an ECO on run 024's final database
+   * - box limit of removed nodes
+     - 8 pixels, fixed
+     - 1 to 8 pixels, ``THRESHOLD`` bits 15:13 (Box limit)
+   * - sign-off
+     - ``SIGNOFF OPEN``, 29 checks passed, the mutant bar open
+     - ``SIGNOFF OPEN``, 30 checks passed, the mutant bar open
+   * - worst setup slack, ``func``, slow corner
+     - +0.013 ns
+     - +0.011 ns
+   * - worst hold slack, fast corner, ``func`` and ``shift``
+     - +0.021 ns
+     - +0.019 ns
+   * - worst hold slack, slow corner, ``func`` and ``shift``
+     - +0.102 ns
+     - +0.110 ns
+   * - scan flops in the eight chains
+     - 3,971
+     - 3,992
+
+Neither release is signed off. In both, the one open check of sign-off is the mutant bar, with 25 of 30 mutants
+caught against the 26 required and the same five survivors, none of them in the box-limit logic. The row of each
+release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop
+undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four
+changed in any bench run, and the fifth survivor changes only the latency of the output beats, which the
+specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``)
+fails at the mutant bar. Every other check passes in both releases, among them timing in both modes at every
+corner, the electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 they also
+include the equivalence of the final netlist with the resynthesized patched RTL and the twelfth bench run,
+``box_limit``, on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
+netlist nor a chip-level route to the pins of the abstract has been tried with either release.
+
+Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
+its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well.
 
 Outline
 -------
@@ -262,6 +307,38 @@ inside the block on its own clock, and every register is cleared and released on
 ``ctl_rst_n`` is low and at its release. The minimum low times and the effect of each reset alone are given in the
 Interface chapter. In ``test_mode`` both synchronizers are bypassed and the reset ports act on the flops directly,
 so the test controller must hold both resets high while it shifts.
+
+Box limit
+---------
+
+This section applies to release 1.1. A node is removed when its area is below the area threshold, its bounding box
+fits within the box limit and it does not touch the tile edge (specification, Removal rule). Release 1.0 fixes the
+limit at 8 pixels. Release 1.1 takes it from ``THRESHOLD.BOX_LIMIT``, bits 15:13 of the register at offset 0x00C,
+which hold the limit modulo 8, so code 0 selects 8 and codes 1 to 7 select 1 to 7 pixels (Interface chapter,
+Registers). The field reads back as written.
+
+The field shares byte 1 of ``THRESHOLD`` with bits 12:8 of the area threshold, and both are written with
+``s_axil_wstrb[1]``. A driver that changes only the limit must therefore write the upper bits of the area threshold
+again in the same write. The control reset ``ctl_rst_n`` clears ``THRESHOLD``, which gives the limit 8 and an area
+threshold of 0 that removes nothing. The core reset ``rst_n`` alone leaves it unchanged (Interface chapter,
+Resets).
+
+Each tile is filtered with one limit. The core copies ``THRESHOLD``, area threshold and limit together, when it
+accepts beat 0 of a tile. The copy is kept with the tile buffer that holds the tile, and the flood latches it when
+it starts. A write therefore applies to the tiles whose beat 0 is accepted after the write's ``s_axil_bvalid`` has
+risen, and never to a tile in flight, so software can change the limit without stopping the stream. The rule at the
+edge of beat 0 and under a control reset is given in the Interface chapter (Threshold of a tile), and the path of
+the copy in the specification (Tile flow, and Flood, Closing a node).
+
+Software written for release 1.0 writes bits 15:13 as 0, which selects the limit of 8, and sees release 1.0's
+filter on release 1.1. Release 1.0 ignores writes to these bits and reads them as 0. ``ID`` reads the same in both
+releases, so software that must tell them apart writes a nonzero code to the field and reads it back. No limit
+above 8 can be set, because the 16-pixel tile overlap keeps the tile edge exact only for limits up to 8
+(specification, Tile edge and overlap). The DMA therefore sends its tiles with the same overlap at every limit.
+
+In release 1.1 ``s_axil_wdata[15:13]`` reach registers and are timed as the other AXI4-Lite inputs (Pins). In
+sign-off's timing of run 025 they have the smallest hold slack of any input in ``func`` at the fast corner, +55.2 to
++64.3 ps, at the port budget's minimum delay of 0 ns.
 
 Power
 -----
