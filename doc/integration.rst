@@ -65,8 +65,8 @@ Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. The figures are those of the frozen RTL (Floorplan, Outline in the specification), and run 024's database,
-GDS and abstract have exactly this outline (Results).
+cluster. Both releases have this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
+specification), and run 025's database, GDS and abstract have exactly this outline (Results).
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +103,8 @@ Pins
 ----
 
 Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
-stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. The positions are those of
-the pin centres in run 024's abstract.
+stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Both releases have these pins.
+The positions are those of the pin centres in run 025's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,9 @@ the pin centres in run 024's abstract.
 The streams face the DMA below the block, the AXI4-Lite port and the interrupt face the cluster in the notch, and
 the test pins face the chip's test controller on the left. Each signal pin of the LEF carries the gate area of the
 cells that it drives and the diffusion area of its driver and of any antenna diode on its net
-(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them.
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them. In release 1.1
+``s_axil_wdata[15:13]`` reach registers and carry a gate area (0.1807 um2 each in run 025's abstract), while in
+release 1.0 they drive nothing.
 
 Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The chip must meet the external share
 of the cycle listed below for each edge, with a minimum of 0 ns. The shares count from the clock at the block's
@@ -219,16 +221,17 @@ Clocks
 ``clk`` (100 MHz) enters on the Metal2 pin at x 1748.16 um in the centre of the bottom edge. The root of the
 block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.2) um, and the tree reaches both
 legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
-It is used only while ``test_mode`` is 1 and may stop otherwise.
+It is used only while ``test_mode`` is 1 and may stop otherwise. The clock entry, the tree's root and the port
+budgets are the same in both releases, and the arrivals of release 1.0 are listed under Release 1.0.
 
 The port budgets count from the clock at a reference register. It is the register whose clock arrival, taken
 midway between early and late, lies nearest the mean arrival of the clock's registers (``at_mean_arrival`` in the
 constraints). The budgets hold for SoC registers that are clocked together with the block's registers, so the SoC's
 tree must reach the ``clk`` pin earlier than its own registers at the block's ports by the arrival at the
-reference register, and must balance the pin as a sink with that delay. The table gives the late and early
-arrivals at the reference register of run 024, counted from the clock pin with the 5% derate and the extracted
-parasitics of the views. They are the arrivals that the delivered constraints of run 024 list in their first
-lines.
+reference register, and must balance the pin as a sink with that delay. The reference register is chosen again on
+every database, so each release's constraints name their own. The table gives the late and early arrivals at the
+reference register of run 025, counted from the clock pin with the 5% derate and the extracted parasitics of the
+views. They are the arrivals that the delivered constraints of run 025 list in their first lines.
 
 .. list-table::
    :header-rows: 1
@@ -239,20 +242,20 @@ lines.
      - Fast corner, late / early (ns)
      - Reference register, slow / fast
    * - ``clk``
-     - 3.430 / 3.040
-     - 1.494 / 1.305
-     - ``u_axis_in.done_buffer`` / ``u_label_xbar.pop_bank_q1[1]``
+     - 3.439 / 3.033
+     - 1.501 / 1.302
+     - ``u_flood_ctrl.t_pend_q[21]`` / ``u_flood_ctrl.u_level_queue.fifo_q[23]``
    * - ``ctl_clk``
      - 3.450 / 3.052
-     - 1.490 / 1.299
-     - ``u_ctl_regs.address_held`` / ``u_ctl_regs.s_axil_rdata[13]``
+     - 1.495 / 1.303
+     - ``u_ctl_regs.address_held`` / ``u_ctl_regs.s_axil_rdata[1]``
    * - ``scan_clk``
-     - 4.031 / 3.544
-     - 1.738 / 1.514
-     - ``u_node_store.write_addr[8]`` / ``u_flood_ctrl.u_level_queue.fifo_q[26]``
+     - 4.022 / 3.556
+     - 1.738 / 1.518
+     - ``u_flood_ctrl.u_pending_nodes.pending_q[66]`` / ``u_nb1.rdata[21]``
 
 The delivered constraints resolve the ``-max`` delays at the slow corner and the ``-min`` delays at the fast
-corner, so they list no typical arrival. Sign-off's clock check of run 024 gives the mean arrival of each clock's
+corner, so they list no typical arrival. Sign-off's clock check of run 025 gives the mean arrival of each clock's
 registers at every corner, each arrival taken midway between early and late, and the largest distance of a port
 register from that mean. Every port register is within sign-off's limit of 0.5 ns for ``clk``, 0.6 ns for
 ``ctl_clk`` and 1.2 ns for ``scan_clk``.
@@ -267,29 +270,29 @@ register from that mean. Every port register is within sign-off's limit of 0.5 n
      - Fast, mean (ns)
      - Port register farthest from the mean, slow (ns)
    * - ``clk``
-     - 3.237
-     - 2.062
-     - 1.401
-     - 0.201, 165 port registers
+     - 3.238
+     - 2.064
+     - 1.403
+     - 0.202, 165 port registers
    * - ``ctl_clk``
-     - 3.239
-     - 2.060
-     - 1.398
-     - 0.099, 73 port registers
+     - 3.245
+     - 2.065
+     - 1.403
+     - 0.106, 79 port registers
    * - ``scan_clk``
-     - 3.790
-     - 2.402
-     - 1.627
-     - 0.337, 3,809 port registers in ``shift``
+     - 3.791
+     - 2.404
+     - 1.629
+     - 0.332, 3,821 port registers in ``shift``
 
 The flow's clock report (``make own-clock-tree``) times the late arrival at every flop on sign-off's slow
-extraction. In run 024 the 3,971 flops see ``clk`` between 3.189 and 3.756 ns after the pin, 3.403 ns on average.
-The skew of 0.567 ns, the spread of the subtrees' mean arrivals of 0.141 ns and the insertion delay are within
+extraction. In run 025 the 3,992 flops see ``clk`` between 3.189 and 3.751 ns after the pin, 3.404 ns on average.
+The skew of 0.562 ns, the spread of the subtrees' mean arrivals of 0.140 ns and the insertion delay are within
 the specification's limits of 0.6, 0.2 and 4.0 ns (Clocks in the specification).
 
 The AXI4-Lite master runs on the SoC's 50 MHz clock, and the block builds its own 50 MHz ``ctl_clk`` by gating
-``clk`` with ``ctl_clken`` in a clock gate at the root. In run 024 the gate's output sees the clock
-0.687 / 0.595 ns (slow) and 0.290 / 0.250 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above
+``clk`` with ``ctl_clken`` in a clock gate at the root. In run 025 the gate's output sees the clock
+0.690 / 0.598 ns (slow) and 0.293 / 0.252 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above
 include. The chip's clock generator must assert ``ctl_clken`` in every second core cycle, exactly in the cycle that
 ends at each rising edge of the 50 MHz clock, and the 50 MHz clock must rise with ``clk`` at the block's pin.
 ``ctl_clk`` then rises with the SoC's 50 MHz edge. Any other phase moves ``ctl_clk`` by 10 ns without any timing
@@ -348,8 +351,8 @@ connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and 
 no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
 TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
 of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
-of the abstract. For the outline above the feed points are the following. They are the power sources of the
-sign-off configuration, and run 024's abstract has its supply pins there (Results).
+of the abstract. For the outline above the feed points are the following, in both releases. They are the power
+sources of the sign-off configuration, and run 025's abstract has its supply pins there (Results).
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +376,8 @@ Workloads
 
 Full load is the flood of one tile while the next tile loads. The power of each workload is taken from gate-level
 traces of its testbench run on the final netlist, with OpenSTA at the typical corner and extracted parasitics, and
-its drop at 1.25 times that power (``make own-ir-drop``, Power in the specification). The figures below were
-computed by these checks on run 024's final database and traces. The totals count the energy of the macro clock
+its drop at 1.25 times that power (``make own-ir-drop``, and ``make eco-own-ir-drop`` for release 1.1, Power in
+the specification). The figures below were computed by these checks on run 025's final database and traces. The totals count the energy of the macro clock
 pins edge by edge, as the specification describes. Every drop assumes the ten taps listed above as ideal sources,
 each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding the
 block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and the
@@ -390,28 +393,28 @@ full-load and half-rate drops carry it.
      - Drop at 1.25 x, VDD (mV)
      - Drop at 1.25 x, VSS (mV)
    * - full load
-     - 41.59
+     - 41.61
      - 17.18
      - 5.49
-     - 5.15
+     - 5.16
    * - half rate
-     - 22.88
+     - 22.90
      - 9.27
      - 2.99
-     - 2.95
+     - 2.94
    * - idle
-     - 1.93
+     - 1.94
      - 0.01
      - 1.02
-     - 2.15
+     - 2.14
 
-Sign-off's own drop check of run 024 reads 2.44 mV on VDD and 2.36 mV on VSS, at OpenSTA's full-load power of
-31.93 mW and without the factor of 1.25. OpenSTA reads about half of the macro clock pins' energy (Power in the
+Sign-off's own drop check of run 025 reads 2.44 mV on VDD and 2.36 mV on VSS, at OpenSTA's full-load power of
+31.95 mW and without the factor of 1.25. OpenSTA reads about half of the macro clock pins' energy (Power in the
 specification).
 
 The SoC's grid must hold the five taps of each rail at one voltage and deliver at each tap the current below, which
-is that of 1.25 times each workload's power in run 024. The current of a rail is 43.33 mA at full load, 23.84 mA at
-half rate and 2.01 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks
+is that of 1.25 times each workload's power in run 025. The current of a rail is 43.35 mA at full load, 23.85 mA at
+half rate and 2.02 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks
 lie in the left half of the L.
 
 .. list-table::
@@ -429,48 +432,48 @@ lie in the left half of the L.
      - full load
      - 13.92
      - 15.21
-     - 7.12
+     - 7.13
      - 3.64
      - 3.45
    * - VDD
      - half rate
      - 7.66
-     - 8.51
-     - 4.01
+     - 8.52
+     - 4.02
      - 1.92
-     - 1.74
+     - 1.75
    * - VDD
      - idle
      - 0.35
      - 0.78
      - 0.59
      - 0.18
-     - 0.11
+     - 0.12
    * - VSS
      - full load
-     - 13.70
-     - 14.41
+     - 13.71
+     - 14.42
      - 7.93
-     - 3.82
+     - 3.83
      - 3.46
    * - VSS
      - half rate
      - 7.53
-     - 8.06
+     - 8.07
      - 4.48
      - 2.02
      - 1.75
    * - VSS
      - idle
      - 0.32
-     - 0.72
+     - 0.73
      - 0.66
      - 0.20
      - 0.11
 
 The taps are numbered from the left, in the order of the tap table above. If the whole path is held to the 24 mV
-of the specification, the chip's grid may drop at most 18.51 mV to the VDD taps and 18.85 mV to the VSS taps at
-1.25 times full load, which leaves run 024's drops of 5.49 and 5.15 mV to the block.
+of the specification, the chip's grid may drop at most 18.51 mV to the VDD taps and 18.84 mV to the VSS taps at
+1.25 times full load, which leaves run 025's drops of 5.49 and 5.16 mV to the block.
 
 Test
 ----
@@ -498,9 +501,11 @@ Scan is full. The test pins stand low on the left edge, facing the chip's test c
    * - ``scan_out[7:0]``
      - chain outputs, 0 while ``test_mode`` is 0
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each takes one horizontal strip of the die and
-starts and ends at the left edge. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
-database.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In release 1.0 each takes one horizontal strip of the
+die and starts and ends at the left edge. Release 1.1 stitches each of its 21 new scan flops into a chain just ahead
+of a register on the same clock leaf, 15 into chain 1 and 6 into chain 2. The flow writes the order of each chain to
+``scan_chains.txt`` beside the final database. The chains differ between the releases, so scan patterns are made
+for the release in the chip.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +520,19 @@ database.
      - 5
      - 6
      - 7
-   * - Scan flops, run 024
+   * - Scan flops, release 1.0, run 024
      - 497
      - 496
      - 497
+     - 496
+     - 496
+     - 497
+     - 496
+     - 496
+   * - Scan flops, release 1.1, run 025
+     - 497
+     - 511
+     - 503
      - 496
      - 496
      - 497
@@ -526,8 +540,8 @@ database.
      - 496
 
 While it shifts, the test controller holds both resets high (Resets) and every other functional input,
-``ctl_clken`` included, at 0. The scan shift simulation of run 024's final netlist (``flow/scan_shift.py``) shifted
-4,475 cycles through all 3,971 scan flops with no wrong bit.
+``ctl_clken`` included, at 0. The scan shift simulation of run 025's final netlist (``flow/scan_shift.py``) shifted
+4,601 cycles through all 3,992 scan flops with no wrong bit, and that of run 024's 4,475 cycles through its 3,971.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -546,16 +560,18 @@ BIST). The SoC runs it in this sequence:
 March C- runs on one group of like macros at a time, in the order 512x64 (TB0, TB1, RL), 1024x32 (LB0 to LB3),
 the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 33,280 cycles, and the input
 stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
-Interface chapter. In run 024's BIST run of the testbench, on the RTL and on the synthesized and final netlists,
-the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start. The BIST overwrites
-every macro.
+Interface chapter. In run 025's BIST run of the testbench, on the patched RTL and on the synthesized and final
+netlists, the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start, as in run 024.
+The BIST is the same in both releases, and it overwrites every macro.
 
 Hand-off views
 --------------
 
-The views are built by ``make views`` from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v``
-of the variant) into ``build/views``. Each file is made by the script named in the table. Release 1.0 hands over
-the views built from run 024's final database (Results).
+The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant).
+Release 1.1 hands over the views built by ``make eco-views`` from run 025's final database, variant ``eco``, into
+``build/eco-views`` (Results). Release 1.0 hands over those built by ``make views`` from run 024's, variant
+``base``, into ``build/views``. Both releases have the files of the table, and each file is made by the script named
+there.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +659,9 @@ The model therefore has the following properties, which the SoC's timing must al
 - ``rst_n`` and ``ctl_rst_n`` carry setup arcs against ``clk`` that count the clock latency. The block's own bound
   on them, 10 ns from the port to the synchronizers without clock latency, is not in the model and must be kept in
   the SoC's constraints.
-- Every input that reaches a register has its pin capacitance. The write data bits above bit 12 and the strobes of
-  bytes 2 and 3 drive nothing (Interface chapter), so their capacitance is 0.
+- Every input that reaches a register has its pin capacitance. The write data bits above bit 15 (above bit 12 in
+  release 1.0) and the strobes of bytes 2 and 3 drive nothing (Interface chapter, Registers), so their capacitance
+  is 0.
 
 Constraints
 ~~~~~~~~~~~
@@ -663,10 +680,13 @@ than sign-off, by the amounts given under Results.
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
-The views are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked with
-``make views-check``. Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the
-timing sessions that a check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must
-reject. The checks are the following.
+The views of release 1.0 are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked
+with ``make views-check``. ``make eco-views`` builds and checks those of release 1.1 after ``make eco-final``, with
+the same targets and the settings ``VARIANT=eco``, ``VIEWS=build/eco-views``, ``VIEWS_WORK=build/eco-views-work``
+and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``. ``make eco-signoff`` and ``make signoff`` end with it.
+Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the timing sessions that a
+check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must reject, on release 1.1's
+views when given the same four settings. The checks are the following.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +719,8 @@ reject. The checks are the following.
        corner, under the source SDC and under the delivered one. The delivered file may be at most 5 ps looser at any
        port.
    * - SPEF (``flow/check_spef.py``)
-     - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics``, from
-       ``make signoff``). The same nets, total capacitance and total resistance within 1%, and the capacitance and
+     - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics`` for
+       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and total resistance within 1%, and the capacitance and
        resistance of about 500 nets, spread evenly over the sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
 Results
