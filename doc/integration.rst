@@ -51,11 +51,11 @@ caught against the 26 required and the same five survivors, none of them in the 
 release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop
 undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four
 changed in any bench run, and the fifth survivor changes only the latency of the output beats, which the
-specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``)
-fails at the mutant bar. Every other check passes in both releases, among them timing in both modes at every
-corner, the electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 they also
-include the equivalence of the final netlist with the resynthesized patched RTL and the twelfth bench run,
-``box_limit``, on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
+specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``) fails
+at the mutant bar. Every other check passes in both releases, among them timing in both modes at every corner, the
+electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 the equivalence check
+proves the final netlist against the resynthesized patched RTL, and the bench adds a twelfth run, ``box_limit``,
+which passes on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
 netlist nor a chip-level route to the pins of the abstract has been tried with either release.
 
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
@@ -329,9 +329,9 @@ Resets).
 Each tile is filtered with one limit. The core copies ``THRESHOLD``, area threshold and limit together, when it
 accepts beat 0 of a tile. The copy is kept with the tile buffer that holds the tile, and the flood latches it when
 it starts. A write therefore applies to the tiles whose beat 0 is accepted after the write's ``s_axil_bvalid`` has
-risen, and never to a tile in flight, so software can change the limit without stopping the stream. The rule at the
-edge of beat 0 and under a control reset is given in the Interface chapter (Threshold of a tile), and the path of
-the copy in the specification (Tile flow, and Flood, Closing a node).
+risen, and never to a tile whose beat 0 is already in, so software can change the limit without stopping the
+stream. The rule at the edge of beat 0 and under a control reset is given in the Interface chapter (Threshold of a
+tile), and the path of the copy in the specification (Tile flow, and Flood, Closing a node).
 
 Software written for release 1.0 writes bits 15:13 as 0, which selects the limit of 8, and sees release 1.0's
 filter on release 1.1. Release 1.0 ignores writes to these bits and reads them as 0. ``ID`` reads the same in both
@@ -376,12 +376,12 @@ Workloads
 
 Full load is the flood of one tile while the next tile loads. The power of each workload is taken from gate-level
 traces of its testbench run on the final netlist, with OpenSTA at the typical corner and extracted parasitics, and
-its drop at 1.25 times that power (``make own-ir-drop``, and ``make eco-own-ir-drop`` for release 1.1, Power in
-the specification). The figures below were computed by these checks on run 025's final database and traces. The totals count the energy of the macro clock
-pins edge by edge, as the specification describes. Every drop assumes the ten taps listed above as ideal sources,
-each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding the
-block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and the
-full-load and half-rate drops carry it.
+its drop at 1.25 times that power (``make own-ir-drop``, and ``make eco-own-ir-drop`` for release 1.1, Power in the
+specification). The figures below were computed by these checks on run 025's final database and traces. The totals
+count the energy of the macro clock pins edge by edge, as the specification describes. Every drop assumes the ten
+taps listed above as ideal sources, each a 2 um square at its feed point, with the five taps of a rail at one
+voltage and nothing else feeding the block. The macro power is an estimate, because it rests on the SRAM models'
+access energy, and the totals and the full-load and half-rate drops carry it.
 
 .. list-table::
    :header-rows: 1
@@ -720,24 +720,28 @@ views when given the same four settings. The checks are the following.
        port.
    * - SPEF (``flow/check_spef.py``)
      - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics`` for
-       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and total resistance within 1%, and the capacitance and
-       resistance of about 500 nets, spread evenly over the sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
+       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and
+       total resistance within 1%, and the capacitance and resistance of about 500 nets, spread evenly over the
+       sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
 Results
 ~~~~~~~
 
-Release 1.0's views are those of run 024. They were built by ``make views`` from its final database after its
-sign-off run, checked by ``make views-check``, which passed every check, and then by ``make views-bad-inputs``. The
-flat timing that the model is held to is OpenSTA on the final database with the SPEF of each corner, one corner a
-session. Both sides are timed under the model's constraints, in which the AXI4-Lite ports face a 10 ns relation to
-``clk``, so the worst slacks of the Liberty check belong to the comparison and not to the block.
+Release 1.1's views are those of run 025. They were built and checked from its final database after its sign-off
+run, with ``make views views-check`` and release 1.1's settings (the commands of ``make eco-views``), and then
+``make views-bad-inputs`` ran with the same settings. On the second start the checks passed all 74 of their items:
+29 of the LEF check, 5 of the drop-in trial, 21 of the Liberty check, 4 of the SDC check and 15 of the SPEF check.
+The first start stopped once with exit 1, which is recorded in run record Run 025: box-limit ECO of release 1.1.
+The flat timing that the model is held to is OpenSTA on the final database with the SPEF of each corner, one
+corner a session. Both sides are timed under the model's constraints, in which the AXI4-Lite ports face a 10 ns
+relation to ``clk``, so the worst slacks of the Liberty check belong to the comparison and not to the block.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result, run 024
+     - Result, run 025
    * - LEF
      - Passed. The OVERLAP outline has the database's 5,471,461.1 um2 in one polygon, as has the GDS boundary
        layer. The 264 signal pins have the database's and the GDS's shape, layer and direction, with 137 on the
@@ -749,93 +753,157 @@ session. Both sides are timed under the model's constraints, in which the AXI4-L
        (156 signal pins facing the chip, 108 facing the cluster across an inner edge, both supply nets open from
        above).
    * - Liberty
-     - Passed at every corner, with the differences in the table below. The 96 outputs have a clock-to-output arc,
-       and no early delay in the early library is later than the late one. The 74 registers of ``ctl_clk`` get
-       exactly the generated clock's latency from the folded clock (0.0 ps early and late at every corner).
+     - Passed at every corner, with the differences in the table below. Each of the 117 timed inputs has a pin
+       capacitance (2.8 to 279.7 fF at the slow corner), the 96 outputs have a clock-to-output arc, and no early
+       delay in the early library is later than the late one. The 80 registers of ``ctl_clk`` get exactly the
+       generated clock's latency from the folded clock (0.0 ps early and late at every corner).
    * - SDC
      - Passed in both modes. No port is more than 5 ps looser than under the source constraints, and ports are
-       tighter by up to 389.8 ps (``func`` setup, 210 ports), 189.0 ps (``func`` hold, 208 ports), 487.1 ps
-       (``shift`` setup, 84 ports) and 223.8 ps (``shift`` hold, 84 ports).
+       tighter by up to 406.0 ps (``func`` setup, 213 ports), 199.2 ps (``func`` hold, 211 ports), 465.7 ps
+       (``shift`` setup, 84 ports) and 220.3 ps (``shift`` hold, 84 ports).
    * - SPEF
-     - Passed at every corner. The files hold the same 35,011 nets as sign-off's, with total capacitance
-       603.252 pF (slow), 538.618 pF (typical) and 473.984 pF (fast) and total resistance 7,054.928 kohm, each
-       equal to sign-off's, and no difference on any of the 501 sampled nets.
+     - Passed at every corner. The files hold the same 35,151 nets as sign-off's, with total capacitance
+       607.421 pF (slow), 542.340 pF (typical) and 477.259 pF (fast) and total resistance 7,097.954 kohm, each
+       equal to sign-off's, and no difference on any of the 503 sampled nets.
 
-The Liberty check compares the worst slack of every port, the model less flat timing. The largest difference is
-5.5 ps, on the output setup of ``m_axis_tdata[47]`` at the slow corner.
+The Liberty check compares the worst slack of every port, the model less flat timing. In run 025 the largest
+difference is 5.6 ps, on the output setup of ``m_axis_tdata[47]`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Corner
-     - Input setup, 112 ports
-     - Input hold, 112 ports
+     - Input setup, 115 ports
+     - Input hold, 115 ports
      - Output setup, 96 ports
      - Output hold, 96 ports
    * - slow
      - +0.1 ps
      - +0.1 ps
-     - +5.5 ps (``m_axis_tdata[47]``)
-     - -4.6 ps (``m_axis_tdata[47]``)
+     - +5.6 ps (``m_axis_tdata[47]``)
+     - -4.7 ps (``m_axis_tdata[47]``)
    * - typical
      - -0.1 ps
-     - -0.1 ps
+     - +0.1 ps
      - +5.2 ps (``m_axis_tdata[47]``)
      - -4.5 ps (``m_axis_tdata[47]``)
    * - fast
-     - +0.1 ps
      - -0.1 ps
-     - +4.3 ps (``m_axis_tdata[47]``)
+     - -0.1 ps
+     - +4.3 ps (``m_axis_tdata[47]`` and ``[61]``)
      - -4.3 ps (``m_axis_tdata[47]``)
 
-The resets are left out of the comparison and only reported. At the slow corner ``rst_n`` has 9.54 ns of setup
-slack flat, under the block's 10 ns bound, and 12.53 ns in the model, which counts the clock latency instead
-(``ctl_rst_n`` 9.38 and 12.63 ns).
+The resets are left out of the comparison and only reported. In run 025 at the slow corner ``rst_n`` has 9.54 ns
+of setup slack flat, under the block's 10 ns bound, and 12.53 ns in the model, which counts the clock latency
+instead (``ctl_rst_n`` 9.38 and 12.63 ns).
 
-At the outputs the delivered constraints are more pessimistic than the source, as described under Constraints. At
-the fast corner the worst port hold slack is -85.7 ps in ``func`` and -116.3 ps in ``shift`` under the delivered
-files, both at ``m_axis_tdata[48]``, where the source constraints give +103.3 and +107.4 ps. The view checks'
-sessions read the kit's Liberty, while sign-off reads the flow platform's copies where the platform has them, and
-the two timings differ. In ``shift`` at the fast corner, the SDC check's session gives ``scan_in[3]`` -6.5 ps of
-hold slack under the source constraints, where sign-off's timing of run 024 gives the same port +49.3 ps. This
-difference was not investigated further.
+At the outputs the delivered constraints are more pessimistic than the source, as described under Constraints. In
+run 025 at the fast corner the worst port hold slack is -93.1 ps in ``func`` and -116.6 ps in ``shift`` under the
+delivered files, both at ``m_axis_tdata[48]``, where the source constraints give +106.0 and +103.6 ps. The view
+checks' sessions read the kit's Liberty, while sign-off reads the flow platform's copies where the platform has
+them, and the two timings differ. At the fast corner, under the source constraints, the SDC check's session gives
+``scan_in[3]`` -10.4 ps of hold slack in ``shift`` and ``s_axil_wdata[15]`` +15.9 ps in ``func``, where sign-off's
+timing of run 025 gives the same ports +44.0 and +55.2 ps. This difference was not investigated further.
 
-``make views-bad-inputs`` ran on run 024's final database, and each of its twelve trials failed its check. The
-Liberty trial raises both the rise and the fall setup constraint of ``s_axis_tvalid``, because the fall
-constraint is the larger one and sets the slack.
+In run 025 each of the twelve trials of ``make views-bad-inputs`` failed its check. The Liberty trial raises both
+the rise and the fall setup constraint of ``s_axis_tvalid``, because the fall constraint is the larger one and sets
+the slack.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Bad input
-     - Result, run 024
+     - Result, run 025
    * - the rectangular abstract that OpenROAD writes
      - LEF check failed (no OVERLAP outline), drop-in trial failed (1.824 mm2 shared with the notch block)
    * - ``clk`` moved by one pin pitch
-     - LEF check failed (pin shape differs from the database and the GDS)
+     - LEF check failed (pin shape differs from the database and the GDS, 0.58 um2 of Metal2 left open)
    * - an obstruction on TopMetal2
      - LEF check failed, drop-in trial failed (supply pins not open from above)
    * - a missing GDS
      - LEF check could not run and failed
    * - a setup value of ``s_axis_tvalid`` 50 ps off, fast corner
-     - Liberty check failed (input setup 50.1 ps off)
+     - Liberty check failed (input setup 50.0 ps off)
    * - the early clock-to-output delay of ``m_axis_tvalid`` 50 ps long, fast corner
      - Liberty check failed (output hold 48.0 ps off, early delay later than the late one)
    * - the slow SPEF written with the typical unit of capacitance
-     - SPEF check failed (total capacitance 10.7% low, 481 of 501 sampled nets off)
+     - SPEF check failed (total capacitance 10.7% low, 485 of 503 sampled nets off)
    * - the typical SPEF with every resistance 10% low
-     - SPEF check failed (total resistance 10.0% low, 501 sampled nets off)
+     - SPEF check failed (total resistance 10.0% low, 503 sampled nets off)
    * - sign-off's SPEF missing
      - SPEF check could not run and failed
    * - a stream input delay 100 ps short in the delivered ``func`` SDC
-     - SDC check failed (the stream inputs and ``ctl_clken`` about 100 ps looser than the source)
+     - SDC check failed (68 ports, the stream inputs and ``ctl_clken``, about 100 ps looser than the source)
 
 The power of each workload, its drop and the block's share of the chip's IR budget are given under Power and in
-the specification's Power chapter (run 024). At 1.25 times full load the block drops 5.49 mV on VDD and 5.15 mV on
-VSS of the 24 mV allowed from the chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to
-it.
+the specification's Power chapter.
 
-Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
-``shift`` mode, and a timer other than OpenSTA on the early library.
+Not run, for either release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
+abstract, any model of the ``shift`` mode, and a timer other than OpenSTA on the early library.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from release 1.1 in its box limit, which is fixed at 8 pixels, in its scan chains (Test), its
+sign-off margins (Releases) and the figures below. Its write data bits 15:13 reach no register. Its outline, pins,
+supply taps, port budgets, resets and BIST are those above. Its views were built by ``make views`` from run 024's
+final database after its sign-off run, checked by ``make views-check``, which passed every check, and then by
+``make views-bad-inputs``, each of whose twelve trials failed its check. The LEF check and the drop-in trial of
+run 024 gave the figures of run 025 above. The other figures of run 024 that differ from run 025's are the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Run 024
+   * - ``clk`` at its reference register, slow late / early and fast late / early (Clocks)
+     - 3.430 / 3.040 and 1.494 / 1.305 ns, at ``u_axis_in.done_buffer`` (slow) and
+       ``u_label_xbar.pop_bank_q1[1]`` (fast)
+   * - ``ctl_clk`` at its reference register
+     - 3.450 / 3.052 and 1.490 / 1.299 ns, at ``u_ctl_regs.address_held`` and ``u_ctl_regs.s_axil_rdata[13]``
+   * - ``scan_clk`` at its reference register
+     - 4.031 / 3.544 and 1.738 / 1.514 ns, at ``u_node_store.write_addr[8]`` and
+       ``u_flood_ctrl.u_level_queue.fifo_q[26]``
+   * - mean arrival of ``clk``, slow / typical / fast, and its port register farthest from the mean at slow
+     - 3.237 / 2.062 / 1.401 ns, 0.201 ns of 165 port registers
+   * - the same for ``ctl_clk``
+     - 3.239 / 2.060 / 1.398 ns, 0.099 ns of 73 port registers
+   * - the same for ``scan_clk`` in ``shift``
+     - 3.790 / 2.402 / 1.627 ns, 0.337 ns of 3,809 port registers
+   * - ``ctl_clk`` at the output of its clock gate, slow late / early and fast late / early
+     - 0.687 / 0.595 and 0.290 / 0.250 ns
+   * - clock tree at slow (``make own-clock-tree``)
+     - 3,971 flops between 3.189 and 3.756 ns, 3.403 ns on average, skew 0.567 ns, spread of the subtrees' means
+       0.141 ns
+   * - power of full load, half rate and idle, macros in parentheses (Workloads)
+     - 41.59 (17.18), 22.88 (9.27) and 1.93 (0.01) mW
+   * - drop at 1.25 x, VDD / VSS
+     - 5.49 / 5.15 mV at full load, 2.99 / 2.95 mV at half rate, 1.02 / 2.15 mV at idle
+   * - sign-off's drop check
+     - 2.44 mV on VDD and 2.36 mV on VSS at 31.93 mW
+   * - current of a rail at 1.25 x
+     - 43.33 mA at full load, 23.84 mA at half rate, 2.01 mA at idle, each tap within 0.01 mA of run 025's table
+   * - drop left to the chip's grid at 1.25 x full load
+     - 18.51 mV to the VDD taps, 18.85 mV to the VSS taps
+   * - Liberty check, model less flat timing, input setup / input hold / output setup / output hold
+     - slow +0.1 / +0.1 / +5.5 / -4.6 ps, typical -0.1 / -0.1 / +5.2 / -4.5 ps, fast +0.1 / -0.1 / +4.3 / -4.3 ps,
+       on 112 input ports and 96 outputs, the outputs at ``m_axis_tdata[47]``
+   * - registers of ``ctl_clk`` in the Liberty check
+     - 74, each with the generated clock's latency (0.0 ps)
+   * - SDC check, ports tighter than under the source constraints
+     - up to 389.8 ps (``func`` setup, 210 ports), 189.0 ps (``func`` hold, 208 ports), 487.1 ps (``shift``
+       setup, 84 ports) and 223.8 ps (``shift`` hold, 84 ports)
+   * - worst port hold at the fast corner under the delivered files
+     - -85.7 ps (``func``) and -116.3 ps (``shift``) at ``m_axis_tdata[48]``, +103.3 and +107.4 ps under the source
+   * - ``scan_in[3]`` hold in ``shift`` at the fast corner
+     - -6.5 ps in the SDC check's session, +49.3 ps in sign-off's timing
+   * - SPEF check
+     - 35,011 nets, total capacitance 603.252 pF (slow), 538.618 pF (typical) and 473.984 pF (fast), total
+       resistance 7,054.928 kohm, no difference on any of the 501 sampled nets
+   * - bad inputs that give other figures
+     - setup trial 50.1 ps off, slow SPEF trial 481 of 501 sampled nets off, typical SPEF trial 501 sampled nets
+       off
