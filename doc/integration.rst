@@ -617,7 +617,7 @@ there.
    * - power and drop
      - run records
      - power of each workload and the static drop of each rail for each workload
-     - ``make own-checks``
+     - ``make own-checks``, ``make eco-own-checks`` for release 1.1
 
 The Liberty of each corner is the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
 for the cells and -55 C for the SRAMs). The parasitics are extracted as sign-off extracts them. Each cut layer
