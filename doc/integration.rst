@@ -3,25 +3,70 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-Release 1.0 is made from run 024, the closing run (run record Run 024: closing run), and the figures below are
-those of run 024 unless another run is named.
+Two releases exist. Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release
+1.1 makes the box limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and
+its layout is run 025 (run record Run 025: box-limit ECO of release 1.1). These notes describe release 1.1 with the
+figures of run 025, unless another run is named. Each section says where release 1.0 differs, and the figures of
+run 024 that differ are listed under Release 1.0.
 
-Release 1.0 is not signed off. Sign-off of run 024 ends in ``SIGNOFF OPEN`` with 29 checks passed, among them
-timing in both modes at every corner, the electrical limits, the clock tree, the power grid and its drop, DRC and
-LVS. The one open check is the mutant bar, with 25 of 30 mutants caught against the 26 required. Its row in
-``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop undecided
-at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four changed
-in any bench run, and the fifth survivor changes only the latency of the output beats, which the specification
-leaves free. The release run of sign-off (``signoff run signoff/mtf.toml --release``) fails at the mutant bar.
-Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
-tried.
+Releases
+--------
+
+Release 1.1 keeps the outline, the ports, the pins and their order, the supply taps and the constraints of release
+1.0. Sign-off's frozen check of run 025 compares its database with release 1.0's and finds no change to ports,
+pins, pin order or outline. By the same check, release 1.1 adds 195 cells, removes 58, and moves or resizes none of
+release 1.0's. The SoC sees one new register field and two longer scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - layout
+     - run 024
+     - run 025, an ECO on run 024's final database
+   * - box limit of removed nodes
+     - 8 pixels, fixed
+     - 1 to 8 pixels, ``THRESHOLD`` bits 15:13 (Box limit)
+   * - sign-off
+     - ``SIGNOFF OPEN``, 29 checks passed, the mutant bar open
+     - ``SIGNOFF OPEN``, 30 checks passed, the mutant bar open
+   * - worst setup slack, ``func``, slow corner
+     - +0.013 ns
+     - +0.011 ns
+   * - worst hold slack, fast corner, ``func`` and ``shift``
+     - +0.021 ns
+     - +0.019 ns
+   * - worst hold slack, slow corner, ``func`` and ``shift``
+     - +0.102 ns
+     - +0.110 ns
+   * - scan flops in the eight chains
+     - 3,971
+     - 3,992
+
+Neither release is signed off. In both, the one open check of sign-off is the mutant bar, with 25 of 30 mutants
+caught against the 26 required and the same five survivors, none of them in the box-limit logic. The row of each
+release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop
+undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four
+changed in any bench run, and the fifth survivor changes only the latency of the output beats, which the
+specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``) fails
+at the mutant bar. Every other check passes in both releases, among them timing in both modes at every corner, the
+electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 the equivalence check
+proves the final netlist against the resynthesized patched RTL, and the bench adds a twelfth run, ``box_limit``,
+which passes on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
+netlist nor a chip-level route to the pins of the abstract has been tried with either release.
+
+Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
+its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well.
 
 Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. The figures are those of the frozen RTL (Floorplan, Outline in the specification), and run 024's database,
-GDS and abstract have exactly this outline (Results).
+cluster. Both releases have this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
+specification), and run 025's database, GDS and abstract have exactly this outline (Results).
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +103,8 @@ Pins
 ----
 
 Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
-stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. The positions are those of
-the pin centres in run 024's abstract.
+stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Both releases have these pins.
+The positions are those of the pin centres in run 025's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +158,9 @@ the pin centres in run 024's abstract.
 The streams face the DMA below the block, the AXI4-Lite port and the interrupt face the cluster in the notch, and
 the test pins face the chip's test controller on the left. Each signal pin of the LEF carries the gate area of the
 cells that it drives and the diffusion area of its driver and of any antenna diode on its net
-(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them.
+(``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), so that the chip's antenna check can count them. In release 1.1
+``s_axil_wdata[15:13]`` reach registers and carry a gate area (0.1807 um2 each in run 025's abstract), while in
+release 1.0 they drive nothing.
 
 Every port is timed as if driven by ``sg13g2_buf_4`` and loaded with 20 fF. The chip must meet the external share
 of the cycle listed below for each edge, with a minimum of 0 ns. The shares count from the clock at the block's
@@ -174,16 +221,17 @@ Clocks
 ``clk`` (100 MHz) enters on the Metal2 pin at x 1748.16 um in the centre of the bottom edge. The root of the
 block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.2) um, and the tree reaches both
 legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
-It is used only while ``test_mode`` is 1 and may stop otherwise.
+It is used only while ``test_mode`` is 1 and may stop otherwise. The clock entry, the tree's root and the port
+budgets are the same in both releases, and the arrivals of release 1.0 are listed under Release 1.0.
 
 The port budgets count from the clock at a reference register. It is the register whose clock arrival, taken
 midway between early and late, lies nearest the mean arrival of the clock's registers (``at_mean_arrival`` in the
 constraints). The budgets hold for SoC registers that are clocked together with the block's registers, so the SoC's
 tree must reach the ``clk`` pin earlier than its own registers at the block's ports by the arrival at the
-reference register, and must balance the pin as a sink with that delay. The table gives the late and early
-arrivals at the reference register of run 024, counted from the clock pin with the 5% derate and the extracted
-parasitics of the views. They are the arrivals that the delivered constraints of run 024 list in their first
-lines.
+reference register, and must balance the pin as a sink with that delay. The reference register is chosen again on
+every database, so each release's constraints name their own. The table gives the late and early arrivals at the
+reference register of run 025, counted from the clock pin with the 5% derate and the extracted parasitics of the
+views. They are the arrivals that the delivered constraints of run 025 list in their first lines.
 
 .. list-table::
    :header-rows: 1
@@ -194,20 +242,20 @@ lines.
      - Fast corner, late / early (ns)
      - Reference register, slow / fast
    * - ``clk``
-     - 3.430 / 3.040
-     - 1.494 / 1.305
-     - ``u_axis_in.done_buffer`` / ``u_label_xbar.pop_bank_q1[1]``
+     - 3.439 / 3.033
+     - 1.501 / 1.302
+     - ``u_flood_ctrl.t_pend_q[21]`` / ``u_flood_ctrl.u_level_queue.fifo_q[23]``
    * - ``ctl_clk``
      - 3.450 / 3.052
-     - 1.490 / 1.299
-     - ``u_ctl_regs.address_held`` / ``u_ctl_regs.s_axil_rdata[13]``
+     - 1.495 / 1.303
+     - ``u_ctl_regs.address_held`` / ``u_ctl_regs.s_axil_rdata[1]``
    * - ``scan_clk``
-     - 4.031 / 3.544
-     - 1.738 / 1.514
-     - ``u_node_store.write_addr[8]`` / ``u_flood_ctrl.u_level_queue.fifo_q[26]``
+     - 4.022 / 3.556
+     - 1.738 / 1.518
+     - ``u_flood_ctrl.u_pending_nodes.pending_q[66]`` / ``u_nb1.rdata[21]``
 
 The delivered constraints resolve the ``-max`` delays at the slow corner and the ``-min`` delays at the fast
-corner, so they list no typical arrival. Sign-off's clock check of run 024 gives the mean arrival of each clock's
+corner, so they list no typical arrival. Sign-off's clock check of run 025 gives the mean arrival of each clock's
 registers at every corner, each arrival taken midway between early and late, and the largest distance of a port
 register from that mean. Every port register is within sign-off's limit of 0.5 ns for ``clk``, 0.6 ns for
 ``ctl_clk`` and 1.2 ns for ``scan_clk``.
@@ -222,29 +270,29 @@ register from that mean. Every port register is within sign-off's limit of 0.5 n
      - Fast, mean (ns)
      - Port register farthest from the mean, slow (ns)
    * - ``clk``
-     - 3.237
-     - 2.062
-     - 1.401
-     - 0.201, 165 port registers
+     - 3.238
+     - 2.064
+     - 1.403
+     - 0.202, 165 port registers
    * - ``ctl_clk``
-     - 3.239
-     - 2.060
-     - 1.398
-     - 0.099, 73 port registers
+     - 3.245
+     - 2.065
+     - 1.403
+     - 0.106, 79 port registers
    * - ``scan_clk``
-     - 3.790
-     - 2.402
-     - 1.627
-     - 0.337, 3,809 port registers in ``shift``
+     - 3.791
+     - 2.404
+     - 1.629
+     - 0.332, 3,821 port registers in ``shift``
 
 The flow's clock report (``make own-clock-tree``) times the late arrival at every flop on sign-off's slow
-extraction. In run 024 the 3,971 flops see ``clk`` between 3.189 and 3.756 ns after the pin, 3.403 ns on average.
-The skew of 0.567 ns, the spread of the subtrees' mean arrivals of 0.141 ns and the insertion delay are within
+extraction. In run 025 the 3,992 flops see ``clk`` between 3.189 and 3.751 ns after the pin, 3.404 ns on average.
+The skew of 0.562 ns, the spread of the subtrees' mean arrivals of 0.140 ns and the insertion delay are within
 the specification's limits of 0.6, 0.2 and 4.0 ns (Clocks in the specification).
 
 The AXI4-Lite master runs on the SoC's 50 MHz clock, and the block builds its own 50 MHz ``ctl_clk`` by gating
-``clk`` with ``ctl_clken`` in a clock gate at the root. In run 024 the gate's output sees the clock
-0.687 / 0.595 ns (slow) and 0.290 / 0.250 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above
+``clk`` with ``ctl_clken`` in a clock gate at the root. In run 025 the gate's output sees the clock
+0.690 / 0.598 ns (slow) and 0.293 / 0.252 ns (fast) after the ``clk`` pin, which the ``ctl_clk`` figures above
 include. The chip's clock generator must assert ``ctl_clken`` in every second core cycle, exactly in the cycle that
 ends at each rising edge of the 50 MHz clock, and the 50 MHz clock must rise with ``clk`` at the block's pin.
 ``ctl_clk`` then rises with the SoC's 50 MHz edge. Any other phase moves ``ctl_clk`` by 10 ns without any timing
@@ -263,6 +311,38 @@ inside the block on its own clock, and every register is cleared and released on
 Interface chapter. In ``test_mode`` both synchronizers are bypassed and the reset ports act on the flops directly,
 so the test controller must hold both resets high while it shifts.
 
+Box limit
+---------
+
+This section applies to release 1.1. A node is removed when its area is below the area threshold, its bounding box
+fits within the box limit and it does not touch the tile edge (specification, Removal rule). Release 1.0 fixes the
+limit at 8 pixels. Release 1.1 takes it from ``THRESHOLD.BOX_LIMIT``, bits 15:13 of the register at offset 0x00C,
+which hold the limit modulo 8, so code 0 selects 8 and codes 1 to 7 select 1 to 7 pixels (Interface chapter,
+Registers). The field reads back as written.
+
+The field shares byte 1 of ``THRESHOLD`` with bits 12:8 of the area threshold, and both are written with
+``s_axil_wstrb[1]``. A driver that changes only the limit must therefore write the upper bits of the area threshold
+again in the same write. The control reset ``ctl_rst_n`` clears ``THRESHOLD``, which gives the limit 8 and an area
+threshold of 0 that removes nothing. The core reset ``rst_n`` alone leaves it unchanged (Interface chapter,
+Resets).
+
+Each tile is filtered with one limit. The core copies ``THRESHOLD``, area threshold and limit together, when it
+accepts beat 0 of a tile. The copy is kept with the tile buffer that holds the tile, and the flood latches it when
+it starts. A write therefore applies to the tiles whose beat 0 is accepted after the write's ``s_axil_bvalid`` has
+risen, and never to a tile whose beat 0 is already in, so software can change the limit without stopping the
+stream. The rule at the edge of beat 0 and under a control reset is given in the Interface chapter (Threshold of a
+tile), and the path of the copy in the specification (Tile flow, and Flood, Closing a node).
+
+Software written for release 1.0 writes bits 15:13 as 0, which selects the limit of 8, and sees release 1.0's
+filter on release 1.1. Release 1.0 ignores writes to these bits and reads them as 0. ``ID`` reads the same in both
+releases, so software that must tell them apart writes a nonzero code to the field and reads it back. No limit
+above 8 can be set, because the 16-pixel tile overlap keeps the tile edge exact only for limits up to 8
+(specification, Tile edge and overlap). The DMA therefore sends its tiles with the same overlap at every limit.
+
+In release 1.1 ``s_axil_wdata[15:13]`` reach registers and are timed as the other AXI4-Lite inputs (Pins). In
+sign-off's timing of run 025 they have the smallest hold slack of any input in ``func`` at the fast corner, +55.2 to
++64.3 ps, at the port budget's minimum delay of 0 ns.
+
 Power
 -----
 
@@ -271,8 +351,8 @@ connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and 
 no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
 TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
 of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
-of the abstract. For the outline above the feed points are the following. They are the power sources of the
-sign-off configuration, and run 024's abstract has its supply pins there (Results).
+of the abstract. For the outline above the feed points are the following, in both releases. They are the power
+sources of the sign-off configuration, and run 025's abstract has its supply pins there (Results).
 
 .. list-table::
    :header-rows: 1
@@ -296,12 +376,12 @@ Workloads
 
 Full load is the flood of one tile while the next tile loads. The power of each workload is taken from gate-level
 traces of its testbench run on the final netlist, with OpenSTA at the typical corner and extracted parasitics, and
-its drop at 1.25 times that power (``make own-ir-drop``, Power in the specification). The figures below were
-computed by these checks on run 024's final database and traces. The totals count the energy of the macro clock
-pins edge by edge, as the specification describes. Every drop assumes the ten taps listed above as ideal sources,
-each a 2 um square at its feed point, with the five taps of a rail at one voltage and nothing else feeding the
-block. The macro power is an estimate, because it rests on the SRAM models' access energy, and the totals and the
-full-load and half-rate drops carry it.
+its drop at 1.25 times that power (``make own-ir-drop``, and ``make eco-own-ir-drop`` for release 1.1, Power in the
+specification). The figures below were computed by these checks on run 025's final database and traces. The totals
+count the energy of the macro clock pins edge by edge, as the specification describes. Every drop assumes the ten
+taps listed above as ideal sources, each a 2 um square at its feed point, with the five taps of a rail at one
+voltage and nothing else feeding the block. The macro power is an estimate, because it rests on the SRAM models'
+access energy, and the totals and the full-load and half-rate drops carry it.
 
 .. list-table::
    :header-rows: 1
@@ -313,28 +393,28 @@ full-load and half-rate drops carry it.
      - Drop at 1.25 x, VDD (mV)
      - Drop at 1.25 x, VSS (mV)
    * - full load
-     - 41.59
+     - 41.61
      - 17.18
      - 5.49
-     - 5.15
+     - 5.16
    * - half rate
-     - 22.88
+     - 22.90
      - 9.27
      - 2.99
-     - 2.95
+     - 2.94
    * - idle
-     - 1.93
+     - 1.94
      - 0.01
      - 1.02
-     - 2.15
+     - 2.14
 
-Sign-off's own drop check of run 024 reads 2.44 mV on VDD and 2.36 mV on VSS, at OpenSTA's full-load power of
-31.93 mW and without the factor of 1.25. OpenSTA reads about half of the macro clock pins' energy (Power in the
+Sign-off's own drop check of run 025 reads 2.44 mV on VDD and 2.36 mV on VSS, at OpenSTA's full-load power of
+31.95 mW and without the factor of 1.25. OpenSTA reads about half of the macro clock pins' energy (Power in the
 specification).
 
 The SoC's grid must hold the five taps of each rail at one voltage and deliver at each tap the current below, which
-is that of 1.25 times each workload's power in run 024. The current of a rail is 43.33 mA at full load, 23.84 mA at
-half rate and 2.01 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks
+is that of 1.25 times each workload's power in run 025. The current of a rail is 43.35 mA at full load, 23.85 mA at
+half rate and 2.02 mA at idle, and the taps on the left carry most of it, because the flood core and the node banks
 lie in the left half of the L.
 
 .. list-table::
@@ -352,48 +432,48 @@ lie in the left half of the L.
      - full load
      - 13.92
      - 15.21
-     - 7.12
+     - 7.13
      - 3.64
      - 3.45
    * - VDD
      - half rate
      - 7.66
-     - 8.51
-     - 4.01
+     - 8.52
+     - 4.02
      - 1.92
-     - 1.74
+     - 1.75
    * - VDD
      - idle
      - 0.35
      - 0.78
      - 0.59
      - 0.18
-     - 0.11
+     - 0.12
    * - VSS
      - full load
-     - 13.70
-     - 14.41
+     - 13.71
+     - 14.42
      - 7.93
-     - 3.82
+     - 3.83
      - 3.46
    * - VSS
      - half rate
      - 7.53
-     - 8.06
+     - 8.07
      - 4.48
      - 2.02
      - 1.75
    * - VSS
      - idle
      - 0.32
-     - 0.72
+     - 0.73
      - 0.66
      - 0.20
      - 0.11
 
 The taps are numbered from the left, in the order of the tap table above. If the whole path is held to the 24 mV
-of the specification, the chip's grid may drop at most 18.51 mV to the VDD taps and 18.85 mV to the VSS taps at
-1.25 times full load, which leaves run 024's drops of 5.49 and 5.15 mV to the block.
+of the specification, the chip's grid may drop at most 18.51 mV to the VDD taps and 18.84 mV to the VSS taps at
+1.25 times full load, which leaves run 025's drops of 5.49 and 5.16 mV to the block.
 
 Test
 ----
@@ -421,9 +501,11 @@ Scan is full. The test pins stand low on the left edge, facing the chip's test c
    * - ``scan_out[7:0]``
      - chain outputs, 0 while ``test_mode`` is 0
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each takes one horizontal strip of the die and
-starts and ends at the left edge. The flow writes the order of each chain to ``scan_chains.txt`` beside the final
-database.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In release 1.0 each takes one horizontal strip of the
+die and starts and ends at the left edge. Release 1.1 stitches each of its 21 new scan flops into a chain just ahead
+of a register on the same clock leaf, 15 into chain 1 and 6 into chain 2. The flow writes the order of each chain to
+``scan_chains.txt`` beside the final database. The chains differ between the releases, so scan patterns are made
+for the release in the chip.
 
 .. list-table::
    :header-rows: 1
@@ -438,10 +520,19 @@ database.
      - 5
      - 6
      - 7
-   * - Scan flops, run 024
+   * - Scan flops, release 1.0, run 024
      - 497
      - 496
      - 497
+     - 496
+     - 496
+     - 497
+     - 496
+     - 496
+   * - Scan flops, release 1.1, run 025
+     - 497
+     - 511
+     - 503
      - 496
      - 496
      - 497
@@ -449,8 +540,8 @@ database.
      - 496
 
 While it shifts, the test controller holds both resets high (Resets) and every other functional input,
-``ctl_clken`` included, at 0. The scan shift simulation of run 024's final netlist (``flow/scan_shift.py``) shifted
-4,475 cycles through all 3,971 scan flops with no wrong bit.
+``ctl_clken`` included, at 0. The scan shift simulation of run 025's final netlist (``flow/scan_shift.py``) shifted
+4,601 cycles through all 3,992 scan flops with no wrong bit, and that of run 024's 4,475 cycles through its 3,971.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -469,16 +560,18 @@ BIST). The SoC runs it in this sequence:
 March C- runs on one group of like macros at a time, in the order 512x64 (TB0, TB1, RL), 1024x32 (LB0 to LB3),
 the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 33,280 cycles, and the input
 stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
-Interface chapter. In run 024's BIST run of the testbench, on the RTL and on the synthesized and final netlists,
-the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start. The BIST overwrites
-every macro.
+Interface chapter. In run 025's BIST run of the testbench, on the patched RTL and on the synthesized and final
+netlists, the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start, as in run 024.
+The BIST is the same in both releases, and it overwrites every macro.
 
 Hand-off views
 --------------
 
-The views are built by ``make views`` from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v``
-of the variant) into ``build/views``. Each file is made by the script named in the table. Release 1.0 hands over
-the views built from run 024's final database (Results).
+The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant).
+Release 1.1 hands over the views built by ``make eco-views`` from run 025's final database, variant ``eco``, into
+``build/eco-views`` (Results). Release 1.0 hands over those built by ``make views`` from run 024's, variant
+``base``, into ``build/views``. Both releases have the files of the table, and each file is made by the script named
+there.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +617,7 @@ the views built from run 024's final database (Results).
    * - power and drop
      - run records
      - power of each workload and the static drop of each rail for each workload
-     - ``make own-checks``
+     - ``make own-checks``, ``make eco-own-checks`` for release 1.1
 
 The Liberty of each corner is the kit's: slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
 for the cells and -55 C for the SRAMs). The parasitics are extracted as sign-off extracts them. Each cut layer
@@ -566,8 +659,9 @@ The model therefore has the following properties, which the SoC's timing must al
 - ``rst_n`` and ``ctl_rst_n`` carry setup arcs against ``clk`` that count the clock latency. The block's own bound
   on them, 10 ns from the port to the synchronizers without clock latency, is not in the model and must be kept in
   the SoC's constraints.
-- Every input that reaches a register has its pin capacitance. The write data bits above bit 12 and the strobes of
-  bytes 2 and 3 drive nothing (Interface chapter), so their capacitance is 0.
+- Every input that reaches a register has its pin capacitance. The write data bits above bit 15 (above bit 12 in
+  release 1.0) and the strobes of bytes 2 and 3 drive nothing (Interface chapter, Registers), so their capacitance
+  is 0.
 
 Constraints
 ~~~~~~~~~~~
@@ -586,10 +680,13 @@ than sign-off, by the amounts given under Results.
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
-The views are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked with
-``make views-check``. Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the
-timing sessions that a check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must
-reject. The checks are the following.
+The views of release 1.0 are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked
+with ``make views-check``. ``make eco-views`` builds and checks those of release 1.1 after ``make eco-final``, with
+the same targets and the settings ``VARIANT=eco``, ``VIEWS=build/eco-views``, ``VIEWS_WORK=build/eco-views-work``
+and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``. ``make eco-signoff`` and ``make signoff`` end with it.
+Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the timing sessions that a
+check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must reject, on release 1.1's
+views when given the same four settings. The checks are the following.
 
 .. list-table::
    :header-rows: 1
@@ -622,25 +719,29 @@ reject. The checks are the following.
        corner, under the source SDC and under the delivered one. The delivered file may be at most 5 ps looser at any
        port.
    * - SPEF (``flow/check_spef.py``)
-     - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics``, from
-       ``make signoff``). The same nets, total capacitance and total resistance within 1%, and the capacitance and
-       resistance of about 500 nets, spread evenly over the sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
+     - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics`` for
+       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and
+       total resistance within 1%, and the capacitance and resistance of about 500 nets, spread evenly over the
+       sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
 Results
 ~~~~~~~
 
-Release 1.0's views are those of run 024. They were built by ``make views`` from its final database after its
-sign-off run, checked by ``make views-check``, which passed every check, and then by ``make views-bad-inputs``. The
-flat timing that the model is held to is OpenSTA on the final database with the SPEF of each corner, one corner a
-session. Both sides are timed under the model's constraints, in which the AXI4-Lite ports face a 10 ns relation to
-``clk``, so the worst slacks of the Liberty check belong to the comparison and not to the block.
+Release 1.1's views are those of run 025. They were built and checked from its final database after its sign-off
+run, with ``make views views-check`` and release 1.1's settings (the commands of ``make eco-views``), and then
+``make views-bad-inputs`` ran with the same settings. On the second start the checks passed all 74 of their items:
+29 of the LEF check, 5 of the drop-in trial, 21 of the Liberty check, 4 of the SDC check and 15 of the SPEF check.
+The first start stopped once with exit 1, which is recorded in run record Run 025: box-limit ECO of release 1.1.
+The flat timing that the model is held to is OpenSTA on the final database with the SPEF of each corner, one
+corner a session. Both sides are timed under the model's constraints, in which the AXI4-Lite ports face a 10 ns
+relation to ``clk``, so the worst slacks of the Liberty check belong to the comparison and not to the block.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result, run 024
+     - Result, run 025
    * - LEF
      - Passed. The OVERLAP outline has the database's 5,471,461.1 um2 in one polygon, as has the GDS boundary
        layer. The 264 signal pins have the database's and the GDS's shape, layer and direction, with 137 on the
@@ -652,93 +753,157 @@ session. Both sides are timed under the model's constraints, in which the AXI4-L
        (156 signal pins facing the chip, 108 facing the cluster across an inner edge, both supply nets open from
        above).
    * - Liberty
-     - Passed at every corner, with the differences in the table below. The 96 outputs have a clock-to-output arc,
-       and no early delay in the early library is later than the late one. The 74 registers of ``ctl_clk`` get
-       exactly the generated clock's latency from the folded clock (0.0 ps early and late at every corner).
+     - Passed at every corner, with the differences in the table below. Each of the 117 timed inputs has a pin
+       capacitance (2.8 to 279.7 fF at the slow corner), the 96 outputs have a clock-to-output arc, and no early
+       delay in the early library is later than the late one. The 80 registers of ``ctl_clk`` get exactly the
+       generated clock's latency from the folded clock (0.0 ps early and late at every corner).
    * - SDC
      - Passed in both modes. No port is more than 5 ps looser than under the source constraints, and ports are
-       tighter by up to 389.8 ps (``func`` setup, 210 ports), 189.0 ps (``func`` hold, 208 ports), 487.1 ps
-       (``shift`` setup, 84 ports) and 223.8 ps (``shift`` hold, 84 ports).
+       tighter by up to 406.0 ps (``func`` setup, 213 ports), 199.2 ps (``func`` hold, 211 ports), 465.7 ps
+       (``shift`` setup, 84 ports) and 220.3 ps (``shift`` hold, 84 ports).
    * - SPEF
-     - Passed at every corner. The files hold the same 35,011 nets as sign-off's, with total capacitance
-       603.252 pF (slow), 538.618 pF (typical) and 473.984 pF (fast) and total resistance 7,054.928 kohm, each
-       equal to sign-off's, and no difference on any of the 501 sampled nets.
+     - Passed at every corner. The files hold the same 35,151 nets as sign-off's, with total capacitance
+       607.421 pF (slow), 542.340 pF (typical) and 477.259 pF (fast) and total resistance 7,097.954 kohm, each
+       equal to sign-off's, and no difference on any of the 503 sampled nets.
 
-The Liberty check compares the worst slack of every port, the model less flat timing. The largest difference is
-5.5 ps, on the output setup of ``m_axis_tdata[47]`` at the slow corner.
+The Liberty check compares the worst slack of every port, the model less flat timing. In run 025 the largest
+difference is 5.6 ps, on the output setup of ``m_axis_tdata[47]`` at the slow corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 22 22 22 22
 
    * - Corner
-     - Input setup, 112 ports
-     - Input hold, 112 ports
+     - Input setup, 115 ports
+     - Input hold, 115 ports
      - Output setup, 96 ports
      - Output hold, 96 ports
    * - slow
      - +0.1 ps
      - +0.1 ps
-     - +5.5 ps (``m_axis_tdata[47]``)
-     - -4.6 ps (``m_axis_tdata[47]``)
+     - +5.6 ps (``m_axis_tdata[47]``)
+     - -4.7 ps (``m_axis_tdata[47]``)
    * - typical
      - -0.1 ps
-     - -0.1 ps
+     - +0.1 ps
      - +5.2 ps (``m_axis_tdata[47]``)
      - -4.5 ps (``m_axis_tdata[47]``)
    * - fast
-     - +0.1 ps
      - -0.1 ps
-     - +4.3 ps (``m_axis_tdata[47]``)
+     - -0.1 ps
+     - +4.3 ps (``m_axis_tdata[47]`` and ``[61]``)
      - -4.3 ps (``m_axis_tdata[47]``)
 
-The resets are left out of the comparison and only reported. At the slow corner ``rst_n`` has 9.54 ns of setup
-slack flat, under the block's 10 ns bound, and 12.53 ns in the model, which counts the clock latency instead
-(``ctl_rst_n`` 9.38 and 12.63 ns).
+The resets are left out of the comparison and only reported. In run 025 at the slow corner ``rst_n`` has 9.54 ns
+of setup slack flat, under the block's 10 ns bound, and 12.53 ns in the model, which counts the clock latency
+instead (``ctl_rst_n`` 9.38 and 12.63 ns).
 
-At the outputs the delivered constraints are more pessimistic than the source, as described under Constraints. At
-the fast corner the worst port hold slack is -85.7 ps in ``func`` and -116.3 ps in ``shift`` under the delivered
-files, both at ``m_axis_tdata[48]``, where the source constraints give +103.3 and +107.4 ps. The view checks'
-sessions read the kit's Liberty, while sign-off reads the flow platform's copies where the platform has them, and
-the two timings differ. In ``shift`` at the fast corner, the SDC check's session gives ``scan_in[3]`` -6.5 ps of
-hold slack under the source constraints, where sign-off's timing of run 024 gives the same port +49.3 ps. This
-difference was not investigated further.
+At the outputs the delivered constraints are more pessimistic than the source, as described under Constraints. In
+run 025 at the fast corner the worst port hold slack is -93.1 ps in ``func`` and -116.6 ps in ``shift`` under the
+delivered files, both at ``m_axis_tdata[48]``, where the source constraints give +106.0 and +103.6 ps. The view
+checks' sessions read the kit's Liberty, while sign-off reads the flow platform's copies where the platform has
+them, and the two timings differ. At the fast corner, under the source constraints, the SDC check's session gives
+``scan_in[3]`` -10.4 ps of hold slack in ``shift`` and ``s_axil_wdata[15]`` +15.9 ps in ``func``, where sign-off's
+timing of run 025 gives the same ports +44.0 and +55.2 ps. This difference was not investigated further.
 
-``make views-bad-inputs`` ran on run 024's final database, and each of its twelve trials failed its check. The
-Liberty trial raises both the rise and the fall setup constraint of ``s_axis_tvalid``, because the fall
-constraint is the larger one and sets the slack.
+In run 025 each of the twelve trials of ``make views-bad-inputs`` failed its check. The Liberty trial raises both
+the rise and the fall setup constraint of ``s_axis_tvalid``, because the fall constraint is the larger one and sets
+the slack.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
    * - Bad input
-     - Result, run 024
+     - Result, run 025
    * - the rectangular abstract that OpenROAD writes
      - LEF check failed (no OVERLAP outline), drop-in trial failed (1.824 mm2 shared with the notch block)
    * - ``clk`` moved by one pin pitch
-     - LEF check failed (pin shape differs from the database and the GDS)
+     - LEF check failed (pin shape differs from the database and the GDS, 0.58 um2 of Metal2 left open)
    * - an obstruction on TopMetal2
      - LEF check failed, drop-in trial failed (supply pins not open from above)
    * - a missing GDS
      - LEF check could not run and failed
    * - a setup value of ``s_axis_tvalid`` 50 ps off, fast corner
-     - Liberty check failed (input setup 50.1 ps off)
+     - Liberty check failed (input setup 50.0 ps off)
    * - the early clock-to-output delay of ``m_axis_tvalid`` 50 ps long, fast corner
      - Liberty check failed (output hold 48.0 ps off, early delay later than the late one)
    * - the slow SPEF written with the typical unit of capacitance
-     - SPEF check failed (total capacitance 10.7% low, 481 of 501 sampled nets off)
+     - SPEF check failed (total capacitance 10.7% low, 485 of 503 sampled nets off)
    * - the typical SPEF with every resistance 10% low
-     - SPEF check failed (total resistance 10.0% low, 501 sampled nets off)
+     - SPEF check failed (total resistance 10.0% low, 503 sampled nets off)
    * - sign-off's SPEF missing
      - SPEF check could not run and failed
    * - a stream input delay 100 ps short in the delivered ``func`` SDC
-     - SDC check failed (the stream inputs and ``ctl_clken`` about 100 ps looser than the source)
+     - SDC check failed (68 ports, the stream inputs and ``ctl_clken``, about 100 ps looser than the source)
 
 The power of each workload, its drop and the block's share of the chip's IR budget are given under Power and in
-the specification's Power chapter (run 024). At 1.25 times full load the block drops 5.49 mV on VDD and 5.15 mV on
-VSS of the 24 mV allowed from the chip's TopMetal2 grid, and the chip's own drop down to the feed points adds to
-it.
+the specification's Power chapter.
 
-Not run: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the abstract, any model of the
-``shift`` mode, and a timer other than OpenSTA on the early library.
+Not run, for either release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
+abstract, any model of the ``shift`` mode, and a timer other than OpenSTA on the early library.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from release 1.1 in its box limit, which is fixed at 8 pixels, in its scan chains (Test), its
+sign-off margins (Releases) and the figures below. Its write data bits 15:13 reach no register. Its outline, pins,
+supply taps, port budgets, resets and BIST are those above. Its views were built by ``make views`` from run 024's
+final database after its sign-off run, checked by ``make views-check``, which passed every check, and then by
+``make views-bad-inputs``, each of whose twelve trials failed its check. The LEF check and the drop-in trial of
+run 024 gave the figures of run 025 above. The other figures of run 024 that differ from run 025's are the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Run 024
+   * - ``clk`` at its reference register, slow late / early and fast late / early (Clocks)
+     - 3.430 / 3.040 and 1.494 / 1.305 ns, at ``u_axis_in.done_buffer`` (slow) and
+       ``u_label_xbar.pop_bank_q1[1]`` (fast)
+   * - ``ctl_clk`` at its reference register
+     - 3.450 / 3.052 and 1.490 / 1.299 ns, at ``u_ctl_regs.address_held`` and ``u_ctl_regs.s_axil_rdata[13]``
+   * - ``scan_clk`` at its reference register
+     - 4.031 / 3.544 and 1.738 / 1.514 ns, at ``u_node_store.write_addr[8]`` and
+       ``u_flood_ctrl.u_level_queue.fifo_q[26]``
+   * - mean arrival of ``clk``, slow / typical / fast, and its port register farthest from the mean at slow
+     - 3.237 / 2.062 / 1.401 ns, 0.201 ns of 165 port registers
+   * - the same for ``ctl_clk``
+     - 3.239 / 2.060 / 1.398 ns, 0.099 ns of 73 port registers
+   * - the same for ``scan_clk`` in ``shift``
+     - 3.790 / 2.402 / 1.627 ns, 0.337 ns of 3,809 port registers
+   * - ``ctl_clk`` at the output of its clock gate, slow late / early and fast late / early
+     - 0.687 / 0.595 and 0.290 / 0.250 ns
+   * - clock tree at slow (``make own-clock-tree``)
+     - 3,971 flops between 3.189 and 3.756 ns, 3.403 ns on average, skew 0.567 ns, spread of the subtrees' means
+       0.141 ns
+   * - power of full load, half rate and idle, macros in parentheses (Workloads)
+     - 41.59 (17.18), 22.88 (9.27) and 1.93 (0.01) mW
+   * - drop at 1.25 x, VDD / VSS
+     - 5.49 / 5.15 mV at full load, 2.99 / 2.95 mV at half rate, 1.02 / 2.15 mV at idle
+   * - sign-off's drop check
+     - 2.44 mV on VDD and 2.36 mV on VSS at 31.93 mW
+   * - current of a rail at 1.25 x
+     - 43.33 mA at full load, 23.84 mA at half rate, 2.01 mA at idle, each tap within 0.01 mA of run 025's table
+   * - drop left to the chip's grid at 1.25 x full load
+     - 18.51 mV to the VDD taps, 18.85 mV to the VSS taps
+   * - Liberty check, model less flat timing, input setup / input hold / output setup / output hold
+     - slow +0.1 / +0.1 / +5.5 / -4.6 ps, typical -0.1 / -0.1 / +5.2 / -4.5 ps, fast +0.1 / -0.1 / +4.3 / -4.3 ps,
+       on 112 input ports and 96 outputs, the outputs at ``m_axis_tdata[47]``
+   * - registers of ``ctl_clk`` in the Liberty check
+     - 74, each with the generated clock's latency (0.0 ps)
+   * - SDC check, ports tighter than under the source constraints
+     - up to 389.8 ps (``func`` setup, 210 ports), 189.0 ps (``func`` hold, 208 ports), 487.1 ps (``shift``
+       setup, 84 ports) and 223.8 ps (``shift`` hold, 84 ports)
+   * - worst port hold at the fast corner under the delivered files
+     - -85.7 ps (``func``) and -116.3 ps (``shift``) at ``m_axis_tdata[48]``, +103.3 and +107.4 ps under the source
+   * - ``scan_in[3]`` hold in ``shift`` at the fast corner
+     - -6.5 ps in the SDC check's session, +49.3 ps in sign-off's timing
+   * - SPEF check
+     - 35,011 nets, total capacitance 603.252 pF (slow), 538.618 pF (typical) and 473.984 pF (fast), total
+       resistance 7,054.928 kohm, no difference on any of the 501 sampled nets
+   * - bad inputs that give other figures
+     - setup trial 50.1 ps off, slow SPEF trial 481 of 501 sampled nets off, typical SPEF trial 501 sampled nets
+       off
