@@ -43,6 +43,25 @@ were made, and a clone without tags reaches each release by the commit below.
 
 `make signoff` rebuilds every release in one piece from an empty build (Release chain).
 
+### Release chain
+
+`make signoff` runs `flow/releases.sh`, which builds the releases in phases. Each phase has one lane that writes a
+database at `NUM_CORES` threads (10, the count that gives runs 024 and 025) and a lane beside it that only reads a
+finished database at 4 threads, so that a phase asks for 14 of the machine's 15 cores.
+
+| Phase | Writes a database (10 threads) | Beside it (4 threads) |
+|---|---|---|
+| 1 | release 1.0's flow to GDS | release 1.1's patched sources and their synthesis |
+| 2 | release 1.1's ECO stage, fill and final steps | release 1.0's sign-off (`-j 4`), then its own checks |
+| 3 | release 1.1's sign-off (`-j 10`) | release 1.1's own checks that read no sign-off file |
+| 4 | release 1.1's clock-tree figures, then its views and their checks, alone | |
+
+A phase starts when every part of the one before has ended. A part whose input failed is not run. Each part
+writes `build/logs/releases/PART.log`, and `build/logs/releases/summary.txt` gives the start, end, minutes and
+status of each. The target fails if any part failed or was not run, and names those parts. The views run alone
+because their first start in run 025 stopped once while a synthesis ran beside it (run record Run 026).
+`RELEASES_DRY=1 flow/releases.sh` writes each part's command to its log and runs none.
+
 ## Release 1.0
 
 Release 1.0 is commit a2aa798. Its database is run 024's: the flow from an empty build at commit
@@ -168,7 +187,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | the flow to GDS with the ECO stage, the whole sign-off run (`--record`), the project's own checks and the views, at `NUM_CORES=10` by default, which gives run 024's database |
+| `make signoff` | every release in one piece from an empty build: release 1.0's flow, sign-off (`--record`) and own checks, then release 1.1's ECO on 1.0's database with its sign-off and own checks, then the views of the newest release with their checks (`flow/releases.sh`, Release chain) |
+| `make signoff-1.0` | release 1.0 alone: the flow to GDS with the ECO stage, the whole sign-off run, the own checks and the views |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make views-bad-inputs` | each view check run on a bad input that it must fail (12 trials) |
 | `make own-checks` | the own checks on the final netlist and layout: scan shift, reset domains, gated flops, four-state reset, clock tree by region, floorplan, power windows and drop |
