@@ -92,7 +92,10 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_rule,$(corner))))
 
 # checks of the views, each run even when another fails
-views-check:
+# The checks wait for the views. Under -j their own makes would otherwise build
+# the same files beside this one, and an arrival session could then read a
+# SPEF that the second extraction was rewriting.
+views-check: views
 	status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-lef || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-drop-in || status=1; \
