@@ -58,8 +58,8 @@ finished database at 4 threads, so that a phase asks for 14 of the machine's 15 
 
 A phase starts when every part of the one before has ended. A part whose input failed is not run. Each part
 writes `build/logs/releases/PART.log`, and `build/logs/releases/summary.txt` gives the start, end, minutes and
-status of each. The target fails if any part failed or was not run, and names those parts. The views run alone
-because their first start in run 025 stopped once while a synthesis ran beside it (run record Run 026).
+status of each. The target fails if any part failed or was not run, and names those parts. The views run last,
+after the parts that write their inputs.
 `RELEASES_DRY=1 flow/releases.sh` writes each part's command to its log and runs none.
 
 ## Release 1.0
@@ -169,7 +169,9 @@ Every target of release 1.0 was measured again on run 025's database:
 them as release 1.0's. On run 025 every view check passed (74 checks): the Liberty models within 0.1 ps
 (inputs) and 5.6 ps (outputs) of flat timing, the SPEF equal to sign-off's extraction of `mtf_eco`, the SDC no
 looser than the source, the LEF and drop-in checks as release 1.0's. The first run of the views stopped once
-with exit 1 after a complete log of the fast arrivals of mode `func`, and the same command then passed. Each of the
+with exit 1, and the same command then passed. The cause was found later: under `make -j4`, `views-check` started
+beside `views` and extracted the SPEF a second time while the arrival sessions read it (run record Run 026).
+`views-check` now waits for `views`. Each of the
 12 bad inputs of `make views-bad-inputs` failed its check on release 1.1's views.
 
 ## Using it
