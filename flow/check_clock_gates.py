@@ -5,6 +5,7 @@ import argparse
 import collections
 import sys
 
+import spares
 from netlist import NetlistError, hierarchy, liberty_files, load
 
 CLOCK = "clk"
@@ -17,11 +18,14 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty files (glob), in place of the PDK's typical corner")
     parser.add_argument("--min-gated", type=float, default=0.92,
                         help="least share of flip-flops behind a clock gate (0 to 1)")
+    parser.add_argument("--spare-prefix", default=spares.PREFIX,
+                        help="instance name prefix of the spare cells, which are left out of the share")
     arguments = parser.parse_args()
 
     try:
         netlist = load(arguments.netlist, liberty_files(arguments.liberty))
         netlist.propagate({"test_mode": 0})
+        spare = spares.from_netlist(netlist, arguments.spare_prefix)
     except NetlistError as error:
         print(f"FAIL {arguments.netlist}: {error}")
         sys.exit(1)
@@ -30,11 +34,11 @@ def main():
         sys.exit(1)
 
     # test enables
-    faults = []
+    faults = list(spare.faults)
     gates = {}
     for name in sorted(netlist.instances):
         cell = netlist.cell(name)
-        if not cell.gate:
+        if not cell.gate or name in spare:
             continue
         if "test" not in cell.gate:
             faults.append(f"{name}: {cell.name} has no test enable")
@@ -55,6 +59,8 @@ def main():
     places = collections.defaultdict(set)
     latches = []
     for name in sorted(netlist.instances):
+        if name in spare:
+            continue
         cell = netlist.cell(name)
         if cell.latch is not None and not cell.gate:
             latches.append(name)
@@ -99,6 +105,11 @@ def main():
             print(f"  {count:6d} in {place}")
     if latches:
         print(f"{len(latches)} latches outside clock gates, not counted: {', '.join(latches[:5])}")
+    print(spare.describe())
+    if spare.flops:
+        everything = total + len(spare.flops)
+        print(f"{len(spare.flops)} spare flip-flops, tied off and left out above: with them {behind} of {everything}"
+              f" flip-flops behind a clock gate ({100 * behind / everything:.1f}%)")
 
     if total == 0:
         faults.append("no flip-flop found")
@@ -112,7 +123,8 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    print(f"PASS every clock gate has its test enable on {SCAN_ENABLE}, {100 * share:.1f}% of flip-flops gated")
+    tied = f", {len(spare)} spare cells tied off" if len(spare) else ""
+    print(f"PASS every clock gate has its test enable on {SCAN_ENABLE}, {100 * share:.1f}% of flip-flops gated{tied}")
 
 
 if __name__ == "__main__":

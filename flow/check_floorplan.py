@@ -1,6 +1,12 @@
+import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import spares  # noqa: E402
 
 UTILIZATION_MAX = 0.525
 UTILIZATION_NOTE = 0.50
@@ -106,6 +112,9 @@ class Design:
         self.layers = None
         self.supply_pins = set()
         self.scan = None
+        self.spares = None
+        self.spare_area = 0.0
+        self.spares_placed = 0
 
 
 def load_plan(path):
@@ -138,7 +147,7 @@ def load_plan(path):
     return design
 
 
-def load_database(path):
+def load_database(path, spare_prefix):
     import odb
 
     db = odb.dbDatabase.create()
@@ -156,10 +165,14 @@ def load_database(path):
     design.die = [(um(p.x()), um(p.y())) for p in block.getDieAreaPolygon().getPoints()]
     design.core = [(um(p.x()), um(p.y())) for p in block.getCoreAreaPolygon().getPoints()]
 
+    design.spares = database_spares(block, spare_prefix)
     pin_edge_ok = True
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        if inst.getName() in design.spares:
+            design.spare_area += um(master.getWidth()) * um(master.getHeight())
+            design.spares_placed += inst.isPlaced()
+        elif master.isBlock():
             design.macros.append({
                 "name": inst.getName(),
                 "box": box_of(inst.getBBox()),
@@ -236,11 +249,43 @@ def load_database(path):
         if shape.getTechLayer() and inside(centre, design.die):
             design.layers["obstruction"].add(shape.getTechLayer().getName())
 
-    design.scan = scan_chains(block)
+    design.scan = scan_chains(block, design.spares)
     return design
 
 
-def scan_chains(block):
+def database_spares(block, prefix):
+    def driver(name):
+        net = block.findNet(name)
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return (iterm.getInst().getName(), iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return f"port {bterm.getName()}"
+        return None
+
+    def loads(name):
+        net = block.findNet(name)
+        found = [(iterm.getInst().getName(), iterm.getInst().getMaster().getName(), iterm.getMTerm().getName())
+                 for iterm in net.getITerms() if iterm.isInputSignal()]
+        return found + [f"port {bterm.getName()}" for bterm in net.getBTerms() if bterm.getIoType() != "INPUT"]
+
+    cells = {}
+    for inst in block.getInsts():
+        if not inst.getName().startswith(prefix):
+            continue
+        pins = {}
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pins[mterm.getName()] = (mterm.getIoType().lower(), net.getName() if net else None)
+        cells[inst.getName()] = (inst.getMaster().getName(), pins)
+    return spares.Spares(prefix, cells, driver, loads)
+
+
+def scan_chains(block, spare):
     def is_scan(inst):
         return re.match(r"sg13g2_sdf", inst.getMaster().getName()) is not None
 
@@ -254,7 +299,7 @@ def scan_chains(block):
                 nets.append(iterm.getNet())
         return nets
 
-    flops = [inst for inst in block.getInsts() if is_scan(inst)]
+    flops = [inst for inst in block.getInsts() if is_scan(inst) and inst.getName() not in spare]
     if not flops:
         return None
 
@@ -310,6 +355,8 @@ def scan_chains(block):
                     break
                 visited.add(inst.getName())
                 length += 1
+                if inst.getName() in spare:
+                    problems.append(f"spare flop {inst.getName()} is on chain {index}")
                 nets = output_nets(inst, ("Q", "Q_N"))
                 if not nets:
                     problems.append(f"chain {index} stops at {inst.getName()}")
@@ -321,10 +368,11 @@ def scan_chains(block):
         if end != f"scan_out[{index}]" and not any(p.startswith(f"chain {index} ") for p in problems):
             problems.append(f"chain {index} ends at {end or 'nothing'} after {length} flops")
         chains.append(length)
-    missing = len(flops) - len(visited)
+    on_chains = len(visited & set(spare.cells))
+    missing = len(flops) - (len(visited) - on_chains)
     if missing:
         problems.append(f"{missing} of {len(flops)} scan flops are on no chain")
-    return {"flops": len(flops), "chains": chains, "problems": problems}
+    return {"flops": len(flops), "chains": chains, "problems": problems, "spares_on_chains": on_chains}
 
 
 def check(design, settings):
@@ -355,6 +403,18 @@ def check(design, settings):
         note(f"utilization with the buffers of the resizer {100 * placed:.2f}%")
     if utilization < UTILIZATION_NOTE:
         note(f"utilization {100 * utilization:.2f}% is under {100 * UTILIZATION_NOTE:.0f}%: the outline is larger than the cells need")
+
+    # spare cells, left out of the figures above
+    spare = design.spares
+    if spare is not None:
+        note(spare.describe())
+    if spare:
+        report(not spare.faults, f"spare cells ({spare.prefix}*) tied off: inputs on tie cells, flops as spare flops, outputs open",
+               "; ".join(spare.faults[:5]) + (f" and {len(spare.faults) - 5} more" if len(spare.faults) > 5 else ""))
+        with_spares = (macro_area + design.cell_area + design.spare_area) / core_area
+        placed = (macro_area + design.placed_area + design.spare_area) / core_area
+        note(f"spare cells {design.spare_area:.1f} um2, {design.spares_placed} of {len(spare)} placed:"
+             f" utilization with them {100 * with_spares:.2f}%, {100 * placed:.2f}% with the buffers of the resizer")
 
     # macros
     report(len(design.macros) == 13, "13 macros", f"{len(design.macros)} found")
@@ -466,18 +526,25 @@ def check(design, settings):
             note("no scan flops yet: chains not judged")
     else:
         scan = design.scan
+        off = ""
+        if design.spares and design.spares.flops:
+            off = f", {len(design.spares.flops) - scan['spares_on_chains']} spare flops off the chains"
         report(len(scan["chains"]) == SCAN_CHAINS and not scan["problems"],
                f"{SCAN_CHAINS} scan chains from scan_in[i] to scan_out[i] through every scan flop",
-               f"{scan['flops']} flops, chain lengths {scan['chains']}" +
+               f"{scan['flops']} flops, chain lengths {scan['chains']}{off}" +
                ("; " + "; ".join(scan["problems"]) if scan["problems"] else ""))
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py CONFIG_MK (PLAN.tcl | DESIGN.odb)")
-    settings = read_config(sys.argv[1])
-    path = sys.argv[2]
-    design = load_database(path) if path.endswith(".odb") else load_plan(path)
+    parser = argparse.ArgumentParser(prog="check_floorplan.py")
+    parser.add_argument("config", metavar="CONFIG_MK")
+    parser.add_argument("path", metavar="PLAN.tcl|DESIGN.odb")
+    parser.add_argument("--spare-prefix", default=spares.PREFIX,
+                        help="instance name prefix of the spare cells, which are left out of the utilization")
+    arguments = parser.parse_args()
+    settings = read_config(arguments.config)
+    path = arguments.path
+    design = load_database(path, arguments.spare_prefix) if path.endswith(".odb") else load_plan(path)
     check(design, settings)
     print(f"check_floorplan: {len(failures)} rule(s) failed" if failures else "check_floorplan: all rules hold")
     sys.exit(1 if failures else 0)

@@ -5,6 +5,7 @@ import argparse
 import collections
 import sys
 
+import spares
 from netlist import NetlistError, liberty_files, load
 
 CLOCK = "clk"
@@ -130,12 +131,15 @@ def main():
     parser.add_argument("--liberty", action="append", help="Liberty files (glob), in place of the PDK's typical corner")
     parser.add_argument("--control-gate", default="u_clock_reset.u_ctl_gate.",
                         help="instance name prefix of the clock gate that makes ctl_clk")
+    parser.add_argument("--spare-prefix", default=spares.PREFIX,
+                        help="instance name prefix of the spare cells, which belong to no domain")
     arguments = parser.parse_args()
 
     try:
         netlist = load(arguments.netlist, liberty_files(arguments.liberty))
         netlist.propagate({"test_mode": 0})
         checker = Checker(netlist, arguments.control_gate)
+        spare = spares.from_netlist(netlist, arguments.spare_prefix)
     except NetlistError as error:
         print(f"FAIL {arguments.netlist}: {error}")
         sys.exit(1)
@@ -145,7 +149,12 @@ def main():
     flops = collections.Counter()
     sources = collections.Counter()
     unhandled = []
+    for fault in spare.faults:
+        print(f"VIOLATION {fault}")
+        violations += 1
     for name in sorted(netlist.instances):
+        if name in spare:
+            continue
         cell = netlist.cell(name)
         if cell.latch is not None:
             unhandled.append(name)
@@ -179,13 +188,21 @@ def main():
     for (domain, source, bad), count in sorted(sources.items(), key=lambda item: (label(item[0][0]), -item[1])):
         verdict = "violations" if bad else "pass"
         print(f"  {label(domain)}: {count} reset pins {'' if source == 'tied inactive' else 'from '}{source}, {verdict}")
+    print(spare.describe())
+    if spare.flops:
+        print(f"{len(spare.flops)} spare flip-flops in no domain, checked as spare cells:"
+              f" with them {total + len(spare.flops)} flip-flops")
     if total == 0:
         print("FAIL no flip-flop found")
         sys.exit(1)
     if violations:
-        print(f"FAIL {violations} violations: reset pins that can change between clock edges, or flops that cannot be traced")
+        kinds = "reset pins that can change between clock edges, or flops that cannot be traced"
+        if spare.faults:
+            kinds += f", {len(spare.faults)} of them spare cells not tied off"
+        print(f"FAIL {violations} violations: {kinds}")
         sys.exit(1)
-    print("PASS every asynchronous reset pin is tied inactive or driven by its own domain's synchronizer")
+    tied = f", {len(spare.flops)} spare flip-flops tied off" if spare.flops else ""
+    print(f"PASS every asynchronous reset pin is tied inactive or driven by its own domain's synchronizer{tied}")
 
 
 if __name__ == "__main__":

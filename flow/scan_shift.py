@@ -10,6 +10,9 @@ import sys
 import time
 from collections import defaultdict
 
+import spares
+from netlist import Liberty
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 8
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -30,6 +33,7 @@ class Netlist:
             text = stream.read()
         text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)|//[^\n]*", " ", text, flags=re.S)
         self.inputs = set()
+        self.outputs = set()
         self.instances = {}
         self.alias = {}
         statement = []
@@ -41,8 +45,8 @@ class Netlist:
                 continue
             if statement and statement[0] == "module":
                 statement = statement[statement.index(")") + 1:] if ")" in statement else []
-            if statement and statement[0] == "input":
-                self.declare_inputs(statement[1:])
+            if statement and statement[0] in ("input", "output"):
+                self.declare(self.inputs if statement[0] == "input" else self.outputs, statement[1:])
             elif statement and statement[0] == "assign" and "=" in statement:
                 equal = statement.index("=")
                 left, right = net_name(statement[1:equal]), net_name(statement[equal + 1:])
@@ -62,14 +66,14 @@ class Netlist:
                 else:
                     self.loads[self.find(net)].append((name, cell, pin))
 
-    def declare_inputs(self, words):
+    def declare(self, ports, words):
         if words and words[0] == "[":
             high, low = int(words[1]), int(words[3])
             for word in words[5:]:
                 if word != ",":
-                    self.inputs.update(f"{word}[{bit}]" for bit in range(min(low, high), max(low, high) + 1))
+                    ports.update(f"{word}[{bit}]" for bit in range(min(low, high), max(low, high) + 1))
         else:
-            self.inputs.update(word for word in words if word != ",")
+            ports.update(word for word in words if word != ",")
 
     def add_instance(self, statement):
         pins = {}
@@ -115,6 +119,34 @@ def net_name(expression):
     return None
 
 
+def find_spares(netlist, prefix):
+    names = [name for name in netlist.instances if name.startswith(prefix)]
+    directions = {}
+    if names:
+        liberty = Liberty([os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), LIBERTY)])
+        for name in names:
+            cell = netlist.instances[name][0]
+            if cell in liberty.cells:
+                directions[cell] = liberty.cells[cell].directions
+    outputs = {netlist.find(port) for port in netlist.outputs}
+
+    def driver(net):
+        net = netlist.find(net)
+        if net in netlist.drivers:
+            return netlist.drivers[net]
+        return f"port {net}" if net in netlist.inputs else None
+
+    def loads(net):
+        net = netlist.find(net)
+        return list(netlist.loads.get(net, [])) + ([f"port {net}"] if net in outputs else [])
+
+    cells = {}
+    for name in names:
+        cell, pins = netlist.instances[name]
+        cells[name] = (cell, {pin: (direction, pins.get(pin)) for pin, direction in directions.get(cell, {}).items()})
+    return spares.Spares(prefix, cells, driver, loads)
+
+
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
@@ -143,7 +175,7 @@ def read_chain_list(path):
     return listed
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, spare):
     """Follow scan_in through SCD pins and buffers to the scan_out gate of each chain."""
     def reached(net):
         found = []
@@ -197,6 +229,8 @@ def trace_chains(netlist):
                 faults[chain].append(f"scan path loops back to {name}")
                 break
             order.append(name)
+            if name in spare:
+                faults[chain].append(f"spare flop {name} is on the chain at position {len(order) - 1}")
             net = netlist.instances[name][1].get("Q")
             if net is None:
                 faults[chain].append(f"{name}/Q is unconnected")
@@ -297,6 +331,8 @@ def main():
     parser.add_argument("--out", help="build folder (default build/scan/<netlist name>)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--spare-prefix", default=spares.PREFIX,
+                        help="instance name prefix of the spare cells, whose flops stay off the chains")
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -312,7 +348,8 @@ def main():
     for port in [f"scan_in[{chain}]" for chain in range(CHAINS)] + ["scan_en", "test_mode", "scan_clk"]:
         if port not in netlist.inputs:
             fail(f"{arguments.netlist}: no input port {port}")
-    traced, faults = trace_chains(netlist)
+    spare = find_spares(netlist, arguments.spare_prefix)
+    traced, faults = trace_chains(netlist, spare)
     if arguments.chains:
         listed = read_chain_list(arguments.chains)
     else:
@@ -327,7 +364,7 @@ def main():
             if first != second:
                 faults[chain].append(f"position {position} is {second} in the netlist, {first} in the list")
                 break
-    flops = [name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)]
+    flops = [name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell) and name not in spare]
     chained = {name for order in traced.values() for name in order}
     unchained = sorted(set(flops) - chained)
 
@@ -393,8 +430,15 @@ def main():
             print(f"chain {chain}: {fault}")
     if unchained:
         print(f"{len(unchained)} of {len(flops)} flip-flops are on no chain, first {unchained[0]}")
+    print(spare.describe())
+    if spare.flops:
+        off = [name for name in spare.flops if name not in chained]
+        print(f"{len(off)} of {len(spare.flops)} spare flip-flops off the chains: with them"
+              f" {len(flops) + len(spare.flops)} flip-flops, {len(chained)} on chains")
+    for fault in spare.faults:
+        print(fault)
 
-    failed = wrong_total > 0 or any(faults.values()) or unchained
+    failed = wrong_total > 0 or any(faults.values()) or unchained or spare.faults
     elapsed = time.monotonic() - started
     summary = (f"{CHAINS} chains, {sum(lengths.values())} flops, {shifts} shifts, "
                f"{wrong_total} wrong bits (build {built - started:.0f} s, total {elapsed:.0f} s)")
