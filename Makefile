@@ -14,7 +14,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks signoff signoff-1.0 eco-sources eco-model-check eco-bench eco-verify ci clean
+        flow-checks early utilization own-checks spare-check-trials signoff signoff-1.0 eco-sources eco-model-check eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -107,6 +107,13 @@ own-power-windows:
 own-ir-drop: own-power-windows
 	$(PYTHON) flow/ir_drop.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
 	  --power build/power/base/power.json --runs workload half_rate idle --threads $(NUM_CORES)
+
+# the own checks on spare groups added to copies of release 1.1's final netlist and
+# database: the good copies must pass and each bad one must fail (tests/spares)
+SPARE_TRIALS_RESULTS ?= $(ECO_RESULTS)
+
+spare-check-trials:
+	$(PYTHON) tests/spares/run_trials.py --results $(SPARE_TRIALS_RESULTS)
 
 # every release in one piece from an empty build, with each release's sign-off
 # and own checks, and the views of the newest (flow/releases.sh); the parts'
