@@ -37,6 +37,7 @@ def plan(groups):
     cells = {}
     for number in range(groups):
         group = f"g{number:02d}"
+        # tie nets named apart from their tie cells, which Verilog needs
         tielo = [f"spare_{group}_tie_lo{index}" for index in range(4)]
         turn = 0
         for kind, cell, count in GROUP:
