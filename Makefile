@@ -155,9 +155,12 @@ eco-verify: eco-sources
 # the ECO stage, its sign-off, own checks and views
 include eco/eco.mk
 
+# release 1.2: spare cells on release 1.1's final database
+include spare/spare.mk
+
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
-	  build/reports build/power build/scan build/logs
+	  build/reports build/power build/scan build/logs build/spare-*
