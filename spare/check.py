@@ -146,6 +146,11 @@ def main():
     ok, result = tcl(design, f"check_antennas -report_file {args.antennas}")
     report(ok and result.strip() == "0", f"check_antennas: {result.strip()} nets over the antenna rule")
 
+    # Verilog keeps nets and cells in one name space
+    cells = {inst.getName() for inst in block.getInsts()}
+    clashes = sorted(net.getName() for net in block.getNets() if net.getName() in cells)
+    report(not clashes, f"{len(clashes)} nets named as a cell" + (f" ({clashes[:5]})" if clashes else ""))
+
     # release 1.1's cells
     before = instances(start)
     after = instances(block)

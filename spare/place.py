@@ -34,7 +34,9 @@ MIX = [
 ]
 OPEN_INPUTS = {"sg13g2_antennanp"}
 HIGH_PINS = {"RESET_B"}
-TIES = {"low": ("tielo", "sg13g2_tielo", "L_LO"), "high": ("tiehi", "sg13g2_tiehi", "L_HI")}
+# A Verilog netlist cannot hold a net and a cell of one name, so the net of
+# tie cell spare_g07_tielo0 is spare_g07_tie_lo0.
+TIES = {"low": ("tielo", "sg13g2_tielo", "L_LO", "tie_lo"), "high": ("tiehi", "sg13g2_tiehi", "L_HI", "tie_hi")}
 
 # Units that get a group of their own, by instance name. The clock root comes
 # first, because the macro clock gates sit inside the macro wrappers.
@@ -275,7 +277,7 @@ def main():
     # logic cells and the number of groups
     logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     masters = {master: db.findMaster(master) for _, master, _ in MIX}
-    masters.update({master: db.findMaster(master) for _, master, _ in TIES.values()})
+    masters.update({master: db.findMaster(master) for _, master, _, _ in TIES.values()})
     low = high = 0
     for _, master, count in MIX:
         if master in OPEN_INPUTS:
@@ -434,7 +436,7 @@ def main():
                     if mterm.getIoType() == "INPUT" and mterm.getSigType() in ("SIGNAL", "CLOCK"):
                         inputs["high" if mterm.getName() in HIGH_PINS else "low"].append(iterm)
         for level, loads in inputs.items():
-            word, master, pin = TIES[level]
+            word, master, pin, net_word = TIES[level]
             loads.sort(key=lambda iterm: pin_centre(iterm))
             for index in range(math.ceil(len(loads) / TIE_LOADS)):
                 share = loads[index * TIE_LOADS:(index + 1) * TIE_LOADS]
@@ -443,7 +445,7 @@ def main():
                 tie = place(f"spare_{tag}_{word}{index}", masters[master], x, y)
                 cells.append(tie)
                 added[master] += 1
-                net = odb.dbNet_create(block, f"spare_{tag}_{word}{index}")
+                net = odb.dbNet_create(block, f"spare_{tag}_{net_word}{index}")
                 net.setSigType("SIGNAL")
                 tie.findITerm(pin).connect(net)
                 for iterm in share:
