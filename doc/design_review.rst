@@ -223,12 +223,74 @@ part of the specification, and the last column names the test or run that covers
      - minor
      - The ECO's make target passes its own output folder, power file and extraction to each own check.
      - The ECO's make target.
+   * - 27
+     - Spare flops with tied pins fail four own checks. The gated-flop check stops on a clock from constant 0, the
+       reset-domain check reports the flop, and the scan shift and floorplan checks find scan flops on no chain.
+     - serious
+     - The own checks take cells named ``spare_*`` as a class. A spare flop must have CLK, D, SCD and SCE on a
+       low tie and RESET_B on a high tie, every spare input must reach a tie cell, and each figure is given with
+       and without the spares. On releases 1.0 and 1.1 every check gives its former figures.
+     - ``make spare-check-trials`` (an open input, a flop clocked from a high tie and a flop on a chain each fail
+       their check), and the own checks of run 027.
+   * - 28
+     - Release 1.0's timing loop cannot end cleanly on release 1.1's database. ``flow/eco.tcl`` counts the antenna
+       diode on ``clknet_1_1_0_clk_out_regs`` as a ninth load, splits the driver again and stops on the name of
+       release 1.0's own split. With the diode taken off, round 0 meets everything, routes nothing and stops with
+       DRT-0002, and a forced round adds hold cells on release 1.1's paths.
+     - serious
+     - Release 1.2's fill step runs a check of its own in place of the loop. It times the database in sign-off's
+       view with the loop's extraction and timing scripts and stops on any miss without repairing. The loop
+       script and the diode stay as they are.
+     - Run 027 (the check's figures, and the check stopping on a bad input).
+   * - 29
+     - Filler left in place blocks every later placement. An antenna repair or a legalization with every other cell
+       fixed finds no free site, and the fill step fails.
+     - serious
+     - The stage removes the filler on the whole die first, and the flow's fill step fills once. The two DEFs show
+       that only filler was removed.
+     - Run 027 (DEF comparison).
+   * - 30
+     - Groups without diodes leave a metal-only change no antenna repair. A new net to a spare input can break the
+       antenna rule, as rerouted nets did in runs 015 and 025, and the only repair adds a diode cell, which a
+       change on the metal layers alone cannot do.
+     - serious
+     - Two antenna diodes with their pin open in every group. The metal-only procedure wires the nearest spare
+       diode to a violating input.
+     - Run 027 (diodes by group), Integration notes (metal-only changes).
+   * - 31
+     - Routing the tie nets with the detailed router moves other wires of release 1.1. Run 025 routed 323 nets in
+       its stage and the ``frozen`` check counted 859 nets rerouted, because each detailed route passes over the
+       whole die and moves neighbours and clock trunks.
+     - serious
+     - Only the tie nets are routed, in a session read from the DEF in which every other net is held as special
+       wiring, and their wires are copied into the database. ``nets_rerouted`` of the ``frozen`` check must equal
+       the number of tie nets.
+     - The ``frozen`` check of ``mtf_spare`` (run 027).
+   * - 32
+     - Release 1.2's stage and release 1.1's sign-off both take most of an hour, and one after the other they push
+       the release chain past its window.
+     - minor
+     - Release 1.2's stage runs beside release 1.1's sign-off and own checks.
+     - The release chain (``flow/releases.sh``).
+   * - 33
+     - Spare cells add area, so the floorplan's utilization figure would change without saying why.
+     - minor
+     - About 1.5% of release 1.1's placed logic cells, and the floorplan check gives utilization with and without
+       the spares.
+     - Run 027 (floorplan check).
+   * - 34
+     - A metal-only change needs the layers that it may use. Unstated, a change could route on Metal1, which carries
+       cells and followpins, or through the Metal5 grid straps.
+     - minor
+     - Signals use Metal2 to Metal5 and their vias. Metal1 and the Metal5 grid straps are keep-outs.
+     - Integration notes (metal-only changes).
 
 Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
 20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the
 specification and the proposal. Rows 21 to 26 come from a review of release 1.1, the programmable box limit made as
 an ECO on release 1.0's routed database, with only the requirements, the specification, the interface and the
-change.
+change. Rows 27 to 34 come from a review of the plan of release 1.2, spare cells added by ECO to release 1.1's final
+database.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the

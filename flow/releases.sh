@@ -102,15 +102,22 @@ lane eval 'part signoff-1.0 flow-1.0 signoff run signoff/mtf.toml --record -j '"
            part own-checks-1.0 flow-1.0 make_side own-checks'
 collect
 
-# phase 3: release 1.1's sign-off; its own checks that read no sign-off file beside it
-lane part signoff-1.1 eco-1.1 signoff run signoff/mtf_eco.toml --record -j "$NUM_CORES"
-lane part own-checks-1.1 eco-1.1 make_side eco-own-checks-db
+# phase 3: release 1.2's spare stage on 1.1's final database; 1.1's sign-off
+# and own checks beside it
+lane part spare-1.2 eco-1.1 make_main spare-stage
+lane eval 'part signoff-1.1 eco-1.1 signoff run signoff/mtf_eco.toml --record -j '"$SIDE_CORES"'
+           part own-checks-1.1 eco-1.1 make_side eco-own-checks'
 collect
 
-# phase 4: the clock-tree figures of 1.1, which read its sign-off's parasitics,
-# then the views of the newest release and their checks, alone
-part own-clock-1.1 eco-1.1 make_side eco-own-clock-tree
-part views-1.1 eco-1.1 make_main eco-views
+# phase 4: release 1.2's sign-off; its own checks that read no sign-off file beside it
+lane part signoff-1.2 spare-1.2 signoff run signoff/mtf_spare.toml --record -j "$NUM_CORES"
+lane part own-checks-1.2 spare-1.2 make_side spare-own-checks-db
+collect
+
+# phase 5: the clock-tree figures of 1.2, which read its sign-off's
+# parasitics, then the views of the newest release and their checks
+part own-clock-1.2 spare-1.2 make_side spare-own-clock-tree
+part views-1.2 spare-1.2 make_main spare-views
 collect
 
 echo

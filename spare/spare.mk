@@ -72,3 +72,56 @@ spare-bad-inputs:
 	! $(PYTHON) spare/compare_def.py build/flow/results/ihp-sg13g2/mtf/eco/6_final.def $(SPARE_TRIALS)/6_final.def
 	$(SPARE_ORFS) run RUN_LOG_NAME_STEM=5_spare_trial RUN_SCRIPT=$(CURDIR)/spare/trial_prefill.tcl \
 	  SPARE_TRIAL=$(CURDIR)/$(SPARE_TRIALS)/prefill
+
+# release 1.2's sign-off, own checks and views on the spare stage's final database
+SPARE_OWN = build/spare-reports
+SPARE_POWER = build/power/spare
+SPARE_PARASITICS = build/signoff/mtf_spare/parasitics
+SPARE_OWN_CHECKS = scan-shift reset-domains gated-flops clock-tree floorplan-final power-windows ir-drop leakage
+
+.PHONY: spare-signoff spare-views spare-own-checks spare-own-checks-db $(addprefix spare-own-,$(SPARE_OWN_CHECKS))
+
+spare-signoff: spare-final
+	status=0; \
+	signoff run signoff/mtf_spare.toml --record -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k spare-own-checks || status=1; \
+	$(MAKE) spare-views || status=1; \
+	exit $$status
+
+spare-views:
+	$(MAKE) --no-print-directory -j4 views views-check VARIANT=spare VIEWS=build/spare-views \
+	  VIEWS_WORK=build/spare-views-work SIGNOFF_PARASITICS=$(SPARE_PARASITICS)
+
+spare-own-checks: $(addprefix spare-own-,$(SPARE_OWN_CHECKS))
+
+# the ones that read no file of the sign-off run
+spare-own-checks-db: $(addprefix spare-own-,$(filter-out clock-tree,$(SPARE_OWN_CHECKS)))
+
+spare-own-scan-shift:
+	$(PYTHON) flow/scan_shift.py $(SPARE_RESULTS)/6_final.v --chains $(SPARE_RESULTS)/scan_chains.txt --out build/scan/spare
+
+spare-own-reset-domains:
+	$(PYTHON) flow/check_reset_domains.py $(SPARE_RESULTS)/6_final.v
+
+spare-own-gated-flops:
+	$(PYTHON) flow/check_clock_gates.py $(SPARE_RESULTS)/6_final.v
+
+spare-own-clock-tree:
+	mkdir -p $(SPARE_OWN)
+	DATABASE=$(SPARE_RESULTS)/6_final.odb SPEF=$(SPARE_PARASITICS)/slow_1p08V_125C.spef REPORT=$(SPARE_OWN)/clock_tree.txt \
+	  openroad -exit -no_init flow/clock_report.tcl; \
+	status=$$?; cat $(SPARE_OWN)/clock_tree.txt; exit $$status
+
+spare-own-floorplan-final:
+	openroad -python -exit flow/check_floorplan.py flow/config.mk $(SPARE_RESULTS)/6_final.odb
+
+spare-own-power-windows:
+	$(PYTHON) flow/power_windows.py --netlist $(SPARE_RESULTS)/6_final.v --spef $(SPARE_RESULTS)/6_final.spef --out $(SPARE_POWER)
+
+spare-own-ir-drop: spare-own-power-windows
+	$(PYTHON) flow/ir_drop.py --database $(SPARE_RESULTS)/6_final.odb --spef $(SPARE_RESULTS)/6_final.spef \
+	  --power $(SPARE_POWER)/power.json --out $(SPARE_POWER)/ir --config signoff/mtf_spare.toml \
+	  --runs workload half_rate idle --threads $(NUM_CORES)
+
+spare-own-leakage:
+	$(PYTHON) flow/spare_leakage.py --database $(SPARE_RESULTS)/6_final.odb --out $(SPARE_POWER)/leakage
