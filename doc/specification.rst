@@ -1323,3 +1323,104 @@ that drive nothing any more are removed. The new cells are placed next to the ce
 with every cell of release 1.0 locked, and the touched nets are routed again. The stage writes ``5_2_route.odb``,
 and the flow's fill and final steps run on it with the ECO loop of release 1.0 (``flow/eco.tcl``) unchanged. The
 loop times the edited database in sign-off's view and repairs what misses, fanout and hold among them.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the final database of release 1.1, so that a later fix can be made on the metal
+layers alone. The function, the RTL and every cell and wire of release 1.1 stay as they are. Only the filler,
+which is removed and placed again, and the tie nets of the spares change. The sign-off configuration is
+``signoff/mtf_spare.toml``. It names release 1.1's design and synthesized netlist, and its ``[frozen]`` table
+keeps ports, pins, pin order, outline, placement, clock tree and logic of release 1.1, with the cells named
+``spare_*`` as the only exception.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells come in groups of 20 cells. The mix follows the cells that release 1.1's final netlist uses most
+(3,954 scan flops, 2,469 OAI21, 2,063 NAND2, 1,681 MUX2, 1,609 NOR2, 1,517 AOI21 and 990 inverters, besides
+buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inversions and two-input gates
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - three-input terms
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - selects and compares
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - registers, the design's scan flop with reset
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair of a changed net, pin open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - ties of the spare inputs
+
+Every spare input is driven by a tie cell of its own group, never by a rail and never left open, and no tie net
+has more than the Liberty fanout limit of 8 loads. Inputs are tied low except the flops' ``RESET_B``, which is tied
+high, so that 30 low inputs take four ``sg13g2_tielo`` and the two resets one ``sg13g2_tiehi``. Spare outputs are
+left open. Cells are named ``spare_<group>_<type><index>`` (``spare_g07_nand1``) and tie nets
+``spare_<group>_tie_lo<index>`` and ``spare_<group>_tie_hi0``. A net cannot take the name of its tie cell, because
+a Verilog netlist keeps nets and cells in one name space.
+
+A spare flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high. It is on no scan chain and
+no clock leaf. A flop on a leaf would load the tree that release 1.1 balanced, and a flop on a chain would change
+the chain lengths that the test program expects, while a flop that the change does not use needs neither. A later
+change connects a spare flop's clock to the nearest leaf of its clock gate whose fanout stays within 8. The
+project's own checks take the ``spare_*`` cells as a class, fail a spare that breaks these ties, and give their
+figures with and without the spares.
+
+Size and placement
+~~~~~~~~~~~~~~~~~~
+
+The spares take about 1.5% of release 1.1's placed logic cells, tie and diode cells included. Of 34,760 cells
+this is 521, so release 1.2 has 26 groups of 20 cells. The group points follow the placed density of the logic,
+and every unit has at least one group near its cells: ``ctl_regs`` by the notch's inner edge, the stream units by
+the bottom edge, the flood control and the level queue, the crossbar and the label-bank logic, the restore unit,
+BIST and the clock-gate row at the root. The cells of a group go into free sites of the rows that the filler held,
+nearest to the group's point first. A site is not used in a macro halo, in the notch, within 25 um of a supply
+source point (whose strap stack runs down to the rails), or where a Metal2 wire of release 1.1 passes within
+spacing of a spare pin, because the router then finds no access to the pin without moving that wire.
+
+The group spacing follows from the longest wire that a change may need. ``spare/groups.py`` measures the largest
+distance from any logic cell to its nearest group, and the group table (``spare/groups.txt``) gives it with each
+group's point. With release 1.2's 26 groups the largest distance is 518.2 um, or 647.4 um along x and y, in the
+sparse bus channel of the short leg. Neighbouring groups stand 156 to 728 um apart, 213 um at the median, and 95%
+of the logic cells lie within 207 um of a group. At the slow corner's 0.194 fF/um of the flow's signal wire
+estimate, 647 um loads a spare output with 125 fF, under half of the 300 fF limit of the smallest spare cells, and
+its 1.34 kohm add about 0.08 ns. A group spacing that keeps every cell within about 650 um of a group therefore lets a
+change reach any logic from a spare of drive 1 without a buffer.
+
+Stage
+~~~~~
+
+``make spare-stage`` runs on release 1.1's final database in a flow variant of its own, ``spare``.
+
+#. ``spare/place.py`` removes the filler on the whole die, places the groups and their tie cells with every cell of
+   release 1.1 where it was, and connects the tie nets. Filler left in place would block every later placement,
+   and the fill step would find no free site.
+#. ``spare/route.py`` routes the tie nets alone. It reads the placed DEF into a session of its own, holds every
+   other net as special wiring with its wire shapes, routes the tie nets, and copies their wires into the placed
+   database. A detailed route of the whole database would move neighbours and clock trunks of release 1.1.
+#. ``spare/check.py`` checks, in a session of its own, the placement, that every tie net is routed and joins its
+   pins, the antenna rule, the tie fanout, and that no cell and no wire of release 1.1 changed.
+#. The flow's fill and final steps follow. Ahead of the filler, ``spare/prefill_check.tcl`` takes the place of
+   release 1.0's ECO loop. It times the database in sign-off's view with the loop's extraction and timing scripts
+   and the clock-tree report, and stops on any miss without repairing. The loop cannot end cleanly on release
+   1.1's database, because it counts the antenna diode on ``clknet_1_1_0_clk_out_regs`` as a ninth load.
+#. ``spare/compare_def.py`` compares the final DEF with release 1.1's and fails unless every missing or changed
+   component is filler.
