@@ -3,11 +3,13 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-Two releases exist. Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release
-1.1 makes the box limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and
-its layout is run 025 (run record Run 025: box-limit ECO of release 1.1). These notes describe release 1.1 with the
-figures of run 025, unless another run is named. Each section says where release 1.0 differs, and the figures of
-run 024 that differ are listed under Release 1.0.
+Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release 1.1 makes the box
+limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and its layout is run
+025 (run record Run 025: box-limit ECO of release 1.1). Release 1.2 adds groups of spare cells to release 1.1's
+final database, so that a later fix can be made on the metal layers alone. Its layout is run 027, which is in
+progress. These notes describe release 1.1 with the figures of run 025, unless another run is named, and release
+1.2 under Spare cells and Metal-only changes. Each section says where release 1.0 differs, and the figures of run
+024 that differ are listed under Release 1.0.
 
 Releases
 --------
@@ -17,55 +19,76 @@ Release 1.1 keeps the outline, the ports, the pins and their order, the supply t
 pins, pin order or outline. By the same check, release 1.1 adds 195 cells, removes 58, and moves or resizes none of
 release 1.0's. The SoC sees one new register field and two longer scan chains.
 
+Release 1.2 keeps the function, the RTL, the constraints and every cell and wire of release 1.1, and adds 520
+spare and tie cells in rows that held filler (Spare cells). The frozen check of its sign-off
+(``signoff/mtf_spare.toml``) starts from release 1.1's final database and keeps ports, pins, pin order, outline,
+placement, clock tree and logic, with only cells named ``spare_*`` allowed to be new. Release 1.2's sign-off is
+part of run 027, which is in progress, so its verdict and margins are not yet given below.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - layout
      - run 024
      - run 025, an ECO on run 024's final database
+     - run 027 (in progress), spare cells added to release 1.1's final database
    * - box limit of removed nodes
      - 8 pixels, fixed
      - 1 to 8 pixels, ``THRESHOLD`` bits 15:13 (Box limit)
+     - as release 1.1
+   * - spare cells
+     - none
+     - none
+     - 26 groups of 20 cells (Spare cells)
    * - sign-off
      - ``SIGNOFF OPEN``, 29 checks passed, the mutant bar open
      - ``SIGNOFF OPEN``, 30 checks passed, the mutant bar open
+     - pending, run 027
    * - worst setup slack, ``func``, slow corner
      - +0.013 ns
      - +0.011 ns
+     - pending, run 027
    * - worst hold slack, fast corner, ``func`` and ``shift``
      - +0.021 ns
      - +0.019 ns
+     - pending, run 027
    * - worst hold slack, slow corner, ``func`` and ``shift``
      - +0.102 ns
      - +0.110 ns
+     - pending, run 027
    * - scan flops in the eight chains
      - 3,971
      - 3,992
+     - 3,992, release 1.1's chains, with no spare flop on any
 
-Neither release is signed off. In both, the one open check of sign-off is the mutant bar, with 25 of 30 mutants
-caught against the 26 required and the same five survivors, none of them in the box-limit logic. The row of each
-release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop
-undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four
-changed in any bench run, and the fifth survivor changes only the latency of the output beats, which the
-specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``) fails
-at the mutant bar. Every other check passes in both releases, among them timing in both modes at every corner, the
-electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 the equivalence check
-proves the final netlist against the resynthesized patched RTL, and the bench adds a twelfth run, ``box_limit``,
-which passes on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
-netlist nor a chip-level route to the pins of the abstract has been tried with either release.
+Neither release 1.0 nor release 1.1 is signed off. In both, the one open check of sign-off is the mutant bar, with
+25 of 30 mutants caught against the 26 required and the same five survivors, none of them in the box-limit logic.
+The row of each release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four
+survivors stop undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no
+output of the four changed in any bench run, and the fifth survivor changes only the latency of the output beats,
+which the specification leaves free. The release run of sign-off on run 024
+(``signoff run signoff/mtf.toml --release``) fails at the mutant bar. Every other check passes in both releases,
+among them timing in both modes at every corner, the electrical limits, the clock tree, the power grid and its drop,
+DRC and LVS. In release 1.1 the equivalence check proves the final netlist against the resynthesized patched RTL,
+and the bench adds a twelfth run, ``box_limit``, which passes on the RTL and on the synthesized and final netlists.
+Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
+tried with any release.
 
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
-its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well.
+its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release
+1.2 does the same with its spare cells, so its base layers differ from release 1.1's. A later fix on release 1.2
+can use its spare cells and change the metal layers alone (Metal-only changes).
 
 Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. Both releases have this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
+cluster. Every release has this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
 specification), and run 025's database, GDS and abstract have exactly this outline (Results).
 
 .. list-table::
@@ -103,7 +126,7 @@ Pins
 ----
 
 Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
-stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Both releases have these pins.
+stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Every release has these pins.
 The positions are those of the pin centres in run 025's abstract.
 
 .. list-table::
@@ -222,7 +245,7 @@ Clocks
 block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.2) um, and the tree reaches both
 legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
 It is used only while ``test_mode`` is 1 and may stop otherwise. The clock entry, the tree's root and the port
-budgets are the same in both releases, and the arrivals of release 1.0 are listed under Release 1.0.
+budgets are the same in every release, and the arrivals of release 1.0 are listed under Release 1.0.
 
 The port budgets count from the clock at a reference register. It is the register whose clock arrival, taken
 midway between early and late, lies nearest the mean arrival of the clock's registers (``at_mean_arrival`` in the
@@ -351,7 +374,7 @@ connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and 
 no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
 TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
 of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
-of the abstract. For the outline above the feed points are the following, in both releases. They are the power
+of the abstract. For the outline above the feed points are the following, in every release. They are the power
 sources of the sign-off configuration, and run 025's abstract has its supply pins there (Results).
 
 .. list-table::
@@ -562,7 +585,7 @@ the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 
 stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
 Interface chapter. In run 025's BIST run of the testbench, on the patched RTL and on the synthesized and final
 netlists, the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start, as in run 024.
-The BIST is the same in both releases, and it overwrites every macro.
+The BIST is the same in every release, and it overwrites every macro.
 
 Hand-off views
 --------------
@@ -840,7 +863,7 @@ the slack.
 The power of each workload, its drop and the block's share of the chip's IR budget are given under Power and in
 the specification's Power chapter.
 
-Not run, for either release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
+Not run, for any release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
 abstract, any model of the ``shift`` mode, and a timer other than OpenSTA on the early library.
 
 Release 1.0
