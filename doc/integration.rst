@@ -587,14 +587,205 @@ Interface chapter. In run 025's BIST run of the testbench, on the patched RTL an
 netlists, the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start, as in run 024.
 The BIST is the same in every release, and it overwrites every macro.
 
+Spare cells
+-----------
+
+Release 1.2 adds 26 groups of spare cells to release 1.1's final database, so that a later fix can be made by
+rewiring them on the metal layers. Its stage (``make spare-final``, variant ``spare``) removes
+the filler on the whole die, places the groups in the free rows with every cell of release 1.1 in place, ties their
+inputs, routes the tie nets with every wire of release 1.1 held, and passes the database to the flow's fill and
+final steps, which fill the rows again.
+
+The spare cells come to 1.5% of release 1.1's placed logic cells. Release 1.1's database has 34,760 of them, tie
+and diode cells included and filler excluded, and 1.5% of that is 521 cells, which gives 26 groups of 20 cells, 520
+in all. Every group holds the cells of the table. Each instance is named ``spare_gNN_`` followed by the name in the
+table, with ``NN`` the group from ``00`` to ``25`` (Group locations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 26 42
+
+   * - Cell
+     - Count
+     - Names
+     - Inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv0``, ``inv1``
+     - A low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``nand0``, ``nand1``
+     - A, B low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``nor0``, ``nor1``
+     - A, B low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``aoi0``
+     - A1, A2, B1 low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``oai0``
+     - A1, A2, B1 low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux0``
+     - A0, A1, S low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``xor0``
+     - A, B low
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``buf0``
+     - A low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``dff0``, ``dff1``
+     - CLK, D, SCD, SCE low, RESET_B high
+   * - ``sg13g2_antennanp``
+     - 2
+     - ``diode0``, ``diode1``
+     - A open
+   * - ``sg13g2_tielo``
+     - 4
+     - ``tielo0`` to ``tielo3``
+     - drives ``tie_lo0`` to ``tie_lo3``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``tiehi0``
+     - drives ``tie_hi0``
+
+The tie nets are named ``spare_gNN_tie_lo0`` to ``spare_gNN_tie_lo3`` and ``spare_gNN_tie_hi0``, apart from their
+tie cells (``spare_gNN_tielo0`` drives ``spare_gNN_tie_lo0``), because a Verilog netlist cannot hold a net and a
+cell of one name. The cells and nets are found by name. In OpenROAD, for example:
+
+.. code-block:: tcl
+
+   get_cells spare_*                                     ;# 520 cells
+   get_cells spare_g07_*                                 ;# the 20 cells of group g07
+   get_cells -filter "ref_name == sg13g2_nand2_1" spare_*
+   get_nets spare_*_tie_*                                ;# 130 tie nets
+   [ord::get_db_block] findInst spare_g07_nand0
+   [ord::get_db_block] findNet spare_g07_tie_lo0
+
+In odb's Python interface the same are ``block.findInst("spare_g07_nand0")`` and
+``block.findNet("spare_g07_tie_lo0")``.
+
+Ties
+~~~~
+
+Every input of a spare logic cell or flop is on the net of a tie cell of its own group, and no tie net has more than
+8 loads. A group has 30 inputs tied low and 2 tied high, so ``tie_lo0`` to ``tie_lo2`` have 8 loads each,
+``tie_lo3`` has 6 and ``tie_hi0`` has 2. A spare flop has CLK, D, SCD and SCE on a low tie and RESET_B on a high
+tie. It is thus clocked by nothing and held out of reset, and it is on no scan chain and no clock leaf. The outputs
+of the spare cells are open, and so is pin A of each spare diode. The tie cells drive spare cells only.
+
+The spare cells and the tie nets are marked dont_touch in the database. odb refuses to disconnect a pin of such a
+cell (ODB-0370), so a change clears the mark first.
+
+The own checks take the cells named ``spare_*`` as a class of their own. Scan shift, gated flops and reset domains
+check the tie rules above and give each figure with and without the spares, and the floorplan check gives
+utilization both ways. On releases 1.0 and 1.1 they give their former figures.
+
+Placement
+~~~~~~~~~
+
+Nine groups are anchored on units, each at the area-weighted medoid of its cells: the clock root
+(``u_clock_reset`` and the macro clock gates), ``u_ctl_regs``, ``u_axis_in``, ``u_axis_out``, ``u_flood_ctrl``,
+``u_hq``, ``u_label_xbar`` with the label banks, ``u_restore_walk`` and ``u_mbist``. The other 17 follow the density
+of logic. Their points come from a k-means clustering of the logic cells weighted by cell area (seed 7), and each
+point is then moved onto the logic cell nearest to it. The cells of a group take the free sites nearest to its
+point, widest cells first, and each tie cell goes to the middle of its loads. A site is free for a spare cell when
+it meets the following rules.
+
+- It held filler in release 1.1. No cell of release 1.1 moves.
+- It lies in a row of the L's core, so no spare cell lies in the notch.
+- It lies outside every macro halo, 20 um to the left and right of a macro and 5 um below and above it.
+- It lies outside the 50 x 50 um square centred on the feed point of every supply tap (Power).
+- No Metal1 wire of release 1.1 comes within 0.24 um of it.
+- No Metal2 of release 1.1 comes within spacing of a pin of the cell, and every pin can be left by a Via2 with room
+  on Metal3 or by a free stretch of Metal2 track. The router picks one access point a pin without regard to the
+  held wires of other nets, so a pin without such a way out would fail to route.
+
+Results of the stage
+~~~~~~~~~~~~~~~~~~~~
+
+In run 027's stage, 622,865 filler cells were removed and none of release 1.1's 34,773 cells (13 of them macros)
+moved, turned or changed master. The tie nets were routed in a scratch session with the 35,221 signal nets of
+release 1.1 held as special wiring (630,421 shapes), with no routing violation. The stage's check then compared
+every one of release 1.1's 35,223 nets shape by shape with release 1.1's final database and found none changed,
+found every tie net routed and joined to all its pins, and found no net over the antenna rule. Its timing check ahead
+of the filler (``spare/prefill_check.tcl``) met every figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Slew, capacitance, fanout
+   * - ``func``
+     - slow
+     - +0.011
+     - +0.109
+     - no violation
+   * - ``func``
+     - fast
+     - +3.408
+     - +0.017
+     - no violation
+   * - ``shift``
+     - slow
+     - +21.930
+     - +0.109
+     - no violation
+   * - ``shift``
+     - fast
+     - +26.531
+     - +0.017
+     - no violation
+
+The clock tree in the same check has an insertion delay of 3.405 ns, a skew of 0.561 ns and a spread of the
+subtrees' means of 0.138 ns at the slow corner. These figures come from the stage's own check and not from
+sign-off, whose figures of release 1.2 are pending in run 027.
+
+The stage's development run on run 025's database gave the same figures in its stage. Its sign-off's frozen check
+counted 468 cells added (the 52 spare diodes are not counted), none removed, resized or moved, and 130 nets
+rerouted, which are the tie nets. The comparison of its final DEF with release 1.1's found only filler missing. The
+floorplan check gave a utilization of 52.18% with the spares and 52.05% without them (53.99% and 53.86% with the
+resizer's buffers). The leakage of the 520 spare cells at the typical corner is 0.08 uW, taken on a test
+database with 26 groups of the same cells added to a copy of release 1.1 (``make spare-check-trials``) and not on
+release 1.2's.
+
+Group locations
+~~~~~~~~~~~~~~~
+
+The table of groups is generated by ``spare/groups.py`` from the spare stage's final database
+(``make spare-groups``) and included here as it is committed. The committed table is that of the stage's
+development run on run 025's database. The point of a group is the mean of its cells' centres. A logic cell is
+served by the group whose point is nearest to it, and the last column gives the largest distance between a group
+and a cell that it serves. In that run the largest distance from a logic cell to its nearest group is 518.2 um
+(647.4 um Manhattan), at (686.2, 1177.5) um in the bus channel. The mean distance is 100.8 um, and 95% of the logic
+cells lie within 206.8 um of a group. The nearest group to each group lies 156.3 to 728.2 um away, 213.2 um at the
+median.
+
+.. literalinclude:: ../spare/groups.txt
+   :language: none
+
 Hand-off views
 --------------
 
 The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant).
 Release 1.1 hands over the views built by ``make eco-views`` from run 025's final database, variant ``eco``, into
 ``build/eco-views`` (Results). Release 1.0 hands over those built by ``make views`` from run 024's, variant
-``base``, into ``build/views``. Both releases have the files of the table, and each file is made by the script named
-there.
+``base``, into ``build/views``. Release 1.2 hands over those built by ``make spare-views`` from its final
+database, variant ``spare``, into ``build/spare-views``, and their results from run 027 are pending. Every release
+has the files of the table, and each file is made by the script named there.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +897,11 @@ Building and checking
 The views of release 1.0 are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked
 with ``make views-check``. ``make eco-views`` builds and checks those of release 1.1 after ``make eco-final``, with
 the same targets and the settings ``VARIANT=eco``, ``VIEWS=build/eco-views``, ``VIEWS_WORK=build/eco-views-work``
-and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``. ``make eco-signoff`` and ``make signoff`` end with it.
+and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``, and ``make eco-signoff`` ends with it.
+``make spare-views`` builds and checks those of release 1.2 in the same way with ``VARIANT=spare``,
+``VIEWS=build/spare-views``, ``VIEWS_WORK=build/spare-views-work`` and
+``SIGNOFF_PARASITICS=build/signoff/mtf_spare/parasitics``, and ``make spare-signoff`` and ``make signoff`` end with
+it.
 Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the timing sessions that a
 check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must reject, on release 1.1's
 views when given the same four settings. The checks are the following.
@@ -743,7 +938,8 @@ views when given the same four settings. The checks are the following.
        port.
    * - SPEF (``flow/check_spef.py``)
      - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics`` for
-       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and
+       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1, ``build/signoff/mtf_spare/parasitics``
+       for release 1.2). The same nets, total capacitance and
        total resistance within 1%, and the capacitance and resistance of about 500 nets, spread evenly over the
        sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
