@@ -591,7 +591,7 @@ Spare cells
 -----------
 
 Release 1.2 adds 26 groups of spare cells to release 1.1's final database, so that a later fix can be made by
-rewiring them on the metal layers. Its stage (``make spare-final``, variant ``spare``) removes
+rewiring them on the metal layers (Metal-only changes). Its stage (``make spare-final``, variant ``spare``) removes
 the filler on the whole die, places the groups in the free rows with every cell of release 1.1 in place, ties their
 inputs, routes the tie nets with every wire of release 1.1 held, and passes the database to the flow's fill and
 final steps, which fill the rows again.
@@ -684,7 +684,7 @@ tie. It is thus clocked by nothing and held out of reset, and it is on no scan c
 of the spare cells are open, and so is pin A of each spare diode. The tie cells drive spare cells only.
 
 The spare cells and the tie nets are marked dont_touch in the database. odb refuses to disconnect a pin of such a
-cell (ODB-0370), so a change clears the mark first.
+cell (ODB-0370), so a change clears the mark first (Procedure).
 
 The own checks take the cells named ``spare_*`` as a class of their own. Scan shift, gated flops and reset domains
 check the tie rules above and give each figure with and without the spares, and the floorplan check gives
@@ -776,6 +776,101 @@ median.
 
 .. literalinclude:: ../spare/groups.txt
    :language: none
+
+Metal-only changes
+------------------
+
+A fix on release 1.2 takes spare cells of the groups near the logic that it changes and rewires them on the metal
+layers. The cells, the filler and every other base layer stay as release 1.2 has them. The procedure below has not
+been run on a real change. Only its routing step has been used, by release 1.2's own stage for the tie nets.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layers
+     - Use in a metal-only change
+   * - Metal1
+     - Cell pins and the followpins (0.44 um wide on every row). A change draws no wire on Metal1.
+   * - Via1 to Via4, Metal2 to Metal5
+     - The signal wires of the change, on the flow's routing layers Metal2 to Metal5.
+   * - Metal5 grid straps
+     - Keep-out. Horizontal supply straps 2.2 um wide at a pitch of 30.24 um and an offset of 1.89 um, each between
+       two Metal1 rails. The first VSS strap is centred 1.89 um above the bottom of the core (y = 13.23 um), and each
+       VDD strap lies half a pitch above a VSS strap. Over a macro only Metal5 between the straps is free for
+       signals.
+   * - TopVia1, TopMetal1
+     - The block's supply grid and its supply pins, vertical straps 6.0 um wide at a pitch of 50.4 um and an offset of
+       12.6 um from the left edge of the core, VSS first. No signal.
+   * - TopVia2, TopMetal2
+     - The chip's grid. The block has nothing on these layers.
+
+Procedure
+~~~~~~~~~
+
+The steps below start from release 1.2's final database and end with a new final database, GDS and netlist in a
+variant of the change's own.
+
+1. Open ``6_final.odb`` of variant ``spare`` (``build/flow/results/ihp-sg13g2/mtf/spare``) in OpenROAD.
+
+2. Find the nearest spare of each type that the change needs, by query. A spare is free while all its inputs are on
+   tie nets, and one with an input elsewhere is already in use. The following lists the nearest spare NAND gates
+   to a point in um by Manhattan distance.
+
+   .. code-block:: tcl
+
+      set x 686.2
+      set y 1177.5
+      set spares {}
+      foreach cell [get_cells -filter "ref_name == sg13g2_nand2_1" spare_*] {
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x}]
+        set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y}]
+        lappend spares [list [expr {abs($dx) + abs($dy)}] [get_full_name $cell]]
+      }
+      puts [lrange [lsort -real -index 0 $spares] 0 3]
+
+3. Clear the dont_touch mark of each spare taken and of each tie net that it leaves (``$inst setDoNotTouch 0``,
+   ``$net setDoNotTouch 0``). Disconnect the spare's inputs from the tie net and connect the new logic
+   (``$iterm disconnect``, ``$iterm connect $net``). Keep the tie cell, even when its net is left with no load. A
+   tie net may drop below 8 loads but must never have more, so an input that stays constant goes on a tie net of the
+   group with room. In each group ``tie_lo3`` takes 2 more loads and ``tie_hi0`` 6 more.
+
+4. For a spare flop, connect CLK to the nearest leaf of the same clock gate as the registers that it works with,
+   on a leaf whose fanout stays within 8 with the flop. SCD and SCE stay on the low tie, so the flop is taken into
+   no scan chain, unless the change also restitches a chain and writes ``scan_chains.txt`` again. RESET_B goes to
+   the synchronized reset of the flop's clock domain, or stays on the high tie for a register without reset.
+
+5. Route only the changed nets, with every other wire held, by the method of ``spare/route.py``. Write the edited
+   database as DEF and read it in a scratch session with the technology, cell and macro LEFs, because the router
+   stops on the database itself. Make every net that is not changed special, with its wires as special wires, the
+   tie nets among them. Source ``flow/fastroute.tcl`` and run ``global_route`` and
+   ``detailed_route -droute_end_iter 20``, and accept no violation. Then destroy the wires of the changed nets in the
+   edited database, copy the new wires in with their vias by name (``replay`` in ``spare/wires.py``) and compare
+   each copy with its route shape by shape. Note that ``spare/route.py`` routes the nets named ``spare_*``, so for a
+   change its choice of nets must be replaced by the change's nets. As it stands it would route every tie net again.
+
+6. Run ``check_antennas -net NAME`` on every changed net in the edited database. For each violating input, connect
+   pin A of the nearest open spare diode of the group (``spare_gNN_diode0`` or ``diode1``, ``sg13g2_antennanp``)
+   to the violating net, route that net again as in step 5, and check it again. The diode is wired by metal only,
+   because its cell is already placed.
+
+7. Write the database as ``5_2_route.odb`` in the results folder of a new ``FLOW_VARIANT`` that uses
+   ``spare/config.mk``, with release 1.2's ``5_1_grt.sdc`` and ``scan_chains.txt`` beside it. Run the flow's fill
+   and final steps on it (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``, as
+   ``make spare-final-run`` does for release 1.2). ``spare/config.mk`` runs the timing check of
+   ``spare/prefill_check.tcl`` ahead of the filler as the fill step's hook. It extracts the database as sign-off
+   does, times both modes at the slow and fast corners and the clock tree against its budget, and stops without
+   repairing anything at any miss of setup, hold, slew, capacitance, fanout or the tree's budget. The base layers
+   must come out as release 1.2's, filler included. A ``[frozen]`` section in the change's sign-off with release
+   1.2's ``6_final.odb`` as start and ``base_layers`` among its keeps would prove it.
+
+The own checks take every cell named ``spare_*`` as an unused spare. On a changed database they report each spare in
+use as a fault, because its inputs have left the tie cells, and the scan shift check also reports a spare flop that
+was stitched into a chain. Their ``--spare-prefix`` option selects the spares by the start of the name only.
 
 Hand-off views
 --------------
