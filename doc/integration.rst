@@ -751,16 +751,18 @@ of the filler (``spare/prefill_check.tcl``) met every figure:
      - no violation
 
 The clock tree in the same check has an insertion delay of 3.405 ns, a skew of 0.561 ns and a spread of the
-subtrees' means of 0.138 ns at the slow corner. These figures come from the stage's own check and not from
-sign-off, whose figures of release 1.2 are pending in run 027.
+subtrees' means of 0.138 ns at the slow corner. After the fill and final steps, the comparison of release 1.1's and
+release 1.2's final DEFs (``spare/compare_def.py``) found filler the only cells of release 1.1 missing or changed.
+14,601 filler cells of release 1.1 are missing and 143 stand elsewhere or with another master, where the fill step
+filled the rows again. These figures come from the stage's own checks and not from sign-off, whose figures of
+release 1.2 are pending in run 027.
 
 The stage's development run on run 025's database gave the same figures in its stage. Its sign-off's frozen check
 counted 468 cells added (the 52 spare diodes are not counted), none removed, resized or moved, and 130 nets
-rerouted, which are the tie nets. The comparison of its final DEF with release 1.1's found only filler missing. The
-floorplan check gave a utilization of 52.18% with the spares and 52.05% without them (53.99% and 53.86% with the
-resizer's buffers). The leakage of the 520 spare cells at the typical corner is 0.08 uW, taken on a test
-database with 26 groups of the same cells added to a copy of release 1.1 (``make spare-check-trials``) and not on
-release 1.2's.
+rerouted, which are the tie nets. The floorplan check gave a utilization of 52.18% with the spares and 52.05%
+without them (53.99% and 53.86% with the resizer's buffers). The leakage of the 520 spare cells at the typical
+corner is 0.08 uW, taken on a test database with 26 groups of the same cells added to a copy of release 1.1
+(``make spare-check-trials``) and not on release 1.2's.
 
 Group locations
 ~~~~~~~~~~~~~~~
