@@ -3,11 +3,13 @@ Integration
 
 The block is hardened flat and handed to chip integration as an L-shaped hard macro that wraps around the control
 processor cluster. Its function, ports and registers are given in the specification and in the Interface chapter.
-Two releases exist. Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release
-1.1 makes the box limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and
-its layout is run 025 (run record Run 025: box-limit ECO of release 1.1). These notes describe release 1.1 with the
-figures of run 025, unless another run is named. Each section says where release 1.0 differs, and the figures of
-run 024 that differ are listed under Release 1.0.
+Release 1.0 is made from run 024, the closing run (run record Run 024: closing run). Release 1.1 makes the box
+limit of the removal rule programmable, as a functional ECO on release 1.0's final database, and its layout is run
+025 (run record Run 025: box-limit ECO of release 1.1). Release 1.2 adds groups of spare cells to release 1.1's
+final database, so that a later fix can be made on the metal layers alone. Its layout is run 027, which is in
+progress. These notes describe release 1.1 with the figures of run 025, unless another run is named, and release
+1.2 under Spare cells and Metal-only changes. Each section says where release 1.0 differs, and the figures of run
+024 that differ are listed under Release 1.0.
 
 Releases
 --------
@@ -17,55 +19,76 @@ Release 1.1 keeps the outline, the ports, the pins and their order, the supply t
 pins, pin order or outline. By the same check, release 1.1 adds 195 cells, removes 58, and moves or resizes none of
 release 1.0's. The SoC sees one new register field and two longer scan chains.
 
+Release 1.2 keeps the function, the RTL, the constraints and every cell and wire of release 1.1, and adds 520
+spare and tie cells in rows that held filler (Spare cells). The frozen check of its sign-off
+(``signoff/mtf_spare.toml``) starts from release 1.1's final database and keeps ports, pins, pin order, outline,
+placement, clock tree and logic, with only cells named ``spare_*`` allowed to be new. Release 1.2's sign-off is
+part of run 027, which is in progress, so its verdict and margins are not yet given below.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - layout
      - run 024
      - run 025, an ECO on run 024's final database
+     - run 027 (in progress), spare cells added to release 1.1's final database
    * - box limit of removed nodes
      - 8 pixels, fixed
      - 1 to 8 pixels, ``THRESHOLD`` bits 15:13 (Box limit)
+     - as release 1.1
+   * - spare cells
+     - none
+     - none
+     - 26 groups of 20 cells (Spare cells)
    * - sign-off
      - ``SIGNOFF OPEN``, 29 checks passed, the mutant bar open
      - ``SIGNOFF OPEN``, 30 checks passed, the mutant bar open
+     - pending, run 027
    * - worst setup slack, ``func``, slow corner
      - +0.013 ns
      - +0.011 ns
+     - pending, run 027
    * - worst hold slack, fast corner, ``func`` and ``shift``
      - +0.021 ns
      - +0.019 ns
+     - pending, run 027
    * - worst hold slack, slow corner, ``func`` and ``shift``
      - +0.102 ns
      - +0.110 ns
+     - pending, run 027
    * - scan flops in the eight chains
      - 3,971
      - 3,992
+     - 3,992, release 1.1's chains, with no spare flop on any
 
-Neither release is signed off. In both, the one open check of sign-off is the mutant bar, with 25 of 30 mutants
-caught against the 26 required and the same five survivors, none of them in the box-limit logic. The row of each
-release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four survivors stop
-undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no output of the four
-changed in any bench run, and the fifth survivor changes only the latency of the output beats, which the
-specification leaves free. The release run of sign-off on run 024 (``signoff run signoff/mtf.toml --release``) fails
-at the mutant bar. Every other check passes in both releases, among them timing in both modes at every corner, the
-electrical limits, the clock tree, the power grid and its drop, DRC and LVS. In release 1.1 the equivalence check
-proves the final netlist against the resynthesized patched RTL, and the bench adds a twelfth run, ``box_limit``,
-which passes on the RTL and on the synthesized and final netlists. Neither an LVS of the SoC with the block's
-netlist nor a chip-level route to the pins of the abstract has been tried with either release.
+Neither release 1.0 nor release 1.1 is signed off. In both, the one open check of sign-off is the mutant bar, with
+25 of 30 mutants caught against the 26 required and the same five survivors, none of them in the box-limit logic.
+The row of each release in ``signoff/pending`` is marked as a fault of the check, because the check's proofs of four
+survivors stop undecided at fixed CPU limits. ``make own-mutant-ports`` stands in for those proofs. It finds no
+output of the four changed in any bench run, and the fifth survivor changes only the latency of the output beats,
+which the specification leaves free. The release run of sign-off on run 024
+(``signoff run signoff/mtf.toml --release``) fails at the mutant bar. Every other check passes in both releases,
+among them timing in both modes at every corner, the electrical limits, the clock tree, the power grid and its drop,
+DRC and LVS. In release 1.1 the equivalence check proves the final netlist against the resynthesized patched RTL,
+and the bench adds a twelfth run, ``box_limit``, which passes on the RTL and on the synthesized and final netlists.
+Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
+tried with any release.
 
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
-its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well.
+its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release
+1.2 does the same with its spare cells, so its base layers differ from release 1.1's. A later fix on release 1.2
+can use its spare cells and change the metal layers alone (Metal-only changes).
 
 Outline
 -------
 
 The outline is a six-point polygon, the bounding rectangle less its top-right quarter, which is the notch for the
-cluster. Both releases have this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
+cluster. Every release has this outline. The figures are those of the frozen RTL (Floorplan, Outline in the
 specification), and run 025's database, GDS and abstract have exactly this outline (Results).
 
 .. list-table::
@@ -103,7 +126,7 @@ Pins
 ----
 
 Every signal pin is a rectangle of 0.20 x 0.72 um on the edge, 0.72 um deep into the L. Along each edge the pins
-stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Both releases have these pins.
+stand in the order of the ports listed, bus bits from 0 upward, at the pitch given. Every release has these pins.
 The positions are those of the pin centres in run 025's abstract.
 
 .. list-table::
@@ -222,7 +245,7 @@ Clocks
 block's clock tree, the clock mux, is placed 13 um above the pin at (1747.9, 13.2) um, and the tree reaches both
 legs of the L from there. ``scan_clk`` (25 MHz) enters on the left edge at y 79.80 um and joins the tree at the mux.
 It is used only while ``test_mode`` is 1 and may stop otherwise. The clock entry, the tree's root and the port
-budgets are the same in both releases, and the arrivals of release 1.0 are listed under Release 1.0.
+budgets are the same in every release, and the arrivals of release 1.0 are listed under Release 1.0.
 
 The port budgets count from the clock at a reference register. It is the register whose clock arrival, taken
 midway between early and late, lies nearest the mean arrival of the clock's registers (``at_mean_arrival`` in the
@@ -351,7 +374,7 @@ connected to VDD. The grid uses Metal1 followpins, horizontal Metal5 straps and 
 no ring. Each rail is fed at five TopMetal1 taps along the long leg, which must lie under straps of the chip's
 TopMetal2 grid and be connected to them by vias. Each tap is a supply pin of the LEF abstract, a 6.0 x 6.0 um square
 of TopMetal1 centred on the feed point, on the block's own 6 um strap of that rail. These are the only supply pins
-of the abstract. For the outline above the feed points are the following, in both releases. They are the power
+of the abstract. For the outline above the feed points are the following, in every release. They are the power
 sources of the sign-off configuration, and run 025's abstract has its supply pins there (Results).
 
 .. list-table::
@@ -562,7 +585,294 @@ the two ports of HQ, PN and 1024x64 (NB0 to NB3), at ten cycles a word. That is 
 stream stays closed for 33,283 to 33,296 core cycles (about 333 us at 100 MHz), within the 40,000 cycles of the
 Interface chapter. In run 025's BIST run of the testbench, on the patched RTL and on the synthesized and final
 netlists, the input stayed closed for 33,286 cycles and the BIST ended 33,288 cycles after its start, as in run 024.
-The BIST is the same in both releases, and it overwrites every macro.
+The BIST is the same in every release, and it overwrites every macro.
+
+Spare cells
+-----------
+
+Release 1.2 adds 26 groups of spare cells to release 1.1's final database, so that a later fix can be made by
+rewiring them on the metal layers (Metal-only changes). Its stage (``make spare-final``, variant ``spare``) removes
+the filler on the whole die, places the groups in the free rows with every cell of release 1.1 in place, ties their
+inputs, routes the tie nets with every wire of release 1.1 held, and passes the database to the flow's fill and
+final steps, which fill the rows again.
+
+The spare cells come to 1.5% of release 1.1's placed logic cells. Release 1.1's database has 34,760 of them, tie
+and diode cells included and filler excluded, and 1.5% of that is 521 cells, which gives 26 groups of 20 cells, 520
+in all. Every group holds the cells of the table. Each instance is named ``spare_gNN_`` followed by the name in the
+table, with ``NN`` the group from ``00`` to ``25`` (Group locations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 26 42
+
+   * - Cell
+     - Count
+     - Names
+     - Inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``inv0``, ``inv1``
+     - A low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``nand0``, ``nand1``
+     - A, B low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``nor0``, ``nor1``
+     - A, B low
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``aoi0``
+     - A1, A2, B1 low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - ``oai0``
+     - A1, A2, B1 low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``mux0``
+     - A0, A1, S low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``xor0``
+     - A, B low
+   * - ``sg13g2_buf_4``
+     - 1
+     - ``buf0``
+     - A low
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``dff0``, ``dff1``
+     - CLK, D, SCD, SCE low, RESET_B high
+   * - ``sg13g2_antennanp``
+     - 2
+     - ``diode0``, ``diode1``
+     - A open
+   * - ``sg13g2_tielo``
+     - 4
+     - ``tielo0`` to ``tielo3``
+     - drives ``tie_lo0`` to ``tie_lo3``
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``tiehi0``
+     - drives ``tie_hi0``
+
+The tie nets are named ``spare_gNN_tie_lo0`` to ``spare_gNN_tie_lo3`` and ``spare_gNN_tie_hi0``, apart from their
+tie cells (``spare_gNN_tielo0`` drives ``spare_gNN_tie_lo0``), because a Verilog netlist cannot hold a net and a
+cell of one name. The cells and nets are found by name. In OpenROAD, for example:
+
+.. code-block:: tcl
+
+   get_cells spare_*                                     ;# 520 cells
+   get_cells spare_g07_*                                 ;# the 20 cells of group g07
+   get_cells -filter "ref_name == sg13g2_nand2_1" spare_*
+   get_nets spare_*_tie_*                                ;# 130 tie nets
+   [ord::get_db_block] findInst spare_g07_nand0
+   [ord::get_db_block] findNet spare_g07_tie_lo0
+
+In odb's Python interface the same are ``block.findInst("spare_g07_nand0")`` and
+``block.findNet("spare_g07_tie_lo0")``.
+
+Ties
+~~~~
+
+Every input of a spare logic cell or flop is on the net of a tie cell of its own group, and no tie net has more than
+8 loads. A group has 30 inputs tied low and 2 tied high, so ``tie_lo0`` to ``tie_lo2`` have 8 loads each,
+``tie_lo3`` has 6 and ``tie_hi0`` has 2. A spare flop has CLK, D, SCD and SCE on a low tie and RESET_B on a high
+tie. It is thus clocked by nothing and held out of reset, and it is on no scan chain and no clock leaf. The outputs
+of the spare cells are open, and so is pin A of each spare diode. The tie cells drive spare cells only.
+
+The spare cells and the tie nets are marked dont_touch in the database. odb refuses to disconnect a pin of such a
+cell (ODB-0370), so a change clears the mark first (Procedure).
+
+The own checks take the cells named ``spare_*`` as a class of their own. Scan shift, gated flops and reset domains
+check the tie rules above and give each figure with and without the spares, and the floorplan check gives
+utilization both ways. On releases 1.0 and 1.1 they give their former figures.
+
+Placement
+~~~~~~~~~
+
+Nine groups are anchored on units, each at the area-weighted medoid of its cells: the clock root
+(``u_clock_reset`` and the macro clock gates), ``u_ctl_regs``, ``u_axis_in``, ``u_axis_out``, ``u_flood_ctrl``,
+``u_hq``, ``u_label_xbar`` with the label banks, ``u_restore_walk`` and ``u_mbist``. The other 17 follow the density
+of logic. Their points come from a k-means clustering of the logic cells weighted by cell area (seed 7), and each
+point is then moved onto the logic cell nearest to it. The cells of a group take the free sites nearest to its
+point, widest cells first, and each tie cell goes to the middle of its loads. A site is free for a spare cell when
+it meets the following rules.
+
+- It held filler in release 1.1. No cell of release 1.1 moves.
+- It lies in a row of the L's core, so no spare cell lies in the notch.
+- It lies outside every macro halo, 20 um to the left and right of a macro and 5 um below and above it.
+- It lies outside the 50 x 50 um square centred on the feed point of every supply tap (Power).
+- No Metal1 wire of release 1.1 comes within 0.24 um of it.
+- No Metal2 of release 1.1 comes within spacing of a pin of the cell, and every pin can be left by a Via2 with room
+  on Metal3 or by a free stretch of Metal2 track. The router picks one access point a pin without regard to the
+  held wires of other nets, so a pin without such a way out would fail to route.
+
+Results of the stage
+~~~~~~~~~~~~~~~~~~~~
+
+In run 027's stage, 622,865 filler cells were removed and none of release 1.1's 34,773 cells (13 of them macros)
+moved, turned or changed master. The tie nets were routed in a scratch session with the 35,221 signal nets of
+release 1.1 held as special wiring (630,421 shapes), with no routing violation. The stage's check then compared
+every one of release 1.1's 35,223 nets shape by shape with release 1.1's final database and found none changed,
+found every tie net routed and joined to all its pins, and found no net over the antenna rule. Its timing check ahead
+of the filler (``spare/prefill_check.tcl``) met every figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Slew, capacitance, fanout
+   * - ``func``
+     - slow
+     - +0.011
+     - +0.109
+     - no violation
+   * - ``func``
+     - fast
+     - +3.408
+     - +0.017
+     - no violation
+   * - ``shift``
+     - slow
+     - +21.930
+     - +0.109
+     - no violation
+   * - ``shift``
+     - fast
+     - +26.531
+     - +0.017
+     - no violation
+
+The clock tree in the same check has an insertion delay of 3.405 ns, a skew of 0.561 ns and a spread of the
+subtrees' means of 0.138 ns at the slow corner. After the fill and final steps, the comparison of release 1.1's and
+release 1.2's final DEFs (``spare/compare_def.py``) found filler the only cells of release 1.1 missing or changed.
+14,601 filler cells of release 1.1 are missing and 143 stand elsewhere or with another master, where the fill step
+filled the rows again. These figures come from the stage's own checks and not from sign-off, whose figures of
+release 1.2 are pending in run 027.
+
+The stage's development run on run 025's database gave the same figures in its stage. Its sign-off's frozen check
+counted 468 cells added (the 52 spare diodes are not counted), none removed, resized or moved, and 130 nets
+rerouted, which are the tie nets. The floorplan check gave a utilization of 52.18% with the spares and 52.05%
+without them (53.99% and 53.86% with the resizer's buffers). The leakage of the 520 spare cells at the typical
+corner is 0.08 uW, taken on a test database with 26 groups of the same cells added to a copy of release 1.1
+(``make spare-check-trials``) and not on release 1.2's.
+
+Group locations
+~~~~~~~~~~~~~~~
+
+The table of groups is generated by ``spare/groups.py`` from the spare stage's final database
+(``make spare-groups``) and included here as it is committed. The committed table is that of the stage's
+development run on run 025's database. The point of a group is the mean of its cells' centres. A logic cell is
+served by the group whose point is nearest to it, and the last column gives the largest distance between a group
+and a cell that it serves. In that run the largest distance from a logic cell to its nearest group is 518.2 um
+(647.4 um Manhattan), at (686.2, 1177.5) um in the bus channel. The mean distance is 100.8 um, and 95% of the logic
+cells lie within 206.8 um of a group. The nearest group to each group lies 156.3 to 728.2 um away, 213.2 um at the
+median.
+
+.. literalinclude:: ../spare/groups.txt
+   :language: none
+
+Metal-only changes
+------------------
+
+A fix on release 1.2 takes spare cells of the groups near the logic that it changes and rewires them on the metal
+layers. The cells, the filler and every other base layer stay as release 1.2 has them. The procedure below has not
+been run on a real change. Only its routing step has been used, by release 1.2's own stage for the tie nets.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layers
+     - Use in a metal-only change
+   * - Metal1
+     - Cell pins and the followpins (0.44 um wide on every row). A change draws no wire on Metal1.
+   * - Via1 to Via4, Metal2 to Metal5
+     - The signal wires of the change, on the flow's routing layers Metal2 to Metal5.
+   * - Metal5 grid straps
+     - Keep-out. Horizontal supply straps 2.2 um wide at a pitch of 30.24 um and an offset of 1.89 um, each between
+       two Metal1 rails. The first VSS strap is centred 1.89 um above the bottom of the core (y = 13.23 um), and each
+       VDD strap lies half a pitch above a VSS strap. Over a macro only Metal5 between the straps is free for
+       signals.
+   * - TopVia1, TopMetal1
+     - The block's supply grid and its supply pins, vertical straps 6.0 um wide at a pitch of 50.4 um and an offset of
+       12.6 um from the left edge of the core, VSS first. No signal.
+   * - TopVia2, TopMetal2
+     - The chip's grid. The block has nothing on these layers.
+
+Procedure
+~~~~~~~~~
+
+The steps below start from release 1.2's final database and end with a new final database, GDS and netlist in a
+variant of the change's own.
+
+1. Open ``6_final.odb`` of variant ``spare`` (``build/flow/results/ihp-sg13g2/mtf/spare``) in OpenROAD.
+
+2. Find the nearest spare of each type that the change needs, by query. A spare is free while all its inputs are on
+   tie nets, and one with an input elsewhere is already in use. The following lists the nearest spare NAND gates
+   to a point in um by Manhattan distance.
+
+   .. code-block:: tcl
+
+      set x 686.2
+      set y 1177.5
+      set spares {}
+      foreach cell [get_cells -filter "ref_name == sg13g2_nand2_1" spare_*] {
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x}]
+        set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y}]
+        lappend spares [list [expr {abs($dx) + abs($dy)}] [get_full_name $cell]]
+      }
+      puts [lrange [lsort -real -index 0 $spares] 0 3]
+
+3. Clear the dont_touch mark of each spare taken and of each tie net that it leaves (``$inst setDoNotTouch 0``,
+   ``$net setDoNotTouch 0``). Disconnect the spare's inputs from the tie net and connect the new logic
+   (``$iterm disconnect``, ``$iterm connect $net``). Keep the tie cell, even when its net is left with no load. A
+   tie net may drop below 8 loads but must never have more, so an input that stays constant goes on a tie net of the
+   group with room. In each group ``tie_lo3`` takes 2 more loads and ``tie_hi0`` 6 more.
+
+4. For a spare flop, connect CLK to the nearest leaf of the same clock gate as the registers that it works with,
+   on a leaf whose fanout stays within 8 with the flop. SCD and SCE stay on the low tie, so the flop is taken into
+   no scan chain, unless the change also restitches a chain and writes ``scan_chains.txt`` again. RESET_B goes to
+   the synchronized reset of the flop's clock domain, or stays on the high tie for a register without reset.
+
+5. Route only the changed nets, with every other wire held, by the method of ``spare/route.py``. Write the edited
+   database as DEF and read it in a scratch session with the technology, cell and macro LEFs, because the router
+   stops on the database itself. Make every net that is not changed special, with its wires as special wires, the
+   tie nets among them. Source ``flow/fastroute.tcl`` and run ``global_route`` and
+   ``detailed_route -droute_end_iter 20``, and accept no violation. Then destroy the wires of the changed nets in the
+   edited database, copy the new wires in with their vias by name (``replay`` in ``spare/wires.py``) and compare
+   each copy with its route shape by shape. Note that ``spare/route.py`` routes the nets named ``spare_*``, so for a
+   change its choice of nets must be replaced by the change's nets. As it stands it would route every tie net again.
+
+6. Run ``check_antennas -net NAME`` on every changed net in the edited database. For each violating input, connect
+   pin A of the nearest open spare diode of the group (``spare_gNN_diode0`` or ``diode1``, ``sg13g2_antennanp``)
+   to the violating net, route that net again as in step 5, and check it again. The diode is wired by metal only,
+   because its cell is already placed.
+
+7. Write the database as ``5_2_route.odb`` in the results folder of a new ``FLOW_VARIANT`` that uses
+   ``spare/config.mk``, with release 1.2's ``5_1_grt.sdc`` and ``scan_chains.txt`` beside it. Run the flow's fill
+   and final steps on it (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``, as
+   ``make spare-final-run`` does for release 1.2). ``spare/config.mk`` runs the timing check of
+   ``spare/prefill_check.tcl`` ahead of the filler as the fill step's hook. It extracts the database as sign-off
+   does, times both modes at the slow and fast corners and the clock tree against its budget, and stops without
+   repairing anything at any miss of setup, hold, slew, capacitance, fanout or the tree's budget. The base layers
+   must come out as release 1.2's, filler included. A ``[frozen]`` section in the change's sign-off with release
+   1.2's ``6_final.odb`` as start and ``base_layers`` among its keeps would prove it.
+
+The own checks take every cell named ``spare_*`` as an unused spare. On a changed database they report each spare in
+use as a fault, because its inputs have left the tie cells, and the scan shift check also reports a spare flop that
+was stitched into a chain. Their ``--spare-prefix`` option selects the spares by the start of the name only.
 
 Hand-off views
 --------------
@@ -570,8 +880,9 @@ Hand-off views
 The views are built from the final database of the flow (``6_final.odb``, ``.gds`` and ``.v`` of the variant).
 Release 1.1 hands over the views built by ``make eco-views`` from run 025's final database, variant ``eco``, into
 ``build/eco-views`` (Results). Release 1.0 hands over those built by ``make views`` from run 024's, variant
-``base``, into ``build/views``. Both releases have the files of the table, and each file is made by the script named
-there.
+``base``, into ``build/views``. Release 1.2 hands over those built by ``make spare-views`` from its final
+database, variant ``spare``, into ``build/spare-views``, and their results from run 027 are pending. Every release
+has the files of the table, and each file is made by the script named there.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +994,11 @@ Building and checking
 The views of release 1.0 are built with ``make -j4 views`` (``flow/views.mk``) after ``make final``, and checked
 with ``make views-check``. ``make eco-views`` builds and checks those of release 1.1 after ``make eco-final``, with
 the same targets and the settings ``VARIANT=eco``, ``VIEWS=build/eco-views``, ``VIEWS_WORK=build/eco-views-work``
-and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``. ``make eco-signoff`` and ``make signoff`` end with it.
+and ``SIGNOFF_PARASITICS=build/signoff/mtf_eco/parasitics``, and ``make eco-signoff`` ends with it.
+``make spare-views`` builds and checks those of release 1.2 in the same way with ``VARIANT=spare``,
+``VIEWS=build/spare-views``, ``VIEWS_WORK=build/spare-views-work`` and
+``SIGNOFF_PARASITICS=build/signoff/mtf_spare/parasitics``, and ``make spare-signoff`` and ``make signoff`` end with
+it.
 Each session of the build runs on one thread, and ``VIEW_JOBS`` (4 unless set) limits the timing sessions that a
 check runs at once. ``make views-bad-inputs`` runs the checks on inputs that they must reject, on release 1.1's
 views when given the same four settings. The checks are the following.
@@ -720,7 +1035,8 @@ views when given the same four settings. The checks are the following.
        port.
    * - SPEF (``flow/check_spef.py``)
      - Each corner's file against sign-off's parasitics of the same corner (``build/signoff/mtf/parasitics`` for
-       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1). The same nets, total capacitance and
+       release 1.0, ``build/signoff/mtf_eco/parasitics`` for release 1.1, ``build/signoff/mtf_spare/parasitics``
+       for release 1.2). The same nets, total capacitance and
        total resistance within 1%, and the capacitance and resistance of about 500 nets, spread evenly over the
        sorted net names, each within 1% or 0.05 fF and 0.5 ohm.
 
@@ -840,7 +1156,7 @@ the slack.
 The power of each workload, its drop and the block's share of the chip's IR budget are given under Power and in
 the specification's Power chapter.
 
-Not run, for either release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
+Not run, for any release: the SoC's LVS with ``netlist/mtf_pg.v``, a chip-level route to the pins of the
 abstract, any model of the ``shift`` mode, and a timer other than OpenSTA on the early library.
 
 Release 1.0
