@@ -46,3 +46,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 024-release,2026-12-24,release,0.013,0,0.021,0,0,53.82,34625,release run (signoff --release -j 10) on run 024's build at 4513eac: SIGNOFF FAIL with 30 passed and mutants the one failed bar (25 of 30 against 26); record passes; release 1.0 made from run 024 and not signed off; 10 threads
 025-eco,2026-12-24,eco,0.011,,0.019,,,,,release 1.1 box-limit ECO on run 024's final database: ECO stage 175 cells added 58 removed 323 nets rerouted 21 scan flops stitched; 1.0's loop round 0 read the edited database (setup 0.011 hold 0.009 ns 11 fanout misses) and round 1 met every figure (11 fanout buffers 9 hold cells); 10 threads
 025,2026-12-24,signoff,0.011,0,0.019,0,0,53.86,34760,release 1.1 sign-off of mtf_eco: SIGNOFF OPEN with 30 checks passed and mutants open at 25 of 30 against 26; frozen ports pins pin order outline pass (195 added 58 removed 0 moved 0 resized); equiv against the resynthesized patched RTL passes; own checks pass; clock tree skew 0.562 spread 0.140 insertion 3.404 ns
+026-1.0,2026-12-24,signoff,0.013,0,0.021,0,0,53.82,34625,release chain (make signoff at f1d8901) from an empty build: release 1.0's flow in 149.8 min at 10 threads and its sign-off at -j 4 beside release 1.1's ECO stage; SIGNOFF OPEN with 29 passed and mutants open; final DEF and signoff.csv rows equal to run 024's; own checks equal
+026-1.1,2026-12-24,signoff,0.011,0,0.019,0,0,53.86,34760,release chain: release 1.1's ECO stage 41.2 min on run 026's 1.0 database and sign-off 39.8 min; SIGNOFF OPEN with 30 passed and mutants open; final DEF eco lines frozen figures and signoff.csv rows equal to run 025's; 74 view checks pass; chain 4 h 19 min with every part passed
+027,2026-12-24,signoff,0.011,0,0.017,0,0,54.00,35280,release 1.2 spare cells on run 026's release 1.1 database: 26 groups of 20 cells; tie nets routed with every 1.1 wire held (0 violations); stage 18.9 min at 10 threads; SIGNOFF OPEN with 30 passed and mutants open; frozen 468 added 0 removed 0 moved 130 nets rerouted (the tie nets); own checks and 74 view checks pass

@@ -19,6 +19,10 @@ Release 1.1 makes the box limit of the removal rule programmable, as a functiona
 database (run 025). Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.1
 below).
 
+Release 1.2 adds 26 groups of spare cells to release 1.1's final database as an ECO, so that a later fix can be
+made on the metal layers alone (run 027). No cell or wire of release 1.1 moved, and its sign-off also ends in
+`SIGNOFF OPEN` with the mutant bar the one open check (Release 1.2 below).
+
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
 consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
 clock tree levelled inside each subtree and the ECO stage as a measured loop on the routed database. During the
@@ -40,6 +44,7 @@ were made, and a clone without tags reaches each release by the commit below.
 |---|---|---|---|
 | 1.0 | a2aa798 | 024 | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
 | 1.1 | 08ffee1 | 025 | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.2 | 30dbea0 (the commit run 027 was made at) | 027 | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds every release in one piece from an empty build (Release chain).
 
@@ -53,8 +58,13 @@ finished database at 4 threads, so that a phase asks for 14 of the machine's 15 
 |---|---|---|
 | 1 | release 1.0's flow to GDS | release 1.1's patched sources and their synthesis |
 | 2 | release 1.1's ECO stage, fill and final steps | release 1.0's sign-off (`-j 4`), then its own checks |
-| 3 | release 1.1's sign-off (`-j 10`) | release 1.1's own checks that read no sign-off file |
-| 4 | release 1.1's clock-tree figures, then its views and their checks, alone | |
+| 3 | release 1.2's spare stage | release 1.1's sign-off (`-j 4`), then its own checks |
+| 4 | release 1.2's sign-off (`-j 10`) | release 1.2's own checks that read no sign-off file |
+| 5 | release 1.2's clock-tree figures, then its views and their checks | |
+
+Run 026 ran the chain as it stood at commit f1d8901, with releases 1.0 and 1.1 only, in 4 hours 19 minutes, and
+every part passed with the databases of runs 024 and 025 (run record Run 026: releases 1.0 and 1.1 rebuilt in one
+piece). Release 1.2's stage and sign-off took 58 minutes in run 027.
 
 A phase starts when every part of the one before has ended. A part whose input failed is not run. Each part
 writes `build/logs/releases/PART.log`, and `build/logs/releases/summary.txt` gives the start, end, minutes and
@@ -174,6 +184,47 @@ beside `views` and extracted the SPEF a second time while the arrival sessions r
 `views-check` now waits for `views`. Each of the
 12 bad inputs of `make views-bad-inputs` failed its check on release 1.1's views.
 
+## Release 1.2
+
+Release 1.2 adds spare cells for metal-only changes to release 1.1's final database (specification, Release 1.2).
+Its layout is run 027, made at commit 30dbea0 on run 026's release 1.1 database, which equals run 025's (run
+records Run 026: releases 1.0 and 1.1 rebuilt in one piece, and Run 027: spare cells of release 1.2). The function,
+the RTL and every cell and wire of release 1.1 are unchanged. `make spare-stage` removes the filler, places 26
+groups of 20 cells with every cell of release 1.1 where it was, routes the 130 tie nets alone with every other wire
+held, checks the result, and runs the flow's fill and final steps with a timing check in place of release 1.0's
+loop. The integration notes give the groups, the procedure of a metal-only change and the layers that it may use.
+
+Release 1.2 is not signed off. Its sign-off run on run 027 ends in
+
+    SIGNOFF OPEN mtf_spare (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+The one open check is the mutant bar, 25 of 30 against 26, with release 1.1's survivors and a row of its own in
+`signoff/pending`. Release 1.2 has not yet been rebuilt inside `make signoff` in one piece (Open items).
+
+### Targets of release 1.2
+
+Figures of run 027.
+
+| Target | Measured | Source |
+|---|---|---|
+| Spare cells added | 520 in 26 groups: per group 2 `inv_1`, 2 `nand2_1`, 2 `nor2_1`, `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1`, `buf_4`, 2 `sdfrbpq_1`, 2 `antennanp`, 4 `tielo`, `tiehi`; 1.50% of 34,760 logic cells | `spare/place.py`, `spare/groups.txt` |
+| Cells removed | filler only (622,865 removed, the fill step placed the rows again) | `spare/compare_def.py` |
+| Cells of 1.1 moved | none; sign-off `frozen`: 468 added (diodes not counted), 0 removed, 0 resized, 0 moved | `spare/check.py`, sign-off `frozen` |
+| Nets rerouted | 130, the tie nets; 0 of 35,223 nets of 1.1 differ | sign-off `frozen`, `spare/check.py` |
+| Timing, both modes | setup +0.011 ns (func, slow), hold +0.017 ns (fast), +0.109 ns (slow) | sign-off `slack` |
+| Electrical limits | pass | sign-off `electrical` |
+| Clock tree | insertion 3.405, skew 0.561, spread 0.138 ns (limits 4.0, 0.6, 0.2) | `make spare-own-clock-tree` |
+| Static IR drop at 1.25 x full load | VDD 5.475 mV, VSS 5.164 mV (limit 24 mV) | `flow/ir_drop.py`, sign-off `ir` |
+| Power windows | idle 7.9%, half rate 55.0% | `flow/power_windows.py` |
+| Scan shift | 8 chains, 3,992 flops, 0 wrong bits; 52 spare flops off the chains | `flow/scan_shift.py` |
+| Flops behind clock gates | 97.7% of the design's 3,992; 96.5% of 4,044 with the spares | `flow/check_clock_gates.py` |
+| Utilization | 52.05% without the spares, 52.18% with them | `flow/check_floorplan.py` |
+| Leakage of the spares, typical corner | 0.080 uW, 0.51% of the design's 15.62 uW | `flow/spare_leakage.py` |
+| Largest distance from a logic cell to a group | 518.2 um (647.4 um along x and y) | `spare/groups.py` |
+| Time from release 1.1's database to sign-off | 18.9 min stage, 39 min sign-off (`-j 10`) | run record 027 |
+
+`make spare-views` writes release 1.2's views to `build/spare-views/`, and all 74 view checks passed on run 027.
+
 ## Using it
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured in
@@ -189,7 +240,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | every release in one piece from an empty build: release 1.0's flow, sign-off (`--record`) and own checks, then release 1.1's ECO on 1.0's database with its sign-off and own checks, then the views of the newest release with their checks (`flow/releases.sh`, Release chain) |
+| `make signoff` | every release in one piece from an empty build: release 1.0's flow, sign-off (`--record`) and own checks, release 1.1's ECO and release 1.2's spare stage each on the release before, their sign-offs and own checks, and the views of the newest release with their checks (`flow/releases.sh`, Release chain) |
 | `make signoff-1.0` | release 1.0 alone: the flow to GDS with the ECO stage, the whole sign-off run, the own checks and the views |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make views-bad-inputs` | each view check run on a bad input that it must fail (12 trials) |
@@ -200,8 +251,13 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make eco-final` | release 1.1's layout: the patched RTL synthesized, the ECO stage on release 1.0's final database, and the flow's fill and final steps with the ECO loop |
 | `make eco-signoff` | `make eco-final`, then the sign-off of `signoff/mtf_eco.toml` (`--record`), `make eco-own-checks` and release 1.1's views with their checks |
 | `make eco-picture` | the picture of the cells that the ECO added and removed (`runs/025-eco-cells.png`) |
+| `make spare-stage` | release 1.2's spare stage on an existing release 1.1 database: groups placed, tie nets routed with every other wire held, the stage check, fill and final steps, DEF comparison |
+| `make spare-signoff` | release 1.1's layout, the spare stage, the sign-off of `signoff/mtf_spare.toml`, `make spare-own-checks` and release 1.2's views |
+| `make spare-groups`, `make spare-picture`, `make spare-bad-inputs` | the group table and largest distance, the picture of the spares, and the stage's checks on bad inputs |
+| `make spare-check-trials` | the own checks on copies of release 1.1 with spare groups added, good and with open inputs |
 
-Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, and those of release 1.1 to `.../mtf/eco`.
+Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, those of release 1.1 to `.../mtf/eco` and
+those of release 1.2 to `.../mtf/spare`.
 
 ## Layout of the repository
 
@@ -215,6 +271,8 @@ Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, and those of
 | `flow/` | flow configuration, synthesis, floorplan, grid, pins, scan and checks |
 | `signoff/` | sign-off configuration, the specification's limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
+| `eco/` | release 1.1: patches of the RTL, model and bench, the ECO stage |
+| `spare/` | release 1.2: the spare stage, its checks and the group table |
 | `runs/` | run table and run records |
 
 The RTL's own bench results are those of the sign-off command (run 024): all eleven runs pass, the mutant check
@@ -244,8 +302,11 @@ the tile time (run record Cell count against the number of lanes).
   256x64 at three corners) were compared in full, and each differs in one line, the `max_capacitance` of
   `A_DOUT`: `"6.4e-14"` in the platform's copy, `0.064` (pF) in the kit's. How each tool reads the quoted value
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
-- **No spare cells in release 1.0.** Release 1.0 has no spare cells, so a change on the metal layers alone is not
-  possible on it. Release 1.1 places new cells in the rows that the filler left free.
+- **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only on release 1.2.
+  Its procedure (integration notes) has not been run on a real change.
+- **Release 1.2 outside the one-piece rebuild.** `make signoff` holds release 1.2 since commit 30dbea0, after run
+  026 had started, so the chain with release 1.2 has not run from an empty build. Run 027 ran the same stage
+  and sign-off on run 026's database.
 - **ECO loop of release 1.0.** `flow/eco.tcl` counts antenna diodes as fanout, so a repair round on release 1.0's
   final database splits `clkbuf_1_1_0_clk_out_regs` again and stops on the name of release 1.0's own split, and a
   loop that routes nothing stops with DRT-0002 at its last check. The ECO stage works round both (run record Run
