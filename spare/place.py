@@ -13,7 +13,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wires import is_filler, is_spare, shapes  # noqa: E402
+from wires import is_filler, is_spare, shapes, tcl  # noqa: E402
 
 SEED = 7
 SHARE = 0.015
@@ -62,14 +62,6 @@ SEARCH = 200.0
 CANDIDATES = 400
 M2_PITCH = 480
 M3_PITCH = 420
-
-
-def tcl(design, command):
-    status = design.evalTclString(f"catch {{{command}}} ::spare_result")
-    result = design.evalTclString("set ::spare_result")
-    if status != "0":
-        sys.exit(f"spare: {command} failed: {result}")
-    return result
 
 
 class Slot:

@@ -7,20 +7,12 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wires import is_spare, replay, shapes  # noqa: E402
+from wires import is_spare, replay, shapes, tcl  # noqa: E402
 
 
 # Violations that the router cannot clear at a held wire stay through every
 # later iteration, each slower than the one before.
 END_ITERATION = 20
-
-
-def tcl(design, command):
-    status = design.evalTclString(f"catch {{{command}}} ::spare_result")
-    result = design.evalTclString("set ::spare_result")
-    if status != "0":
-        sys.exit(f"spare: {command} failed: {result}")
-    return result
 
 
 def named_shapes(wire):

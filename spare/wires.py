@@ -1,3 +1,5 @@
+import sys
+
 import odb
 
 # raw opcodes of odb's wire encoding
@@ -127,3 +129,11 @@ def replay(source, target_net, target_block):
             raise RuntimeError(f"wire of {target_net.getName()}: opcode {opcode} is not copied")
     encoder.end()
     return copied
+
+
+def tcl(design, command):
+    status = design.evalTclString(f"catch {{{command}}} ::spare_result")
+    result = design.evalTclString("set ::spare_result")
+    if status != "0":
+        sys.exit(f"spare: {command} failed: {result}")
+    return result
