@@ -79,7 +79,9 @@ The DEF comparison::
     compare_def: PASS, the only 1.1 cells missing or changed are filler cells
 
 The final DEF equals, apart from its date and version lines, that of the stage's development run on run 025's
-database at 4 threads.
+database at 4 threads. After the run, the place and route scripts were given one shared Tcl helper (commit 320880f),
+and ``make spare-stage`` was run again at that commit on the same database: it passed, and its final DEF is again
+the same.
 
 Spare cells
 -----------
