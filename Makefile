@@ -14,7 +14,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks spare-check-trials signoff signoff-1.0 eco-sources eco-model-check eco-flood-unit eco-bench eco-verify ci clean
+        flow-checks early utilization own-checks own-checks-db spare-check-trials signoff signoff-1.0 eco-sources eco-model-check eco-flood-unit eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -76,6 +76,9 @@ REPORTS = build/reports
 OWN_CHECKS = scan-shift reset-domains gated-flops reset-states mutant-ports clock-tree floorplan-final power-windows ir-drop
 
 own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+# the ones that read no file of the sign-off run
+own-checks-db: $(addprefix own-,$(filter-out clock-tree,$(OWN_CHECKS)))
 
 own-scan-shift:
 	$(PYTHON) flow/scan_shift.py $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt

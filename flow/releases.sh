@@ -3,21 +3,28 @@
 # flow, then each ECO release on the final database of the one before it, each
 # release's sign-off and own checks, and last the views of the newest release.
 #
-# The parts run in phases. A phase starts when every part of the one before it
-# has ended; inside a phase its lanes run side by side. In each phase one lane
-# writes a database with NUM_CORES threads, and the lane beside it only reads a
-# finished database with SIDE_CORES threads, so that a phase asks for no more
-# than NUM_CORES + SIDE_CORES cores (10 + 4 of the machine's 15). The views run
-# alone (the README's Release chain section gives the reason).
+# Each part starts when the parts that it reads have ended (its needs), not
+# when a phase ends. Each part asks for a number of threads: NUM_CORES (10) for
+# a part that writes a database, SIDE_CORES (4) for one that only reads a
+# finished one. The sum of the threads of the running parts stays within
+# nproc. Parts are tried in the order they are listed below, with the path
+# parts (release 1.0's flow, each later release's stage, the newest release's
+# sign-off, clock-tree figures and views) first; a side part also leaves
+# NUM_CORES free while a path part is waiting for its needs and none runs, so
+# that a side part never delays the path.
 #
 # A part whose input part failed is not run and counts as failed. The script
 # runs every part it can, writes one log per part and a summary table with the
 # start, end, minutes and exit status of each, and exits 1 if any part failed
-# or was not run.
+# or was not run. LOGS/parts.txt lists each part's threads and needs.
 #
 #   flow/releases.sh                         (called by make signoff)
 #   RELEASES_DRY=1 flow/releases.sh          prints each part's command in its log and runs none
 #   RELEASES_DRY=1 RELEASES_FAIL=eco-1.1 ... the same, with that part failing, to see what is left out
+#   RELEASES_DRY=1 RELEASES_DRY_MINUTES=FILE RELEASES_DRY_SCALE=S ...
+#                                            each dry part sleeps S seconds per minute that FILE
+#                                            (lines "part minutes") gives it, to show the order and
+#                                            the end of the chain on earlier runs' times
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,100 +32,151 @@ NUM_CORES=${NUM_CORES:-10}
 SIDE_CORES=${SIDE_CORES:-4}
 LOGS=${RELEASES_LOGS:-build/logs/releases}
 SUMMARY=$LOGS/summary.txt
+TOTAL=${RELEASES_CORES:-$(nproc)}
 
-total=$(nproc)
-if [ $((NUM_CORES + SIDE_CORES)) -gt "$total" ]; then
-    echo "releases: NUM_CORES $NUM_CORES and SIDE_CORES $SIDE_CORES ask for more than the $total cores of nproc"
+if [ $((NUM_CORES + SIDE_CORES)) -gt "$TOTAL" ]; then
+    echo "releases: NUM_CORES $NUM_CORES and SIDE_CORES $SIDE_CORES ask for more than the $TOTAL cores of nproc"
     exit 1
 fi
-
-mkdir -p "$LOGS"
-printf '%-22s %-20s %-20s %8s  %s\n' part start end minutes status > "$SUMMARY"
-declare -A status
-
-# part NAME NEEDS COMMAND...: runs COMMAND with its output in LOGS/NAME.log,
-# unless a part named in the comma-separated NEEDS failed
-part() {
-    local name=$1 needs=$2
-    shift 2
-    local need
-    for need in ${needs//,/ }; do
-        if [ "${status[$need]:-missing}" != 0 ]; then
-            echo "releases: $name not run: $need failed or did not run"
-            printf '%-22s %-20s %-20s %8s  %s\n' "$name" - - - "not run ($need failed)" >> "$SUMMARY"
-            echo 1 > "$LOGS/$name.rc"
-            status[$name]=1
-            return 1
-        fi
-    done
-    local start end rc
-    start=$(date -u +%s)
-    echo "releases: $name started $(date -u -d @"$start" '+%F %T') UTC"
-    if [ -n "${RELEASES_DRY:-}" ]; then
-        echo "$*" > "$LOGS/$name.log"
-        [ "${RELEASES_FAIL:-}" = "$name" ] && rc=1 || rc=0
-    else
-        "$@" > "$LOGS/$name.log" 2>&1
-        rc=$?
-    fi
-    end=$(date -u +%s)
-    echo "$rc" > "$LOGS/$name.rc"
-    status[$name]=$rc
-    printf '%-22s %-20s %-20s %8.1f  %s\n' "$name" "$(date -u -d @"$start" '+%F %T')" \
-        "$(date -u -d @"$end" '+%F %T')" "$(awk "BEGIN {print ($end - $start) / 60}")" \
-        "$([ "$rc" = 0 ] && echo passed || echo "failed (exit $rc)")" >> "$SUMMARY"
-    echo "releases: $name ended with exit $rc after $(( (end - start) / 60 )) min"
-    return "$rc"
-}
-
-# lanes of a phase run as background jobs; each lane's parts run in order, and
-# the statuses come back through the .rc files
-lane() {
-    ( "$@" ) &
-}
-collect() {
-    wait
-    local rc_file name
-    for rc_file in "$LOGS"/*.rc; do
-        name=$(basename "$rc_file" .rc)
-        status[$name]=$(cat "$rc_file")
-    done
-}
-rm -f "$LOGS"/*.rc
 
 make_main() { make --no-print-directory NUM_CORES="$NUM_CORES" "$@"; }
 make_side() { make --no-print-directory -k NUM_CORES="$SIDE_CORES" "$@"; }
 
-# phase 1: release 1.0's flow to GDS; release 1.1's patched sources and their
-# synthesis, which read no database, beside it
-lane part flow-1.0 "" make_main final
-lane part synth-1.1 "" make --no-print-directory NUM_CORES="$SIDE_CORES" eco-synth
-collect
+declare -a order=()
+declare -A threads needs cmd path state status pid_of
+# def NAME path|side THREADS NEEDS COMMAND...: a part; NEEDS is comma-separated
+def() {
+    local name=$1
+    order+=("$name")
+    path[$name]=$([ "$2" = path ] && echo 1 || echo 0)
+    threads[$name]=$3
+    needs[$name]=$4
+    shift 4
+    cmd[$name]="$*"
+    state[$name]=pending
+}
 
-# phase 2: release 1.1's ECO stage, fill and final steps on 1.0's final
-# database; 1.0's sign-off and own checks beside it
-lane part eco-1.1 flow-1.0,synth-1.1 make_main eco-stage
-lane eval 'part signoff-1.0 flow-1.0 signoff run signoff/mtf.toml --record -j '"$SIDE_CORES"'
-           part own-checks-1.0 flow-1.0 make_side own-checks'
-collect
+# the path, in order
+def flow-1.0       path "$NUM_CORES"  ""                    make_main final
+def eco-1.1        path "$NUM_CORES"  flow-1.0,synth-1.1    make_main eco-stage
+def spare-1.2      path "$NUM_CORES"  eco-1.1               make_main spare-stage
+def signoff-1.2    path "$NUM_CORES"  spare-1.2             signoff run signoff/mtf_spare.toml --record -j "$NUM_CORES"
+def own-clock-1.2  path "$SIDE_CORES" signoff-1.2           make_side spare-own-clock-tree
+def views-1.2      path "$SIDE_CORES" signoff-1.2           make_main spare-views
+# beside it, the longest first among those ready at one time
+def synth-1.1      side "$SIDE_CORES" ""                    make --no-print-directory NUM_CORES="$SIDE_CORES" eco-synth
+def signoff-1.0    side "$SIDE_CORES" flow-1.0              signoff run signoff/mtf.toml --record -j "$SIDE_CORES"
+def signoff-1.1    side "$SIDE_CORES" eco-1.1               signoff run signoff/mtf_eco.toml --record -j "$SIDE_CORES"
+def own-checks-1.0 side "$SIDE_CORES" flow-1.0              make_side own-checks-db
+def own-checks-1.2 side "$SIDE_CORES" spare-1.2             make_side spare-own-checks-db
+def own-checks-1.1 side "$SIDE_CORES" eco-1.1               make_side eco-own-checks-db
+def own-clock-1.0  side "$SIDE_CORES" signoff-1.0           make_side own-clock-tree
+def own-clock-1.1  side "$SIDE_CORES" signoff-1.1           make_side eco-own-clock-tree
 
-# phase 3: release 1.2's spare stage on 1.1's final database; 1.1's sign-off
-# and own checks beside it
-lane part spare-1.2 eco-1.1 make_main spare-stage
-lane eval 'part signoff-1.1 eco-1.1 signoff run signoff/mtf_eco.toml --record -j '"$SIDE_CORES"'
-           part own-checks-1.1 eco-1.1 make_side eco-own-checks'
-collect
+mkdir -p "$LOGS"
+rm -f "$LOGS"/*.rc "$LOGS"/*.log
+printf '%-22s %-20s %-20s %8s  %s\n' part start end minutes status > "$SUMMARY"
+{
+    printf '%-16s %-5s %7s  %s\n' part kind threads needs
+    for name in "${order[@]}"; do
+        printf '%-16s %-5s %7s  %s\n' "$name" "$([ "${path[$name]}" = 1 ] && echo path || echo side)" \
+            "${threads[$name]}" "${needs[$name]:--}"
+    done
+} > "$LOGS/parts.txt"
 
-# phase 4: release 1.2's sign-off; its own checks that read no sign-off file beside it
-lane part signoff-1.2 spare-1.2 signoff run signoff/mtf_spare.toml --record -j "$NUM_CORES"
-lane part own-checks-1.2 spare-1.2 make_side spare-own-checks-db
-collect
+declare -A dry_minutes
+if [ -n "${RELEASES_DRY_MINUTES:-}" ]; then
+    while read -r name minutes _; do dry_minutes[$name]=$minutes; done < "$RELEASES_DRY_MINUTES"
+fi
 
-# phase 5: the clock-tree figures of 1.2, which read its sign-off's
-# parasitics, then the views of the newest release and their checks
-part own-clock-1.2 spare-1.2 make_side spare-own-clock-tree
-part views-1.2 spare-1.2 make_main spare-views
-collect
+# run_part NAME: the part's command with its output in LOGS/NAME.log; its
+# exit status in LOGS/NAME.rc and a row of the summary
+run_part() {
+    local name=$1 start end rc
+    start=$(date -u +%s)
+    if [ -n "${RELEASES_DRY:-}" ]; then
+        echo "${cmd[$name]}" > "$LOGS/$name.log"
+        sleep "$(awk "BEGIN {print ${dry_minutes[$name]:-0} * ${RELEASES_DRY_SCALE:-0}}")"
+        [ "${RELEASES_FAIL:-}" = "$name" ] && rc=1 || rc=0
+    else
+        eval "${cmd[$name]}" > "$LOGS/$name.log" 2>&1
+        rc=$?
+    fi
+    end=$(date -u +%s)
+    echo "$rc" > "$LOGS/$name.rc"
+    printf '%-22s %-20s %-20s %8.1f  %s\n' "$name" "$(date -u -d @"$start" '+%F %T')" \
+        "$(date -u -d @"$end" '+%F %T')" "$(awk "BEGIN {print ($end - $start) / 60}")" \
+        "$([ "$rc" = 0 ] && echo passed || echo "failed (exit $rc)")" >> "$SUMMARY"
+    return "$rc"
+}
+
+used=0
+declare -A running_of_pid
+# start every part that can start now, in the listed order
+start_ready() {
+    local name need ready waiting_path=0 path_running=0 reserve
+    for name in "${order[@]}"; do
+        [ "${path[$name]}" = 1 ] || continue
+        [ "${state[$name]}" = running ] && path_running=1
+        [ "${state[$name]}" = pending ] && waiting_path=1
+    done
+    for name in "${order[@]}"; do
+        [ "${state[$name]}" = pending ] || continue
+        ready=1
+        for need in ${needs[$name]//,/ }; do
+            case ${state[$need]} in
+                done) [ "${status[$need]}" = 0 ] || ready="failed:$need failed" ;;
+                skipped) ready="failed:$need not run" ;;
+                *) ready=0 ;;
+            esac
+            [ "$ready" = 1 ] || break
+        done
+        if [ "${ready%%:*}" = failed ]; then
+            echo "releases: $name not run: ${ready#failed:}"
+            printf '%-22s %-20s %-20s %8s  %s\n' "$name" - - - "not run (${ready#failed:})" >> "$SUMMARY"
+            echo 1 > "$LOGS/$name.rc"
+            state[$name]=skipped
+            status[$name]=1
+            start_ready
+            return
+        fi
+        [ "$ready" = 1 ] || continue
+        reserve=0
+        if [ "${path[$name]}" = 0 ] && [ "$waiting_path" = 1 ] && [ "$path_running" = 0 ]; then
+            reserve=$NUM_CORES
+        fi
+        [ $((used + threads[$name] + reserve)) -le "$TOTAL" ] || continue
+        run_part "$name" &
+        pid_of[$name]=$!
+        running_of_pid[$!]=$name
+        state[$name]=running
+        used=$((used + threads[$name]))
+        [ "${path[$name]}" = 1 ] && path_running=1
+        echo "releases: $name started $(date -u '+%F %T') UTC with ${threads[$name]} threads ($used of $TOTAL in use)"
+    done
+}
+
+start_ready
+while [ ${#running_of_pid[@]} -gt 0 ]; do
+    finished=
+    wait -n -p finished "${!running_of_pid[@]}"
+    rc=$?
+    [ -n "$finished" ] || continue
+    name=${running_of_pid[$finished]}
+    unset "running_of_pid[$finished]"
+    state[$name]=done
+    status[$name]=$rc
+    used=$((used - threads[$name]))
+    echo "releases: $name ended $(date -u '+%F %T') UTC with exit $rc"
+    start_ready
+done
+
+for name in "${order[@]}"; do
+    if [ "${state[$name]}" = pending ]; then
+        echo "releases: $name never started: it asks for ${threads[$name]} of $TOTAL threads"
+        printf '%-22s %-20s %-20s %8s  %s\n' "$name" - - - "not run (never started)" >> "$SUMMARY"
+    fi
+done
 
 echo
 cat "$SUMMARY"
