@@ -172,9 +172,12 @@ include eco/eco.mk
 # release 1.2: spare cells on release 1.1's final database
 include spare/spare.mk
 
+# release 1.3: the input-held interrupt, a metal-only change on release 1.2
+include metal/metal.mk
+
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
-	  build/reports build/power build/scan build/logs build/spare-*
+	  build/reports build/power build/scan build/logs build/spare-* build/metal build/metal-*

@@ -1,0 +1,27 @@
+# release 1.3: the input-held interrupt and the metal revision, a metal-only
+# change on release 1.2's final database
+
+METAL = build/metal
+METAL_PATCHES = $(sort $(wildcard metal/*.patch))
+METAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/metal/config.mk \
+             WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=metal NUM_CORES=$(NUM_CORES)
+METAL_RESULTS = build/flow/results/ihp-sg13g2/mtf/metal
+
+.PHONY: metal-sources metal-synth
+
+# copies of the sources with release 1.1's patches, then release 1.3's
+metal-sources:
+	rm -rf $(METAL)
+	mkdir -p $(METAL)/tests/cases
+	cp -r rtl tb model $(METAL)/
+	rm -rf $(METAL)/model/__pycache__
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(METAL) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(METAL) && $(PYTHON) -m model.cases --out tests/cases
+
+# the patched RTL synthesized as the flow does (files.synth of signoff/mtf_metal.toml)
+metal-synth: metal-sources
+	rm -f $(METAL_RESULTS)/1_*
+	$(METAL_ORFS) synth
