@@ -25,3 +25,8 @@ metal-sources:
 metal-synth: metal-sources
 	rm -f $(METAL_RESULTS)/1_*
 	$(METAL_ORFS) synth
+
+# the patched bench, the stage on release 1.2's database, and the own checks
+include metal/bench.mk
+include metal/stage.mk
+include metal/checks.mk

@@ -1,0 +1,1 @@
+# release 1.3: model, bench and hand-made faults of the patched sources
