@@ -22,7 +22,7 @@ def read_parts(folder):
             raise SystemExit(f"chain_load: unexpected header in parts.txt: {header}")
         for line in stream:
             words = line.split()
-            if len(words) != 4:
+            if len(words) != 4 or not words[2].isdigit():
                 raise SystemExit(f"chain_load: cannot read {line.strip()!r} in parts.txt")
             threads[words[0]] = int(words[2])
     return threads
