@@ -50,27 +50,40 @@ were made, and a clone without tags reaches each release by the commit below.
 
 ### Release chain
 
-`make signoff` runs `flow/releases.sh`, which builds the releases in phases. Each phase has one lane that writes a
-database at `NUM_CORES` threads (10, the count that gives runs 024 and 025) and a lane beside it that only reads a
-finished database at 4 threads, so that a phase asks for 14 of the machine's 15 cores.
+`make signoff` runs `flow/releases.sh`. Each part of the chain starts when the parts that it reads have ended, not
+when a phase ends. A part that writes a database asks for `NUM_CORES` threads (10, the count that gives runs 024
+and 025), and one that only reads a finished database asks for 4. The threads asked for by the running parts never
+sum to more than `nproc` (15); a part that would pass it waits.
 
-| Phase | Writes a database (10 threads) | Beside it (4 threads) |
-|---|---|---|
-| 1 | release 1.0's flow to GDS | release 1.1's patched sources and their synthesis |
-| 2 | release 1.1's ECO stage, fill and final steps | release 1.0's sign-off (`-j 4`), then its own checks |
-| 3 | release 1.2's spare stage | release 1.1's sign-off (`-j 4`), then its own checks |
-| 4 | release 1.2's sign-off (`-j 10`) | release 1.2's own checks that read no sign-off file |
-| 5 | release 1.2's clock-tree figures, then its views and their checks | |
+The path through the chain is release 1.0's flow, each later release's stage, and the newest release's sign-off,
+clock-tree figures and views. Path parts are tried first, and a side part also leaves `NUM_CORES` free while a path
+part waits for its inputs with none running.
 
-Run 026 ran the chain as it stood at commit f1d8901, with releases 1.0 and 1.1 only, in 4 hours 19 minutes, and
-every part passed with the databases of runs 024 and 025 (run record Run 026: releases 1.0 and 1.1 rebuilt in one
-piece). Release 1.2's stage and sign-off took 58 minutes in run 027.
+| Part | Kind | Threads | Reads |
+|---|---|---|---|
+| `flow-1.0`: release 1.0's flow to GDS | path | 10 | |
+| `eco-1.1`: release 1.1's ECO stage, fill and final steps (`make eco-stage`) | path | 10 | `flow-1.0`, `synth-1.1` |
+| `spare-1.2`: release 1.2's spare stage (`make spare-stage`) | path | 10 | `eco-1.1` |
+| `signoff-1.2`: sign-off of `signoff/mtf_spare.toml` (`--record -j 10`) | path | 10 | `spare-1.2` |
+| `own-clock-1.2`, `views-1.2`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.2` |
+| `synth-1.1`: release 1.1's patched sources and their synthesis | side | 4 | |
+| `signoff-1.0`, `signoff-1.1`: sign-off of `mtf` and `mtf_eco` (`--record -j 4`) | side | 4 | `flow-1.0`, `eco-1.1` |
+| `own-checks-1.0`, `-1.1`, `-1.2`: the own checks that read no sign-off file | side | 4 | the release's stage |
+| `own-clock-1.0`, `-1.1`: the clock-tree figures, which read the sign-off's parasitics | side | 4 | the release's sign-off |
 
-A phase starts when every part of the one before has ended. A part whose input failed is not run. Each part
-writes `build/logs/releases/PART.log`, and `build/logs/releases/summary.txt` gives the start, end, minutes and
-status of each. The target fails if any part failed or was not run, and names those parts. The views run last,
-after the parts that write their inputs.
-`RELEASES_DRY=1 flow/releases.sh` writes each part's command to its log and runs none.
+A part whose input failed is not run. Each part writes `build/logs/releases/PART.log`, and
+`build/logs/releases/summary.txt` gives the start, end, minutes and status of each; `parts.txt` beside it gives each
+part's kind, threads and inputs. The target fails if any part failed or was not run, and names those parts.
+`RELEASES_DRY=1 flow/releases.sh` writes each part's command to its log and runs none; with `RELEASES_FAIL=PART`
+that part fails, which shows what is left out, and with `RELEASES_DRY_MINUTES=FILE RELEASES_DRY_SCALE=1` each part
+sleeps a second for each minute that FILE gives it, which shows the order and the end of the chain.
+`flow/chain_load.py build/logs/releases` gives the share of each hour's cores that the parts asked for, and the
+spans in which cores sat idle.
+
+On the times of runs 026 and 027, the dry run ends after 263 minutes, where the chain in phases took about 310.
+The cores sit idle in two places: five of them during release 1.0's flow (148 minutes), because no other part can
+start before its database exists, and one during the 100 minutes in which a 10-thread and a 4-thread part run side
+by side.
 
 ## Release 1.0
 
