@@ -119,18 +119,21 @@ write of an address that is not listed completes with OKAY, reads 0 and changes 
 =======  ===============  ======  ==========  ==========================================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================================
-0x000    ``ID``           RO      0x4D5446nn  [31:8] constant 0x4D5446, [3:0] number of neighbour lanes
+0x000    ``ID``           RO      0x4D5446nn  [31:8] constant 0x4D5446, [7:4] metal revision, [3:0] lanes
 0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below)
 0x008    ``STATUS``       RO      0           [0] ``TILE_BUSY``, [1] ``BIST_BUSY``, [2] ``IN_FULL``
 0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes, [15:13] ``BOX_LIMIT``
-0x010    ``IRQ_STATUS``   RW1C    0           [0] ``TILE_DONE``, [1] ``BIST_DONE``, [2] ``FRAMING``
-0x014    ``IRQ_ENABLE``   RW      0           [2:0] enables, one per ``IRQ_STATUS`` bit
+0x010    ``IRQ_STATUS``   RW1C    0           [0] ``TILE_DONE``, [1] ``BIST_DONE``, [2] ``FRAMING``,
+                                              [3] ``IN_HELD``
+0x014    ``IRQ_ENABLE``   RW      0           [3:0] enables, one per ``IRQ_STATUS`` bit
 0x018    ``TILE_COUNT``   RO      0           [15:0] tiles sent on the output stream since the core reset, wraps
 0x01C    ``NODE_COUNT``   RO      0           [12:0] max-tree nodes of the last flooded tile
 0x020    ``BIST_RESULT``  RO      0           [4:0] fail flag per memory group, [8] ``PASS``
 =======  ===============  ======  ==========  ==========================================================
 
-The reset value of ``ID`` holds the number of neighbour lanes in its low bits (0x4D544604 with four lanes).
+The reset value of ``ID`` holds the number of neighbour lanes in its low bits and the metal revision in bits 7:4.
+The metal revision counts the releases that changed only the metal layers: it reads 0 in releases 1.0 to 1.2 and
+1 in release 1.3, so ``ID`` reads 0x4D544604 with four lanes up to release 1.2 and 0x4D544614 in release 1.3.
 ``STATUS.TILE_BUSY`` is 1 from the acceptance of beat 0 of a tile until its last output beat has been taken or the
 tile has been discarded.
 ``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while no tile buffer can
@@ -140,6 +143,15 @@ take a beat outside reset and BIST.
 and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears it. If an event and a clearing
 write meet in one ``ctl_clk`` cycle, the event wins and the bit stays 1. ``irq`` is high while any bit of
 ``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit.
+
+``IRQ_STATUS.IN_HELD`` comes with release 1.3. It is set when the input becomes held: at a rising edge of
+``ctl_clk`` at which ``STATUS.IN_FULL`` is 1 and was 0 at the edge before. The block then holds
+``s_axis_tready`` low, and the camera interface, which cannot stall the sensor, loses lines upstream. A hold of
+any length gives one event, so a clear during the hold sticks until the next hold begins. The sample of
+``IN_FULL`` at the edge before is cleared by the control reset, so a hold that lasts through the release of the
+control reset sets the bit at the first edge after it. Releases 1.0 to 1.2 read bit 3 of both registers as 0.
+Software written for them sees no change unless it sets ``IRQ_ENABLE`` bit 3, but a write of all ones to
+``IRQ_ENABLE`` now enables ``IN_HELD`` as well.
 
 ``THRESHOLD.BOX_LIMIT`` holds the box limit of removed nodes modulo 8 and reads back as written. Bits 15:13 share
 byte 1 with bits 12:8 of the area threshold, so both are written with ``s_axil_wstrb[1]``, and a write with
@@ -206,7 +218,8 @@ Meeting requests
   and the write is ignored.
 - Beat 0 of a tile offered while the control domain is in reset: it waits, with ``s_axis_tready`` low, until the
   synchronized release of ``ctl_rst_n``.
-- An ``IRQ_STATUS`` clear and a new event of the same bit in one cycle: the bit stays 1.
+- An ``IRQ_STATUS`` clear and a new event of the same bit in one cycle: the bit stays 1. For ``IN_HELD`` the event
+  is the edge at which the input becomes held, so a clear in a later cycle of the same hold sticks.
 - A stream beat offered in the cycle in which a reset ends: the block does not accept it until ``s_axis_tready``
   is high, which happens at the earliest in the second core cycle after the synchronized release.
 
