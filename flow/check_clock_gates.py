@@ -20,13 +20,15 @@ def main():
                         help="least share of flip-flops behind a clock gate (0 to 1)")
     parser.add_argument("--spare-prefix", default=spares.PREFIX,
                         help="instance name prefix of the spare cells, which are left out of the share")
+    spares.table_option(parser)
     arguments = parser.parse_args()
 
     try:
+        used = spares.load_table(arguments.spares_used)
         netlist = load(arguments.netlist, liberty_files(arguments.liberty))
         netlist.propagate({"test_mode": 0})
-        spare = spares.from_netlist(netlist, arguments.spare_prefix)
-    except NetlistError as error:
+        spare = spares.from_netlist(netlist, arguments.spare_prefix, used)
+    except (NetlistError, ValueError) as error:
         print(f"FAIL {arguments.netlist}: {error}")
         sys.exit(1)
     if SCAN_ENABLE not in netlist.port_directions:
@@ -124,6 +126,8 @@ def main():
     if faults:
         sys.exit(1)
     tied = f", {len(spare)} spare cells tied off" if len(spare) else ""
+    if spare.used:
+        tied += f", {len(spare.used)} spares in use counted as logic"
     print(f"PASS every clock gate has its test enable on {SCAN_ENABLE}, {100 * share:.1f}% of flip-flops gated{tied}")
 
 

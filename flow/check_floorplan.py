@@ -147,7 +147,7 @@ def load_plan(path):
     return design
 
 
-def load_database(path, spare_prefix):
+def load_database(path, spare_prefix, used=None):
     import odb
 
     db = odb.dbDatabase.create()
@@ -165,7 +165,7 @@ def load_database(path, spare_prefix):
     design.die = [(um(p.x()), um(p.y())) for p in block.getDieAreaPolygon().getPoints()]
     design.core = [(um(p.x()), um(p.y())) for p in block.getCoreAreaPolygon().getPoints()]
 
-    design.spares = database_spares(block, spare_prefix)
+    design.spares = database_spares(block, spare_prefix, used)
     pin_edge_ok = True
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -253,7 +253,7 @@ def load_database(path, spare_prefix):
     return design
 
 
-def database_spares(block, prefix):
+def database_spares(block, prefix, used=None):
     def driver(name):
         net = block.findNet(name)
         for iterm in net.getITerms():
@@ -282,7 +282,7 @@ def database_spares(block, prefix):
             net = iterm.getNet()
             pins[mterm.getName()] = (mterm.getIoType().lower(), net.getName() if net else None)
         cells[inst.getName()] = (inst.getMaster().getName(), pins)
-    return spares.Spares(prefix, cells, driver, loads)
+    return spares.Spares(prefix, cells, driver, loads, used)
 
 
 def scan_chains(block, spare):
@@ -541,10 +541,16 @@ def main():
     parser.add_argument("path", metavar="PLAN.tcl|DESIGN.odb")
     parser.add_argument("--spare-prefix", default=spares.PREFIX,
                         help="instance name prefix of the spare cells, which are left out of the utilization")
+    spares.table_option(parser)
     arguments = parser.parse_args()
     settings = read_config(arguments.config)
     path = arguments.path
-    design = load_database(path, arguments.spare_prefix) if path.endswith(".odb") else load_plan(path)
+    try:
+        used = spares.load_table(arguments.spares_used)
+    except ValueError as error:
+        report(False, "table of spares in use", str(error))
+        sys.exit(1)
+    design = load_database(path, arguments.spare_prefix, used) if path.endswith(".odb") else load_plan(path)
     check(design, settings)
     print(f"check_floorplan: {len(failures)} rule(s) failed" if failures else "check_floorplan: all rules hold")
     sys.exit(1 if failures else 0)

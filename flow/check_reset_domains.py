@@ -133,14 +133,16 @@ def main():
                         help="instance name prefix of the clock gate that makes ctl_clk")
     parser.add_argument("--spare-prefix", default=spares.PREFIX,
                         help="instance name prefix of the spare cells, which belong to no domain")
+    spares.table_option(parser)
     arguments = parser.parse_args()
 
     try:
+        used = spares.load_table(arguments.spares_used)
         netlist = load(arguments.netlist, liberty_files(arguments.liberty))
         netlist.propagate({"test_mode": 0})
         checker = Checker(netlist, arguments.control_gate)
-        spare = spares.from_netlist(netlist, arguments.spare_prefix)
-    except NetlistError as error:
+        spare = spares.from_netlist(netlist, arguments.spare_prefix, used)
+    except (NetlistError, ValueError) as error:
         print(f"FAIL {arguments.netlist}: {error}")
         sys.exit(1)
 
@@ -202,6 +204,8 @@ def main():
         print(f"FAIL {violations} violations: {kinds}")
         sys.exit(1)
     tied = f", {len(spare.flops)} spare flip-flops tied off" if spare.flops else ""
+    if spare.used:
+        tied += f", {len(spare.used)} spares in use counted as logic"
     print(f"PASS every asynchronous reset pin is tied inactive or driven by its own domain's synchronizer{tied}")
 
 

@@ -119,7 +119,7 @@ def net_name(expression):
     return None
 
 
-def find_spares(netlist, prefix):
+def find_spares(netlist, prefix, used=None):
     names = [name for name in netlist.instances if name.startswith(prefix)]
     directions = {}
     if names:
@@ -144,7 +144,7 @@ def find_spares(netlist, prefix):
     for name in names:
         cell, pins = netlist.instances[name]
         cells[name] = (cell, {pin: (direction, pins.get(pin)) for pin, direction in directions.get(cell, {}).items()})
-    return spares.Spares(prefix, cells, driver, loads)
+    return spares.Spares(prefix, cells, driver, loads, used)
 
 
 def fail(message):
@@ -333,6 +333,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--spare-prefix", default=spares.PREFIX,
                         help="instance name prefix of the spare cells, whose flops stay off the chains")
+    spares.table_option(parser)
     arguments = parser.parse_args()
 
     started = time.monotonic()
@@ -348,7 +349,11 @@ def main():
     for port in [f"scan_in[{chain}]" for chain in range(CHAINS)] + ["scan_en", "test_mode", "scan_clk"]:
         if port not in netlist.inputs:
             fail(f"{arguments.netlist}: no input port {port}")
-    spare = find_spares(netlist, arguments.spare_prefix)
+    try:
+        used = spares.load_table(arguments.spares_used)
+    except ValueError as error:
+        fail(str(error))
+    spare = find_spares(netlist, arguments.spare_prefix, used)
     traced, faults = trace_chains(netlist, spare)
     if arguments.chains:
         listed = read_chain_list(arguments.chains)

@@ -33,12 +33,17 @@ def main():
     parser.add_argument("--platform", action="store_true",
                         help="the flow platform's standard-cell Liberty, as sign-off's power reads it, in place of the kit's")
     parser.add_argument("--spare-prefix", default=spares.PREFIX)
+    spares.table_option(parser)
     parser.add_argument("--out", type=Path, default=ROOT / "build/power/spares")
     arguments = parser.parse_args()
 
     design = arguments.database or arguments.netlist
     if not design.is_file():
         fail(f"missing input {design}")
+    try:
+        used = spares.load_table(arguments.spares_used)
+    except ValueError as error:
+        fail(str(error))
     cells, srams = CORNERS[arguments.corner]
     standard = (PLATFORM if arguments.platform else KIT / "sg13g2_stdcell/lib") / f"sg13g2_stdcell_{cells}.lib"
     libraries = [standard] + sorted((KIT / "sg13g2_sram/lib").glob(f"*_{srams}.lib"))
@@ -50,6 +55,8 @@ def main():
     log = arguments.out / f"{design.name}_{arguments.corner}.log"
     env = dict(os.environ, LEAKAGE_LIBERTY=" ".join(str(path) for path in libraries),
                LEAKAGE_PREFIX=arguments.spare_prefix)
+    if used is not None:
+        env["LEAKAGE_TIES"] = "1"
     if arguments.database:
         env["LEAKAGE_DATABASE"] = str(design.resolve())
         command = ["openroad", "-no_init", "-exit", "-threads", "1"]
@@ -82,6 +89,20 @@ def main():
     if any(math.isnan(value) or value < 0 for value in figures):
         fail(f"a leakage figure is not a number or negative, see {log}")
 
+    # the spares in the table count as logic, the others keep their ties
+    tied = None
+    if used is not None:
+        if not re.search(r"^TIES DONE$", text, re.M):
+            fail(f"no report of the spares' pins and nets in {log}")
+        tied = tied_spares(text, arguments.spare_prefix, used)
+        if set(tied.cells) | set(tied.used) != set(kinds):
+            fail(f"pins reported for {len(tied.cells) + len(tied.used)} of {len(kinds)} spare cells, see {log}")
+        for fault in tied.faults:
+            print(f"LEAKAGE FAIL {fault}")
+        if tied.faults:
+            fail(f"{len(tied.faults)} faults of the spare cells, {tied.describe()}")
+        kinds = {name: cell for name, cell in kinds.items() if name in tied}
+
     # figures in uW
     by_cell = collections.defaultdict(lambda: [0, 0.0])
     for name, cell in kinds.items():
@@ -99,8 +120,32 @@ def main():
     print(f"{'spare cells':<20} {len(kinds):6d} {spare:11.5f}")
     print(f"design: {total:.4f} uW, standard cells {standard_cells:.4f} uW, macros {macros:.4f} uW")
     print(f"without the spare cells: {total - spare:.4f} uW, standard cells {standard_cells - spare:.4f} uW")
+    if tied is not None:
+        in_use = sum(leakage[name] for name in tied.used) * 1e6
+        print(f"{len(tied.used)} spares in use, counted as logic: {in_use:.5f} uW")
     print(f"LEAKAGE spare cells {spare:.4f} uW, {100 * spare / total:.3f}% of the design's {total:.4f} uW,"
           f" {100 * spare / standard_cells:.3f}% of the standard cells' {standard_cells:.4f} uW")
+
+
+def tied_spares(text, prefix, used):
+    """Spares of the PIN and NET lines of flow/spare_leakage.tcl."""
+    cells = {}
+    for name, cell, pin, direction, net in re.findall(r"^PIN (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        cells.setdefault(name, (cell, {}))[1][pin] = (direction, None if net == "-" else net)
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for net, direction, rest in re.findall(r"^NET (\S+) (\S+) (.*)$", text, re.M):
+        words = rest.split()
+        if direction == "port":
+            if words[0] == "input":
+                drivers[net] = f"port {words[1]}"
+            else:
+                loads[net].append(f"port {words[1]}")
+        elif direction == "output":
+            drivers[net] = tuple(words)
+        else:
+            loads[net].append(tuple(words))
+    return spares.Spares(prefix, cells, drivers.get, lambda net: loads.get(net, []), used)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 """Spare cells: the instances named spare_*, and how each must be tied off."""
 
 import collections
+import os
 import re
 
 PREFIX = "spare_"
@@ -19,14 +20,38 @@ class Spares:
     signal pin of the cell. driver(net) gives (instance, cell, pin) of the driving
     pin, a text such as "port rst_n" or "constant 0", or None; loads(net) gives
     the (instance, cell, pin) of the other pins on the net, "port NAME" for ports.
+    used is the table of spares in use (read_table), or None where the design
+    takes no spare. A spare in the table leaves cells and is judged as logic.
     """
 
-    def __init__(self, prefix, cells, driver, loads):
+    def __init__(self, prefix, cells, driver, loads, used=None):
         self.prefix = prefix
-        self.cells = cells
+        self.table = used
         self.faults = []
-        self.flops = sorted(name for name, (cell, _) in cells.items() if FLOP.match(cell))
-        for name in sorted(cells):
+
+        # a spare in the table of spares in use is ordinary logic from here on
+        self.used = {}
+        if used is not None:
+            for name, (cell, group, function) in sorted(used.items()):
+                if name not in cells and cell == DIODE and not any(kind == DIODE for kind, _ in cells.values()):
+                    # a Verilog netlist holds no diode
+                    continue
+                if name not in cells:
+                    self.faults.append(f"{name} ({cell}, {function}) is in the table of spares in use"
+                                       f" but is no spare cell of the design")
+                    continue
+                if cells[name][0] != cell:
+                    self.faults.append(f"{name} is a {cells[name][0]}, the table of spares in use has {cell}")
+                if not same_group(group_of(name, prefix), group):
+                    self.faults.append(f"{name} is in group {group_of(name, prefix)}, the table of spares in use"
+                                       f" has {group}")
+                if not in_use(cells[name], driver, loads, name):
+                    self.faults.append(f"{name} is in the table of spares in use, but its inputs are still on"
+                                       f" tie cells and its outputs open")
+                self.used[name] = cells[name]
+        self.cells = {name: value for name, value in cells.items() if name not in self.used}
+        self.flops = sorted(name for name, (cell, _) in self.cells.items() if FLOP.match(cell))
+        for name in sorted(self.cells):
             self.check(name, driver, loads)
 
         # Verilog keeps nets and instances in one name space, so the simulators
@@ -46,9 +71,20 @@ class Spares:
 
     def describe(self):
         text = f"{len(self.cells)} spare cells ({self.prefix}*)"
+        if self.table is not None:
+            text = f"{len(self.cells)} free spare cells ({self.prefix}*)"
         if self.cells:
             text += ": " + ", ".join(f"{cell} {count}" for cell, count in sorted(self.counts().items()))
+        if self.table is not None:
+            taken = collections.Counter(cell for cell, _ in self.used.values())
+            text += f"; {len(self.used)} spares in use, counted as logic"
+            if taken:
+                text += ": " + ", ".join(f"{cell} {count}" for cell, count in sorted(taken.items()))
         return text
+
+    def missing(self):
+        """Text added to a fault of a free spare when a table of spares in use is given."""
+        return "" if self.table is None else ", and the spare is missing from the table of spares in use"
 
     def check(self, name, driver, loads):
         cell, pins = self.cells[name]
@@ -59,15 +95,16 @@ class Spares:
             others = [load for load in others if isinstance(load, str) or load[1] != DIODE]
             if cell == DIODE:
                 if others or (net is not None and driver(net) is not None):
-                    self.faults.append(f"{name}/{pin} is on net {net}: a spare diode's pin must be open")
+                    self.faults.append(f"{name}/{pin} is on net {net}: a spare diode's pin must be open{self.missing()}")
             elif cell in TIES:
-                strangers = [describe(load) for load in others if isinstance(load, str) or load[0] not in self.cells]
+                strangers = [describe(load) for load in others
+                             if isinstance(load, str) or (load[0] not in self.cells and load[0] not in self.used)]
                 if strangers:
                     self.faults.append(f"spare tie {name} drives {', '.join(strangers[:3])}, which is no spare cell")
             elif direction != "input":
                 if others:
                     self.faults.append(f"{name}/{pin} drives {', '.join(describe(load) for load in others[:3])}:"
-                                       " a spare's outputs must be open")
+                                       f" a spare's outputs must be open{self.missing()}")
             else:
                 self.check_input(name, cell, pin, net, driver)
 
@@ -80,7 +117,8 @@ class Spares:
         if isinstance(source, tuple) and source[1] in TIES and TIES[source[1]][0] == source[2]:
             kind = TIES[source[1]][1]
         if kind is None:
-            self.faults.append(f"{name}/{pin} is on net {net} from {describe(source)}: every spare input must be on a tie cell")
+            self.faults.append(f"{name}/{pin} is on net {net} from {describe(source)}: every spare input must be"
+                               f" on a tie cell{self.missing()}")
             return
         if not FLOP.match(cell):
             return
@@ -89,6 +127,66 @@ class Spares:
             self.faults.append(f"{name}/{pin}: no tie is defined for this pin of a spare flop ({cell})")
         elif kind != expected:
             self.faults.append(f"{name}/{pin} is on {net} from {describe(source)}: a spare flop's {pin} must be on a {expected}")
+
+
+def group_of(name, prefix=PREFIX):
+    match = re.match(re.escape(prefix) + r"(g\d+)_", name)
+    return match.group(1) if match else None
+
+
+def same_group(found, listed):
+    """Groups as g07, 07 or spare_g07 name the same group."""
+    numbers = [re.findall(r"\d+", text or "") for text in (found, listed)]
+    return all(len(digits) == 1 for digits in numbers) and int(numbers[0][0]) == int(numbers[1][0])
+
+
+def in_use(spare, driver, loads, name):
+    """Whether a spare has left its ties: an input off the tie cells, or a load on an output or diode pin."""
+    cell, pins = spare
+    for pin, (direction, net) in pins.items():
+        if net is None:
+            continue
+        others = [load for load in loads(net) if isinstance(load, str) or load[0] != name]
+        if cell == DIODE or direction != "input":
+            if others or (cell == DIODE and driver(net) is not None):
+                return True
+            continue
+        source = driver(net)
+        if not (isinstance(source, tuple) and source[1] in TIES and TIES[source[1]][0] == source[2]):
+            return True
+    return False
+
+
+def read_table(path):
+    """{instance: (cell, group, function)} of the spares in use, one a line, # for comments."""
+    used = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            words = line.split(None, 3)
+            if len(words) != 4:
+                raise ValueError(f"{path}:{number}: expected instance, cell, group and function, found '{line.strip()}'")
+            name, cell, group, function = words
+            if name in used:
+                raise ValueError(f"{path}:{number}: {name} is listed twice")
+            used[name] = (cell, group, function.strip())
+    return used
+
+
+def table_option(parser):
+    parser.add_argument("--spares-used", metavar="TABLE",
+                        help="table of the spares in use (instance, cell, group, function), which count as logic;"
+                             " the other spares keep their ties")
+
+
+def load_table(path):
+    """The table of spares in use, or None without one. Raises ValueError on a line that is not understood."""
+    if path is None:
+        return None
+    if not os.path.isfile(path):
+        raise ValueError(f"missing table of spares in use {path}")
+    return read_table(path)
 
 
 def describe(item):
@@ -100,8 +198,8 @@ def describe(item):
     return f"{name}/{pin} ({cell})"
 
 
-def from_netlist(netlist, prefix=PREFIX):
-    """Spares of a netlist read by flow/netlist.py."""
+def from_netlist(netlist, prefix=PREFIX, used=None):
+    """Spares of a netlist read by flow/netlist.py, used the table of spares in use or None."""
     outputs = {netlist.find(bit) for bit, direction in netlist.port_directions.items() if direction != "input"}
 
     def driver(net):
@@ -122,4 +220,4 @@ def from_netlist(netlist, prefix=PREFIX):
             cell = netlist.liberty.cells[cell_name]
             cells[name] = (cell_name, {pin: (direction, netlist.net(name, pin))
                                        for pin, direction in cell.directions.items()})
-    return Spares(prefix, cells, driver, loads)
+    return Spares(prefix, cells, driver, loads, used)
