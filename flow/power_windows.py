@@ -99,13 +99,13 @@ def cell_models(out, liberty):
     return models
 
 
-def build(out, netlist, models, macros):
+def build(out, netlist, models, macros, bench=ROOT / "tb/mtf_tb.sv"):
     verilog = KIT / "sg13g2_sram/verilog"
     sources = [ROOT / "tests/power/power_trace.vlt", models, ROOT / "tests/power/sg13g2_slgcp_1.v",
                verilog / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                verilog / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     sources += [verilog / f"{macro}.v" for macro in macros]
-    sources += [netlist, ROOT / "tb/mtf_tb.sv", ROOT / "tests/power/power_trace.sv"]
+    sources += [netlist, bench, ROOT / "tests/power/power_trace.sv"]
     for path in sources:
         if not path.is_file():
             raise Failure(f"missing simulation source {path}")
@@ -340,6 +340,8 @@ def main():
     parser.add_argument("--spef", type=Path, default=RESULTS / "6_final.spef")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power/base")
     parser.add_argument("--corner", choices=sorted(CORNERS), default="typ")
+    parser.add_argument("--bench", type=Path, default=ROOT / "tb/mtf_tb.sv",
+                        help="top-level testbench, the patched copy for a release whose registers changed")
     parser.add_argument("--activity", action="append", default=[], metavar="RUN=VCD",
                         help="take this trace for the run instead of tracing the netlist")
     args = parser.parse_args()
@@ -349,7 +351,7 @@ def main():
         unknown = set(activity) - set(RUNS)
         if unknown:
             raise Failure(f"no run named {', '.join(sorted(unknown))}")
-        for path in [args.netlist, args.spef]:
+        for path in [args.netlist, args.spef, args.bench]:
             if not path.is_file():
                 raise Failure(f"missing input {path}")
         args.out.mkdir(parents=True, exist_ok=True)
@@ -361,7 +363,7 @@ def main():
         libraries = liberty_files(args.corner, kinds)
         sram_libraries = dict(zip(kinds, libraries[1:]))
         models = cell_models(args.out, libraries[0])
-        binary = build(args.out, args.netlist.resolve(), models, kinds)
+        binary = build(args.out, args.netlist.resolve(), models, kinds, args.bench.resolve())
 
         # the three runs side by side, one thread each
         with ThreadPoolExecutor(max_workers=len(RUNS)) as pool:
