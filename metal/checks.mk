@@ -77,3 +77,8 @@ metal-masks-bad-input:
 	  if test $$status = 1 && grep -qF "$${trial#*:}" $(METAL_MASK_TRIALS)/$$name.txt; then echo "caught: $$name"; \
 	  else echo "MISSED: $$name, exit $$status"; exit 1; fi; \
 	done
+
+# taken spares (red) and their new wires (blue), the free spares pale
+metal-picture:
+	$(PYTHON_EXE) metal/picture.py $(SPARE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def $(METAL_SPARES_USED) \
+	  build/metal-picture.png

@@ -95,4 +95,5 @@ def main():
     print(f"picture: {spare} spare and tie cells in {len(groups)} groups (spare cells red, tie cells blue)")
 
 
-main()
+if __name__ == "__main__":
+    main()
