@@ -9,6 +9,9 @@ TIES = {"sg13g2_tielo": ("L_LO", "tielo"), "sg13g2_tiehi": ("L_HI", "tiehi")}
 DIODE = "sg13g2_antennanp"
 FLOP = re.compile(r"sg13g2_s?df\w*$")
 
+# most loads on one tie net
+TIE_LOADS = 8
+
 # a spare flop is clocked by nothing, held out of reset and off the scan chains
 FLOP_TIES = {"CLK": "tielo", "D": "tielo", "SCD": "tielo", "SCE": "tielo", "RESET_B": "tiehi"}
 
@@ -45,7 +48,7 @@ class Spares:
                 if not same_group(group_of(name, prefix), group):
                     self.faults.append(f"{name} is in group {group_of(name, prefix)}, the table of spares in use"
                                        f" has {group}")
-                if not in_use(cells[name], driver, loads, name):
+                if not in_use(cells[name], driver, loads, name, prefix):
                     self.faults.append(f"{name} is in the table of spares in use, but its inputs are still on"
                                        f" tie cells and its outputs open")
                 self.used[name] = cells[name]
@@ -101,6 +104,8 @@ class Spares:
                              if isinstance(load, str) or (load[0] not in self.cells and load[0] not in self.used)]
                 if strangers:
                     self.faults.append(f"spare tie {name} drives {', '.join(strangers[:3])}, which is no spare cell")
+                if self.table is not None and len(others) > TIE_LOADS:
+                    self.faults.append(f"spare tie {name} drives {len(others)} loads on {net}, more than {TIE_LOADS}")
             elif direction != "input":
                 if others:
                     self.faults.append(f"{name}/{pin} drives {', '.join(describe(load) for load in others[:3])}:"
@@ -140,13 +145,18 @@ def same_group(found, listed):
     return all(len(digits) == 1 for digits in numbers) and int(numbers[0][0]) == int(numbers[1][0])
 
 
-def in_use(spare, driver, loads, name):
-    """Whether a spare has left its ties: an input off the tie cells, or a load on an output or diode pin."""
+def in_use(spare, driver, loads, name, prefix=PREFIX):
+    """Whether a spare has left its ties: an input off the tie cells, a load on an output or diode pin,
+    or a tie cell driving a cell that is no spare."""
     cell, pins = spare
     for pin, (direction, net) in pins.items():
         if net is None:
             continue
         others = [load for load in loads(net) if isinstance(load, str) or load[0] != name]
+        if cell in TIES:
+            if any(isinstance(load, str) or not load[0].startswith(prefix) for load in others):
+                return True
+            continue
         if cell == DIODE or direction != "input":
             if others or (cell == DIODE and driver(net) is not None):
                 return True

@@ -15,8 +15,8 @@ PIN_LAYER = (8, 2)
 METAL1 = (8, 0)
 VIA1 = (19, 0)
 
-# A Via1 pad reaches at most this far past its cut, so Metal1 that differs
-# within it next to a cell pin is a pad of the router's on that pin.
+# Metal1 that differs within this reach of a changed Via1 cut, on a cell pin,
+# is the cut's pad. The kit's enclosure of Via1 is well inside it.
 PAD_REACH_UM = 0.2
 
 

@@ -90,6 +90,8 @@ def main():
          "spare_g23_xor0 is in the table of spares in use, but its inputs are still on tie cells"),
         ("free spare left open beside the taken ones, gated flops", gated(netlists / "taken_open.v"), False,
          "spare_g23_nor1/B is left open"),
+        ("ninth load on a tie net, gated flops", gated(netlists / "tie_overload.v"), False,
+         "spare tie spare_g07_tielo0 drives 9 loads on spare_g07_tie_lo0, more than 8"),
         ("spares taken, no table (release 1.2's check), gated flops", gated(taken, None), False,
          "spare_g23_mux0/A0 is on net trial_held_q"),
     ]

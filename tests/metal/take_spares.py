@@ -118,8 +118,9 @@ def netlist_variants(arguments):
     on_chain[chain].insert(position, FLOP)
     write_chains(on_chain, os.path.join(arguments.out, "taken_chains.txt"))
 
-    # a free spare left open beside the taken ones
+    # a free spare left open beside the taken ones, and a ninth load on a tie net
     write("taken_open", connect(stitched, "spare_g23_nor1", "B", ""))
+    write("tie_overload", connect(stitched, NAND, "B", "spare_g07_tie_lo0"))
     tables(arguments.out)
     print(f"take_spares: {FLOP}, {MUX} and {NAND} taken, {FLOP} ahead of {register} at chain {chain} position"
           f" {position}; netlists in {arguments.out}")
