@@ -60,7 +60,8 @@ metal-masks:
 	status=$$?; cat $(METAL_OWN)/masks.txt; exit $$status
 
 # the comparison on copies of release 1.2's GDS: a via pad on a pin passes, a
-# GatPoly shape and a Metal1 wire must fail
+# GatPoly shape and a Metal1 wire must fail, and so must release 1.1 against
+# 1.2, whose spare cells are on the base layers
 METAL_MASK_TRIALS = build/metal-mask-trials
 
 metal-masks-bad-input:
@@ -77,6 +78,10 @@ metal-masks-bad-input:
 	  if test $$status = 1 && grep -qF "$${trial#*:}" $(METAL_MASK_TRIALS)/$$name.txt; then echo "caught: $$name"; \
 	  else echo "MISSED: $$name, exit $$status"; exit 1; fi; \
 	done
+	$(PYTHON_EXE) metal/masks.py $(ECO_RESULTS)/6_final.gds $(SPARE_RESULTS)/6_final.gds > $(METAL_MASK_TRIALS)/spare_cells.txt; \
+	status=$$?; cat $(METAL_MASK_TRIALS)/spare_cells.txt; \
+	if test $$status = 1 && grep -qF "Activ.drawing (1/0) differs" $(METAL_MASK_TRIALS)/spare_cells.txt; then \
+	  echo "caught: spare_cells"; else echo "MISSED: spare_cells, exit $$status"; exit 1; fi
 
 # taken spares (red) and their new wires (blue), the free spares pale
 metal-picture:

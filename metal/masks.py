@@ -215,7 +215,8 @@ def metal1_cause(difference, old, old_top, new, new_top, old_layers, new_layers,
     loose = difference.not_interacting(pins)
     if outside.is_empty() and loose.is_empty():
         count = pads.interacting(difference).count()
-        return f"Via1 pads on cell pins, {count} changed cuts whose pads reach past the pin shapes", None
+        cuts = "1 changed cut whose pad reaches" if count == 1 else f"{count} changed cuts whose pads reach"
+        return f"Via1 pads on cell pins, {cuts} past the pin shapes", None
     problem = []
     if not outside.is_empty():
         box = outside.bbox()
