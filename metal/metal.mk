@@ -9,7 +9,8 @@ METAL_RESULTS = build/flow/results/ihp-sg13g2/mtf/metal
 
 .PHONY: metal-sources metal-synth
 
-# copies of the sources with release 1.1's patches, then release 1.3's
+# copies of the sources with release 1.1's patches, then release 1.3's, and the cases of
+# the patched model, whose 1.0 cases must equal the committed ones
 metal-sources:
 	rm -rf $(METAL)
 	mkdir -p $(METAL)/tests/cases
@@ -20,6 +21,7 @@ metal-sources:
 	  patch -p1 -d $(METAL) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	cd $(METAL) && $(PYTHON) -m model.cases --out tests/cases
+	diff -r --exclude='box_limit_*' --exclude='*.tcl' $(METAL)/tests/cases tests/cases
 
 # the patched RTL synthesized as the flow does (files.synth of signoff/mtf_metal.toml)
 metal-synth: metal-sources
