@@ -84,7 +84,7 @@ def build(name, folder, design, sources, models, threads):
 def simulate(image, run, cases, period_ns, folder, seconds):
     command = [str(image), "+verilator+seed+1"] + ["+" + word for word in run.split()]
     command += [f"+cases={cases}", f"+period_ns={period_ns:g}"]
-    log = folder / f"{run.replace(' ', ',')}.log"
+    log = folder / f"{run.replace(' +', ',')}.log"
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=seconds)
     except subprocess.TimeoutExpired:
