@@ -134,7 +134,7 @@ def main():
     arguments.period_ns = design["clocks"][0]["period_ns"]
     if not Path(arguments.cases).is_dir():
         fail(f"{arguments.cases} is missing: make metal-sources first")
-    patches = sorted(arguments.faults.glob("*.patch"))
+    patches = sorted(arguments.faults.absolute().glob("*.patch"))
     if not patches:
         fail(f"no fault patches in {arguments.faults}")
     models = kit_files(design)
