@@ -1424,3 +1424,44 @@ Stage
    1.1's database, because it counts the antenna diode on ``clknet_1_1_0_clk_out_regs`` as a ninth load.
 #. ``spare/compare_def.py`` compares the final DEF with release 1.1's and fails unless every missing or changed
    component is filler.
+
+Release 1.3
+-----------
+
+Release 1.3 adds an interrupt for a held input and makes the revision of the metal layers readable. The camera
+interface of the SoC cannot stall the sensor: when the filter falls behind and both tile buffers are full,
+``s_axis_tready`` stays low and lines are lost upstream. Releases 1.0 to 1.2 let software see this only by polling
+``STATUS.IN_FULL``.
+
+Function
+~~~~~~~~
+
+- ``IRQ_STATUS`` bit 3, ``IN_HELD``, is set at a rising edge of ``ctl_clk`` at which ``in_full`` is 1 and was 0 at
+  the edge before. ``in_full`` is ``STATUS.IN_FULL``, both tile buffers held. With a source one tile ahead it is 1
+  for most of every tile and for as long as the output is held, so a bit set by its level could not be cleared:
+  the set at every edge would beat the clearing write and ``irq`` would never fall. The edge gives one event a hold,
+  and a clear during the hold sticks until the next hold begins.
+- A new register, the sample of ``in_full`` at the edge before, is cleared by the control reset. A hold that lasts
+  through the release of the control reset therefore sets the bit at the first edge after it.
+- ``IRQ_ENABLE`` bit 3 enables ``IN_HELD``. ``irq`` is the registered OR of the four bits with their enables, as
+  for bits 0 to 2. Both bits reset to 0.
+- ``ID`` bits 7:4 hold the metal revision, 1 in release 1.3 and 0 before it. ``ID`` reads 0x4D544614 with four
+  lanes.
+
+The RTL change is ``metal/in_held_rtl.patch``, applied to copies of the sources after release 1.1's patches
+(``make metal-sources``). ``rtl/`` keeps release 1.0's sources, as for release 1.1. The reference model covers the
+tile filter only and needs no change. The bench change is ``metal/in_held_tb.patch``. It adds checks of the new bit
+and of ``ID`` to the existing runs, since the twelve runs are sign-off's limit: a hold of two flat tiles behind a
+held output in ``registers``, holds through both resets in ``resets``, the bit during BIST in ``bist``, long held
+outputs in ``backpressure``, and the reset values in ``idle`` and ``registers``. ``make metal-faults`` applies
+each of 13 hand-made faults of the new logic to a copy and fails unless each one fails a run.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 is made on the metal layers alone, on release 1.2's final database. No cell is added, removed, moved
+or resized, and the filler stays as it is. The new logic is built from spare cells of the groups near
+``u_ctl_regs``, and every new or changed connection is a wire on Metal2 to Metal5. The sign-off configuration is
+``signoff/mtf_metal.toml``. Its ``[frozen]`` table starts from release 1.2's final database and keeps ports, pins,
+pin order, outline, placement, base layers and clock tree. It does not keep logic, because the function changes;
+``equiv`` proves the final netlist against the resynthesized patched RTL.
