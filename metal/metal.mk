@@ -32,3 +32,17 @@ metal-synth: metal-sources
 include metal/bench.mk
 include metal/stage.mk
 include metal/checks.mk
+
+.PHONY: metal-signoff metal-views
+
+# release 1.3's sign-off, own checks and views on the stage's final database
+metal-signoff:
+	status=0; \
+	signoff run signoff/mtf_metal.toml --record -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k metal-own-checks || status=1; \
+	$(MAKE) metal-views || status=1; \
+	exit $$status
+
+metal-views:
+	$(MAKE) --no-print-directory -j4 views views-check VARIANT=metal VIEWS=build/metal-views \
+	  VIEWS_WORK=build/metal-views-work SIGNOFF_PARASITICS=build/signoff/mtf_metal/parasitics
