@@ -6,10 +6,11 @@
 # Each part starts when the parts that it reads have ended (its needs), not
 # when a phase ends. Each part asks for a number of threads: NUM_CORES (10) for
 # a part that writes a database, SIDE_CORES (4) for one that only reads a
-# finished one. The sum of the threads of the running parts stays within
-# nproc. Parts are tried in the order they are listed below, with the path
-# parts (release 1.0's flow, each later release's stage, the newest release's
-# sign-off, clock-tree figures and views) first; a side part also leaves
+# finished one, sign-off included, whose time hardly changes with its -j. The
+# sum of the threads of the running parts stays within nproc. Parts are tried
+# in the order they are listed below, with the path parts (release 1.0's flow,
+# each later release's stage, the newest release's sign-off, clock-tree
+# figures and views) first; a side part also leaves
 # NUM_CORES free while a path part is waiting for its needs and none runs, so
 # that a side part never delays the path.
 #
@@ -60,18 +61,23 @@ def() {
 def flow-1.0       path "$NUM_CORES"  ""                    make_main final
 def eco-1.1        path "$NUM_CORES"  flow-1.0,synth-1.1    make_main eco-stage
 def spare-1.2      path "$NUM_CORES"  eco-1.1               make_main spare-stage
-def signoff-1.2    path "$NUM_CORES"  spare-1.2             signoff run signoff/mtf_spare.toml --record -j "$NUM_CORES"
-def own-clock-1.2  path "$SIDE_CORES" signoff-1.2           make_side spare-own-clock-tree
-def views-1.2      path "$SIDE_CORES" signoff-1.2           make_main spare-views
+def metal-1.3      path "$NUM_CORES"  spare-1.2,synth-1.3   make_main metal-stage
+def signoff-1.3    path "$SIDE_CORES" metal-1.3             signoff run signoff/mtf_metal.toml --record -j "$SIDE_CORES"
+def own-clock-1.3  path "$SIDE_CORES" signoff-1.3           make_side metal-own-clock-tree
+def views-1.3      path "$SIDE_CORES" signoff-1.3           make_main metal-views
 # beside it, the longest first among those ready at one time
 def synth-1.1      side "$SIDE_CORES" ""                    make --no-print-directory NUM_CORES="$SIDE_CORES" eco-synth
+def synth-1.3      side "$SIDE_CORES" ""                    make --no-print-directory NUM_CORES="$SIDE_CORES" metal-synth
 def signoff-1.0    side "$SIDE_CORES" flow-1.0              signoff run signoff/mtf.toml --record -j "$SIDE_CORES"
 def signoff-1.1    side "$SIDE_CORES" eco-1.1               signoff run signoff/mtf_eco.toml --record -j "$SIDE_CORES"
+def signoff-1.2    side "$SIDE_CORES" spare-1.2             signoff run signoff/mtf_spare.toml --record -j "$SIDE_CORES"
 def own-checks-1.0 side "$SIDE_CORES" flow-1.0              make_side own-checks-db
 def own-checks-1.2 side "$SIDE_CORES" spare-1.2             make_side spare-own-checks-db
+def own-checks-1.3 side "$SIDE_CORES" metal-1.3             make_side metal-own-checks-db
 def own-checks-1.1 side "$SIDE_CORES" eco-1.1               make_side eco-own-checks-db
 def own-clock-1.0  side "$SIDE_CORES" signoff-1.0           make_side own-clock-tree
 def own-clock-1.1  side "$SIDE_CORES" signoff-1.1           make_side eco-own-clock-tree
+def own-clock-1.2  side "$SIDE_CORES" signoff-1.2           make_side spare-own-clock-tree
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.rc "$LOGS"/*.log
