@@ -61,8 +61,8 @@ done
 for variant in base eco; do
     case " $variants " in *" $variant "*) ;; *) continue ;; esac
     item "$variant eco: lines" \
-        "$(cat "$old"/flow/logs/ihp-sg13g2/mtf/$variant/*.log 2>/dev/null | grep '^eco:' | sed 's/[0-9.]* min//g' | md5sum | cut -c1-12)" \
-        "$(cat "$new"/flow/logs/ihp-sg13g2/mtf/$variant/*.log 2>/dev/null | grep '^eco:' | sed 's/[0-9.]* min//g' | md5sum | cut -c1-12)"
+        "$(cat "$old"/flow/logs/ihp-sg13g2/mtf/$variant/*.log 2>/dev/null | grep '^eco:' | sed -E 's/ +[0-9.]+ min$//; s/ +$//' | md5sum | cut -c1-12)" \
+        "$(cat "$new"/flow/logs/ihp-sg13g2/mtf/$variant/*.log 2>/dev/null | grep '^eco:' | sed -E 's/ +[0-9.]+ min$//; s/ +$//' | md5sum | cut -c1-12)"
 done
 
 # the spare stage's check
