@@ -19,13 +19,24 @@ def named_shapes(wire):
     return sorted((kind, item.getName(), *rest[:4]) for kind, item, *rest in shapes(wire))
 
 
+# a net left with its driver alone, such as a tie net whose loads were all
+# taken, has nothing to route
+def routable(net):
+    return len(net.getITerms()) + len(net.getBTerms()) > 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed database as DEF")
     parser.add_argument("--target", required=True, help="placed database")
     parser.add_argument("--out", required=True)
     parser.add_argument("--drc", required=True)
+    parser.add_argument("--nets", help="file of the nets to route, one a line; the tie nets by default")
     args = parser.parse_args()
+    chosen = None
+    if args.nets:
+        with open(args.nets) as stream:
+            chosen = {line.strip() for line in stream if line.strip()}
     began = time.time()
 
     # Scratch session from the DEF, since the router stops on the database
@@ -43,7 +54,9 @@ def main():
     for net in block.getNets():
         if net.isSpecial():
             continue
-        if is_spare(net.getName()):
+        if (is_spare(net.getName()) if chosen is None else net.getName() in chosen):
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
             ties.append(net)
             continue
         wire = net.getWire()
@@ -58,7 +71,7 @@ def main():
             odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    print(f"spare: {held} nets of release 1.1 held as special wiring ({shapes_held} shapes), {len(ties)} tie nets to route"
+    print(f"spare: {held} nets of release 1.1 held as special wiring ({shapes_held} shapes), {len(ties)} nets to route"
           f" ({time.time() - began:.0f} s)")
 
     flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
@@ -69,7 +82,7 @@ def main():
     print(f"spare: {violations} routing violations ({time.time() - began:.0f} s)")
     if violations:
         sys.exit(f"spare: the tie nets route with {violations} violations, see {args.drc}")
-    unrouted = [net.getName() for net in ties if net.getWire() is None]
+    unrouted = [net.getName() for net in ties if net.getWire() is None and routable(net)]
     if unrouted:
         sys.exit(f"spare: tie nets without wires: {unrouted}")
 
@@ -84,10 +97,12 @@ def main():
             sys.exit(f"spare: {net.getName()} is not in {args.target}")
         if copy.getWire() is not None:
             odb.dbWire_destroy(copy.getWire())
+        if net.getWire() is None:
+            continue
         copied.update(replay(net.getWire(), copy, target_block))
         if named_shapes(copy.getWire()) != named_shapes(net.getWire()):
             sys.exit(f"spare: the copy of {net.getName()} differs from its route")
-    print(f"spare: {len(ties)} tie nets copied into the placed database, {len(copied)} generated vias added"
+    print(f"spare: {len(ties)} routed nets copied into the placed database, {len(copied)} generated vias added"
           + (f" ({', '.join(sorted(copied))})" if copied else ""))
     odb.write_db(target, args.out)
     print(f"spare: wrote {args.out} ({time.time() - began:.0f} s)")
