@@ -219,6 +219,8 @@ def main():
         arrival, path = earliest(source)
         estimates.append((arrival - required, endpoint, path))
     estimates.sort()
+    estimates_by_endpoint = {endpoint: slack for slack, endpoint, _ in estimates}
+    endpoint_pins = {}
     print(f"assign: fast-corner gate delays (ns): " + ", ".join(f"{master[7:]} {delay:.3f}"
                                                                  for master, delay in delays.items()))
     print("assign: hold estimate of each new path before assignment (ns)")
@@ -384,8 +386,10 @@ def main():
             changed.add(iterm.getNet().getName())
             iterm.disconnect()
             iterm.connect(net)
+            endpoint_pins[endpoint] = f"{iterm.getInst().getName()}/{old['pin']}"
         else:
             taken[f"q_{endpoint}"].findITerm("D").connect(net)
+            endpoint_pins[endpoint] = f"{taken[f'q_{endpoint}'].getName()}/D"
         changed.add(net.getName())
     for net in nets.values():
         changed.add(net.getName())
@@ -478,6 +482,9 @@ def main():
         for chain, names in chains.items():
             for position, name in enumerate(names):
                 stream.write(f"{chain} {position} {name}\n")
+    with open(os.path.join(args.out, "endpoints.txt"), "w") as stream:
+        for endpoint, source in sorted(estimates_by_endpoint.items()):
+            stream.write(f"{endpoint_pins[endpoint]} {source:+.4f}\n")
     with open(os.path.join(args.out, "changed_nets.txt"), "w") as stream:
         stream.write("\n".join(sorted(changed)) + "\n")
 

@@ -4,18 +4,23 @@ METAL_STAGE = build/metal-stage
 METAL_WORK = build/flow/objects/ihp-sg13g2/mtf/metal/stage
 METAL_REPORTS = build/flow/reports/ihp-sg13g2/mtf/metal
 SPARE_FINAL = build/flow/results/ihp-sg13g2/mtf/spare
+# the router's iterations an attempt
+METAL_ROUTE_ARGS ?= --end-iteration 8
+# timing sessions at once, one thread each
+METAL_JOBS ?= 2
 
-.PHONY: metal-stage metal-patch metal-assign metal-route metal-check metal-timing metal-final-run
+.PHONY: metal-stage metal-patch metal-assign metal-route metal-check metal-timing metal-final-run metal-bad-inputs
 
 # every step on an existing release 1.2 database and the patched synthesis
 metal-stage:
 	mkdir -p $(METAL_STAGE)/logs
-	$(MAKE) --no-print-directory metal-patch 2>&1 | tee $(METAL_STAGE)/logs/1_patch.log
-	$(MAKE) --no-print-directory metal-assign 2>&1 | tee $(METAL_STAGE)/logs/2_assign.log
-	$(MAKE) --no-print-directory metal-route 2>&1 | tee $(METAL_STAGE)/logs/3_route.log
-	$(MAKE) --no-print-directory metal-timing 2>&1 | tee $(METAL_STAGE)/logs/4_timing.log
-	$(MAKE) --no-print-directory metal-final-run 2>&1 | tee $(METAL_STAGE)/logs/5_final.log
-	$(MAKE) --no-print-directory metal-check 2>&1 | tee $(METAL_STAGE)/logs/6_check.log
+	for step in patch assign route timing final-run check; do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory metal-$$step > $(METAL_STAGE)/logs/$$step.log 2>&1; status=$$?; \
+	  grep -E "^(patch|assign|spare|PASS|FAIL|check|metal check|new path|compare_def):|corner:$$" $(METAL_STAGE)/logs/$$step.log; \
+	  echo "metal-$$step: exit $$status, $$(( ($$(date +%s) - start + 30) / 60 )) min" | tee -a $(METAL_STAGE)/logs/minutes.txt; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
 
 # cones of the new and changed registers, mapped onto the spare types
 metal-patch:
@@ -33,18 +38,33 @@ metal-assign:
 	  --out $(CURDIR)/$(METAL_WORK) --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt"
 
 # the changed nets routed with every other wire held, then their antennas
+# A violation at a held wire stays through every iteration, so after a failed
+# attempt the held nets that the violations name are routed as well.
 metal-route:
 	mkdir -p $(METAL_REPORTS)
-	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_route RUN_SCRIPT="$(CURDIR)/spare/route.py \
-	  --def $(CURDIR)/$(METAL_WORK)/edited.def --target $(CURDIR)/$(METAL_WORK)/edited.odb \
-	  --nets $(CURDIR)/$(METAL_WORK)/changed_nets.txt \
-	  --out $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(METAL_REPORTS)/5_metal_route_drc.rpt"
+	cp $(METAL_WORK)/changed_nets.txt $(METAL_WORK)/route_nets.txt
+	for attempt in 1 2 3; do \
+	  rm -f $(METAL_WORK)/widen.txt; \
+	  $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_route_$$attempt RUN_SCRIPT="$(CURDIR)/spare/route.py \
+	    --def $(CURDIR)/$(METAL_WORK)/edited.def --target $(CURDIR)/$(METAL_WORK)/edited.odb \
+	    --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt --widen $(CURDIR)/$(METAL_WORK)/widen.txt $(METAL_ROUTE_ARGS) \
+	    --out $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(METAL_REPORTS)/5_metal_route_$$attempt.rpt" \
+	    && break; \
+	  [ -s $(METAL_WORK)/widen.txt ] && [ $$attempt -lt 3 ] || exit 1; \
+	  cat $(METAL_WORK)/widen.txt >> $(METAL_WORK)/route_nets.txt; \
+	done
 	cp $(METAL_WORK)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
 	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc; do cp $(SPARE_FINAL)/$$file $(METAL_RESULTS)/$$file; done
 
 # sign-off's view of the edited database ahead of any fill step, without repair
 metal-timing:
-	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_timing RUN_SCRIPT=$(CURDIR)/spare/prefill_check.tcl
+	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_timing RUN_SCRIPT=$(CURDIR)/metal/timing.tcl METAL_JOBS=$(METAL_JOBS)
+	for corner in fast slow; do \
+	  $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_new_paths_$$corner RUN_SCRIPT=$(CURDIR)/metal/new_paths.tcl \
+	    METAL_CORNER=$$corner METAL_SPEF=$(CURDIR)/$(METAL_WORK)/timing/check.spef.$$corner \
+	    METAL_ENDPOINTS=$(CURDIR)/$(METAL_WORK)/endpoints.txt > $(METAL_WORK)/timing/new_paths_$$corner.txt || exit 1; \
+	  echo "$$corner corner:"; grep "^new path:" $(METAL_WORK)/timing/new_paths_$$corner.txt; \
+	done
 
 # The filler stays as release 1.2 has it, so the routed database goes to the
 # final report and GDS in place of a fill step.
@@ -55,5 +75,14 @@ metal-final-run:
 metal-check:
 	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_check RUN_SCRIPT="$(CURDIR)/metal/check.py \
 	  --database $(CURDIR)/$(METAL_RESULTS)/6_final.odb --start $(CURDIR)/$(SPARE_FINAL)/6_final.odb \
-	  --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt --nets $(CURDIR)/$(METAL_WORK)/changed_nets.txt \
+	  --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
 	  --antennas $(CURDIR)/$(METAL_REPORTS)/5_metal_antennas.log"
+
+# the stage check on a table of spares in use with one line left out, which it must refuse
+metal-bad-inputs:
+	mkdir -p $(METAL_STAGE)/trials
+	grep -v "^#" $(METAL_STAGE)/spares_used.txt | tail -n +2 > $(METAL_STAGE)/trials/spares_used.txt
+	! $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_check_trial RUN_SCRIPT="$(CURDIR)/metal/check.py \
+	  --database $(CURDIR)/$(METAL_RESULTS)/6_final.odb --start $(CURDIR)/$(SPARE_FINAL)/6_final.odb \
+	  --table $(CURDIR)/$(METAL_STAGE)/trials/spares_used.txt --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
+	  --antennas $(CURDIR)/$(METAL_STAGE)/trials/antennas.log"

@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 import time
 
@@ -32,6 +33,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--drc", required=True)
     parser.add_argument("--nets", help="file of the nets to route, one a line; the tie nets by default")
+    parser.add_argument("--end-iteration", type=int, default=END_ITERATION)
+    parser.add_argument("--widen", help="file for the held nets that the violations name, for another attempt")
     args = parser.parse_args()
     chosen = None
     if args.nets:
@@ -77,9 +80,16 @@ def main():
     flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
     tcl(design, f"source {flow}/fastroute.tcl")
     tcl(design, "global_route -verbose")
-    tcl(design, f"detailed_route -output_drc {args.drc} -verbose 1 -droute_end_iter {END_ITERATION}")
+    tcl(design, f"detailed_route -output_drc {args.drc} -verbose 1 -droute_end_iter {args.end_iteration}")
     violations = int(tcl(design, "drt::detailed_route_num_drvs"))
     print(f"spare: {violations} routing violations ({time.time() - began:.0f} s)")
+    if violations and args.widen:
+        with open(args.drc) as stream:
+            named = set(re.findall(r"net:(\S+)", stream.read()))
+        held_named = sorted(name for name in named if name not in {net.getName() for net in ties})
+        with open(args.widen, "w") as stream:
+            stream.write("".join(f"{name}\n" for name in held_named))
+        print(f"spare: held nets beside the violations, to route in another attempt: {' '.join(held_named)}")
     if violations:
         sys.exit(f"spare: the tie nets route with {violations} violations, see {args.drc}")
     unrouted = [net.getName() for net in ties if net.getWire() is None and routable(net)]
