@@ -10,7 +10,7 @@ import openroad
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spare"))
 from wires import shapes, signature  # noqa: E402
 
-SPARE = re.compile(r"^spare_(g\d\d)_(inv|nand|nor|aoi|oai|mux|xor|buf|dff)\d$")
+SPARE = re.compile(r"^spare_(g\d\d)_(inv|nand|nor|aoi|oai|mux|xor|buf|dff|diode)\d$")
 LIMIT = 8
 
 failures = []
@@ -216,7 +216,7 @@ def main():
         if not found:
             continue
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
-        if not all(is_tie(iterm.getNet()) for iterm in inputs):
+        if any(iterm.getNet() is not None and not is_tie(iterm.getNet()) for iterm in inputs):
             used[inst.getName()] = (inst.getMaster().getName(), found.group(1), inst)
     missing = sorted(set(used) - set(table))
     extra = sorted(set(table) - set(used))

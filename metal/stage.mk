@@ -9,12 +9,12 @@ METAL_ROUTE_ARGS ?= --end-iteration 8
 # timing sessions at once, one thread each
 METAL_JOBS ?= 2
 
-.PHONY: metal-stage metal-patch metal-assign metal-route metal-check metal-timing metal-final-run metal-bad-inputs
+.PHONY: metal-stage metal-patch metal-assign metal-route metal-check metal-antenna metal-timing metal-final-run metal-bad-inputs
 
 # every step on an existing release 1.2 database and the patched synthesis
 metal-stage:
 	mkdir -p $(METAL_STAGE)/logs
-	for step in patch assign route timing final-run check; do \
+	for step in patch assign route antenna timing final-run check; do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory metal-$$step > $(METAL_STAGE)/logs/$$step.log 2>&1; status=$$?; \
 	  grep -E "^(patch|assign|spare|PASS|FAIL|check|metal check|new path|compare_def):|corner:$$" $(METAL_STAGE)/logs/$$step.log; \
@@ -55,6 +55,19 @@ metal-route:
 	done
 	cp $(METAL_WORK)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
 	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc; do cp $(SPARE_FINAL)/$$file $(METAL_RESULTS)/$$file; done
+
+# a spare diode of the nearest group on each net of the change over the
+# antenna rule, and those nets routed again
+metal-antenna:
+	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_antenna RUN_SCRIPT="$(CURDIR)/metal/antenna.py \
+	  --database $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
+	  --out $(CURDIR)/$(METAL_WORK)/antenna --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt"
+	if [ -s $(METAL_WORK)/antenna/antenna_nets.txt ]; then \
+	  $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_route_antenna RUN_SCRIPT="$(CURDIR)/spare/route.py \
+	    --def $(CURDIR)/$(METAL_WORK)/antenna/diodes.def --target $(CURDIR)/$(METAL_WORK)/antenna/diodes.odb \
+	    --nets $(CURDIR)/$(METAL_WORK)/antenna/antenna_nets.txt $(METAL_ROUTE_ARGS) \
+	    --out $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(METAL_REPORTS)/5_metal_route_antenna.rpt"; \
+	fi
 
 # sign-off's view of the edited database ahead of any fill step, without repair
 metal-timing:
