@@ -19,6 +19,10 @@ LIMIT = 8
 # spread of the delays that the estimate takes from other cells.
 HOLD_MARGIN = 0.030
 DELAY_TYPES = ["sg13g2_buf_4", "sg13g2_inv_1"]
+# um from a tap's driver to its new loads beyond which the tap is buffered
+FAR = 250.0
+# um from the driver within which that buffer must lie
+REACH = 150.0
 
 LABELS = {
     "u_ctl_regs.in_full_last": "in_full_sample",
@@ -341,6 +345,38 @@ def main():
         taken[name] = best
         waiting.remove(name)
 
+    # A tap whose driver lies far from its new loads takes a buffer of the group
+    # nearest the driver, so that the net of release 1.2 keeps a short wire and
+    # its own pins no long antenna.
+    for source, tap in sorted(taps.items()):
+        users = [name for name, gate in gates.items() if any(value == source for pin, value in gate["pins"].items()
+                                                              if pin not in gate["outputs"])]
+        ends = [endpoint for endpoint, value in endpoints.items() if value == source]
+        if not users and not ends:
+            continue
+        dx, dy = centre(find_inst(block, tap["instance"]))
+        near = [centre(taken[name]) for name in users] + [endpoint_points[endpoint] for endpoint in ends]
+        mx = sum(point[0] for point in near) / len(near)
+        my = sum(point[1] for point in near) / len(near)
+        if abs(mx - dx) + abs(my - dy) <= FAR or not spares["sg13g2_buf_4"]:
+            continue
+        buffer = min(spares["sg13g2_buf_4"], key=lambda inst: abs(centre(inst)[0] - dx) + abs(centre(inst)[1] - dy))
+        if abs(centre(buffer)[0] - dx) + abs(centre(buffer)[1] - dy) > REACH:
+            continue
+        spares["sg13g2_buf_4"].remove(buffer)
+        name = f"buffer_{source}"
+        gates[name] = {"name": name, "type": "sg13g2_buf_4", "pins": {"A": source}, "outputs": ["X"]}
+        taken[name] = buffer
+        for user in users:
+            for pin, value in gates[user]["pins"].items():
+                if value == source and pin not in gates[user]["outputs"]:
+                    gates[user]["pins"][pin] = f"{name}/X"
+        for endpoint in ends:
+            endpoints[endpoint] = f"{name}/X"
+        bx, by = centre(buffer)
+        print(f"assign: {tap['net']} drives its new loads through {buffer.getName()}, {abs(bx - dx) + abs(by - dy):.0f} um"
+              f" from its driver and {abs(mx - dx) + abs(my - dy):.0f} um from the loads' centre")
+
     # the edit: dont_touch off on what is taken, inputs off the ties
     changed = set()
     for inst in taken.values():
@@ -510,7 +546,7 @@ def main():
             for gate in gates.values():
                 if any(value == source for pin, value in gate["pins"].items() if pin not in gate["outputs"]):
                     pending.append(f"{gate['name']}/{gate['outputs'][0]}")
-        prefix = "hold" if name.startswith("hold_") else "logic"
+        prefix = "hold" if name.startswith("hold_") else "buffer" if name.startswith("buffer_") else "logic"
         functions[name] = f"{label or 'patch'}_{prefix}"
     os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
     with open(args.table, "w") as stream:
