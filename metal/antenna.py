@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--nets", required=True, help="nets of the change")
     parser.add_argument("--out", required=True, help="folder of the database with diodes")
     parser.add_argument("--table", required=True, help="table of the spares in use, extended here")
+    parser.add_argument("--no-diodes", action="store_true", help="only list the nets over the rule, for another route")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -57,6 +58,10 @@ def main():
             inst = block.findInst(inst_name.replace("[", "\\[").replace("]", "\\]")) or block.findInst(inst_name)
             if inst is None:
                 sys.exit(f"antenna: no cell {inst_name}")
+            fixed.append(name)
+            if args.no_diodes:
+                print(f"antenna: {name} over the rule at {inst_name}/{pin_name}, routed again")
+                continue
             x, y = centre(inst.findITerm(pin_name).getBBox())
             diode = min(diodes, key=lambda item: abs(centre(item.getBBox())[0] - x) + abs(centre(item.getBBox())[1] - y))
             diodes.remove(diode)
@@ -65,7 +70,6 @@ def main():
             distance = abs(centre(diode.getBBox())[0] - x) + abs(centre(diode.getBBox())[1] - y)
             print(f"antenna: {name} over the rule at {inst_name}/{pin_name}, {diode.getName()} joins it"
                   f" ({distance:.0f} um away)")
-            fixed.append(name)
             rows.append(f"{diode.getName()} {diode.getMaster().getName()} {DIODE.match(diode.getName()).group(1)}"
                         f" antenna_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}\n")
 

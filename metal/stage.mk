@@ -17,7 +17,7 @@ metal-stage:
 	for step in patch assign route antenna timing final-run check; do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory metal-$$step > $(METAL_STAGE)/logs/$$step.log 2>&1; status=$$?; \
-	  grep -E "^(patch|assign|spare|PASS|FAIL|check|metal check|new path|compare_def):|corner:$$" $(METAL_STAGE)/logs/$$step.log; \
+	  grep -E "^(patch|assign|antenna|spare|PASS|FAIL|check|metal check|new path|compare_def):|corner:$$" $(METAL_STAGE)/logs/$$step.log; \
 	  echo "metal-$$step: exit $$status, $$(( ($$(date +%s) - start + 30) / 60 )) min" | tee -a $(METAL_STAGE)/logs/minutes.txt; \
 	  [ $$status -eq 0 ] || exit $$status; \
 	done
@@ -56,18 +56,28 @@ metal-route:
 	cp $(METAL_WORK)/scan_chains.txt $(METAL_RESULTS)/scan_chains.txt
 	for file in 5_1_grt.sdc 5_route.sdc 6_1_fill.sdc; do cp $(SPARE_FINAL)/$$file $(METAL_RESULTS)/$$file; done
 
-# a spare diode of the nearest group on each net of the change over the
-# antenna rule, and those nets routed again
+# A spare diode of the nearest group joins each net of the change over the
+# antenna rule, and the net is routed again. A net still over the rule after
+# that is routed once more, with layer jumpers where global routing finds them.
 metal-antenna:
 	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_antenna RUN_SCRIPT="$(CURDIR)/metal/antenna.py \
 	  --database $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
 	  --out $(CURDIR)/$(METAL_WORK)/antenna --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt"
-	if [ -s $(METAL_WORK)/antenna/antenna_nets.txt ]; then \
-	  $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_route_antenna RUN_SCRIPT="$(CURDIR)/spare/route.py \
-	    --def $(CURDIR)/$(METAL_WORK)/antenna/diodes.def --target $(CURDIR)/$(METAL_WORK)/antenna/diodes.odb \
-	    --nets $(CURDIR)/$(METAL_WORK)/antenna/antenna_nets.txt $(METAL_ROUTE_ARGS) \
-	    --out $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(METAL_REPORTS)/5_metal_route_antenna.rpt"; \
+	$(call metal_antenna_route,antenna,)
+	$(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_antenna_again RUN_SCRIPT="$(CURDIR)/metal/antenna.py \
+	  --database $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
+	  --out $(CURDIR)/$(METAL_WORK)/antenna_again --table $(CURDIR)/$(METAL_STAGE)/spares_used.txt --no-diodes"
+	$(call metal_antenna_route,antenna_again,--jumpers)
+
+define metal_antenna_route
+	if [ -s $(METAL_WORK)/$(1)/antenna_nets.txt ]; then \
+	  $(METAL_ORFS) run RUN_LOG_NAME_STEM=5_metal_route_$(1) RUN_SCRIPT="$(CURDIR)/spare/route.py \
+	    --def $(CURDIR)/$(METAL_WORK)/$(1)/diodes.def --target $(CURDIR)/$(METAL_WORK)/$(1)/diodes.odb \
+	    --nets $(CURDIR)/$(METAL_WORK)/$(1)/antenna_nets.txt $(METAL_ROUTE_ARGS) $(2) \
+	    --out $(CURDIR)/$(METAL_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(METAL_REPORTS)/5_metal_route_$(1).rpt" \
+	  || exit 1; \
 	fi
+endef
 
 # sign-off's view of the edited database ahead of any fill step, without repair
 metal-timing:

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--drc", required=True)
     parser.add_argument("--nets", help="file of the nets to route, one a line; the tie nets by default")
     parser.add_argument("--end-iteration", type=int, default=END_ITERATION)
+    parser.add_argument("--jumpers", action="store_true", help="layer jumpers on the global routes over the antenna rule")
     parser.add_argument("--widen", help="file for the held nets that the violations name, for another attempt")
     args = parser.parse_args()
     chosen = None
@@ -80,6 +81,8 @@ def main():
     flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
     tcl(design, f"source {flow}/fastroute.tcl")
     tcl(design, "global_route -verbose")
+    if args.jumpers:
+        tcl(design, "repair_antennas -jumper_only")
     tcl(design, f"detailed_route -output_drc {args.drc} -verbose 1 -droute_end_iter {args.end_iteration}")
     violations = int(tcl(design, "drt::detailed_route_num_drvs"))
     print(f"spare: {violations} routing violations ({time.time() - began:.0f} s)")
