@@ -109,3 +109,15 @@ metal-bad-inputs:
 	  --database $(CURDIR)/$(METAL_RESULTS)/6_final.odb --start $(CURDIR)/$(SPARE_FINAL)/6_final.odb \
 	  --table $(CURDIR)/$(METAL_STAGE)/trials/spares_used.txt --nets $(CURDIR)/$(METAL_WORK)/route_nets.txt \
 	  --antennas $(CURDIR)/$(METAL_STAGE)/trials/antennas.log"
+
+# the final netlist against the resynthesized patched RTL, register by register,
+# and release 1.2's netlist, which it must refuse
+METAL_VERIFY = $(PYTHON) metal/verify.py $(METAL_RESULTS)/1_2_yosys.v --table $(METAL_STAGE)/spares_used.txt \
+  --renamed metal/renamed.txt --scan-replace flow/scan_replace.tcl
+
+.PHONY: metal-verify metal-verify-bad-input
+metal-verify:
+	$(METAL_VERIFY) $(METAL_RESULTS)/6_final.v
+
+metal-verify-bad-input:
+	! $(METAL_VERIFY) $(SPARE_FINAL)/6_final.v
