@@ -780,8 +780,9 @@ Metal-only changes
 ------------------
 
 A fix on release 1.2 takes spare cells of the groups near the logic that it changes and rewires them on the metal
-layers. The cells, the filler and every other base layer stay as release 1.2 has them. The procedure below has not
-been run on a real change. Only its routing step has been used, by release 1.2's own stage for the tie nets.
+layers. The cells, the filler and every other base layer stay as release 1.2 has them. Release 1.3 (the input-held
+interrupt and the metal revision, Releases) is the first change made this way, by ``make metal-stage`` in run 029,
+and the procedure below is the one that run followed, with its figures.
 
 Layers
 ~~~~~~
@@ -810,66 +811,83 @@ Layers
 Procedure
 ~~~~~~~~~
 
-The steps below start from release 1.2's final database and end with a new final database, GDS and netlist in a
-variant of the change's own.
+The stage starts from release 1.2's final database (variant ``spare``) and the synthesis of the patched sources
+(``make metal-synth``), and writes the final database, GDS, netlist and chains of its own variant, ``metal``.
+Run 029 ran it at 2 threads in 43 minutes. Each step has its own target and writes its log to
+``build/metal-stage/logs``.
 
-1. Open ``6_final.odb`` of variant ``spare`` (``build/flow/results/ihp-sg13g2/mtf/spare``) in OpenROAD.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
 
-2. Find the nearest spare of each type that the change needs, by query. A spare is free while all its inputs are on
-   tie nets, and one with an input elsewhere is already in use. The following lists the nearest spare NAND gates
-   to a point in um by Manhattan distance.
+   * - Step
+     - What it does
+     - Run 029
+   * - ``metal-patch`` (``metal/patch.py``)
+     - Finds the new registers and the register inputs and outputs whose logic changes, copies their fan-in cones
+       from the patched synthesis, and matches every net of a cone to a net of release 1.2 by value: whole truth
+       tables for small cones, ABC's ``cec`` for larger ones, random values for the rest. A changed input whose new
+       function is release 1.2's net OR a new term is built that way. The remaining logic is mapped by Yosys and
+       ABC with every cell but the spare types marked dont_use, and the script gives the count of each type needed
+       against the free ones in the nearest groups.
+     - 3 new registers, 3 changed register inputs (``irq``, ``s_axil_rdata[3]`` and ``[4]``), 2 of them built
+       as the old net OR a new term; 15 gates and 3 flops; 5 minutes
+   * - ``metal-assign`` (``metal/assign.py``)
+     - Estimates the fast-corner hold of every new path from release 1.2's parasitics before any spare is taken,
+       gives each gate the nearest free spare of its type, and gives each flop a spare near the control registers.
+       A flop's ``CLK`` goes to a leaf of the control registers' gate that stays within 8 loads, ``RESET_B`` to a
+       copy of the control domain's synchronized reset with room, and the flop is stitched into a chain just ahead
+       of a ``ctl_regs`` register on the same leaf, with ``SCE`` on a scan-enable net within 8 loads. An existing
+       net whose driver lies over 250 um from its new loads reaches them through a spare ``buf_4`` within 150 um of
+       the driver. The dont_touch mark is cleared on the spares taken and their tie nets only. Writes the edited
+       database, the nets to route, ``scan_chains.txt`` and the table of spares in use.
+     - every new path estimated positive (+0.070 ns at least), so no spare was kept for hold; 20 spares and the 3
+       flops on chain 2 (503 to 506 flops); 1 minute
+   * - ``metal-route`` (``spare/route.py --nets``)
+     - Routes the change's nets alone in a DEF session with every other net held as special wiring, and copies the
+       new wires into the edited database. The change's nets are the new ones, the existing nets that gain or lose a
+       load, and the tie nets that lose a load, whose old wires still reach the freed pins. Violations beside held
+       wires stay through every iteration, so a second attempt also routes the held nets that the report names.
+     - first attempt 7 violations; second attempt, with 5 held nets added, 0; 22 minutes for both
+   * - ``metal-antenna`` (``metal/antenna.py``)
+     - Checks the antenna rule on every net of the change, wires the nearest open spare diode to a net over the
+       rule and routes it again, then routes a net still over the rule once more. A diode clears a violation only
+       near the violating pin.
+     - 3 nets over the rule; 2 cleared by diodes of group g23; the ``irq`` next-state net, 376 um from the nearest
+       open diode, passed only after the second route; 0 violations on the whole design; 5 minutes
+   * - ``metal-timing`` (``metal/timing.tcl``)
+     - Times the routed database in sign-off's view, both modes at both corners with the clock-tree budget, and
+       stops on any miss without repairing.
+     - setup +0.011 ns; hold +0.017 ns fast, +0.098 ns slow; clock 3.406 / 0.561 / 0.136 ns; no slew, capacitance
+       or fanout miss; 4 minutes
+   * - ``metal-final-run``
+     - The flow's final report and GDS steps on the timed database, saved as ``6_1_fill.odb`` beside release 1.2's
+       constraints, without a fill step: release 1.2's database already holds its filler.
+     - 5 minutes
+   * - ``metal-check`` (``metal/check.py``)
+     - Checks in a session of its own that no cell was added, removed, moved or resized (filler included), that only
+       the change's nets differ from release 1.2, that every net of the change is routed and joined, that no net of
+       the change and no tie net has more than 8 loads, and that the table of spares in use matches the database.
+     - every item passed; 43 nets of release 1.2 changed and 20 new; 1 minute
 
-   .. code-block:: tcl
+Own checks
+~~~~~~~~~~
 
-      set x 686.2
-      set y 1177.5
-      set spares {}
-      foreach cell [get_cells -filter "ref_name == sg13g2_nand2_1" spare_*] {
-        set box [[sta::sta_to_db_inst $cell] getBBox]
-        set dx [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $x}]
-        set dy [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $y}]
-        lappend spares [list [expr {abs($dx) + abs($dy)}] [get_full_name $cell]]
-      }
-      puts [lrange [lsort -real -index 0 $spares] 0 3]
+The stage writes ``build/metal-stage/spares_used.txt``, one line per spare in use with its type, group and use,
+diodes included. The own checks take it with ``--spares-used``: a spare in the table is checked as logic, so a taken
+flop must be on a chain, behind a clock gate and reset in its domain. Every other spare keeps the tie rules, and a
+spare off its ties that is missing from the table is a fault, as is a tie net with more than 8 loads. Without the
+option every spare is taken as unused, as on releases 1.0 to 1.2. ``make metal-check-trials`` makes each check
+fail on a spare in use that is missing from the table.
 
-3. Clear the dont_touch mark of each spare taken and of each tie net that it leaves (``$inst setDoNotTouch 0``,
-   ``$net setDoNotTouch 0``). Disconnect the spare's inputs from the tie net and connect the new logic
-   (``$iterm disconnect``, ``$iterm connect $net``). Keep the tie cell, even when its net is left with no load. A
-   tie net may drop below 8 loads but must never have more, so an input that stays constant goes on a tie net of the
-   group with room. In each group ``tie_lo3`` takes 2 more loads and ``tie_hi0`` 6 more.
+Delay cells
+~~~~~~~~~~~
 
-4. For a spare flop, connect CLK to the nearest leaf of the same clock gate as the registers that it works with,
-   on a leaf whose fanout stays within 8 with the flop. SCD and SCE stay on the low tie, so the flop is taken into
-   no scan chain, unless the change also restitches a chain and writes ``scan_chains.txt`` again. RESET_B goes to
-   the synchronized reset of the flop's clock domain, or stays on the high tie for a register without reset.
-
-5. Route only the changed nets, with every other wire held, by the method of ``spare/route.py``. Write the edited
-   database as DEF and read it in a scratch session with the technology, cell and macro LEFs, because the router
-   stops on the database itself. Make every net that is not changed special, with its wires as special wires, the
-   tie nets among them. Source ``flow/fastroute.tcl`` and run ``global_route`` and
-   ``detailed_route -droute_end_iter 20``, and accept no violation. Then destroy the wires of the changed nets in the
-   edited database, copy the new wires in with their vias by name (``replay`` in ``spare/wires.py``) and compare
-   each copy with its route shape by shape. Note that ``spare/route.py`` routes the nets named ``spare_*``, so for a
-   change its choice of nets must be replaced by the change's nets. As it stands it would route every tie net again.
-
-6. Run ``check_antennas -net NAME`` on every changed net in the edited database. For each violating input, connect
-   pin A of the nearest open spare diode of the group (``spare_gNN_diode0`` or ``diode1``, ``sg13g2_antennanp``)
-   to the violating net, route that net again as in step 5, and check it again. The diode is wired by metal only,
-   because its cell is already placed.
-
-7. Write the database as ``5_2_route.odb`` in the results folder of a new ``FLOW_VARIANT`` that uses
-   ``spare/config.mk``, with release 1.2's ``5_1_grt.sdc`` and ``scan_chains.txt`` beside it. Run the flow's fill
-   and final steps on it (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``, as
-   ``make spare-final-run`` does for release 1.2). ``spare/config.mk`` runs the timing check of
-   ``spare/prefill_check.tcl`` ahead of the filler as the fill step's hook. It extracts the database as sign-off
-   does, times both modes at the slow and fast corners and the clock tree against its budget, and stops without
-   repairing anything at any miss of setup, hold, slew, capacitance, fanout or the tree's budget. The base layers
-   must come out as release 1.2's, filler included. A ``[frozen]`` section in the change's sign-off with release
-   1.2's ``6_final.odb`` as start and ``base_layers`` among its keeps would prove it.
-
-The own checks take every cell named ``spare_*`` as an unused spare. On a changed database they report each spare in
-use as a fault, because its inputs have left the tie cells, and the scan shift check also reports a spare flop that
-was stitched into a chain. Their ``--spare-prefix`` option selects the spares by the start of the name only.
+The spare groups hold no delay cell, and a ``buf_4`` or an inverter pair gives far less delay at the fast corner
+than the ``dlygate4sd3_1`` cells that the flow uses for hold. Release 1.3's new paths from the AXI4-Lite inputs and
+from ``in_full`` tap their terms after the delay cells that release 1.2 already has on them, and every one met hold
+without help (+0.268 ns fast at least after routing), so the lack cost this change nothing. A change whose new path
+misses hold at the fast corner by more than a spare buffer's delay cannot be made on the metal layers alone.
 
 Hand-off views
 --------------

@@ -1465,3 +1465,22 @@ or resized, and the filler stays as it is. The new logic is built from spare cel
 ``signoff/mtf_metal.toml``. Its ``[frozen]`` table starts from release 1.2's final database and keeps ports, pins,
 pin order, outline, placement, base layers and clock tree. It does not keep logic, because the function changes;
 ``equiv`` proves the final netlist against the resynthesized patched RTL.
+
+The patch is found from the resynthesized netlist, as release 1.1's is: the fan-in cones of the three new
+registers (the ``in_full`` sample, ``IRQ_ENABLE`` bit 3 and ``IRQ_STATUS`` bit 3) and of the three register inputs
+whose logic changes (``irq`` and ``s_axil_rdata`` bits 3 and 4), with their nets matched to release 1.2's by value.
+ABC maps the whole design afresh, so a cell-by-cell difference with release 1.2 would be no patch. The new logic
+reuses terms that release 1.2 already computes, such as the register decodes, the write strobe and ``in_full``
+after its delay cells, and the rest is mapped onto the spare types alone. The resynthesized netlist of run 029
+keeps the four ``IRQ_ENABLE`` bits as flops with a select on their inputs, with no new clock gate, so bit 3 is a
+hold register on a leaf of the control registers' own gate, as bits 2:0 are.
+
+Each new flop takes a spare ``sg13g2_sdfrbpq_1`` near the control registers. Its clock comes from a leaf of the
+control registers' gate that keeps 8 loads or fewer, its reset from the control domain's synchronized reset, and it
+is stitched into a chain just ahead of a ``ctl_regs`` register on the same leaf, so that no new shift path crosses
+between clock subtrees. The block keeps full scan, and chain 2 grows by three flops.
+
+The spare groups hold no delay cell. Every new path from the AXI4-Lite inputs and from ``in_full``, which is
+clocked from the core root, starts after the delay cells that release 1.2 already has on it, and the stage
+estimates the fast-corner hold of each from release 1.2's parasitics before it takes a spare. A miss that spare
+buffers could not cover would mean that the change cannot be made on the metal layers alone.
