@@ -284,13 +284,51 @@ part of the specification, and the last column names the test or run that covers
      - minor
      - Signals use Metal2 to Metal5 and their vias. Metal1 and the Metal5 grid straps are keep-outs.
      - Integration notes (metal-only changes).
+   * - 35
+     - An input-held event set by the level of ``IN_FULL`` cannot be cleared. ``in_full`` is both tile buffers
+       held, so with a source one tile ahead it is 1 for most of every tile and for as long as the output is held.
+       A set at every edge beats the clearing write, ``irq`` never falls and the handler is entered again at once.
+     - serious
+     - ``IN_HELD`` is set at the edge at which ``in_full`` rises, from a sample of ``in_full`` at the edge before.
+     - Bench run ``registers`` (a clear during a 2,000-cycle hold sticks), fault ``level_set`` of
+       ``make metal-faults``.
+   * - 36
+     - The patched synthesis is not a cone of release 1.2. Four ``IRQ_ENABLE`` bits under one write enable may get
+       a clock gate, which no spare can build, and ABC maps every cell again, so a cell-by-cell difference is no
+       patch.
+     - serious
+     - The patch is the cones of the new and changed registers with their nets matched to release 1.2's by value,
+       and ``IRQ_ENABLE`` bit 3 is a hold register on the control registers' own gate. In run 029 the
+       resynthesis kept the four bits as flops with a select and no new gate.
+     - ``equiv`` of ``mtf_metal`` against the resynthesized patched RTL (run 029).
+   * - 37
+     - Hold on the new paths needs delay that the spares barely have. Release 1.1 needed hold cells on three
+       AXI4-Lite data inputs, release 1.2 holds +0.017 ns at the fast corner, and the groups hold no delay cell.
+     - serious
+     - New paths tap port-fed and core-fed terms after release 1.2's delay cells, and the stage estimates the
+       fast-corner hold of each before it takes a spare.
+     - The estimate before assignment, the stage's timing ahead of the final steps, and sign-off's ``slack`` at the
+       fast corner in both modes (run 029).
+   * - 38
+     - A stitch into the nearest chain can cross clock subtrees in shift mode: a bare wire from a ``ctl_clk`` leaf
+       to a register of another gate misses hold at the fast corner.
+     - serious
+     - Each new flop is stitched just ahead of a ``ctl_regs`` register on its own leaf.
+     - The scan shift simulation of the final netlist and sign-off's shift-mode hold at the fast corner (run 029).
+   * - 39
+     - Every new Via1 lands on a Metal1 pad, so a shape-by-shape comparison of the masks would list Metal1 for pads
+       inside cell pins.
+     - minor
+     - The mask script compares merged regions and lists a Metal1 change only as a via pad on a pin.
+     - ``make metal-masks`` and ``make metal-masks-bad-input``.
 
 Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
 20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the
 specification and the proposal. Rows 21 to 26 come from a review of release 1.1, the programmable box limit made as
 an ECO on release 1.0's routed database, with only the requirements, the specification, the interface and the
 change. Rows 27 to 34 come from a review of the plan of release 1.2, spare cells added by ECO to release 1.1's final
-database.
+database. Rows 35 to 39 come from a review of the plan of release 1.3, the input-held interrupt made on the metal
+layers alone.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the
