@@ -15,8 +15,8 @@ PIN_LAYER = (8, 2)
 METAL1 = (8, 0)
 VIA1 = (19, 0)
 
-# Metal1 that differs within this reach of a changed Via1 cut, on a cell pin,
-# is the cut's pad. The kit's enclosure of Via1 is well inside it.
+# Metal1 that differs within this reach of a changed Via1 cut, touching a cell
+# pin or Metal1 that both releases hold, is the cut's pad. The kit's enclosure of Via1 is well inside it.
 PAD_REACH_UM = 0.2
 
 
@@ -210,9 +210,12 @@ def metal1_cause(difference, old, old_top, new, new_top, old_layers, new_layers,
     changed = before ^ after
     cuts = before.interacting(changed) + after.interacting(changed)
     pins = flat(old, old_top, old_layers.get(PIN_LAYER), area) + flat(new, new_top, new_layers.get(PIN_LAYER), area)
+    # a pad that reaches past a pin's marker shape still touches the cell's drawn Metal1 of the pin, which both
+    # releases hold
+    kept = flat(old, old_top, old_layers.get(METAL1), area) & flat(new, new_top, new_layers.get(METAL1), area)
     pads = cuts.sized(int(round(PAD_REACH_UM / dbu)))
     outside = difference - pads
-    loose = difference.not_interacting(pins)
+    loose = difference.not_interacting(pins + kept)
     if outside.is_empty() and loose.is_empty():
         count = pads.interacting(difference).count()
         cuts = "1 changed cut whose pad reaches" if count == 1 else f"{count} changed cuts whose pads reach"
