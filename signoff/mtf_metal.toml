@@ -14,7 +14,8 @@ gds = "build/flow/results/ihp-sg13g2/mtf/metal/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mtf/spare/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "release 1.3 changes only the metal layers of release 1.2: spare cells are rewired to build the input-held interrupt and the metal revision, and no cell is added, removed, moved or resized"
+except = ["spare_g17_dff0", "spare_g23_dff0", "spare_g23_dff1"]
+reason = "release 1.3 changes only the metal layers of release 1.2: spare cells are rewired to build the input-held interrupt and the metal revision, and no cell is added, removed, moved or resized; the three spare flops that the change takes are new sinks of the control registers' clock leaves, so the clock tree is kept except for them"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
