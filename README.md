@@ -268,6 +268,11 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make spare-signoff` | release 1.1's layout, the spare stage, the sign-off of `signoff/mtf_spare.toml`, `make spare-own-checks` and release 1.2's views |
 | `make spare-groups`, `make spare-picture`, `make spare-bad-inputs` | the group table and largest distance, the picture of the spares, and the stage's checks on bad inputs |
 | `make spare-check-trials` | the own checks on copies of release 1.1 with spare groups added, good and with open inputs |
+| `make metal-sources`, `make metal-bench`, `make metal-faults` | release 1.3: the patched copies under `build/metal/`, their bench, and the 13 hand-made faults of the new logic, each of which must fail a run |
+| `make metal-synth`, `make metal-stage` | release 1.3's patched synthesis, and the metal-only stage on an existing release 1.2 database: patch, assignment, routing of the change's nets with every other wire held, antennas, timing, final steps and stage check |
+| `make metal-signoff` | the sign-off of `signoff/mtf_metal.toml` (`--record`), `make metal-own-checks` and release 1.3's views |
+| `make metal-masks`, `make metal-masks-bad-input` | the layers on which release 1.3's GDS differs from release 1.2's, by merged region, and the script on four bad inputs |
+| `make metal-check-trials`, `make metal-bad-inputs`, `make metal-picture` | the own checks and the stage check each on a spare in use missing from its table, and the picture of the taken spares |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, those of release 1.1 to `.../mtf/eco` and
 those of release 1.2 to `.../mtf/spare`.
@@ -286,6 +291,7 @@ those of release 1.2 to `.../mtf/spare`.
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | release 1.1: patches of the RTL, model and bench, the ECO stage |
 | `spare/` | release 1.2: the spare stage, its checks and the group table |
+| `metal/` | release 1.3: patches of the RTL and bench, hand-made faults, the metal-only stage, its own checks and mask comparison |
 | `runs/` | run table and run records |
 
 The RTL's own bench results are those of the sign-off command (run 024): all eleven runs pass, the mutant check
