@@ -49,3 +49,6 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 026-1.0,2026-12-24,signoff,0.013,0,0.021,0,0,53.82,34625,release chain (make signoff at f1d8901) from an empty build: release 1.0's flow in 149.8 min at 10 threads and its sign-off at -j 4 beside release 1.1's ECO stage; SIGNOFF OPEN with 29 passed and mutants open; final DEF and signoff.csv rows equal to run 024's; own checks equal
 026-1.1,2026-12-24,signoff,0.011,0,0.019,0,0,53.86,34760,release chain: release 1.1's ECO stage 41.2 min on run 026's 1.0 database and sign-off 39.8 min; SIGNOFF OPEN with 30 passed and mutants open; final DEF eco lines frozen figures and signoff.csv rows equal to run 025's; 74 view checks pass; chain 4 h 19 min with every part passed
 027,2026-12-24,signoff,0.011,0,0.017,0,0,54.00,35280,release 1.2 spare cells on run 026's release 1.1 database: 26 groups of 20 cells; tie nets routed with every 1.1 wire held (0 violations); stage 18.9 min at 10 threads; SIGNOFF OPEN with 30 passed and mutants open; frozen 468 added 0 removed 0 moved 130 nets rerouted (the tie nets); own checks and 74 view checks pass
+028-1.0,2026-12-25,signoff,0.013,0,0.021,0,0,53.82,34625,release chain by dependency (make signoff at ad3ab51) from an empty build: release 1.0's flow 166.9 min at 10 threads (17 min more than run 026 beside other work) and its sign-off 39.1 min at -j 4 beside release 1.1's ECO stage; SIGNOFF OPEN with 29 passed and mutants open; final DEF eco lines signoff.csv rows and own checks equal to run 026's
+028-1.1,2026-12-25,signoff,0.011,0,0.019,0,0,53.86,34760,release chain: release 1.1's ECO stage 41.6 min and sign-off 37.8 min at -j 4 beside release 1.2's stage and sign-off; SIGNOFF OPEN with 30 passed and mutants open; final DEF eco lines frozen figures signoff.csv rows and own checks equal to run 026's
+028-1.2,2026-12-25,signoff,0.011,0,0.017,0,0,54.00,35280,release chain: release 1.2's spare stage 19.0 min and sign-off 35.8 min at -j 10; SIGNOFF OPEN with 30 passed and mutants open; final DEF stage check frozen figures signoff.csv rows own checks group table and 74 view checks equal to run 027's; chain 4 h 36 min with every part passed
