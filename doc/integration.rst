@@ -870,6 +870,47 @@ Run 029 ran it at 2 threads in 43 minutes. Each step has its own target and writ
        the change and no tie net has more than 8 loads, and that the table of spares in use matches the database.
      - every item passed; 43 nets of release 1.2 changed and 20 new; 1 minute
 
+Spares taken
+~~~~~~~~~~~~
+
+Release 1.3 took 23 spares in six groups (run 029). The three flops are ``spare_g23_dff0`` (the sample of
+``in_full``), ``spare_g23_dff1`` (``IRQ_ENABLE`` bit 3) and ``spare_g17_dff0`` (``IRQ_STATUS`` bit 3), all on
+chain 2. The table gives what each group has left for a later change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Group
+     - Taken by release 1.3
+     - Left free
+   * - g23
+     - ``a21oi_1``, ``buf_4``, ``inv_1``, 2 ``nand2_1``, ``o21ai_1``, 2 ``sdfrbpq_1``, 2 ``antennanp``
+     - ``inv_1``, ``mux2_1``, 2 ``nor2_1``, ``xor2_1``
+   * - g17
+     - ``a21oi_1``, 2 ``inv_1``, ``nand2_1``, ``o21ai_1``, ``sdfrbpq_1``, ``antennanp``
+     - ``buf_4``, ``mux2_1``, ``nand2_1``, 2 ``nor2_1``, ``sdfrbpq_1``, ``xor2_1``, ``antennanp``
+   * - g21
+     - 2 ``nand2_1``, ``nor2_1``
+     - ``a21oi_1``, ``buf_4``, 2 ``inv_1``, ``mux2_1``, ``nor2_1``, ``o21ai_1``, 2 ``sdfrbpq_1``, ``xor2_1``,
+       2 ``antennanp``
+   * - g16
+     - ``nand2_1``
+     - every other cell, one ``nand2_1``
+   * - g18
+     - ``o21ai_1``
+     - every other cell
+   * - g07
+     - ``buf_4``, the tap buffer of ``in_full``
+     - every other cell
+   * - the other 20 groups
+     - none
+     - all 18 logic cells and both diodes
+
+The masks that release 1.3 changes, by ``make metal-masks`` on the two GDS files, are Metal1 to Metal5 and Via1 to
+Via4. Metal1 differs only where the pads of 24 changed Via1 cuts reach past the pin shapes of the cells (0.458 um2
+in all); no layer below Metal1 differs.
+
 Own checks
 ~~~~~~~~~~
 

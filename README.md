@@ -37,14 +37,16 @@ stage's valid terms registered per consumer.
 
 ## Releases
 
-A release is named by its commit. The tags `v1.0` and `v1.1` name the same commits in the repository where they
-were made, and a clone without tags reaches each release by the commit below.
+A release is named by the commit whose tree builds it with its scripts as last run and holds its documents. The
+tags `v1.0` and `v1.1` name the same commits in the repository where they were made, and a clone without tags
+reaches each release by the commit below. Where the release's run was made at another commit, the table gives it.
 
-| Release | Commit | Run | Sign-off verdict |
-|---|---|---|---|
-| 1.0 | a2aa798 | 024 | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
-| 1.1 | 08ffee1 | 025 | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.2 | 30dbea0 (the commit run 027 was made at) | 027 | `SIGNOFF OPEN` (30 passed, mutants open) |
+| Release | Commit | Run | Run made at | Rebuilt in one piece | Sign-off verdict |
+|---|---|---|---|---|---|
+| 1.0 | a2aa798 | 024 | bc0a753, ECO stage again at a786687 | runs 026 (f1d8901) and 028 (ad3ab51), equal | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
+| 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.3 | this README's commit (see Release 1.3) | 029 | 5f57837 | not yet | `SIGNOFF OPEN` (see Release 1.3) |
 
 `make signoff` rebuilds every release in one piece from an empty build (Release chain).
 
@@ -64,12 +66,16 @@ part waits for its inputs with none running.
 | `flow-1.0`: release 1.0's flow to GDS | path | 10 | |
 | `eco-1.1`: release 1.1's ECO stage, fill and final steps (`make eco-stage`) | path | 10 | `flow-1.0`, `synth-1.1` |
 | `spare-1.2`: release 1.2's spare stage (`make spare-stage`) | path | 10 | `eco-1.1` |
-| `signoff-1.2`: sign-off of `signoff/mtf_spare.toml` (`--record -j 10`) | path | 10 | `spare-1.2` |
-| `own-clock-1.2`, `views-1.2`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.2` |
-| `synth-1.1`: release 1.1's patched sources and their synthesis | side | 4 | |
-| `signoff-1.0`, `signoff-1.1`: sign-off of `mtf` and `mtf_eco` (`--record -j 4`) | side | 4 | `flow-1.0`, `eco-1.1` |
-| `own-checks-1.0`, `-1.1`, `-1.2`: the own checks that read no sign-off file | side | 4 | the release's stage |
-| `own-clock-1.0`, `-1.1`: the clock-tree figures, which read the sign-off's parasitics | side | 4 | the release's sign-off |
+| `metal-1.3`: release 1.3's metal-only stage (`make metal-stage`) | path | 10 | `spare-1.2`, `synth-1.3` |
+| `signoff-1.3`: sign-off of `signoff/mtf_metal.toml` (`--record -j 4`) | path | 4 | `metal-1.3` |
+| `own-clock-1.3`, `views-1.3`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.3` |
+| `synth-1.1`, `synth-1.3`: the patched sources of releases 1.1 and 1.3 and their synthesis | side | 4 | |
+| `signoff-1.0`, `-1.1`, `-1.2`: sign-off of `mtf`, `mtf_eco` and `mtf_spare` (`--record -j 4`) | side | 4 | the release's stage |
+| `own-checks-1.0` to `-1.3`: the own checks that read no sign-off file | side | 4 | the release's stage |
+| `own-clock-1.0` to `-1.2`: the clock-tree figures, which read the sign-off's parasitics | side | 4 | the release's sign-off |
+
+In run 028, at ad3ab51, the chain ended with release 1.2: `signoff-1.2` was a path part at `-j 10`, followed by
+`own-clock-1.2` and `views-1.2`.
 
 A part whose input failed is not run. Each part writes `build/logs/releases/PART.log`, and
 `build/logs/releases/summary.txt` gives the start, end, minutes and status of each; `parts.txt` beside it gives each
@@ -80,10 +86,18 @@ sleeps a second for each minute that FILE gives it, which shows the order and th
 `flow/chain_load.py build/logs/releases` gives the share of each hour's cores that the parts asked for, and the
 spans in which cores sat idle.
 
-On the times of runs 026 and 027, the dry run ends after 263 minutes, where the chain in phases took about 310.
-The cores sit idle in two places: five of them during release 1.0's flow (148 minutes), because no other part can
-start before its database exists, and one during the 100 minutes in which a 10-thread and a 4-thread part run side
-by side.
+Run 028 ran the chain at ad3ab51, with releases 1.0 to 1.2, from an empty build in 4 hours 36 minutes; every
+part passed and every database, sign-off row, own check and view equals runs 026 and 027 (run record Run 028:
+releases 1.0 to 1.2 rebuilt in one piece, by dependency). The chain asked for 76% of the machine's core-hours. Five
+cores sat idle through release 1.0's flow (166 minutes), because no other part can start before its database
+exists, and one while a 10-thread and a 4-thread part ran side by side (97 minutes). The chain in phases would
+have taken about 310 minutes on the same times.
+
+Since run 028 the chain also holds release 1.3: its synthesis beside release 1.0's flow, its stage on the path
+after release 1.2's, and its sign-off at 4 threads, so that the older releases' sign-offs run beside it. Release
+1.2's sign-off and clock-tree figures become side parts, and the views are release 1.3's. The dry run on the
+earlier times and a 20-minute stage ends after 281 minutes; release 1.3's stage took 43 minutes at 2 threads in
+run 029. This chain has not run yet (Open items).
 
 ## Release 1.0
 
@@ -212,7 +226,8 @@ Release 1.2 is not signed off. Its sign-off run on run 027 ends in
     SIGNOFF OPEN mtf_spare (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
 
 The one open check is the mutant bar, 25 of 30 against 26, with release 1.1's survivors and a row of its own in
-`signoff/pending`. Release 1.2 has not yet been rebuilt inside `make signoff` in one piece (Open items).
+`signoff/pending`. Run 028 rebuilt release 1.2 inside `make signoff` from an empty build, equal to run 027 in every
+item compared (Release chain).
 
 ### Targets of release 1.2
 
@@ -237,6 +252,40 @@ Figures of run 027.
 | Time from release 1.1's database to sign-off | 18.9 min stage, 39 min sign-off (`-j 10`) | run record 027 |
 
 `make spare-views` writes release 1.2's views to `build/spare-views/`, and all 74 view checks passed on run 027.
+
+## Release 1.3
+
+Release 1.3 adds the input-held interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bit 3, `IN_HELD`) and the metal revision
+in `ID` bits 7:4, which reads 1 (specification, Release 1.3; interface, Registers). It is a metal-only change on
+release 1.2's final database: no cell is added, removed, moved or resized, the filler is unchanged, and the new
+logic is built from 20 spare cells and 3 spare diodes, wired on Metal2 to Metal5 (integration notes, Metal-only
+changes). Its layout is run 029, made at commit 5f57837 on run 027's release 1.2 database, whose final DEF run 028
+rebuilt byte for byte (run record Run 029: release 1.3 on the metal layers alone). The sources are patches in
+`metal/`, applied after release 1.1's to copies under `build/metal/`; `rtl/` and `tb/` keep release 1.0's files.
+
+VERDICT_PARAGRAPH
+
+### Targets of release 1.3
+
+Figures of run 029.
+
+| Target | Measured | Source |
+|---|---|---|
+| Cells added, removed, moved, resized | FROZEN_CELLS; filler unchanged | sign-off `frozen`, `metal/check.py` |
+| Spares taken | 23: `inv_1` 3, `nand2_1` 6, `nor2_1` 1, `a21oi_1` 2, `o21ai_1` 3, `buf_4` 2, `sdfrbpq_1` 3, `antennanp` 3, in groups g07, g16, g17, g18, g21 and g23 (integration notes, Spares taken) | `build/metal-stage/spares_used.txt` |
+| Nets rerouted | FROZEN_NETS; the stage changed 43 nets of release 1.2 (13 that the new logic reads, 2 clock leaves, 2 reset copies, 3 scan enables, 2 chain nets, 1 old next-state net, 15 tie nets, 5 held nets routed again beside violations) and added 20 | sign-off `frozen`, `metal/check.py` |
+| Masks that differ | Metal1 to Metal5 and Via1 to Via4; Metal1 only as Via1 pads reaching past pin shapes (24 cuts, 0.458 um2); no layer below Metal1 | `make metal-masks` |
+| Timing, both modes | TIMING | sign-off `slack` |
+| Electrical limits | ELECTRICAL | sign-off `electrical` |
+| Clock tree | insertion 3.406, skew 0.561, spread 0.136 ns (limits 4.0, 0.6, 0.2) | `make metal-own-clock-tree` |
+| Static IR drop at 1.25 x full load | VDD 5.475 mV, VSS 5.165 mV (limit 24 mV) | `flow/ir_drop.py` |
+| Power windows | idle 8.0%, half rate 55.0% | `flow/power_windows.py` with the patched bench |
+| Scan shift | 8 chains, 3,995 flops with the 3 new ones on chain 2, 0 wrong bits; 49 spare flops off the chains | `flow/scan_shift.py` |
+| Flops behind clock gates | 97.7%, the 3 spare flops in use counted as logic | `flow/check_clock_gates.py` |
+| Utilization | 52.05% | `flow/check_floorplan.py` |
+| Time from release 1.2's database to sign-off | 43 min stage at 2 threads (patch 5, assignment 1, routing 22, antennas 5, timing 4, final steps 5, check 1), SIGNOFF_MIN min sign-off at `-j 2` | run record 029 |
+
+VIEWS_LINE
 
 ## Using it
 
@@ -321,11 +370,8 @@ the tile time (run record Cell count against the number of lanes).
   256x64 at three corners) were compared in full, and each differs in one line, the `max_capacitance` of
   `A_DOUT`: `"6.4e-14"` in the platform's copy, `0.064` (pF) in the kit's. How each tool reads the quoted value
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
-- **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only on release 1.2.
-  Its procedure (integration notes) has not been run on a real change.
-- **Release 1.2 outside the one-piece rebuild.** `make signoff` holds release 1.2 since commit 30dbea0, after run
-  026 had started, so the chain with release 1.2 has not run from an empty build. Run 027 ran the same stage
-  and sign-off on run 026's database.
+- **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only from release 1.2
+  on. Release 1.3 is the first such change (run 029).
 - **ECO loop of release 1.0.** `flow/eco.tcl` counts antenna diodes as fanout, so a repair round on release 1.0's
   final database splits `clkbuf_1_1_0_clk_out_regs` again and stops on the name of release 1.0's own split, and a
   loop that routes nothing stops with DRT-0002 at its last check. The ECO stage works round both (run record Run
