@@ -86,4 +86,4 @@ metal-masks-bad-input:
 # taken spares (red) and their new wires (blue), the free spares pale
 metal-picture:
 	$(PYTHON_EXE) metal/picture.py $(SPARE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def $(METAL_SPARES_USED) \
-	  build/metal-picture.png
+	  runs/029-metal-change.png
