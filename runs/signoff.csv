@@ -62,3 +62,24 @@ mtf_spare,setup_slack_ns,0.011018
 mtf_spare,synth_cells,29451
 mtf_spare,timed_endpoints,24568
 mtf_spare,wire_length_um,3.10023e+06
+mtf_metal,bench_cycles,195650
+mtf_metal,bench_half_end_ns,1.51898e+06
+mtf_metal,bench_half_start_ns,922425
+mtf_metal,bench_idle_end_ns,21065
+mtf_metal,bench_idle_start_ns,1065
+mtf_metal,bench_load_end_ns,938035
+mtf_metal,bench_load_start_ns,781275
+mtf_metal,bench_tile_cycles,17359
+mtf_metal,cell_area_um2,634189
+mtf_metal,core_area_um2,7.17438e+06
+mtf_metal,die_area_um2,7.29528e+06
+mtf_metal,excepted_endpoints,4
+mtf_metal,exceptions,9
+mtf_metal,hold_slack_ns,0.016778
+mtf_metal,max_delays_ns,10
+mtf_metal,period_ns,10
+mtf_metal,power_mw,31.9626
+mtf_metal,setup_slack_ns,0.011018
+mtf_metal,synth_cells,29518
+mtf_metal,timed_endpoints,24577
+mtf_metal,wire_length_um,3.11074e+06

@@ -23,6 +23,10 @@ Release 1.2 adds 26 groups of spare cells to release 1.1's final database as an 
 made on the metal layers alone (run 027). No cell or wire of release 1.1 moved, and its sign-off also ends in
 `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.2 below).
 
+Release 1.3 adds an interrupt for a held input and the metal revision in `ID`, made on the metal layers alone
+from release 1.2's spare cells (run 029). No cell is added, removed, moved or resized, and its sign-off also ends
+in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.3 below).
+
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
 consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
 clock tree levelled inside each subtree and the ECO stage as a measured loop on the routed database. During the
@@ -46,7 +50,7 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.0 | a2aa798 | 024 | bc0a753, ECO stage again at a786687 | runs 026 (f1d8901) and 028 (ad3ab51), equal | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.3 | this README's commit (see Release 1.3) | 029 | 5f57837 | not yet | `SIGNOFF OPEN` (see Release 1.3) |
+| 1.3 | the commit that records run 029 (see Release 1.3) | 029 | 5f57837 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds every release in one piece from an empty build (Release chain).
 
@@ -263,7 +267,15 @@ changes). Its layout is run 029, made at commit 5f57837 on run 027's release 1.2
 rebuilt byte for byte (run record Run 029: release 1.3 on the metal layers alone). The sources are patches in
 `metal/`, applied after release 1.1's to copies under `build/metal/`; `rtl/` and `tb/` keep release 1.0's files.
 
-VERDICT_PARAGRAPH
+Release 1.3 is not signed off. Its sign-off run on run 029 ends in
+
+    SIGNOFF OPEN mtf_metal (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+The one open check is the mutant bar, 25 of 30 against 26, with release 1.1's survivors and a row of its own in
+`signoff/pending`; none of them is in the new logic, and 13 hand-made faults of it each fail a bench run
+(`make metal-faults`). `equiv` proves the final netlist against the resynthesized patched RTL and `rtl` against
+the patched RTL, and `frozen` keeps ports, pins, pin order, outline, placement, base layers and the clock tree
+apart from the three spare flops that the change puts on clock leaves.
 
 ### Targets of release 1.3
 
@@ -271,21 +283,21 @@ Figures of run 029.
 
 | Target | Measured | Source |
 |---|---|---|
-| Cells added, removed, moved, resized | FROZEN_CELLS; filler unchanged | sign-off `frozen`, `metal/check.py` |
+| Cells added, removed, moved, resized | 0 added, 0 removed, 0 moved, 0 resized; filler unchanged | sign-off `frozen`, `metal/check.py` |
 | Spares taken | 23: `inv_1` 3, `nand2_1` 6, `nor2_1` 1, `a21oi_1` 2, `o21ai_1` 3, `buf_4` 2, `sdfrbpq_1` 3, `antennanp` 3, in groups g07, g16, g17, g18, g21 and g23 (integration notes, Spares taken) | `build/metal-stage/spares_used.txt` |
-| Nets rerouted | FROZEN_NETS; the stage changed 43 nets of release 1.2 (13 that the new logic reads, 2 clock leaves, 2 reset copies, 3 scan enables, 2 chain nets, 1 old next-state net, 15 tie nets, 5 held nets routed again beside violations) and added 20 | sign-off `frozen`, `metal/check.py` |
+| Nets rerouted | 62 by sign-off's `frozen`; the stage changed 43 nets of release 1.2 (13 that the new logic reads, 2 clock leaves, 2 reset copies, 3 scan enables, 2 chain nets, 1 old next-state net, 15 tie nets, 5 held nets routed again beside violations) and added 20 | sign-off `frozen`, `metal/check.py` |
 | Masks that differ | Metal1 to Metal5 and Via1 to Via4; Metal1 only as Via1 pads reaching past pin shapes (24 cuts, 0.458 um2); no layer below Metal1 | `make metal-masks` |
-| Timing, both modes | TIMING | sign-off `slack` |
-| Electrical limits | ELECTRICAL | sign-off `electrical` |
+| Timing, both modes | setup +0.011 ns (func, slow); hold +0.017 ns (fast) and +0.098 ns (slow), both modes; the new paths' worst hold +0.268 ns (fast) | sign-off `slack` |
+| Electrical limits | pass (19 of 19 items) | sign-off `electrical` |
 | Clock tree | insertion 3.406, skew 0.561, spread 0.136 ns (limits 4.0, 0.6, 0.2) | `make metal-own-clock-tree` |
 | Static IR drop at 1.25 x full load | VDD 5.475 mV, VSS 5.165 mV (limit 24 mV) | `flow/ir_drop.py` |
 | Power windows | idle 8.0%, half rate 55.0% | `flow/power_windows.py` with the patched bench |
 | Scan shift | 8 chains, 3,995 flops with the 3 new ones on chain 2, 0 wrong bits; 49 spare flops off the chains | `flow/scan_shift.py` |
 | Flops behind clock gates | 97.7%, the 3 spare flops in use counted as logic | `flow/check_clock_gates.py` |
 | Utilization | 52.05% | `flow/check_floorplan.py` |
-| Time from release 1.2's database to sign-off | 43 min stage at 2 threads (patch 5, assignment 1, routing 22, antennas 5, timing 4, final steps 5, check 1), SIGNOFF_MIN min sign-off at `-j 2` | run record 029 |
+| Time from release 1.2's database to sign-off | 43 min stage at 2 threads (patch 5, assignment 1, routing 22, antennas 5, timing 4, final steps 5, check 1), 58 min sign-off at `-j 2` beside run 028 | run record 029 |
 
-VIEWS_LINE
+`make metal-views` writes release 1.3's views to `build/metal-views/`, and all 74 view checks passed on run 029.
 
 ## Using it
 
@@ -372,6 +384,17 @@ the tile time (run record Cell count against the number of lanes).
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
 - **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only from release 1.2
   on. Release 1.3 is the first such change (run 029).
+- **Release 1.3 outside the one-piece rebuild.** `make signoff` holds release 1.3 since commit d996fc0, but the
+  chain with it has not run. Run 029 made the stage and sign-off at 2 threads on run 027's release 1.2 database; the
+  chain runs the stage at 10 threads, and a detailed route at another thread count may give another database.
+- **No delay cell among the spares.** The groups hold no `dlygate` cell, and a `buf_4` or an inverter pair gives far
+  less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold with +0.268 ns or more
+  at the fast corner, after taps behind release 1.2's delay cells. A change whose new path misses hold by more
+  than a spare buffer's delay cannot be made on the metal layers alone.
+- **Mutant bar of release 1.3.** 25 of 30 against 26 with release 1.1's five survivors, none in the input-held
+  logic, which the draw does not reach; a row of its own in `signoff/pending`, and 13 hand-made faults stand in.
+- **Timing check of the metal stage.** `metal/timing.tcl` repeats most of `spare/prefill_check.tcl`, with two
+  timing sessions at a time in place of four; the two are not yet one script.
 - **ECO loop of release 1.0.** `flow/eco.tcl` counts antenna diodes as fanout, so a repair round on release 1.0's
   final database splits `clkbuf_1_1_0_clk_out_regs` again and stops on the name of release 1.0's own split, and a
   loop that routes nothing stops with DRT-0002 at its last check. The ECO stage works round both (run record Run
