@@ -25,6 +25,13 @@ spare and tie cells in rows that held filler (Spare cells). The frozen check of 
 placement, clock tree and logic, with only cells named ``spare_*`` allowed to be new. Release 1.2's layout and
 sign-off are run 027's.
 
+Release 1.3 keeps every cell of release 1.2 where it is, filler included, and rewires 23 spare cells on Metal2 to
+Metal5 to add ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the metal revision in ``ID`` bits 7:4 (Metal-only
+changes). The frozen check of its sign-off (``signoff/mtf_metal.toml``) keeps ports, pins, pin order, outline,
+placement, base layers and the clock tree but for the three spare flops taken. Release 1.3's layout and sign-off
+are run 029's, its views are built by ``make metal-views`` into ``build/metal-views``, and all 74 view checks
+passed on run 029.
+
 .. list-table::
    :header-rows: 1
    :widths: 31 23 23 23
