@@ -138,9 +138,9 @@ Dry runs
 
 Before the run, ``RELEASES_DRY=1`` showed the order, and with ``RELEASES_FAIL=eco-1.1`` what is left out: release
 1.0's flow, sign-off, own checks and clock-tree figures run; release 1.1's ECO stage fails; ``spare-1.2``,
-``signoff-1.1``, ``own-checks-1.1`` and ``own-checks-1.2`` are not run because ``eco-1.1`` or ``spare-1.2``
-failed, and ``signoff-1.2``, ``own-clock-1.1``, ``own-clock-1.2`` and ``views-1.2`` because a part that they read
-did not run. The summary names each with its reason, and the script exits 1. With
+``signoff-1.1`` and ``own-checks-1.1`` are not run because ``eco-1.1`` failed, and ``signoff-1.2``,
+``own-checks-1.2``, ``own-clock-1.1``, ``own-clock-1.2`` and ``views-1.2`` because a part that they read did not
+run. The summary names each with its reason, and the script exits 1. With
 ``RELEASES_DRY_MINUTES`` holding the times of runs 026 and 027 and ``RELEASES_DRY_SCALE=1``, the dry chain ended
 after 263 minutes.
 
