@@ -40,6 +40,13 @@ if [ $((NUM_CORES + SIDE_CORES)) -gt "$TOTAL" ]; then
     exit 1
 fi
 
+# release 1.3's metal stage pins its own thread count (metal/stage.mk, METAL_THREADS)
+METAL_THREADS=$(sed -n 's/^METAL_THREADS = \([0-9][0-9]*\)$/\1/p' metal/stage.mk)
+if [ -z "$METAL_THREADS" ]; then
+    echo "releases: no METAL_THREADS line in metal/stage.mk"
+    exit 1
+fi
+
 make_main() { make --no-print-directory NUM_CORES="$NUM_CORES" "$@"; }
 make_side() { make --no-print-directory -k NUM_CORES="$SIDE_CORES" "$@"; }
 
@@ -61,7 +68,7 @@ def() {
 def flow-1.0       path "$NUM_CORES"  ""                    make_main final
 def eco-1.1        path "$NUM_CORES"  flow-1.0,synth-1.1    make_main eco-stage
 def spare-1.2      path "$NUM_CORES"  eco-1.1               make_main spare-stage
-def metal-1.3      path "$NUM_CORES"  spare-1.2,synth-1.3   make_main metal-stage
+def metal-1.3      path "$METAL_THREADS" spare-1.2,synth-1.3   make_main metal-stage
 def signoff-1.3    path "$SIDE_CORES" metal-1.3             signoff run signoff/mtf_metal.toml --record -j "$SIDE_CORES"
 def own-clock-1.3  path "$SIDE_CORES" signoff-1.3           make_side metal-own-clock-tree
 def views-1.3      path "$SIDE_CORES" signoff-1.3           make_main metal-views

@@ -3,8 +3,9 @@
 
 METAL = build/metal
 METAL_PATCHES = $(sort $(wildcard metal/*.patch))
-METAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/metal/config.mk \
-             WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=metal NUM_CORES=$(NUM_CORES)
+METAL_ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/metal/config.mk \
+                  WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=metal
+METAL_ORFS = $(METAL_ORFS_BASE) NUM_CORES=$(NUM_CORES)
 METAL_RESULTS = build/flow/results/ihp-sg13g2/mtf/metal
 
 .PHONY: metal-sources metal-synth
