@@ -3,7 +3,7 @@
 # per item: equal, or differs with the two values. An item missing from
 # either build differs.
 #
-#   flow/compare_builds.sh OLD_BUILD NEW_BUILD [RELEASES...]   (RELEASES: base eco spare)
+#   flow/compare_builds.sh OLD_BUILD NEW_BUILD [RELEASES...]   (RELEASES: base eco spare metal)
 set -uo pipefail
 old=$1 new=$2
 shift 2
@@ -72,7 +72,25 @@ case " $variants " in *" spare "*)
         "$(digest "$new/flow/logs/ihp-sg13g2/mtf/spare/5_spare_check.log" '([Ee]lapsed|[Mm]emory|seconds|min)')" ;;
 esac
 
-declare -A config_of=([base]=mtf [eco]=mtf_eco [spare]=mtf_spare)
+# new-path lines of the metal stage's assignment and timing, or empty when none
+new_paths() {
+    local lines
+    lines=$(grep -h '^new path:' "$1"/metal-stage/logs/assign.log "$1"/metal-stage/logs/timing.log 2>/dev/null) || return 0
+    echo "$lines" | md5sum | cut -c1-12
+}
+
+# the metal stage's check, its spares in use and its new-path hold table
+case " $variants " in *" metal "*)
+    item "metal stage check" \
+        "$(digest "$old/flow/logs/ihp-sg13g2/mtf/metal/5_metal_check.log" '([Ee]lapsed|[Mm]emory|seconds|min)')" \
+        "$(digest "$new/flow/logs/ihp-sg13g2/mtf/metal/5_metal_check.log" '([Ee]lapsed|[Mm]emory|seconds|min)')"
+    item "metal spares in use" \
+        "$(digest "$old/metal-stage/spares_used.txt" '^#')" \
+        "$(digest "$new/metal-stage/spares_used.txt" '^#')"
+    item "metal new-path hold" "$(new_paths "$old")" "$(new_paths "$new")" ;;
+esac
+
+declare -A config_of=([base]=mtf [eco]=mtf_eco [spare]=mtf_spare [metal]=mtf_metal)
 for variant in $variants; do
     config=${config_of[$variant]}
     report_old=$old/signoff/$config/report.json
