@@ -111,6 +111,16 @@ def wiring(block):
     return nets
 
 
+def layout(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    found = []
+    for kind, item, *rest in shapes(wire):
+        found.append((item.getName(), *rest[:2]) if kind == "via" else (item.getName(), *rest[:4]))
+    return sorted(found)
+
+
 def sinks(net):
     return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()
                and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))
@@ -155,12 +165,18 @@ def main():
         listed = {line.strip() for line in stream if line.strip()}
     old = wiring(start)
     new = wiring(block)
-    differ = sorted(name for name in old if old[name] != new.get(name))
+    encoded = [name for name in old if old[name] != new.get(name)]
+    # A net routed again can come back with the same shapes in another order,
+    # which changes its encoding and nothing else, so it does not count.
+    rewritten = sorted(name for name in encoded if name in new and old[name][1:] == new[name][1:]
+                       and layout(start.findNet(name)) == layout(block.findNet(name)))
+    differ = sorted(set(encoded) - set(rewritten))
     fresh = sorted(set(new) - set(old))
     strays = [name for name in differ + fresh if name not in listed]
     report(not strays, f"{len(old)} nets of release 1.2 compared shape by shape: {len(differ)} differ, {len(fresh)} new,"
            f" all of them the change's" if not strays else f"nets changed outside the change's list: {strays[:10]}")
     print("check: nets changed: " + " ".join(differ + fresh))
+    print("check: nets written again with the same shapes: " + (" ".join(rewritten) or "none"))
 
     # the change's nets routed and joined
     unrouted = []
