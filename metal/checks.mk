@@ -7,7 +7,7 @@ METAL_PARASITICS = build/signoff/mtf_metal/parasitics
 METAL_OWN_CHECKS = scan-shift reset-domains gated-flops clock-tree floorplan-final power-windows ir-drop leakage
 
 .PHONY: metal-own-checks metal-own-checks-db $(addprefix metal-own-,$(METAL_OWN_CHECKS)) \
-        metal-check-trials metal-masks metal-masks-bad-input metal-picture
+        metal-check-trials metal-masks metal-masks-bad-input metal-picture metal-hold-shift
 
 metal-own-checks: $(addprefix metal-own-,$(METAL_OWN_CHECKS))
 
@@ -87,3 +87,22 @@ metal-masks-bad-input:
 metal-picture:
 	$(PYTHON_EXE) metal/picture.py $(SPARE_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.def $(METAL_SPARES_USED) \
 	  runs/029-metal-change.png
+
+# hold of release 1.3 against release 1.2, each on its own sign-off parasitics:
+# one endpoint's capture clock path stage by stage, and every endpoint that
+# lost more than 2 ps at the fast corner (eight one-thread timing sessions)
+HOLD_SPARE_BUILD = build
+HOLD_METAL_BUILD = build
+HOLD_SPARE_DATABASE = $(HOLD_SPARE_BUILD)/flow/results/ihp-sg13g2/mtf/spare/6_final.odb
+HOLD_SPARE_SIGNOFF = $(HOLD_SPARE_BUILD)/signoff/mtf_spare
+HOLD_METAL_DATABASE = $(HOLD_METAL_BUILD)/flow/results/ihp-sg13g2/mtf/metal/6_final.odb
+HOLD_METAL_SIGNOFF = $(HOLD_METAL_BUILD)/signoff/mtf_metal
+HOLD_CHANGED = $(HOLD_METAL_BUILD)/flow/objects/ihp-sg13g2/mtf/metal/stage/route_nets.txt
+HOLD_ENDPOINT = u_restore_walk.record_valid$$_DFF_PN0_/SCD
+HOLD_JOBS = 2
+HOLD_OUT = $(METAL_OWN)/hold_shift
+
+metal-hold-shift:
+	$(PYTHON) metal/hold_shift.py --spare-database $(HOLD_SPARE_DATABASE) --spare-signoff $(HOLD_SPARE_SIGNOFF) \
+	  --metal-database $(HOLD_METAL_DATABASE) --metal-signoff $(HOLD_METAL_SIGNOFF) --changed $(HOLD_CHANGED) \
+	  --endpoint '$(HOLD_ENDPOINT)' --jobs $(HOLD_JOBS) --out $(HOLD_OUT)
