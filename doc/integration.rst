@@ -875,7 +875,16 @@ Run 029 ran it at 2 threads in 43 minutes. Each step has its own target and writ
      - Checks in a session of its own that no cell was added, removed, moved or resized (filler included), that only
        the change's nets differ from release 1.2, that every net of the change is routed and joined, that no net of
        the change and no tie net has more than 8 loads, and that the table of spares in use matches the database.
-     - every item passed; 43 nets of release 1.2 changed and 20 new; 1 minute
+       A net routed again with the same shapes in another order is listed apart and not counted as changed.
+     - every item passed; 43 nets of release 1.2 changed and 20 new, where the check as it now stands gives 42 and
+       20, like sign-off's ``frozen``, and names ``spare_g16_tie_lo1`` as routed again with the same shapes;
+       1 minute
+
+Held nets keep their wires but not their parasitics. A new wire routed beside a held clock net adds coupling
+capacitance to it, which moves the arrival at every register below. In run 029 the rerouted ``_06603_`` added
+16.8 fF to the walk clock's trunk (``net19745``) and ``_24905_`` 8.5 fF to ``clk_walk_regs``, so the capture clock of
+``u_restore_walk.record_valid`` came 11.4 ps later at the slow corner. ``make metal-hold-shift`` compares the hold of
+both releases on their sign-off parasitics and names the nets whose capacitance moved.
 
 Spares taken
 ~~~~~~~~~~~~

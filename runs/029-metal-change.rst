@@ -110,7 +110,7 @@ Stage
 
 The slow-corner hold of +0.098 ns is at ``u_restore_walk.record_valid/SCD``, where release 1.2 gives +0.109 ns in
 the same view. Its capture clock arrives 11 ps later through ``wire19752`` and ``delaybuf_76_clk``. No net of the
-change is on that path; the cause was not traced.
+change is on that path; the cause is traced below (Figures traced after the run).
 
 Sign-off
 --------
@@ -120,7 +120,7 @@ Sign-off
     SIGNOFF OPEN mtf_metal (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
 
 - ``frozen``: 8 of 8 items; 0 cells added, removed, resized or moved; 62 nets rerouted, where the stage check lists
-  43 changed and 20 new nets (which one of the 63 the check does not count was not found). The clock tree is kept
+  43 changed and 20 new nets (the one net between the two counts is named below, in Figures traced after the run). The clock tree is kept
   except for the three spare flops, which the first run of the check, stopped after ``equiv``, reported as its
   only changes.
 - ``equiv`` against the resynthesized patched RTL and ``rtl`` against the patched RTL: pass.
@@ -150,6 +150,88 @@ at most 0.031 um2, parts of Via1 pads that reach past a pin's marker shape and t
 The script now accepts such a sliver when it lies within reach of a changed cut and touches Metal1 that both
 releases hold; it then passes, and ``make metal-masks-bad-input`` still gives its 4 trials as expected (a pad on a
 pin passes; a GatPoly shape, a loose Metal1 wire and release 1.1 against 1.2 fail).
+
+Figures traced after the run
+----------------------------
+
+The 63 nets of the stage check against the 62 of ``frozen`` differ by ``spare_g16_tie_lo1``. The first routing
+attempt named it beside a violation, and the second routed it again with the same wires in another order. The DEF
+that ``frozen`` wrote of each release holds the same 47 lines for it, three of them moved. The stage check compared
+each wire's encoding opcode by opcode and counted the net as changed. ``metal/check.py`` now compares the shapes of
+a net whose encoding differs, and on run 029's databases it prints::
+
+    PASS 35353 nets of release 1.2 compared shape by shape: 42 differ, 20 new, all of them the change's
+    check: nets written again with the same shapes: spare_g16_tie_lo1
+
+Of the six held nets routed again, four changed, ``spare_g16_tie_lo1`` came back reordered and ``spare_g21_tie_lo0``
+unchanged. The check still refuses a table of spares with a line left out and a list of nets without ``_24884_``.
+
+The slow-corner hold at ``u_restore_walk.record_valid/SCD`` moved because new wires of the change run beside two
+clock nets of the walk registers whose own wires did not change. ``make metal-hold-shift`` times both releases on
+their sign-off parasitics, gives sign-off's worst hold in every view, and finds the same fanout on every stage of
+the capture clock path, with more load on two nets (slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Net (driver)
+     - 1.2
+     - 1.3
+     - Coupling added
+   * - ``net19745`` (``wire19752``)
+     - 146.3 fF
+     - 163.4 fF
+     - 16.8 fF to ``_06603_``, 2.0 fF to ``metal_gate_2``
+   * - ``clk_walk_regs`` (``clkbuf_regs_14_clk``)
+     - 201.4 fF
+     - 209.3 fF
+     - 8.5 fF to ``_24905_``, 2.3 fF to ``spare_g21_tie_lo1``, 1.1 fF to ``metal_gate_5``
+
+Arrival of the capture clock in shift mode (func gives the same steps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Pin
+     - 1.2 (ns)
+     - 1.3 (ns)
+     - Later (ps)
+   * - ``wire19752/X``
+     - 2.6957
+     - 2.6969
+     - 1.2
+   * - ``delaybuf_76_clk/X``
+     - 2.8324
+     - 2.8379
+     - 5.5
+   * - ``delaybuf_85_clk/X``
+     - 3.7347
+     - 3.7405
+     - 5.8
+   * - ``clkbuf_regs_14_clk/X``
+     - 3.8836
+     - 3.8907
+     - 7.1
+   * - ``u_restore_walk.record_valid/CLK``
+     - 4.1392
+     - 4.1506
+     - 11.4
+   * - slack
+     - +0.1093
+     - +0.0978
+     -
+
+The launch path does not change. At the fast corner the worst hold stays +0.017 ns in both modes, and 117
+endpoints in func and 344 in shift lost more than 2 ps, the nearest to zero ``u_restore_walk.record_level[3]/SCD``
+at +0.028 ns (+0.036 ns in release 1.2). Below the walk clock's trunk lie 72 of them in func and 161 in shift,
+which lost 2 to 8 ps. Nine in func lie below the two leaves that took spare flops, up to 19.9 ps at
+``u_ctl_regs.threshold[4]/D`` below ``clock_leaf_519771``. Three in func and two in shift lost slack on the data
+path, where a net of the change no longer runs beside it: ``u_tile_sequencer.bist_running`` lost 14.8 fF of
+coupling to ``in_full``, and ``bist_enable/D`` fell by 26.5 ps. The rest lost 2 to 12 ps below clock nets that
+gained coupling to the change's wires, such as the read-data leaves of the control registers. The whole list is in
+the output of ``make metal-hold-shift``.
 
 Not done
 --------

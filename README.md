@@ -285,7 +285,7 @@ Figures of run 029.
 |---|---|---|
 | Cells added, removed, moved, resized | 0 added, 0 removed, 0 moved, 0 resized; filler unchanged | sign-off `frozen`, `metal/check.py` |
 | Spares taken | 23: `inv_1` 3, `nand2_1` 6, `nor2_1` 1, `a21oi_1` 2, `o21ai_1` 3, `buf_4` 2, `sdfrbpq_1` 3, `antennanp` 3, in groups g07, g16, g17, g18, g21 and g23 (integration notes, Spares taken) | `build/metal-stage/spares_used.txt` |
-| Nets rerouted | 62 by sign-off's `frozen`; the stage changed 43 nets of release 1.2 (13 that the new logic reads, 2 clock leaves, 2 reset copies, 3 scan enables, 2 chain nets, 1 old next-state net, 15 tie nets, 5 held nets routed again beside violations) and added 20 | sign-off `frozen`, `metal/check.py` |
+| Nets rerouted | 62 by sign-off's `frozen` and `metal/check.py`: 42 nets of release 1.2 changed (13 that the new logic reads, 2 clock leaves, 2 reset copies, 3 scan enables, 2 chain nets, 1 old next-state net, 15 tie nets, 4 held nets routed again beside violations) and 20 new; 2 more held nets routed again came back with the same shapes | sign-off `frozen`, `metal/check.py` |
 | Masks that differ | Metal1 to Metal5 and Via1 to Via4; Metal1 only as Via1 pads reaching past pin shapes (24 cuts, 0.458 um2); no layer below Metal1 | `make metal-masks` |
 | Timing, both modes | setup +0.011 ns (func, slow); hold +0.017 ns (fast) and +0.098 ns (slow), both modes; the new paths' worst hold +0.268 ns (fast) | sign-off `slack` |
 | Electrical limits | pass (19 of 19 items) | sign-off `electrical` |
@@ -334,6 +334,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make metal-signoff` | the sign-off of `signoff/mtf_metal.toml` (`--record`), `make metal-own-checks` and release 1.3's views |
 | `make metal-masks`, `make metal-masks-bad-input` | the layers on which release 1.3's GDS differs from release 1.2's, by merged region, and the script on four bad inputs |
 | `make metal-check-trials`, `make metal-bad-inputs`, `make metal-picture` | the own checks and the stage check each on a spare in use missing from its table, and the picture of the taken spares |
+| `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, those of release 1.1 to `.../mtf/eco` and
 those of release 1.2 to `.../mtf/spare`.
