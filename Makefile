@@ -175,6 +175,9 @@ include spare/spare.mk
 # release 1.3: the input-held interrupt, a metal-only change on release 1.2
 include metal/metal.mk
 
+# release 1.4: release 1.3's power by part
+include power/power.mk
+
 # continuous integration: function on the RTL, then the flow through placement
 ci: model-check verify flow-checks
 
