@@ -1,0 +1,22 @@
+source $::env(TRIAL_BALANCE)
+
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_DIR)/flow.sdc
+
+if {$::env(TRIAL_REPAIR)} {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(clkbuf_leaf|clkbuf_regs|clkbuf|delaybuf|clock_[a-z]+|hold)} $name kind]} {
+    dict incr counts "$kind $master"
+  }
+}
+foreach key [lsort [dict keys $counts]] {
+  puts "trial cells: $key [dict get $counts $key]"
+}
