@@ -3,7 +3,11 @@ source $::env(TRIAL_BALANCE)
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
 
-if {$::env(TRIAL_REPAIR)} {
+# 1: the flow's repair; setup: setup alone, hold left to global route's
+# repair in sign-off's one-corner views
+if {$::env(TRIAL_REPAIR) == "setup"} {
+  repair_timing_helper -setup
+} elseif {$::env(TRIAL_REPAIR)} {
   repair_timing_helper
 }
 detailed_placement

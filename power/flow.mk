@@ -1,0 +1,26 @@
+# release 1.4: release 1.3's function laid out again for less power
+
+POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/power/config.mk \
+             WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=power NUM_CORES=$(NUM_CORES)
+POWER_RESULTS = build/flow/results/ihp-sg13g2/mtf/power
+START_RESULTS = build/flow/results/ihp-sg13g2/mtf/start
+
+.PHONY: power-start power-start-agreement power-synth power-final
+
+# the start of frozen: release 1.0's flow up to pin placement
+power-start:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=start NUM_CORES=$(NUM_CORES) \
+	  $(CURDIR)/$(START_RESULTS)/3_2_place_iop.odb
+
+# the start against release 1.3's final database, on the keys that frozen keeps
+power-start-agreement: power-start
+	signoff run signoff/mtf_power.toml --only frozen -D final=$(METAL_RESULTS) \
+	  --out build/signoff/power-start-agreement
+
+power-synth: metal-sources
+	rm -f $(POWER_RESULTS)/1_*
+	$(POWER_ORFS) synth
+
+power-final: power-synth
+	$(POWER_ORFS) finish
