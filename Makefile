@@ -184,5 +184,3 @@ ci: model-check verify flow-checks
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
 	  build/reports build/power build/scan build/logs build/spare-* build/metal build/metal-*
-include power/trial.mk
-include power/flow.mk

@@ -1,4 +1,4 @@
-# release 1.4: release 1.3's function laid out again for less power
+
 
 POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/power/config.mk \
              WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=power NUM_CORES=$(NUM_CORES)
