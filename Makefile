@@ -175,7 +175,7 @@ include spare/spare.mk
 # release 1.3: the input-held interrupt, a metal-only change on release 1.2
 include metal/metal.mk
 
-# release 1.4: release 1.3's power by part
+# release 1.4: release 1.3's function with less power
 include power/power.mk
 
 # continuous integration: function on the RTL, then the flow through placement
@@ -183,4 +183,4 @@ ci: model-check verify flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
-	  build/reports build/power build/scan build/logs build/spare-* build/metal build/metal-*
+	  build/reports build/power build/scan build/logs build/spare-* build/metal build/metal-* build/trials

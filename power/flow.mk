@@ -1,5 +1,4 @@
 
-
 POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/power/config.mk \
              WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=power NUM_CORES=$(NUM_CORES)
 POWER_RESULTS = build/flow/results/ihp-sg13g2/mtf/power
