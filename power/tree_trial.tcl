@@ -1,4 +1,7 @@
 source $::env(TRIAL_BALANCE)
+if {$::env(TRIAL_PRUNE)} {
+  source [file join [file dirname [info script]] clock_prune.tcl]
+}
 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc

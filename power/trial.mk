@@ -5,6 +5,7 @@ TRIAL ?= trial
 TRIAL_PLACE ?= build/flow/results/ihp-sg13g2/mtf/base
 TRIAL_THREADS ?= 1
 TRIAL_REPAIR ?= 1
+TRIAL_PRUNE ?= 0
 TRIAL_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 200
 TRIAL_WORK = build/trials/results/ihp-sg13g2/mtf/$(TRIAL)
 TRIAL_ACTIVITY ?= build/power/breakdown-1.3/gate_activity.txt
@@ -16,7 +17,7 @@ power-trial:
 	cp $(TRIAL_PLACE)/3_place.odb $(TRIAL_PLACE)/3_place.sdc $(TRIAL_WORK)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/power/trial_config.mk \
 	  WORK_HOME=$(CURDIR)/build/trials FLOW_VARIANT=$(TRIAL) NUM_CORES=$(TRIAL_THREADS) \
-	  TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" do-4_1_cts
+	  TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_PRUNE=$(TRIAL_PRUNE) do-4_1_cts
 	$(MAKE) --no-print-directory power-trial-report
 
 power-trial-report:
@@ -36,5 +37,5 @@ power-trial-grt:
 	cp $(TRIAL_PLACE)/3_place.odb $(TRIAL_PLACE)/3_place.sdc $(TRIAL_WORK)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/power/trial_config.mk \
 	  WORK_HOME=$(CURDIR)/build/trials FLOW_VARIANT=$(TRIAL) NUM_CORES=$(TRIAL_THREADS) \
-	  TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_REPAIR=$(TRIAL_REPAIR) do-4_1_cts do-4_cts do-5_1_grt
+	  TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_REPAIR=$(TRIAL_REPAIR) TRIAL_PRUNE=$(TRIAL_PRUNE) do-4_1_cts do-4_cts do-5_1_grt
 	$(MAKE) --no-print-directory power-trial-report
