@@ -166,7 +166,7 @@ part of the specification, and the last column names the test or run that covers
      - The label crossbar's copy pipeline and the new per-bank phase selects run on the ungated clock beside the
        label banks, away from the root, and exchange data with gated subtrees.
      - minor
-     - They are listed as the ungated sinks in Clocks, hang behind ``clock_free_root`` at the root, and their
+     - They are listed as the ungated sinks in Clocks, hang from the mux output at the root, and their
        subtree is balanced like the gated ones. The always-running cells are counted by the clock report.
      - The clock-tree run record and ``make own-clock-tree``.
    * - 20
@@ -321,6 +321,40 @@ part of the specification, and the last column names the test or run that covers
      - minor
      - The mask script compares merged regions and lists a Metal1 change only as a via pad on a pin.
      - ``make metal-masks`` and ``make metal-masks-bad-input``.
+   * - 40
+     - A new ``ID`` for release 1.4 fails the locked bench, which checks ``ID`` = 0x4D544614 in its register run.
+     - serious
+     - Release 1.4 keeps release 1.3's function and ``ID``; the integration notes say that ``ID`` does not tell the
+       two apart.
+     - Sign-off ``bench`` and ``gatesim`` of ``mtf_power`` on release 1.4 (not yet run).
+   * - 41
+     - ``frozen`` of release 1.4 had no start in its own build: release 1.3's final database is not made by
+       release 1.4's target.
+     - serious
+     - The start is release 1.0's flow up to pin placement (``make power-start``), which releases 1.1 to 1.3 kept.
+     - ``make power-start-agreement``: the start passes ports, pins, pin order and outline against run 029's final
+       database with 0 changes each; sign-off ``frozen`` of ``mtf_power`` (not yet run).
+   * - 42
+     - A unit or macro gate moved off the root to shorten its trunk leaves that trunk ahead of the gate, where it
+       runs at idle (run 013: 354 ungated ``buf_16``, 4.08 mW).
+     - serious
+     - Every gate stays at the root, and the power comes from smaller buffers below the gates.
+     - Always-running clock cells at the tree step (82 cells, 0.388 mW against 85 and 0.522 mW, run 032) and the
+       idle power window of release 1.4 (not yet run).
+   * - 43
+     - A lower insertion delay at the port registers moves the block's arrival at its reference register, which the
+       SoC's tree has matched: the inputs lose that much of their budget and the outputs change that much earlier.
+     - serious
+     - The arrival at the port registers stays within 0.1 ns of release 1.3's at both corners; a lower insertion
+       inside is made up by delay at the root, ahead of the gates.
+     - Mean register arrival at the tree step, 3.220 / 1.450 ns against 3.226 / 1.506 ns at slow / fast (run 032);
+       the reference register's arrivals in release 1.4's views (not yet run).
+   * - 44
+     - Leaf clusters larger than eight sinks, to save leaf buffers, break the fanout limit of 8, which sign-off's
+       ``electrical`` check holds on clock nets too.
+     - serious
+     - The builder keeps clusters of 8; the leaf buffer's size, not its sink count, is what changes.
+     - Sign-off ``electrical`` of ``mtf_power`` (not yet run).
 
 Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
 20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the
@@ -328,7 +362,8 @@ specification and the proposal. Rows 21 to 26 come from a review of release 1.1,
 an ECO on release 1.0's routed database, with only the requirements, the specification, the interface and the
 change. Rows 27 to 34 come from a review of the plan of release 1.2, spare cells added by ECO to release 1.1's final
 database. Rows 35 to 39 come from a review of the plan of release 1.3, the input-held interrupt made on the metal
-layers alone.
+layers alone. Rows 40 to 44 come from a review of the plan of release 1.4, release 1.3's function laid out again
+for less power.
 
 Two open points were left to the specification. The outcome of a BIST start while a tile is in flight is settled in
 Test, Memory BIST (the start is dropped unless the block is idle, covered by bench run ``bist``). The rule that the

@@ -742,9 +742,10 @@ seen. The label copy of the walk runs while the walk phase lasts, which ends onl
 have finished, so ``walk`` covers it.
 
 The clock tree reaches both legs of the L from the root, which is placed at the centre of the long leg next to the
-``clk`` pin. The part that never stops is the mux, the 21 gates beside it, and one buffer, ``clock_free_root``,
-also at the root, with the subtree of the registers that run ungated: the reset synchronizers, the tile sequencer
-(with the phase selects of the label banks) and the copy pipeline of ``label_xbar``. The tree builder balances each
+``clk`` pin. The part that never stops is the mux, the buffers that feed the 21 gates beside it, and the subtree
+of the registers that run ungated, which hangs from the mux output behind its own balancing chain: the reset
+synchronizers, the tile sequencer (with the phase selects of the label banks) and the copy pipeline of
+``label_xbar``. The tree builder balances each
 subtree's sinks, and the delay that balances the subtrees against each other is placed at the top of each gated
 subtree, below its gate, so that it stops with the gate.
 
@@ -1218,7 +1219,7 @@ mW, with the kit's resistances. The block takes 5.5 mV of the 24 mV at 1.25 time
 drop down to the feed points adds to it.
 
 The idle target rests on the unit and macro gates. With no tile, only ``clk_in`` and the tile buffers' clock
-(while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the subtree of ``clock_free_root`` toggle. Every macro
+(while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the ungated subtree toggle. Every macro
 has ``MEN`` low when it is not accessed, and its clock stopped while none of its units runs.
 
 RTL freeze
@@ -1484,3 +1485,74 @@ The spare groups hold no delay cell. Every new path from the AXI4-Lite inputs an
 clocked from the core root, starts after the delay cells that release 1.2 already has on it, and the stage
 estimates the fast-corner hold of each from release 1.2's parasitics before it takes a spare. A miss that spare
 buffers could not cover would mean that the change cannot be made on the metal layers alone.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function and draws less power at full load, mainly in the clock network. It is a
+new layout of the same RTL, ``rtl/`` with release 1.1's and release 1.3's patches, resynthesized, so the input-held
+logic is ordinary logic and no longer spare cells. ``ID`` reads as in release 1.3, because the bench is release
+1.3's and checks it, so software cannot tell release 1.4 from release 1.3 by ``ID``. The sign-off configuration is
+``signoff/mtf_power.toml``.
+
+Drop-in
+~~~~~~~
+
+Release 1.4 takes release 1.3's place in the SoC. Its outline, ports, pin shapes and pin order are those of release
+1.0's floorplan, which releases 1.1 to 1.3 kept. The ``[frozen]`` table of ``signoff/mtf_power.toml`` starts from
+release 1.0's flow up to pin placement (``make power-start``) and keeps ``ports``, ``pins``, ``pin_order`` and
+``outline``. That start passes the same four keys against run 029's final database of release 1.3, with 0 changes
+each (``make power-start-agreement``).
+
+The SoC's tree reaches ``clk`` early by the block's arrival at its reference register (integration notes, Clocks).
+The arrival at the port registers therefore stays within 0.1 ns of release 1.3's at the slow and the fast corner.
+A lower insertion delay inside the block would be kept off the ports by delay at the root, ahead of the gates,
+which is common to every internal path and runs at idle. The 13 macros keep release 1.0's places.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 draws 24.44 mW in its cells at full load, 14.90 mW of it in the clock network (run record Run 031).
+The tree builder picks ``sg13g2_buf_16`` for every level of the gated trees, and those buffers in the trunk and
+leaves draw 10.1 mW with their input pins. The builder's dummy loads and buffers that drive nothing draw 0.63 mW,
+the clock wires 2.30 mW, and the balancing chains below the gates only 0.28 mW. The flops' internal energy at
+their clock pins, 5.34 mW, lies outside the clock network in OpenSTA's grouping. The 1,080 hold cells draw 0.07
+mW.
+
+Plan
+~~~~
+
+Each lever was judged at the tree step on release 1.0's placement (run 028), with the clock network's power from
+``power/tree_power.tcl``: OpenSTA at the typical corner with placement parasitics, every gate's output toggling at
+the rate that its flops' clock pins showed in release 1.3's full-load trace. On run 029's final database with its
+extraction that figure reads 14.44 mW against the counted 14.90, and on run 028's tree step 14.14 mW, so a tree-step
+figure is taken as about 0.95 of the final counted one (run record Run 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Lever
+     - Figure it rests on
+     - Estimate at full load
+   * - builder's buffers ``sg13g2_buf_8``
+     - tree step 9.06 mW against 14.14, mean insertion 3.224 against 3.226 ns (slow)
+     - clock network -5.3 mW
+   * - no dummy loads, buffers without a load removed
+     - tree step 8.63 against 9.06 mW
+     - -0.45 mW
+   * - hold cells judged per corner
+     - 0.07 mW in all hold cells of release 1.3
+     - under 0.01 mW; count only
+   * - enable for the flood bitmaps
+     - 511 flops clocked on 89% of edges, changed on fewer than 0.1%
+     - up to about 0.8 mW, not planned
+   * - downsizing off the critical paths
+     - combinational cells 3.07 mW
+     - a few tenths of a mW, not planned
+
+The first two levers take the clock network to about 9.1 mW (61% of release 1.3's) and the cells to about 18.6
+mW (76%), against bounds of 85% and 90%. An RTL enable for the flood bitmaps would also cut the flops' clock-pin
+energy, but it changes the flood's state registers under a locked bench, and it is kept for the case that the
+layout misses the bounds. The unit and macro gates stay at the root, because a trunk moved ahead of its gate would
+run at idle.

@@ -4,7 +4,7 @@ POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 POWER_RESULTS = build/flow/results/ihp-sg13g2/mtf/power
 START_RESULTS = build/flow/results/ihp-sg13g2/mtf/start
 
-.PHONY: power-start power-start-agreement power-synth power-final
+.PHONY: power-start power-start-agreement power-synth power-place power-cts power-grt power-final
 
 # the start of frozen: release 1.0's flow up to pin placement
 power-start:
@@ -20,6 +20,16 @@ power-start-agreement: power-start
 power-synth: metal-sources
 	rm -f $(POWER_RESULTS)/1_*
 	$(POWER_ORFS) synth
+
+# stages of release 1.4's flow, each on the last
+power-place:
+	$(POWER_ORFS) place
+
+power-cts:
+	$(POWER_ORFS) cts
+
+power-grt:
+	$(POWER_ORFS) $(CURDIR)/$(POWER_RESULTS)/5_1_grt.odb
 
 power-final: power-synth
 	$(POWER_ORFS) finish

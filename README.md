@@ -299,6 +299,17 @@ Figures of run 029.
 
 `make metal-views` writes release 1.3's views to `build/metal-views/`, and all 74 view checks passed on run 029.
 
+## Release 1.4 (in progress)
+
+Release 1.4 is to have release 1.3's function with less power at full load, taken mainly from the clock network,
+as a drop-in for release 1.3 (specification, Release 1.4). Release 1.3's power was split by part on run 029's
+database (run record Run 031: where release 1.3's power goes): 14.90 mW of its 24.44 mW of cell power is the clock
+network, and 10.1 mW of that is the tree builder's `sg13g2_buf_16` in the trunk and leaves. At the tree step on
+release 1.0's placement, `sg13g2_buf_8` with no dummy loads and no unloaded buffers gives 8.63 mW against 14.14 mW
+with the same insertion delay (run record Run 032: tree trials of release 1.4). Release 1.4 has not yet been built
+to GDS or signed off; `signoff/mtf_power.toml`, `make power-start` and `make power-start-agreement` exist, and the
+start passes `frozen`'s ports, pins, pin order and outline against run 029's release 1.3 database.
+
 ## Using it
 
 The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured in
@@ -334,6 +345,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make metal-signoff` | the sign-off of `signoff/mtf_metal.toml` (`--record`), `make metal-own-checks` and release 1.3's views |
 | `make metal-masks`, `make metal-masks-bad-input` | the layers on which release 1.3's GDS differs from release 1.2's, by merged region, and the script on four bad inputs |
 | `make metal-check-trials`, `make metal-bad-inputs`, `make metal-picture` | the own checks and the stage check each on a spare in use missing from its table, and the picture of the taken spares |
+| `make metal-power-breakdown`, `make metal-power-breakdown-bad-input` | release 1.3's power by part on its final database and the traces of its power windows, and the script on three bad inputs |
+| `make power-trial`, `make power-trial-grt` | a tree-step trial on an existing placement (`power-trial-grt` with the flow's repair and global route too), with `TRIAL_CTS_ARGS`, `TRIAL_PRUNE` and `TRIAL_REPAIR`: the clock report, clock-pin transitions and the clock network's power from measured gate rates |
+| `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
 
 Results of the flow go to `build/flow/results/ihp-sg13g2/mtf/base`, those of release 1.1 to `.../mtf/eco` and
@@ -354,6 +368,7 @@ those of release 1.2 to `.../mtf/spare`.
 | `eco/` | release 1.1: patches of the RTL, model and bench, the ECO stage |
 | `spare/` | release 1.2: the spare stage, its checks and the group table |
 | `metal/` | release 1.3: patches of the RTL and bench, hand-made faults, the metal-only stage, its own checks and mask comparison |
+| `power/` | release 1.4: the power breakdown, the tree trials, the flow settings and the start of `frozen` |
 | `runs/` | run table and run records |
 
 The RTL's own bench results are those of the sign-off command (run 024): all eleven runs pass, the mutant check
@@ -392,6 +407,8 @@ the tile time (run record Cell count against the number of lanes).
   less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold with +0.268 ns or more
   at the fast corner, after taps behind release 1.2's delay cells. A change whose new path misses hold by more
   than a spare buffer's delay cannot be made on the metal layers alone.
+- **Release 1.4 not built.** Its plan, breakdown and tree trials are in the specification (Release 1.4) and run
+  records 031 and 032; its flow, spares, sign-off, own checks and views have not run.
 - **Mutant bar of release 1.3.** 25 of 30 against 26 with release 1.1's five survivors, none in the input-held
   logic, which the draw does not reach; a row of its own in `signoff/pending`, and 13 hand-made faults stand in.
 - **Timing check of the metal stage.** `metal/timing.tcl` repeats most of `spare/prefill_check.tcl`, with two
