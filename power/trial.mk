@@ -39,3 +39,15 @@ power-trial-grt:
 	  WORK_HOME=$(CURDIR)/build/trials FLOW_VARIANT=$(TRIAL) NUM_CORES=$(TRIAL_THREADS) \
 	  TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_REPAIR=$(TRIAL_REPAIR) TRIAL_PRUNE=$(TRIAL_PRUNE) do-4_1_cts do-4_cts do-5_1_grt
 	$(MAKE) --no-print-directory power-trial-report
+
+# the power figure with rates for the root gates alone, and the rate scan on a
+# trace without the core clock: each must fail
+.PHONY: power-trial-bad-input
+power-trial-bad-input:
+	mkdir -p build/trials/bad
+	grep 'u_cell ' $(TRIAL_ACTIVITY) > build/trials/bad/root_only.txt
+	! DATABASE=$(TRIAL_WORK)/4_1_cts.odb ACTIVITY=build/trials/bad/root_only.txt REPORT=build/trials/bad/tree_power.txt \
+	  openroad -exit -no_init -no_splash -threads 1 power/tree_power.tcl > build/trials/bad/tree_power.log 2>&1
+	grep 'tree power: no rate for' build/trials/bad/tree_power.log
+	printf '$$timescale 1ps $$end\n$$enddefinitions $$end\n#0\n' > build/trials/bad/empty.vcd
+	! $(PYTHON) power/gate_activity.py build/trials/bad/empty.vcd --out build/trials/bad/rates.txt
