@@ -8,3 +8,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../metal/config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -distance_between_buffers 200 -buf_list sg13g2_buf_8 -dont_use_dummy_load
 export POST_CTS_TCL = $(MTF_ROOT)/power/cts_constraints.tcl
+# release 1.3's mean sink arrival in the balancing session (run 028's tree step)
+export CLOCK_ROOT_TARGET = 3.111

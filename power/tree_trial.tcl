@@ -2,6 +2,9 @@ source $::env(TRIAL_BALANCE)
 if {$::env(TRIAL_PRUNE)} {
   source [file join [file dirname [info script]] clock_prune.tcl]
 }
+if {[info exists ::env(CLOCK_ROOT_TARGET)]} {
+  source [file join [file dirname [info script]] clock_root_delay.tcl]
+}
 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_DIR)/flow.sdc
