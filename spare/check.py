@@ -112,9 +112,11 @@ def wiring(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
-    parser.add_argument("--start", required=True, help="release 1.1's final database")
+    parser.add_argument("--start", required=True, help="final database of the release before")
     parser.add_argument("--antennas", required=True, help="antenna report")
+    parser.add_argument("--start-release", default="1.1", help="release of the start database, for the messages")
     args = parser.parse_args()
+    start_name = f"release {args.start_release}"
 
     tech = openroad.Tech()
     design = openroad.Design(tech)
@@ -151,7 +153,7 @@ def main():
     clashes = sorted(net.getName() for net in block.getNets() if net.getName() in cells)
     report(not clashes, f"{len(clashes)} nets named as a cell" + (f" ({clashes[:5]})" if clashes else ""))
 
-    # release 1.1's cells
+    # the start's cells
     before = instances(start)
     after = instances(block)
     changed = [name for name, cell in before.items() if not cell[-1] and after.get(name) != cell]
@@ -159,19 +161,20 @@ def main():
     removed = collections.Counter(before[name][0] for name in gone)
     added = collections.Counter(cell[0] for name, cell in after.items() if name not in before)
     strangers = [name for name, cell in after.items() if name not in before and not (is_spare(name) or cell[-1])]
-    report(not changed, f"{sum(not cell[-1] for cell in before.values())} cells of release 1.1 that are not filler:"
+    report(not changed, f"{sum(not cell[-1] for cell in before.values())} cells of {start_name} that are not filler:"
            f" {len(changed)} missing, moved, turned or of another master" + (f" ({changed[:5]})" if changed else ""))
     report(all(before[name][-1] for name in gone),
-           "cells of release 1.1 not in the database: " + (", ".join(f"{n} {m}" for m, n in sorted(removed.items())) or "none"))
+           f"cells of {start_name} not in the database: "
+           + (", ".join(f"{n} {m}" for m, n in sorted(removed.items())) or "none"))
     report(not strangers, "new cells: " + ", ".join(f"{n} {m}" for m, n in sorted(added.items()))
            + (f"; not spare cells or filler: {strangers[:5]}" if strangers else ""))
 
-    # release 1.1's wires
+    # the start's wires
     old = wiring(start)
     new = wiring(block)
     differ = [name for name in old if old[name] != new.get(name)]
     extra = sorted(name for name in new if name not in old)
-    report(not differ, f"{len(old)} nets of release 1.1 compared shape by shape: {len(differ)} differ"
+    report(not differ, f"{len(old)} nets of {start_name} compared shape by shape: {len(differ)} differ"
            + (f" ({differ[:10]})" if differ else ""))
     report(all(is_spare(name) for name in extra), f"{len(extra)} nets new, all tie nets of the spare cells"
            if all(is_spare(name) for name in extra) else f"new nets that are not tie nets: {[n for n in extra if not is_spare(n)][:10]}")

@@ -1,3 +1,4 @@
+import argparse
 import collections
 import re
 import sys
@@ -24,10 +25,14 @@ def components(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: compare_def.py RELEASE_1.1.def RELEASE_1.2.def")
-    before = components(sys.argv[1])
-    after = components(sys.argv[2])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("before", help="final DEF of the release before")
+    parser.add_argument("after", help="final DEF with the spare cells")
+    parser.add_argument("--releases", nargs=2, default=["1.1", "1.2"], metavar=("BEFORE", "AFTER"))
+    args = parser.parse_args()
+    old, new = args.releases
+    before = components(args.before)
+    after = components(args.after)
 
     missing = collections.Counter(before[name][0] for name in before if name not in after)
     changed = [name for name in before if name in after and before[name] != after[name]]
@@ -36,19 +41,19 @@ def main():
     strangers = [name for name in after if name not in before
                  and not (name.startswith(SPARE) or FILLER.match(after[name][0]))]
 
-    print(f"compare_def: release 1.1 {len(before)} components, release 1.2 {len(after)}")
-    print("compare_def: 1.1 components missing in 1.2: "
+    print(f"compare_def: release {old} {len(before)} components, release {new} {len(after)}")
+    print(f"compare_def: {old} components missing in {new}: "
           + (", ".join(f"{count} {master}" for master, count in sorted(missing.items())) or "none"))
-    print(f"compare_def: 1.1 components of the same name with another master or place: {len(changed)},"
+    print(f"compare_def: {old} components of the same name with another master or place: {len(changed)},"
           f" {len(changed_kept)} of them not filler")
-    print("compare_def: components new in 1.2: "
+    print(f"compare_def: components new in {new}: "
           + ", ".join(f"{count} {master}" for master, count in sorted(added.items())))
     bad = [master for master in missing if not FILLER.match(master)]
     if bad or changed_kept or strangers:
         print(f"compare_def: FAIL: missing cells that are not filler {bad}, changed {changed_kept[:10]},"
               f" new cells neither spare nor filler {strangers[:10]}")
         sys.exit(1)
-    print("compare_def: PASS, the only 1.1 cells missing or changed are filler cells")
+    print(f"compare_def: PASS, the only {old} cells missing or changed are filler cells")
 
 
 main()

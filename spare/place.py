@@ -32,6 +32,8 @@ MIX = [
     ("inv", "sg13g2_inv_1", 2),
     ("diode", "sg13g2_antennanp", 2),
 ]
+# delay cells for hold, an option on top of the mix above
+DELAY = ("dly", "sg13g2_dlygate4sd3_1")
 OPEN_INPUTS = {"sg13g2_antennanp"}
 HIGH_PINS = {"RESET_B"}
 # A Verilog netlist cannot hold a net and a cell of one name, so the net of
@@ -170,9 +172,9 @@ def pin_shapes(master):
 
 def accessible(obstacles, boxes):
     # The router picks one access point a pin without regard to other nets'
-    # wires, so no Metal2 of release 1.1 may come within spacing of the pin.
-    # A Via1 there needs a way on: a Via2 with room on Metal3 or a stretch of
-    # free Metal2 track.
+    # wires, so no Metal2 of the start database may come within spacing of the
+    # pin. A Via1 there needs a way on: a Via2 with room on Metal3 or a stretch
+    # of free Metal2 track.
     for x0, y0, x1, y1 in boxes:
         if not obstacles.clear("Metal2", x0 - 310, y0 - 355, x1 + 310, y1 + 355):
             return False
@@ -234,6 +236,32 @@ def kmeans(points, weights, anchors, count):
     return centres, labels
 
 
+def cell_mix(delay_cells):
+    # by width, the delay cell after the mux
+    mix = list(MIX)
+    if delay_cells:
+        mix.insert(2, (*DELAY, delay_cells))
+    return mix
+
+
+def tied_inputs(mix, masters):
+    low = high = 0
+    for _, master, count in mix:
+        if master in OPEN_INPUTS:
+            continue
+        for mterm in masters[master].getMTerms():
+            if mterm.getIoType() == "INPUT" and mterm.getSigType() in ("SIGNAL", "CLOCK"):
+                if mterm.getName() in HIGH_PINS:
+                    high += count
+                else:
+                    low += count
+    return low, high
+
+
+def cells_a_group(mix, low, high):
+    return sum(count for _, _, count in mix) + math.ceil(low / TIE_LOADS) + math.ceil(high / TIE_LOADS)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
@@ -241,7 +269,11 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--groups", required=True)
+    parser.add_argument("--delay-cells", type=int, default=0, help=f"{DELAY[1]} cells added to every group")
+    parser.add_argument("--start-release", default="1.1", help="release of the start database, for the messages")
     args = parser.parse_args()
+    start_name = f"release {args.start_release}"
+    mix = cell_mix(args.delay_cells)
 
     tech = openroad.Tech()
     design = openroad.Design(tech)
@@ -268,23 +300,26 @@ def main():
 
     # logic cells and the number of groups
     logic = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-    masters = {master: db.findMaster(master) for _, master, _ in MIX}
+    masters = {master: db.findMaster(master) for _, master, _ in mix}
     masters.update({master: db.findMaster(master) for _, master, _, _ in TIES.values()})
-    low = high = 0
-    for _, master, count in MIX:
-        if master in OPEN_INPUTS:
-            continue
-        for mterm in masters[master].getMTerms():
-            if mterm.getIoType() == "INPUT" and mterm.getSigType() in ("SIGNAL", "CLOCK"):
-                if mterm.getName() in HIGH_PINS:
-                    high += count
-                else:
-                    low += count
-    group_cells = sum(count for _, _, count in MIX) + math.ceil(low / TIE_LOADS) + math.ceil(high / TIE_LOADS)
+    unknown = sorted(name for name, master in masters.items() if master is None)
+    if unknown:
+        sys.exit(f"spare: no master {unknown} in the database")
+    low, high = tied_inputs(MIX, masters)
+    group_cells = cells_a_group(MIX, low, high)
     group_count = round(len(logic) * SHARE / group_cells)
-    print(f"spare: {len(logic)} logic cells placed in release 1.1 (tie and diode cells included, filler excluded),"
+    print(f"spare: {len(logic)} logic cells placed in {start_name} (tie and diode cells included, filler excluded),"
           f" {100 * SHARE:.1f}% of them is {len(logic) * SHARE:.1f} cells, {group_count} groups of {group_cells}"
           f" ({low} inputs tied low, {high} high a group)")
+
+    # Delay cells are added to each of these groups and do not count towards
+    # the share, so the groups stay as many and as close as without them.
+    if args.delay_cells:
+        low, high = tied_inputs(mix, masters)
+        group_cells = cells_a_group(mix, low, high)
+        print(f"spare: {args.delay_cells} {DELAY[1]} added to every group, {group_count} groups of {group_cells}"
+              f" ({low} inputs tied low, {high} high a group), {group_count * group_cells} cells,"
+              f" {100 * group_count * group_cells / len(logic):.2f}% of the logic cells")
 
     points = np.array([centre(inst) for inst in logic]) / dbu
     weights = np.array([inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic], float) / dbu ** 2
@@ -333,8 +368,8 @@ def main():
     for x, y in taps:
         rows.block(int(x * dbu) - keep, int(y * dbu) - keep, int(x * dbu) + keep, int(y * dbu) + keep)
 
-    # Release 1.1's wiring near the groups: its Metal1 would short a spare
-    # cell, its Metal2 and Metal3 can bar the way to the cell's pins.
+    # The start database's wiring near the groups: its Metal1 would short a
+    # spare cell, its Metal2 and Metal3 can bar the way to the cell's pins.
     reach = int(SEARCH * dbu)
     windows = [(int(g["x"] * dbu) - reach, int(g["y"] * dbu) - reach, int(g["x"] * dbu) + reach, int(g["y"] * dbu) + reach)
                for g in groups]
@@ -383,7 +418,7 @@ def main():
                         obstacle(layer, *corners)
             elif near(*shape[2:]):
                 obstacle(shape[1].getName(), *shape[2:])
-    print("spare: shapes of release 1.1 near the groups: "
+    print(f"spare: shapes of {start_name} near the groups: "
           + ", ".join(f"{count} on {layer}" for layer, count in sorted(counts.items())))
 
     # cells of each group, nearest free sites first, ties by their loads
@@ -416,7 +451,7 @@ def main():
         px, py = group["x"] * dbu, group["y"] * dbu
         cells = []
         inputs = {"low": [], "high": []}
-        for word, master, count in MIX:
+        for word, master, count in mix:
             for index in range(count):
                 inst = place(f"spare_{tag}_{word}{index}", masters[master], px, py)
                 cells.append(inst)
@@ -462,16 +497,16 @@ def main():
         if is_spare(net.getName()):
             net.setDoNotTouch(True)
 
-    # nothing of release 1.1 moved
+    # nothing of the start database moved
     changed = []
     for inst in block.getInsts():
         name = inst.getName()
         if name in start and start[name] != (inst.getMaster().getName(), *inst.getLocation(), inst.getOrient()):
             changed.append(name)
     kept = sum(1 for name in start if name in left)
-    print(f"spare: {len(changed)} of {kept} cells of release 1.1 moved, turned or changed master")
+    print(f"spare: {len(changed)} of {kept} cells of {start_name} moved, turned or changed master")
     if changed:
-        sys.exit(f"spare: cells of release 1.1 changed: {changed[:10]}")
+        sys.exit(f"spare: cells of {start_name} changed: {changed[:10]}")
     print(f"spare: {sum(added.values())} cells added in {len(groups)} groups, {tie_nets} tie nets ("
           + ", ".join(f"{count} {master}" for master, count in sorted(added.items())) + ")")
 

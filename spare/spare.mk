@@ -1,10 +1,22 @@
 # release 1.2: groups of spare cells added to release 1.1's final database
 
-SPARE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/spare/config.mk \
-             WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=spare NUM_CORES=$(NUM_CORES)
-SPARE_RESULTS = build/flow/results/ihp-sg13g2/mtf/spare
-SPARE_WORK = build/flow/objects/ihp-sg13g2/mtf/spare/spare
-SPARE_REPORTS = build/flow/reports/ihp-sg13g2/mtf/spare
+# The stage's start, variant and group mix. These give release 1.2; another
+# release runs the same targets with them set on the command line.
+SPARE_VARIANT = spare
+SPARE_CONFIG = spare/config.mk
+SPARE_BEFORE_VARIANT = eco
+SPARE_BEFORE = build/flow/results/ihp-sg13g2/mtf/$(SPARE_BEFORE_VARIANT)
+SPARE_SOURCES = signoff/mtf_eco.toml
+SPARE_START_RELEASE = 1.1
+SPARE_RELEASE = 1.2
+SPARE_DELAY_CELLS = 0
+SPARE_TABLE = spare/groups.txt
+
+SPARE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SPARE_CONFIG) \
+             WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=$(SPARE_VARIANT) NUM_CORES=$(NUM_CORES)
+SPARE_RESULTS = build/flow/results/ihp-sg13g2/mtf/$(SPARE_VARIANT)
+SPARE_WORK = build/flow/objects/ihp-sg13g2/mtf/$(SPARE_VARIANT)/spare
+SPARE_REPORTS = build/flow/reports/ihp-sg13g2/mtf/$(SPARE_VARIANT)
 SPARE_OPENROAD = openroad -threads $(NUM_CORES) -no_splash -exit -python
 
 .PHONY: spare-final spare-stage spare-place spare-route spare-check spare-final-run spare-def-check \
@@ -13,7 +25,7 @@ SPARE_OPENROAD = openroad -threads $(NUM_CORES) -no_splash -exit -python
 spare-final: eco-final
 	$(MAKE) --no-print-directory spare-stage
 
-# the spare cells on an existing release 1.1 database, without making it again
+# the spare cells on an existing database of the release before, without making it again
 spare-stage:
 	$(MAKE) --no-print-directory spare-place
 	$(MAKE) --no-print-directory spare-route
@@ -24,37 +36,39 @@ spare-stage:
 # filler out, groups placed and tied
 spare-place:
 	mkdir -p $(SPARE_RESULTS) $(SPARE_WORK)
-	ln -sfn ../eco/6_final.odb $(SPARE_RESULTS)/5_spare_start.odb
+	ln -sfn ../$(SPARE_BEFORE_VARIANT)/6_final.odb $(SPARE_RESULTS)/5_spare_start.odb
 	$(SPARE_ORFS) run RUN_LOG_NAME_STEM=5_spare_place RUN_SCRIPT="$(CURDIR)/spare/place.py \
-	  --start $(CURDIR)/$(SPARE_RESULTS)/5_spare_start.odb --sources $(CURDIR)/signoff/mtf_eco.toml \
+	  --start $(CURDIR)/$(SPARE_RESULTS)/5_spare_start.odb --sources $(CURDIR)/$(SPARE_SOURCES) \
 	  --odb $(CURDIR)/$(SPARE_WORK)/placed.odb --def $(CURDIR)/$(SPARE_WORK)/placed.def \
-	  --groups $(CURDIR)/$(SPARE_WORK)/groups.json"
+	  --groups $(CURDIR)/$(SPARE_WORK)/groups.json --delay-cells $(SPARE_DELAY_CELLS) \
+	  --start-release '$(SPARE_START_RELEASE)'"
 
-# tie nets routed with every wire of release 1.1 held, then the stage's
-# database with release 1.1's constraints and chains
+# tie nets routed with every wire of the start held, then the stage's
+# database with the start's constraints and chains
 spare-route:
 	$(SPARE_ORFS) run RUN_LOG_NAME_STEM=5_spare_route RUN_SCRIPT="$(CURDIR)/spare/route.py \
 	  --def $(CURDIR)/$(SPARE_WORK)/placed.def --target $(CURDIR)/$(SPARE_WORK)/placed.odb \
 	  --out $(CURDIR)/$(SPARE_RESULTS)/5_2_route.odb --drc $(CURDIR)/$(SPARE_REPORTS)/5_spare_route_drc.rpt"
-	cp build/flow/results/ihp-sg13g2/mtf/eco/5_1_grt.sdc $(SPARE_RESULTS)/5_1_grt.sdc
-	cp build/flow/results/ihp-sg13g2/mtf/eco/scan_chains.txt $(SPARE_RESULTS)/scan_chains.txt
+	cp $(SPARE_BEFORE)/5_1_grt.sdc $(SPARE_RESULTS)/5_1_grt.sdc
+	cp $(SPARE_BEFORE)/scan_chains.txt $(SPARE_RESULTS)/scan_chains.txt
 
 spare-check:
 	$(SPARE_ORFS) run RUN_LOG_NAME_STEM=5_spare_check RUN_SCRIPT="$(CURDIR)/spare/check.py \
-	  --database $(CURDIR)/$(SPARE_RESULTS)/5_2_route.odb --start $(CURDIR)/build/flow/results/ihp-sg13g2/mtf/eco/6_final.odb \
-	  --antennas $(CURDIR)/$(SPARE_REPORTS)/5_spare_antennas.log"
+	  --database $(CURDIR)/$(SPARE_RESULTS)/5_2_route.odb --start $(CURDIR)/$(SPARE_BEFORE)/6_final.odb \
+	  --antennas $(CURDIR)/$(SPARE_REPORTS)/5_spare_antennas.log --start-release '$(SPARE_START_RELEASE)'"
 
 # the flow's fill and final steps, with the timing check ahead of the filler
 spare-final-run:
 	$(SPARE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 spare-def-check:
-	$(PYTHON) spare/compare_def.py build/flow/results/ihp-sg13g2/mtf/eco/6_final.def $(SPARE_RESULTS)/6_final.def
+	$(PYTHON) spare/compare_def.py $(SPARE_BEFORE)/6_final.def $(SPARE_RESULTS)/6_final.def \
+	  --releases '$(SPARE_START_RELEASE)' '$(SPARE_RELEASE)'
 
 # largest distance from a logic cell to a group, and the table of groups
 spare-groups:
 	$(SPARE_OPENROAD) spare/groups.py --database $(SPARE_RESULTS)/6_final.odb --plan $(SPARE_WORK)/groups.json \
-	  --out spare/groups.txt
+	  --out $(SPARE_TABLE)
 
 # layout picture of the spare cells (red) and their tie cells (blue)
 spare-picture:
@@ -68,8 +82,10 @@ spare-bad-inputs:
 	$(SPARE_OPENROAD) spare/bad_inputs.py --database $(SPARE_RESULTS)/5_2_route.odb --def $(SPARE_RESULTS)/6_final.def \
 	  --out $(SPARE_TRIALS)
 	! $(SPARE_OPENROAD) spare/check.py --database $(SPARE_TRIALS)/check/5_2_route.odb \
-	  --start build/flow/results/ihp-sg13g2/mtf/eco/6_final.odb --antennas $(SPARE_TRIALS)/check/antennas.log
-	! $(PYTHON) spare/compare_def.py build/flow/results/ihp-sg13g2/mtf/eco/6_final.def $(SPARE_TRIALS)/6_final.def
+	  --start $(SPARE_BEFORE)/6_final.odb --antennas $(SPARE_TRIALS)/check/antennas.log \
+	  --start-release '$(SPARE_START_RELEASE)'
+	! $(PYTHON) spare/compare_def.py $(SPARE_BEFORE)/6_final.def $(SPARE_TRIALS)/6_final.def \
+	  --releases '$(SPARE_START_RELEASE)' '$(SPARE_RELEASE)'
 	$(SPARE_ORFS) run RUN_LOG_NAME_STEM=5_spare_trial RUN_SCRIPT=$(CURDIR)/spare/trial_prefill.tcl \
 	  SPARE_TRIAL=$(CURDIR)/$(SPARE_TRIALS)/prefill
 
