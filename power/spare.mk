@@ -1,0 +1,71 @@
+# release 1.4: spare groups with delay cells, and the own checks
+
+# The stage writes a variant of its own, power-spare, because it starts from
+# power's 6_final.odb and compares its final DEF with power's, which a stage
+# written in place would overwrite. Sign-off reads power-spare.
+POWER_SPARE_VARIANT = power-spare
+POWER_SPARE_RESULTS = build/flow/results/ihp-sg13g2/mtf/$(POWER_SPARE_VARIANT)
+POWER_SPARE_DELAY_CELLS = 2
+POWER_SPARE_SETTINGS = SPARE_VARIANT=$(POWER_SPARE_VARIANT) SPARE_CONFIG=power/spare_config.mk \
+                       SPARE_BEFORE_VARIANT=power SPARE_SOURCES=signoff/mtf_power.toml \
+                       SPARE_START_RELEASE='1.4 without spares' SPARE_RELEASE=1.4 \
+                       SPARE_DELAY_CELLS=$(POWER_SPARE_DELAY_CELLS) SPARE_TABLE=power/groups.txt \
+                       SPARE_TRIALS=build/power/spare-trials
+
+.PHONY: power-spare-stage power-spare-groups power-spare-bad-inputs
+
+# groups placed, tie nets routed with every other wire held, the stage check,
+# fill and final steps, DEF comparison
+power-spare-stage:
+	$(MAKE) --no-print-directory $(POWER_SPARE_SETTINGS) spare-stage
+
+power-spare-groups:
+	$(MAKE) --no-print-directory $(POWER_SPARE_SETTINGS) spare-groups
+
+power-spare-bad-inputs:
+	$(MAKE) --no-print-directory $(POWER_SPARE_SETTINGS) spare-bad-inputs
+
+# release 1.4's own checks on the stage's final database; no spare is in use
+POWER_OWN = build/power/reports
+POWER_SPARE_POWER = build/power/$(POWER_SPARE_VARIANT)
+POWER_PARASITICS = build/signoff/mtf_power/parasitics
+POWER_OWN_CHECKS = scan-shift reset-domains gated-flops clock-tree floorplan-final power-windows ir-drop leakage
+
+.PHONY: power-own-checks power-own-checks-db $(addprefix power-own-,$(POWER_OWN_CHECKS))
+
+power-own-checks: $(addprefix power-own-,$(POWER_OWN_CHECKS))
+
+# the ones that read no file of the sign-off run
+power-own-checks-db: $(addprefix power-own-,$(filter-out clock-tree,$(POWER_OWN_CHECKS)))
+
+power-own-scan-shift:
+	$(PYTHON) flow/scan_shift.py $(POWER_SPARE_RESULTS)/6_final.v --chains $(POWER_SPARE_RESULTS)/scan_chains.txt \
+	  --out build/scan/$(POWER_SPARE_VARIANT)
+
+power-own-reset-domains:
+	$(PYTHON) flow/check_reset_domains.py $(POWER_SPARE_RESULTS)/6_final.v
+
+power-own-gated-flops:
+	$(PYTHON) flow/check_clock_gates.py $(POWER_SPARE_RESULTS)/6_final.v
+
+power-own-clock-tree:
+	mkdir -p $(POWER_OWN)
+	DATABASE=$(POWER_SPARE_RESULTS)/6_final.odb SPEF=$(POWER_PARASITICS)/slow_1p08V_125C.spef \
+	  REPORT=$(POWER_OWN)/clock_tree.txt openroad -exit -no_init flow/clock_report.tcl; \
+	status=$$?; cat $(POWER_OWN)/clock_tree.txt; exit $$status
+
+power-own-floorplan-final:
+	openroad -python -exit flow/check_floorplan.py flow/config.mk $(POWER_SPARE_RESULTS)/6_final.odb
+
+# release 1.3's bench, patched by metal-sources, reads ID bits 7:4 as 1
+power-own-power-windows:
+	$(PYTHON) flow/power_windows.py --netlist $(POWER_SPARE_RESULTS)/6_final.v --spef $(POWER_SPARE_RESULTS)/6_final.spef \
+	  --bench $(METAL)/tb/mtf_tb.sv --out $(POWER_SPARE_POWER)
+
+power-own-ir-drop: power-own-power-windows
+	$(PYTHON) flow/ir_drop.py --database $(POWER_SPARE_RESULTS)/6_final.odb --spef $(POWER_SPARE_RESULTS)/6_final.spef \
+	  --power $(POWER_SPARE_POWER)/power.json --out $(POWER_SPARE_POWER)/ir --config signoff/mtf_power.toml \
+	  --runs workload half_rate idle --threads $(NUM_CORES)
+
+power-own-leakage:
+	$(PYTHON) flow/spare_leakage.py --database $(POWER_SPARE_RESULTS)/6_final.odb --out $(POWER_SPARE_POWER)/leakage
