@@ -1,6 +1,7 @@
 # release 1.4: release 1.3's function laid out again for less power
 
 include power/flow.mk
+include power/spare.mk
 include power/trial.mk
 
 # release 1.3's power by part, on its final database and the traces of metal-own-power-windows

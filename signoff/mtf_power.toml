@@ -1,10 +1,11 @@
 include = "signoff/mtf.limits.toml"
 design = "metal/design.json"
 
-# Release 1.4 has release 1.3's function, resynthesized; the final database is
-# a variable so that the frozen keys can be compared with release 1.3's too
+# Release 1.4 has release 1.3's function, resynthesized; the final database,
+# after the spare stage, is a variable so that the frozen keys can be compared
+# with release 1.3's too
 [vars]
-final = "build/flow/results/ihp-sg13g2/mtf/power"
+final = "build/flow/results/ihp-sg13g2/mtf/power-spare"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mtf/power/1_2_yosys.v"
