@@ -41,6 +41,7 @@ t4     buf_8, ``-distance_between_buffers 300``       8.856         3.102       
 t5     buf_8, ``-dont_use_dummy_load``, pruning       8.631         3.220         1.450  0.381   0.156
 t6     buf_8, pruning (dummy loads pruned too)        8.685         3.215         1.449  0.462   0.190
 p14    t5 on release 1.4's own placement              8.735         3.154         1.418  0.377   0.228
+t8     p14 with the root delay                        8.739         3.286         1.471  0.370   0.218
 =====  ==========================================  ========  ============  ============  =====  ======
 
 Skew and spread are read before routing and repair; release 1.0's tree reads 0.314 ns of spread here and 0.136 ns
@@ -67,6 +68,16 @@ t5g    t5, the flow's repair                     +0.255     +0.030            90
 Setup and hold are the global-route repair's own figures in sign-off's one-corner views (``grt after``). Every
 ``buf_8`` tree has more setup margin than release 1.0's, with the same worst endpoints (label-bank addresses).
 
+Root delay
+----------
+
+p14's tree came out earlier than release 1.3's, by 0.072 ns at the slow corner and 0.088 ns at the fast one in the
+clock report, close to the 0.1 ns that the ports allow. ``power/clock_root_delay.tcl`` runs after the balancing
+and pruning and puts ``sg13g2_buf_4`` cells between the mux and the root buffer, where they delay every subtree,
+until the mean sink arrival in the balancing session is within 0.02 ns of release 1.3's (3.111 ns, run 028's tree
+step). On p14's placement (t8) it placed one cell: the session's mean went from 3.081 to 3.168 ns, and the clock
+report reads +0.060 ns at slow and -0.035 ns at fast against release 1.0's tree, for 0.004 mW more.
+
 Hold cells
 ----------
 
@@ -88,7 +99,7 @@ Not done
 --------
 
 - No trial went past global route, and none is on a 10-thread run of release 1.4.
-- The root delay (``power/clock_root_delay.tcl``) was added after these trials; p14's tree is 0.030 ns earlier
-  than release 1.3's in the balancing session's mean (3.081 against 3.111 ns) and 0.072 / 0.088 ns earlier in the
-  clock report at slow / fast.
+- The balancing session's mean and the clock report's disagree by 0.04 ns from one tree to another: p14's tree
+  is 0.030 ns earlier than release 1.3's in the session's mean (3.081 against 3.111 ns), and 0.072 / 0.088 ns
+  earlier in the clock report at slow / fast.
 - Trunks on Metal4 and Metal5 were not tried.
