@@ -1556,3 +1556,8 @@ mW (76%), against bounds of 85% and 90%. An RTL enable for the flood bitmaps wou
 energy, but it changes the flood's state registers under a locked bench, and it is kept for the case that the
 layout misses the bounds. The unit and macro gates stay at the root, because a trunk moved ahead of its gate would
 run at idle.
+
+After the balancing, ``power/clock_root_delay.tcl`` puts ``sg13g2_buf_4`` cells between the mux and the root
+buffer until the mean sink arrival is within 0.02 ns of release 1.3's (3.111 ns in the balancing session, run
+028's tree step). On a trial placement of release 1.4 it placed one cell, and the mean register arrival moved from
+0.072 / 0.088 ns early to 0.060 ns late / 0.035 ns early at the slow / fast corner (run record Run 032).
