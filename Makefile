@@ -14,7 +14,7 @@ RESULTS = build/flow/results/ihp-sg13g2/mtf/$(VARIANT)
 VIEWS = build/views
 
 .PHONY: all cases model-check flood-unit bench verify synth floorplan place cts route final \
-        flow-checks early utilization own-checks own-checks-db spare-check-trials signoff signoff-1.0 eco-sources eco-model-check eco-flood-unit eco-bench eco-verify ci clean
+        flow-checks early utilization own-checks own-checks-db spare-check-trials signoff signoff-chain signoff-1.4 signoff-1.0 eco-sources eco-model-check eco-flood-unit eco-bench eco-verify ci clean
 
 all: signoff
 
@@ -118,11 +118,22 @@ SPARE_TRIALS_RESULTS ?= $(ECO_RESULTS)
 spare-check-trials:
 	$(PYTHON) tests/spares/run_trials.py --results $(SPARE_TRIALS_RESULTS)
 
-# every release in one piece from an empty build, with each release's sign-off
-# and own checks, and the views of the newest (flow/releases.sh); the parts'
-# logs and a summary table go to build/logs/releases
+# every release in one piece from an empty build: releases 1.0 to 1.3 by
+# dependency, each with its sign-off and own checks and release 1.3's views,
+# then release 1.4 on its own flow (flow/releases.sh). Both at once would ask
+# for more cores than the machine has. The parts' logs and summary tables go to
+# build/logs/releases and build/logs/releases-1.4.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-chain || status=1; \
+	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	exit $$status
+
+signoff-chain:
 	NUM_CORES=$(NUM_CORES) bash flow/releases.sh
+
+signoff-1.4:
+	NUM_CORES=$(NUM_CORES) RELEASES_SET=1.4 bash flow/releases.sh
 
 # release 1.0 alone: its flow, sign-off, own checks and views
 signoff-1.0: final

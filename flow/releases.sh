@@ -19,7 +19,8 @@
 # start, end, minutes and exit status of each, and exits 1 if any part failed
 # or was not run. LOGS/parts.txt lists each part's threads and needs.
 #
-#   flow/releases.sh                         (called by make signoff)
+#   flow/releases.sh                         releases 1.0 to 1.3 (make signoff-chain)
+#   RELEASES_SET=1.4 flow/releases.sh        release 1.4 on its own flow (make signoff-1.4)
 #   RELEASES_DRY=1 flow/releases.sh          prints each part's command in its log and runs none
 #   RELEASES_DRY=1 RELEASES_FAIL=eco-1.1 ... the same, with that part failing, to see what is left out
 #   RELEASES_DRY=1 RELEASES_DRY_MINUTES=FILE RELEASES_DRY_SCALE=S ...
@@ -31,7 +32,8 @@ cd "$(dirname "$0")/.."
 
 NUM_CORES=${NUM_CORES:-10}
 SIDE_CORES=${SIDE_CORES:-4}
-LOGS=${RELEASES_LOGS:-build/logs/releases}
+RELEASES_SET=${RELEASES_SET:-1.3}
+LOGS=${RELEASES_LOGS:-build/logs/releases$([ "$RELEASES_SET" = 1.3 ] || echo "-$RELEASES_SET")}
 SUMMARY=$LOGS/summary.txt
 TOTAL=${RELEASES_CORES:-$(nproc)}
 
@@ -64,6 +66,8 @@ def() {
     state[$name]=pending
 }
 
+case $RELEASES_SET in
+1.3)
 # the path, in order
 def flow-1.0       path "$NUM_CORES"  ""                    make_main final
 def eco-1.1        path "$NUM_CORES"  flow-1.0,synth-1.1    make_main eco-stage
@@ -85,6 +89,25 @@ def own-checks-1.1 side "$SIDE_CORES" eco-1.1               make_side eco-own-ch
 def own-clock-1.0  side "$SIDE_CORES" signoff-1.0           make_side own-clock-tree
 def own-clock-1.1  side "$SIDE_CORES" signoff-1.1           make_side eco-own-clock-tree
 def own-clock-1.2  side "$SIDE_CORES" signoff-1.2           make_side spare-own-clock-tree
+
+;;
+1.4)
+# release 1.4 in one piece: its own flow, spares, sign-off, own checks and views
+def flow-1.4       path "$NUM_CORES"  ""                    make_main power-final
+def spare-1.4      path "$NUM_CORES"  flow-1.4              make_main power-spare-stage
+def signoff-1.4    path "$NUM_CORES"  spare-1.4,start-1.4   signoff run signoff/mtf_power.toml --record -j "$NUM_CORES"
+def own-clock-1.4  path "$SIDE_CORES" signoff-1.4           make_side power-own-clock-tree
+def views-1.4      path "$SIDE_CORES" signoff-1.4           make_main power-views
+def start-1.4      side "$SIDE_CORES" ""                    make --no-print-directory NUM_CORES="$SIDE_CORES" power-start
+def groups-1.4     side "$SIDE_CORES" spare-1.4             make_side power-spare-groups
+def own-checks-1.4 side "$SIDE_CORES" spare-1.4             make_side power-own-checks-db
+def breakdown-1.4  side "$SIDE_CORES" own-checks-1.4        make_side power-breakdown
+;;
+*)
+    echo "releases: no release set $RELEASES_SET (1.3 or 1.4)"
+    exit 1
+;;
+esac
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.rc "$LOGS"/*.log

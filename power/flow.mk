@@ -33,3 +33,14 @@ power-grt:
 
 power-final: power-synth
 	$(POWER_ORFS) finish
+
+# release 1.4's views and their checks on the spare stage's final database
+.PHONY: power-views power-breakdown
+power-views:
+	$(MAKE) --no-print-directory -j4 views views-check VARIANT=power-spare VIEWS=build/power-views \
+	  VIEWS_WORK=build/power-views-work SIGNOFF_PARASITICS=build/signoff/mtf_power/parasitics
+
+# release 1.4's power by part, on the traces of its own power windows
+power-breakdown:
+	$(PYTHON) power/breakdown.py --netlist $(POWER_SPARE_RESULTS)/6_final.v --spef $(POWER_SPARE_RESULTS)/6_final.spef \
+	  --power $(POWER_SPARE_POWER) --out build/power/breakdown-1.4 --jobs $(BREAKDOWN_JOBS)
