@@ -86,6 +86,16 @@ and the bench adds a twelfth run, ``box_limit``, which passes on the RTL and on 
 Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
 tried with any release.
 
+Release 1.4 is planned as release 1.3's function on a new layout with less power, a drop-in for release 1.3: the
+same outline, ports, pin shapes and pin order, the 13 macros in release 1.0's places, and a clock arrival at the
+port registers within 0.1 ns of release 1.3's at both corners (specification, Release 1.4). Its ``ID`` is release
+1.3's, so software cannot tell the two apart by ``ID``. Its spare groups are placed by release 1.2's stage on its
+final database (``make power-spare-stage``), with two ``dlygate4sd3_1`` delay cells in each group besides release
+1.2's cells, because release 1.3's change found no delay cell to take. The stage leaves every cell and wire of the
+flow where it was and keeps the spare checks and the group table as release 1.2 has them. On release 1.1's
+database, two delay cells a group still fit all 26 groups, and the largest distance from a logic cell to a group
+stayed 518 um. Release 1.4 has not yet been built, and its views and their changes are not yet known.
+
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
 its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release
 1.2 does the same with its spare cells, so its base layers differ from release 1.1's. A later fix on release 1.2
