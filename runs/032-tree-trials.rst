@@ -63,10 +63,14 @@ trial  tree and repair                         setup ns    hold ns, fast     hol
 t1g    t1, the flow's repair                     +0.367     +0.017            914 + 185           0
 t1h    t1, setup at the tree, hold at GRT        +0.403     -0.072            0 + 1,074           2
 t5g    t5, the flow's repair                     +0.255     +0.030            903 + 211           0
+p14    release 1.4's own flow, t5's tree         +0.475     +0.033            1,067 + 282         0
 =====  ======================================  ==========  ================  =================  ==========
 
 Setup and hold are the global-route repair's own figures in sign-off's one-corner views (``grt after``). Every
 ``buf_8`` tree has more setup margin than release 1.0's, with the same worst endpoints (label-bank addresses).
+Release 1.4's own placement needed 1,349 hold cells, against release 1.0's 1,024 at this step (1,072 in its final
+database), and its worst setup endpoint moved to the flood's ``t_pend_q``; the cause of the extra hold cells was not
+traced.
 
 Root delay
 ----------
