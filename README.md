@@ -52,11 +52,13 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.3 | the commit that records run 029 (see Release 1.3) | 029 | 5f57837 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
-`make signoff` rebuilds every release in one piece from an empty build (Release chain).
+`make signoff` rebuilds every release in one piece from an empty build: releases 1.0 to 1.3 by dependency
+(`make signoff-chain`), then release 1.4 on its own flow (`make signoff-1.4`), one after the other, because both
+together would ask for more cores than the machine has (Release chain).
 
 ### Release chain
 
-`make signoff` runs `flow/releases.sh`. Each part of the chain starts when the parts that it reads have ended, not
+`make signoff-chain` runs `flow/releases.sh`. Each part of the chain starts when the parts that it reads have ended, not
 when a phase ends. A part that writes a database asks for `NUM_CORES` threads (10, the count that gives runs 024
 and 025), and one that only reads a finished database asks for 4. The threads asked for by the running parts never
 sum to more than `nproc` (15); a part that would pass it waits.
@@ -89,6 +91,20 @@ that part fails, which shows what is left out, and with `RELEASES_DRY_MINUTES=FI
 sleeps a second for each minute that FILE gives it, which shows the order and the end of the chain.
 `flow/chain_load.py build/logs/releases` gives the share of each hour's cores that the parts asked for, and the
 spans in which cores sat idle.
+
+`make signoff-1.4` runs the same script with `RELEASES_SET=1.4` and writes `build/logs/releases-1.4`. Its parts:
+
+| Part | Kind | Threads | Reads |
+|---|---|---|---|
+| `flow-1.4`: release 1.3's sources and release 1.4's flow to GDS (`make power-final`) | path | 10 | |
+| `spare-1.4`: the spare stage with two delay cells a group (`make power-spare-stage`) | path | 10 | `flow-1.4` |
+| `signoff-1.4`: sign-off of `signoff/mtf_power.toml` (`--record -j 10`) | path | 10 | `spare-1.4`, `start-1.4` |
+| `own-clock-1.4`, `views-1.4`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.4` |
+| `start-1.4`: release 1.0's flow up to pin placement, the start of `frozen` (`make power-start`) | side | 4 | |
+| `groups-1.4`, `own-checks-1.4`: the group table and the own checks that read no sign-off file | side | 4 | `spare-1.4` |
+| `breakdown-1.4`: release 1.4's power by part (`make power-breakdown`) | side | 4 | `own-checks-1.4` |
+
+Release 1.4's target has not run yet (Open items).
 
 Run 028 ran the chain at ad3ab51, with releases 1.0 to 1.2, from an empty build in 4 hours 36 minutes; every
 part passed and every database, sign-off row, own check and view equals runs 026 and 027 (run record Run 028:
@@ -325,7 +341,9 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | every release in one piece from an empty build: release 1.0's flow, sign-off (`--record`) and own checks, release 1.1's ECO and release 1.2's spare stage each on the release before, their sign-offs and own checks, and the views of the newest release with their checks (`flow/releases.sh`, Release chain) |
+| `make signoff` | every release in one piece from an empty build: `make signoff-chain`, then `make signoff-1.4` |
+| `make signoff-chain` | releases 1.0 to 1.3 by dependency: release 1.0's flow, sign-off (`--record`) and own checks, release 1.1's ECO, release 1.2's spare stage and release 1.3's metal stage each on the release before, their sign-offs and own checks, and release 1.3's views with their checks (`flow/releases.sh`, Release chain) |
+| `make signoff-1.4` | release 1.4 in one piece: the start of `frozen`, its own flow to GDS, the spare stage, sign-off of `signoff/mtf_power.toml` (`--record`), own checks, group table, clock-tree figures, views and power breakdown (`RELEASES_SET=1.4 flow/releases.sh`) |
 | `make signoff-1.0` | release 1.0 alone: the flow to GDS with the ECO stage, the whole sign-off run, the own checks and the views |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
 | `make views-bad-inputs` | each view check run on a bad input that it must fail (12 trials) |
