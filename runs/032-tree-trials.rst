@@ -64,6 +64,7 @@ t1g    t1, the flow's repair                     +0.367     +0.017            91
 t1h    t1, setup at the tree, hold at GRT        +0.403     -0.072            0 + 1,074           2
 t5g    t5, the flow's repair                     +0.255     +0.030            903 + 211           0
 p14    release 1.4's own flow, t5's tree         +0.475     +0.033            1,067 + 282         0
+t8g    p14's placement, t5's tree, root delay    +0.471     +0.032            1,070 + 212         0
 =====  ======================================  ==========  ================  =================  ==========
 
 Setup and hold are the global-route repair's own figures in sign-off's one-corner views (``grt after``). Every
