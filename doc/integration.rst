@@ -30,7 +30,8 @@ Metal5 to add ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 3 and the metal revision in 
 changes). The frozen check of its sign-off (``signoff/mtf_metal.toml``) keeps ports, pins, pin order, outline,
 placement, base layers and the clock tree but for the three spare flops taken. Release 1.3's layout and sign-off
 are run 029's, its views are built by ``make metal-views`` into ``build/metal-views``, and all 74 view checks
-passed on run 029.
+passed on run 029. Run 030 rebuilt releases 1.0 to 1.3 from an empty build, and release 1.3's database, sign-off
+figures and views came out equal to run 029's.
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,7 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 028-1.1,2026-12-25,signoff,0.011,0,0.019,0,0,53.86,34760,release chain: release 1.1's ECO stage 41.6 min and sign-off 37.8 min at -j 4 beside release 1.2's stage and sign-off; SIGNOFF OPEN with 30 passed and mutants open; final DEF eco lines frozen figures signoff.csv rows and own checks equal to run 026's
 028-1.2,2026-12-25,signoff,0.011,0,0.017,0,0,54.00,35280,release chain: release 1.2's spare stage 19.0 min and sign-off 35.8 min at -j 10; SIGNOFF OPEN with 30 passed and mutants open; final DEF stage check frozen figures signoff.csv rows own checks group table and 74 view checks equal to run 027's; chain 4 h 36 min with every part passed
 029,2026-12-25,signoff,0.011,0,0.017,0,0,54.00,35280,release 1.3 metal-only change on run 027's release 1.2 database at 5f57837 (stage 43 min at 2 threads: 15 gates and 3 flops from 23 spares incl. 3 diodes; 63 nets changed or new; 0 routing violations; 0 antennas); SIGNOFF OPEN with 30 passed and mutants open; frozen 0 added removed resized moved and 62 nets rerouted; masks Metal1-Metal5 and Via1-Via4 (Metal1 via pads only); own checks pass; 74 view checks pass
+030-1.0,2026-12-25,signoff,0.013,0,0.021,0,0,53.82,34625,release chain with release 1.3 (make signoff at a0b5338) from an empty build: release 1.0's flow 142.6 min at 10 threads and its sign-off 40.4 min at -j 4; SIGNOFF OPEN with 29 passed and mutants open (25 of 30 again under sign-off 1.6d); final DEF eco lines signoff.csv rows and own checks equal to run 028's
+030-1.1,2026-12-25,signoff,0.011,0,0.019,0,0,53.86,34760,release chain: release 1.1's ECO stage 35.4 min and sign-off 42.0 min at -j 4; SIGNOFF OPEN with 30 passed and mutants open; final DEF eco lines frozen figures signoff.csv rows and own checks equal to run 028's
+030-1.2,2026-12-25,signoff,0.011,0,0.017,0,0,54.00,35280,release chain: release 1.2's spare stage 16.7 min and sign-off 42.0 min at -j 4; SIGNOFF OPEN with 30 passed and mutants open; final DEF stage check frozen figures signoff.csv rows own checks and group table equal to run 028's
+030-1.3,2026-12-25,signoff,0.011,0,0.017,0,0,54.00,35280,release chain: release 1.3's metal stage 38.6 min at its pinned 2 threads and sign-off 32.3 min at -j 4; SIGNOFF OPEN with 30 passed and mutants open; final DEF stage check spares in use new-path hold frozen figures (62 nets) signoff.csv rows own checks masks and 74 view checks equal to run 029's; chain 4 h 29 min with every part passed

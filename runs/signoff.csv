@@ -41,27 +41,6 @@ mtf_eco,setup_slack_ns,0.011029
 mtf_eco,synth_cells,29451
 mtf_eco,timed_endpoints,24568
 mtf_eco,wire_length_um,3.09394e+06
-mtf_spare,bench_cycles,195650
-mtf_spare,bench_half_end_ns,1.51898e+06
-mtf_spare,bench_half_start_ns,922425
-mtf_spare,bench_idle_end_ns,21065
-mtf_spare,bench_idle_start_ns,1065
-mtf_spare,bench_load_end_ns,938035
-mtf_spare,bench_load_start_ns,781275
-mtf_spare,bench_tile_cycles,17359
-mtf_spare,cell_area_um2,634189
-mtf_spare,core_area_um2,7.17438e+06
-mtf_spare,die_area_um2,7.29528e+06
-mtf_spare,excepted_endpoints,4
-mtf_spare,exceptions,9
-mtf_spare,hold_slack_ns,0.016778
-mtf_spare,max_delays_ns,10
-mtf_spare,period_ns,10
-mtf_spare,power_mw,31.95
-mtf_spare,setup_slack_ns,0.011018
-mtf_spare,synth_cells,29451
-mtf_spare,timed_endpoints,24568
-mtf_spare,wire_length_um,3.10023e+06
 mtf_metal,bench_cycles,195650
 mtf_metal,bench_half_end_ns,1.51898e+06
 mtf_metal,bench_half_start_ns,922425
@@ -83,3 +62,24 @@ mtf_metal,setup_slack_ns,0.011018
 mtf_metal,synth_cells,29518
 mtf_metal,timed_endpoints,24577
 mtf_metal,wire_length_um,3.11074e+06
+mtf_spare,bench_cycles,195650
+mtf_spare,bench_half_end_ns,1.51898e+06
+mtf_spare,bench_half_start_ns,922425
+mtf_spare,bench_idle_end_ns,21065
+mtf_spare,bench_idle_start_ns,1065
+mtf_spare,bench_load_end_ns,938035
+mtf_spare,bench_load_start_ns,781275
+mtf_spare,bench_tile_cycles,17359
+mtf_spare,cell_area_um2,634189
+mtf_spare,core_area_um2,7.17438e+06
+mtf_spare,die_area_um2,7.29528e+06
+mtf_spare,excepted_endpoints,4
+mtf_spare,exceptions,9
+mtf_spare,hold_slack_ns,0.016778
+mtf_spare,max_delays_ns,10
+mtf_spare,period_ns,10
+mtf_spare,power_mw,31.95
+mtf_spare,setup_slack_ns,0.011018
+mtf_spare,synth_cells,29451
+mtf_spare,timed_endpoints,24568
+mtf_spare,wire_length_um,3.10023e+06

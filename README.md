@@ -50,7 +50,7 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.0 | a2aa798 | 024 | bc0a753, ECO stage again at a786687 | runs 026 (f1d8901) and 028 (ad3ab51), equal | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.3 | the commit that records run 029 (see Release 1.3) | 029 | 5f57837 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.3 | the commit that records run 030 (see Release 1.3) | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds every release in one piece from an empty build: releases 1.0 to 1.3 by dependency
 (`make signoff-chain`), then release 1.4 on its own flow (`make signoff-1.4`), one after the other, because both
@@ -72,7 +72,7 @@ part waits for its inputs with none running.
 | `flow-1.0`: release 1.0's flow to GDS | path | 10 | |
 | `eco-1.1`: release 1.1's ECO stage, fill and final steps (`make eco-stage`) | path | 10 | `flow-1.0`, `synth-1.1` |
 | `spare-1.2`: release 1.2's spare stage (`make spare-stage`) | path | 10 | `eco-1.1` |
-| `metal-1.3`: release 1.3's metal-only stage (`make metal-stage`) | path | 10 | `spare-1.2`, `synth-1.3` |
+| `metal-1.3`: release 1.3's metal-only stage (`make metal-stage`), at its pinned `METAL_THREADS` | path | 2 | `spare-1.2`, `synth-1.3` |
 | `signoff-1.3`: sign-off of `signoff/mtf_metal.toml` (`--record -j 4`) | path | 4 | `metal-1.3` |
 | `own-clock-1.3`, `views-1.3`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.3` |
 | `synth-1.1`, `synth-1.3`: the patched sources of releases 1.1 and 1.3 and their synthesis | side | 4 | |
@@ -115,9 +115,13 @@ have taken about 310 minutes on the same times.
 
 Since run 028 the chain also holds release 1.3: its synthesis beside release 1.0's flow, its stage on the path
 after release 1.2's, and its sign-off at 4 threads, so that the older releases' sign-offs run beside it. Release
-1.2's sign-off and clock-tree figures become side parts, and the views are release 1.3's. The dry run on the
-earlier times and a 20-minute stage ends after 281 minutes; release 1.3's stage took 43 minutes at 2 threads in
-run 029. This chain has not run yet (Open items).
+1.3's stage pins its own thread count at run 029's 2 (`METAL_THREADS` in `metal/stage.mk`), because a detailed route
+at another count may give another database, and the chain reads it from there. Run 030 ran the chain at a0b5338
+from an empty build in 4 hours 29 minutes; every part passed, releases 1.0 to 1.2 equal run 028 and release 1.3
+equals run 029 in every database, stage check, sign-off row, own check and view check compared (run record Run
+030: releases 1.0 to 1.3 rebuilt in one piece). The chain asked for 72% of the machine's core-hours; five cores sat
+idle through release 1.0's flow (140 minutes), one for 86 minutes beside release 1.1's stage and release 1.0's
+sign-off, and 7 to 11 over the last 28 minutes while release 1.3's own checks and sign-off ran.
 
 ## Release 1.0
 
@@ -280,7 +284,9 @@ in `ID` bits 7:4, which reads 1 (specification, Release 1.3; interface, Register
 release 1.2's final database: no cell is added, removed, moved or resized, the filler is unchanged, and the new
 logic is built from 20 spare cells and 3 spare diodes, wired on Metal2 to Metal5 (integration notes, Metal-only
 changes). Its layout is run 029, made at commit 5f57837 on run 027's release 1.2 database, whose final DEF run 028
-rebuilt byte for byte (run record Run 029: release 1.3 on the metal layers alone). The sources are patches in
+rebuilt byte for byte (run record Run 029: release 1.3 on the metal layers alone). Run 030 rebuilt release 1.3
+inside `make signoff-chain` from an empty build, at the stage's pinned 2 threads, equal to run 029 in every item
+compared. The sources are patches in
 `metal/`, applied after release 1.1's to copies under `build/metal/`; `rtl/` and `tb/` keep release 1.0's files.
 
 Release 1.3 is not signed off. Its sign-off run on run 029 ends in
@@ -409,7 +415,18 @@ the tile time (run record Cell count against the number of lanes).
 - **Setup margin.** +0.013 ns at sign-off, at `u_flood_ctrl.u_level_queue.a_below_q[4]` in the level queue,
   then at the label banks' address pins (LB1 `A_ADDR[6]`, +0.067 ns).
 - **Hold cells of the tree step.** The tree step's repair judges hold in a view with both corners loaded and adds
-  894 hold cells, which sign-off's one-corner view does not all need.
+  894 hold cells. On release 1.0's tree before repair, that view has 774 endpoints under the 0.05 ns margin and
+  sign-off's four one-corner views 731; the 43 extra are registers of `ctl_clk`, whose generated-clock latency at the
+  fast corner takes the slow corner's delay up to its gate (run record Run 032). Two ways round it failed, and the
+  hold cells draw 0.07 mW, so the flow's repair stays.
+- **Coupling onto held clock nets.** A metal-only change's new wires couple onto held clock nets beside them, which
+  moved the capture clock of `u_restore_walk.record_valid` 11 ps later in release 1.3 (run record Run 030). The
+  stage's hold estimate before assignment cannot see it; only sign-off's extraction does.
+- **Clock report and the ungated subtree.** `flow/clock_report.tcl` lists the subtrees of the root gates and of a
+  `clock_free_root` buffer that no netlist has, so its spread of subtree means leaves out the ungated subtree.
+- **Registers unclocked in `shift`.** Sign-off's shift view lists 171 register clock pins as unclocked in release
+  1.2 and 174 in release 1.3 (78 in `u_ctl_regs`, 91 in `u_axis_in`), so they have no shift-mode hold check. The
+  scan shift simulation shifts through their chains but does not time them. The cause was not traced.
 - **Liberty of the SRAMs.** The ECO stage's timing (`flow/eco_timing.tcl`) and the view scripts
   (`flow/write_arrivals.tcl`, `write_liberty.tcl`, `check_liberty.tcl`, `check_sdc.tcl`) read the kit's SRAM
   Liberty, while sign-off reads the flow platform's copies where they exist. The nine pairs (512x64, 1024x64 and
@@ -418,9 +435,6 @@ the tile time (run record Cell count against the number of lanes).
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
 - **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only from release 1.2
   on. Release 1.3 is the first such change (run 029).
-- **Release 1.3 outside the one-piece rebuild.** `make signoff` holds release 1.3 since commit d996fc0, but the
-  chain with it has not run. Run 029 made the stage and sign-off at 2 threads on run 027's release 1.2 database; the
-  chain runs the stage at 10 threads, and a detailed route at another thread count may give another database.
 - **No delay cell among the spares.** The groups hold no `dlygate` cell, and a `buf_4` or an inverter pair gives far
   less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold with +0.268 ns or more
   at the fast corner, after taps behind release 1.2's delay cells. A change whose new path misses hold by more
