@@ -181,7 +181,7 @@ cannot see coupling onto held clock nets, which shows only in the extraction aft
 Release commits
 ---------------
 
-The tree of the commit that records this run builds releases 1.0 to 1.3 as this run shows, and holds release
+The tree of commit ec9517b, which records this run, builds releases 1.0 to 1.3 as this run shows, and holds release
 1.3's README section, integration notes and specification section and its stage scripts, with the stage check as
 fixed above. Release 1.3's run was made at 5f57837 (run 029) and rebuilt at a0b5338 (this run).
 

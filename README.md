@@ -50,7 +50,7 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.0 | a2aa798 | 024 | bc0a753, ECO stage again at a786687 | runs 026 (f1d8901) and 028 (ad3ab51), equal | `SIGNOFF OPEN` (29 passed, mutants open); the release run `SIGNOFF FAIL` at the mutant bar |
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.3 | the commit that records run 030 (see Release 1.3) | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds every release in one piece from an empty build: releases 1.0 to 1.3 by dependency
 (`make signoff-chain`), then release 1.4 on its own flow (`make signoff-1.4`), one after the other, because both
