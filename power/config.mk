@@ -10,3 +10,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export POST_CTS_TCL = $(MTF_ROOT)/power/cts_constraints.tcl
 # release 1.3's mean sink arrival in the balancing session (run 028's tree step)
 export CLOCK_ROOT_TARGET = 3.111
+
+# release 1.4's patched copies
+export VERILOG_FILES := $(addprefix $(MTF_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MTF_ROOT)/power/design.json))

@@ -4,7 +4,19 @@ POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 POWER_RESULTS = build/flow/results/ihp-sg13g2/mtf/power
 START_RESULTS = build/flow/results/ihp-sg13g2/mtf/start
 
-.PHONY: power-start power-start-agreement power-synth power-place power-cts power-grt power-final
+.PHONY: power-sources power-start power-start-agreement power-synth power-place power-cts power-grt power-final
+
+# release 1.3's patched copies with release 1.4's patches
+POWER_SRC = build/power-src
+POWER_PATCHES = $(sort $(wildcard power/*.patch))
+
+power-sources: metal-sources
+	rm -rf $(POWER_SRC)
+	cp -r $(METAL) $(POWER_SRC)
+	for patch in $(POWER_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(POWER_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 
 # the start of frozen: release 1.0's flow up to pin placement
 power-start:
@@ -17,7 +29,7 @@ power-start-agreement: power-start
 	signoff run signoff/mtf_power.toml --only frozen -D final=$(METAL_RESULTS) \
 	  --out build/signoff/power-start-agreement
 
-power-synth: metal-sources
+power-synth: power-sources
 	rm -f $(POWER_RESULTS)/1_*
 	$(POWER_ORFS) synth
 

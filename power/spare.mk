@@ -57,10 +57,10 @@ power-own-clock-tree:
 power-own-floorplan-final:
 	openroad -python -exit flow/check_floorplan.py flow/config.mk $(POWER_SPARE_RESULTS)/6_final.odb
 
-# release 1.3's bench, patched by metal-sources, reads ID bits 7:4 as 1
+# release 1.3's bench, patched by power-sources, reads ID bits 7:4 as 1
 power-own-power-windows:
 	$(PYTHON) flow/power_windows.py --netlist $(POWER_SPARE_RESULTS)/6_final.v --spef $(POWER_SPARE_RESULTS)/6_final.spef \
-	  --bench $(METAL)/tb/mtf_tb.sv --out $(POWER_SPARE_POWER)
+	  --bench $(POWER_SRC)/tb/mtf_tb.sv --out $(POWER_SPARE_POWER)
 
 power-own-ir-drop: power-own-power-windows
 	$(PYTHON) flow/ir_drop.py --database $(POWER_SPARE_RESULTS)/6_final.odb --spef $(POWER_SPARE_RESULTS)/6_final.spef \

@@ -1,5 +1,5 @@
 include = "signoff/mtf.limits.toml"
-design = "metal/design.json"
+design = "power/design.json"
 
 # Release 1.4 has release 1.3's function, resynthesized; the final database,
 # after the spare stage, is a variable so that the frozen keys can be compared
@@ -59,8 +59,15 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # patched copies that the bench reads are made again
 [[fault]]
 patch = "tests/faults/label_bank_stuck_bit.patch"
-build = "make metal-sources"
+build = "make power-sources"
 fails = "bench:run/test=bist"
+
+# the input clock enable without the accepted beat stops the tile buffers' clock in the
+# cycle that writes a lone beat
+[[fault]]
+patch = "tests/faults/lone_beat_unmended.patch"
+build = "make power-sources"
+fails = "bench:run/test=lone_beat"
 
 # full load: the flood of one tile while the next one loads, one steady-state period
 # of the workload run; the supply enters at five points a rail on TopMetal1 along the
