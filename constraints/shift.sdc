@@ -14,18 +14,19 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # functional inputs
-# The tester holds every functional input constant while it shifts: both resets
-# inactive, because a reset would clear the chains through the bypassed
-# synchronizers, and the stream, control port and clock enable inputs at 0.
-# With scan_en at 1 no scan flop takes their value.
+# The tester holds both resets inactive while it shifts, because a reset would
+# clear the chains through the bypassed synchronizers. The other functional
+# inputs get the tester's delay, as the scan ports do, and no case analysis:
+# timing takes a clock gate whose GATE pin is a constant 0 as a stopped clock
+# and ignores SCE, though scan_en opens it in silicon, so a constant clock
+# enable or stream valid would leave the registers behind it unclocked.
 set_case_analysis 1 [get_ports {rst_n ctl_rst_n}]
-set_case_analysis 0 [get_ports {ctl_clken s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready}]
-set_case_analysis 0 [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
-  s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 
-# scan ports and outputs
+# scan, functional inputs and outputs
 set test [at_mean_arrival scan_clk]
-set test_inputs [get_ports {scan_en scan_in*}]
+set test_inputs [get_ports {scan_en scan_in* ctl_clken s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready
+  s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr*
+  s_axil_arvalid s_axil_rready}]
 set_input_delay {*}$test -max 10.0 $test_inputs
 set_input_delay {*}$test -min 0.0 $test_inputs
 set_output_delay {*}$test -max 10.0 [all_outputs]

@@ -29,9 +29,11 @@ power-spare-bad-inputs:
 POWER_OWN = build/power/reports
 POWER_SPARE_POWER = build/power/$(POWER_SPARE_VARIANT)
 POWER_PARASITICS = build/signoff/mtf_power/parasitics
-POWER_OWN_CHECKS = scan-shift reset-domains gated-flops clock-tree floorplan-final power-windows ir-drop leakage
+POWER_OWN_CHECKS = scan-shift reset-domains gated-flops reset-states shift-clocks clock-tree floorplan-final power-windows \
+                   ir-drop leakage
 
-.PHONY: power-own-checks power-own-checks-db $(addprefix power-own-,$(POWER_OWN_CHECKS))
+.PHONY: power-own-checks power-own-checks-db $(addprefix power-own-,$(POWER_OWN_CHECKS)) power-reset-states-bad-input \
+        power-shift-clocks-bad-input
 
 power-own-checks: $(addprefix power-own-,$(POWER_OWN_CHECKS))
 
@@ -44,6 +46,34 @@ power-own-scan-shift:
 
 power-own-reset-domains:
 	$(PYTHON) flow/check_reset_domains.py $(POWER_SPARE_RESULTS)/6_final.v
+
+# four-state reset simulation of release 1.4's own patched copies
+power-own-reset-states:
+	$(PYTHON) tests/reset/run_reset_x.py --design power/design.json --out build/xreset/power
+
+# the same on a copy whose input-held interrupt bits miss the control reset must fail
+power-reset-states-bad-input:
+	rm -rf build/xreset/power-bad
+	mkdir -p build/xreset/power-bad/rtl
+	cp $(POWER_SRC)/rtl/ctl_regs.sv build/xreset/power-bad/rtl/
+	patch -p1 -d build/xreset/power-bad --batch --fuzz=0 < tests/reset/in_held_unreset.patch
+	if $(PYTHON) tests/reset/run_reset_x.py --design power/design.json --out build/xreset/power-bad/sim \
+	  --replace $(POWER_SRC)/rtl/ctl_regs.sv=build/xreset/power-bad/rtl/ctl_regs.sv; then \
+	  echo "reset_x passed a copy with unreset interrupt bits"; exit 1; fi
+
+# every register clocked in scan shift; the shift SDC with its functional inputs held by
+# case analysis must fail
+power-own-shift-clocks:
+	DATABASE=$(POWER_SPARE_RESULTS)/6_final.odb SDC=constraints/shift.sdc openroad -exit -no_init -no_splash flow/shift_clocks.tcl
+
+power-shift-clocks-bad-input:
+	rm -rf build/shift-clocks-bad
+	mkdir -p build/shift-clocks-bad
+	cp -r constraints build/shift-clocks-bad/
+	patch -p1 -d build/shift-clocks-bad --batch --fuzz=0 < tests/faults/shift_held_inputs.patch
+	if DATABASE=$(POWER_SPARE_RESULTS)/6_final.odb SDC=build/shift-clocks-bad/constraints/shift.sdc \
+	  openroad -exit -no_init -no_splash flow/shift_clocks.tcl; then \
+	  echo "shift_clocks passed the shift SDC with held inputs"; exit 1; fi
 
 power-own-gated-flops:
 	$(PYTHON) flow/check_clock_gates.py $(POWER_SPARE_RESULTS)/6_final.v

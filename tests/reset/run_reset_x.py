@@ -47,13 +47,17 @@ def design_files(design, replacements):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of mtf in Icarus")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL, relative to the repository")
     parser.add_argument("--out", default="build/xreset/sim", help="build folder, relative to the repository")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
     parser.add_argument("--case", action="append", choices=CASES, help="run only these cases")
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design_file = ROOT / args.design
+    if not design_file.is_file():
+        fail(f"design file {design_file} is missing")
+    design = json.loads(design_file.read_text())
     replacements = {}
     for item in args.replace:
         name, _, copy = item.partition("=")
