@@ -118,17 +118,14 @@ SPARE_TRIALS_RESULTS ?= $(ECO_RESULTS)
 spare-check-trials:
 	$(PYTHON) tests/spares/run_trials.py --results $(SPARE_TRIALS_RESULTS)
 
-# every release in one piece from an empty build: releases 1.0 to 1.3 by
-# dependency, each with its sign-off and own checks and release 1.3's views,
-# then release 1.4 on its own flow (flow/releases.sh). Both at once would ask
-# for more cores than the machine has. The parts' logs and summary tables go to
-# build/logs/releases and build/logs/releases-1.4.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-chain || status=1; \
-	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	exit $$status
+# release 1.4, the release handed over, in one piece from an empty build: its
+# flow, spare groups, sign-off, own checks and views (flow/releases.sh), with
+# the parts' logs and summary table in build/logs/releases-1.4
+signoff: signoff-1.4
 
+# releases 1.0 to 1.3 by dependency, each with its sign-off and own checks and
+# release 1.3's views, in build/logs/releases; their records are those of the
+# commit that the README names, because the shift constraints have changed since
 signoff-chain:
 	NUM_CORES=$(NUM_CORES) bash flow/releases.sh
 
@@ -190,8 +187,9 @@ include metal/metal.mk
 include power/power.mk
 
 # continuous integration: function on the RTL, then the flow through placement
-ci: model-check verify flow-checks
+ci: model-check eco-model-check power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
-	  build/reports build/power build/scan build/logs build/spare-* build/metal build/metal-* build/trials
+	  build/reports build/power build/power-* build/scan build/logs build/spare-* build/metal build/metal-* build/trials \
+	  build/xreset build/shift-clocks-bad

@@ -4,7 +4,7 @@ POWER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 POWER_RESULTS = build/flow/results/ihp-sg13g2/mtf/power
 START_RESULTS = build/flow/results/ihp-sg13g2/mtf/start
 
-.PHONY: power-sources power-start power-start-agreement power-synth power-place power-cts power-grt power-final
+.PHONY: power-sources power-bench power-verify power-flow-checks power-start power-start-agreement power-synth power-place power-cts power-grt power-final
 
 # release 1.3's patched copies with release 1.4's patches
 POWER_SRC = build/power-src
@@ -32,6 +32,25 @@ power-start-agreement: power-start
 power-synth: power-sources
 	rm -f $(POWER_RESULTS)/1_*
 	$(POWER_ORFS) synth
+
+# release 1.4's bench, mutants and coverage on its patched copies
+power-bench: power-sources
+	signoff run signoff/mtf_power.toml --only lock,design,bench --out build/signoff/power-bench
+
+power-verify: power-sources
+	signoff run signoff/mtf_power.toml --only lock,design,bench,mutants,coverage --out build/signoff/power-verify -j 6
+
+# release 1.4's flow through placement, with the floorplan, scan, constraint and
+# early sign-off checks on the placed database
+power-flow-checks: power-sources
+	$(POWER_ORFS) place
+	$(PYTHON) flow/check_clock_gates.py $(POWER_RESULTS)/1_2_yosys.v
+	$(PYTHON) flow/check_reset_domains.py $(POWER_RESULTS)/1_2_yosys.v
+	openroad -python -exit flow/check_floorplan.py flow/config.mk $(POWER_RESULTS)/3_place.odb
+	DATABASE=$(POWER_RESULTS)/3_place.odb openroad -exit -no_init flow/check_supply.tcl
+	DATABASE=$(POWER_RESULTS)/3_place.odb SDC=constraints/shift.sdc openroad -exit -no_init -no_splash flow/shift_clocks.tcl
+	$(MAKE) --no-print-directory power-shift-clocks-bad-input SHIFT_CLOCKS_DATABASE=$(POWER_RESULTS)/3_place.odb
+	signoff run signoff/mtf_power.toml --early $(POWER_RESULTS)/3_place.odb --out build/signoff/power-early
 
 # stages of release 1.4's flow, each on the last
 power-place:

@@ -66,12 +66,14 @@ power-reset-states-bad-input:
 power-own-shift-clocks:
 	DATABASE=$(POWER_SPARE_RESULTS)/6_final.odb SDC=constraints/shift.sdc openroad -exit -no_init -no_splash flow/shift_clocks.tcl
 
+SHIFT_CLOCKS_DATABASE = $(POWER_SPARE_RESULTS)/6_final.odb
+
 power-shift-clocks-bad-input:
 	rm -rf build/shift-clocks-bad
 	mkdir -p build/shift-clocks-bad
 	cp -r constraints build/shift-clocks-bad/
 	patch -p1 -d build/shift-clocks-bad --batch --fuzz=0 < tests/faults/shift_held_inputs.patch
-	if DATABASE=$(POWER_SPARE_RESULTS)/6_final.odb SDC=build/shift-clocks-bad/constraints/shift.sdc \
+	if DATABASE=$(SHIFT_CLOCKS_DATABASE) SDC=build/shift-clocks-bad/constraints/shift.sdc \
 	  openroad -exit -no_init -no_splash flow/shift_clocks.tcl; then \
 	  echo "shift_clocks passed the shift SDC with held inputs"; exit 1; fi
 
