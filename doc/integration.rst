@@ -252,8 +252,9 @@ registers, not at its clock pin (Clocks).
      - none
      - none
 
-In ``shift`` every port is timed at 10.0 ns each way against ``scan_clk``, and the functional inputs are held
-constant (Test). ``rst_n`` and ``ctl_rst_n`` have no budget against a clock. Inside the block each is bounded to
+In ``shift`` every port is timed at 10.0 ns each way against ``scan_clk``. The tester holds the functional inputs
+constant (Test), and the ``shift`` constraints time them at the same budget rather than hold them by case analysis,
+except the two resets. ``rst_n`` and ``ctl_rst_n`` have no budget against a clock. Inside the block each is bounded to
 10 ns from its port to its synchronizer.
 
 Clocks

@@ -706,7 +706,9 @@ Clocks
 and ``clk`` otherwise. Next to it stand eight unit clock gates (``sg13g2_slgcp_1``): ``clk_in``, ``clk_init``,
 ``clk_flood``, ``clk_node``, ``clk_walk``, ``clk_out``, ``clk_bist`` and ``ctl_clk``. The tile sequencer drives
 their enables from registers. Each enable is high while its unit has work, from the first cycle of a phase to the
-first cycle after it. ``ctl_clk`` is enabled by the ``ctl_clken`` port.
+first cycle after it. ``clk_in`` also runs in every cycle in which ``s_axis_tvalid`` is high and in the cycle
+after each accepted beat, in which the beat is written into its tile buffer. ``ctl_clk`` is enabled by the
+``ctl_clken`` port.
 
 Each macro has a gate of its own beside them, inside its wrapper, which clocks the macro and the wrapper's read
 registers. Its enable is the OR of the enables of the units that access the macro, and of the BIST.
@@ -856,9 +858,12 @@ gate passes the clock while ``scan_en`` is 1.
 
 The tester holds every functional input constant while it shifts. ``rst_n`` and ``ctl_rst_n`` stay high, because
 with the synchronizers bypassed a reset would clear the chains, and the stream inputs, the AXI4-Lite inputs and
-``ctl_clken`` stay at 0. With ``scan_en`` at 1 no scan flop takes a functional input, so these ports carry no
-shift path, and the ``shift`` constraints hold them by case analysis. ``scan_en`` and ``scan_in`` are timed
-against ``scan_clk``, and their hold paths are repaired.
+``ctl_clken`` stay at 0. With ``scan_en`` at 1 no scan flop takes a functional input. The ``shift`` constraints hold
+only the two resets by case analysis and time every other input against ``scan_clk`` with the tester's delay, as
+``scan_en`` and ``scan_in``. Timing takes a clock gate whose ``GATE`` pin is a constant 0 as a stopped clock and
+ignores ``SCE``, so a constant ``ctl_clken``, ``s_axis_tvalid`` or AXI4-Lite input would leave the control
+registers and the register-enable groups of ``axis_in`` without a clock in ``shift``. Every register is clocked in
+``shift``, and hold is repaired on every shift path.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1219,7 +1224,8 @@ mW, with the kit's resistances. The block takes 5.5 mV of the 24 mV at 1.25 time
 drop down to the feed points adds to it.
 
 The idle target rests on the unit and macro gates. With no tile, only ``clk_in`` and the tile buffers' clock
-(while ``s_axis_tvalid`` is high), ``ctl_clk``, the root and the ungated subtree toggle. Every macro
+(while ``s_axis_tvalid`` is high and in the cycle after each accepted beat), ``ctl_clk``, the root and the ungated
+subtree toggle. Every macro
 has ``MEN`` low when it is not accessed, and its clock stopped while none of its units runs.
 
 RTL freeze
@@ -1490,10 +1496,27 @@ Release 1.4
 -----------
 
 Release 1.4 has release 1.3's function and draws less power at full load, mainly in the clock network. It is a
-new layout of the same RTL, ``rtl/`` with release 1.1's and release 1.3's patches, resynthesized, so the input-held
-logic is ordinary logic and no longer spare cells. ``ID`` reads as in release 1.3, because the bench is release
-1.3's and checks it, so software cannot tell release 1.4 from release 1.3 by ``ID``. The sign-off configuration is
-``signoff/mtf_power.toml``.
+new layout of ``rtl/`` with release 1.1's, release 1.3's and its own patches (``power/*.patch``), resynthesized,
+so the input-held logic is ordinary logic and no longer spare cells. ``ID`` reads as in release 1.3, because the
+bench is release 1.3's and checks it, so software cannot tell release 1.4 from release 1.3 by ``ID``. The sign-off
+configuration is ``signoff/mtf_power.toml``.
+
+Repairs
+~~~~~~~
+
+Release 1.4 carries three repairs that change no port behaviour:
+
+- The input clock's enable registers the accepted beat as well as ``in_busy`` and the BIST request. ``in_busy`` of
+  ``axis_in`` sees a beat only a cycle after it is accepted, so a beat accepted alone and followed by a cycle with
+  ``s_axis_tvalid`` low was written into its tile buffer while the buffers' gate was off. The bench's run
+  ``lone_beat`` sends such beats and one-beat tiles, and the macro clock assertion in ``mtf`` fails it without
+  the repair. No other unit enable is started by a port input: the others follow the tile phases, the output's
+  busy flag and the BIST start, each registered from a term that holds in the cycle of the start.
+- The ``shift`` constraints time the functional inputs with the tester's delay in place of case analysis (Scan),
+  so every register has a clock in ``shift``. ``flow/shift_clocks.tcl`` counts the register clock pins that no
+  clock reaches, and fails on the constraints that held the inputs by case analysis.
+- The four-state reset simulation runs on release 1.4's own patched copies (``make power-own-reset-states``), as
+  one of its own checks.
 
 Drop-in
 ~~~~~~~

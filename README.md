@@ -52,13 +52,16 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 
-`make signoff` rebuilds every release in one piece from an empty build: releases 1.0 to 1.3 by dependency
-(`make signoff-chain`), then release 1.4 on its own flow (`make signoff-1.4`), one after the other, because both
-together would ask for more cores than the machine has (Release chain).
+`make signoff` rebuilds release 1.4, the release handed over, in one piece from an empty build
+(`make signoff-1.4`), and CI checks release 1.4 alone. Releases 1.0 to 1.3 were rebuilt by dependency with
+`make signoff-chain` at commit 6583576, the last commit whose build and CI made them. Their ECO, spare and metal
+stages, scripts and records stay in the tree, but release 1.4 needs none of them except the RTL, bench and model
+patches, and the `shift` constraints have changed since (Release 1.4), so the chain gives their recorded results
+only at that commit.
 
 ### Release chain
 
-`make signoff-chain` runs `flow/releases.sh`. Each part of the chain starts when the parts that it reads have ended, not
+At commit 6583576, `make signoff-chain` runs `flow/releases.sh`. Each part of the chain starts when the parts that it reads have ended, not
 when a phase ends. A part that writes a database asks for `NUM_CORES` threads (10, the count that gives runs 024
 and 025), and one that only reads a finished database asks for 4. The threads asked for by the running parts never
 sum to more than `nproc` (15); a part that would pass it waits.
@@ -341,14 +344,14 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what it uses, then runs `make ci` |
-| `make ci` | model check, bench, mutants and coverage on the RTL, the flow through placement and its checks |
+| `make ci` | on release 1.4: the model checks, the four-state reset simulation and its bad input, bench, mutants and coverage, the flow through placement and its checks |
 | `make bench` | the self-checking testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make model-check` | the reference model against a direct definition, and the cases against their generator |
 | `make flood-unit` | the flood core's own bench against the model |
 | `make place`, `make final` | the flow through placement, or to GDS |
 | `make utilization` | the outline that 52% of the synthesized cell and macro area gives |
-| `make signoff` | every release in one piece from an empty build: `make signoff-chain`, then `make signoff-1.4` |
-| `make signoff-chain` | releases 1.0 to 1.3 by dependency: release 1.0's flow, sign-off (`--record`) and own checks, release 1.1's ECO, release 1.2's spare stage and release 1.3's metal stage each on the release before, their sign-offs and own checks, and release 1.3's views with their checks (`flow/releases.sh`, Release chain) |
+| `make signoff` | release 1.4 in one piece from an empty build (`make signoff-1.4`) |
+| `make signoff-chain` | at commit 6583576, releases 1.0 to 1.3 by dependency: release 1.0's flow, sign-off (`--record`) and own checks, release 1.1's ECO, release 1.2's spare stage and release 1.3's metal stage each on the release before, their sign-offs and own checks, and release 1.3's views with their checks (`flow/releases.sh`, Release chain) |
 | `make signoff-1.4` | release 1.4 in one piece: the start of `frozen`, its own flow to GDS, the spare stage, sign-off of `signoff/mtf_power.toml` (`--record`), own checks, group table, clock-tree figures, views and power breakdown (`RELEASES_SET=1.4 flow/releases.sh`) |
 | `make signoff-1.0` | release 1.0 alone: the flow to GDS with the ECO stage, the whole sign-off run, the own checks and the views |
 | `make views`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF by corner, SDC by mode) in `build/views/`, and their checks |
@@ -371,6 +374,10 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make metal-check-trials`, `make metal-bad-inputs`, `make metal-picture` | the own checks and the stage check each on a spare in use missing from its table, and the picture of the taken spares |
 | `make metal-power-breakdown`, `make metal-power-breakdown-bad-input` | release 1.3's power by part on its final database and the traces of its power windows, and the script on three bad inputs |
 | `make power-trial`, `make power-trial-grt` | a tree-step trial on an existing placement (`power-trial-grt` with the flow's repair and global route too), with `TRIAL_CTS_ARGS`, `TRIAL_PRUNE` and `TRIAL_REPAIR`: the clock report, clock-pin transitions and the clock network's power from measured gate rates |
+| `make power-sources`, `make power-bench`, `make power-verify` | release 1.4: release 1.3's patched copies with `power/*.patch` under `build/power-src/`, their bench, and bench with mutants and coverage |
+| `make power-flow-checks` | release 1.4's flow through placement, with the clock gate, reset domain, floorplan, supply and shift clock checks and early sign-off |
+| `make power-own-reset-states`, `make power-reset-states-bad-input` | the four-state reset simulation of release 1.4's patched copies, and the same on a copy with the input-held interrupt bits left out of the reset, which must fail |
+| `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
 
