@@ -15,26 +15,13 @@ foreach macro [lsort -unique $macros] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-sta::redirect_string_begin
-check_setup -verbose -no_clock
-set listing [sta::redirect_string_end]
-
-set registers [llength [sta::all_registers -clock_pins]]
+set registers 0
 set unclocked {}
-set counted 0
-foreach line [split $listing "\n"] {
-  if {[regexp {There (?:are|is) (\d+) unclocked register} $line -> count]} {
-    set counted $count
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    lappend unclocked $pin
-  } elseif {[string trim $line] ne ""} {
-    puts "shift_clocks: FAIL, unread line: $line"
-    exit 1
+foreach pin [sta::all_registers -clock_pins] {
+  incr registers
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
   }
-}
-if {$counted != [llength $unclocked]} {
-  puts "shift_clocks: FAIL, $counted unclocked pins counted but [llength $unclocked] listed"
-  exit 1
 }
 foreach pin [lrange [lsort $unclocked] 0 19] {
   puts "  unclocked $pin"
