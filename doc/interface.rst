@@ -89,8 +89,9 @@ realigned at its next ``tlast``. The block discards the misaligned part there, a
 - while both buffers hold tiles that have not been read into the label banks, or while the free buffer still holds
   the labels of a tile that is being streamed out.
 
-``STATUS.IN_FULL`` is 1 whenever the input is held for the last reason. A source may hold ``tvalid`` low between
-beats.
+``STATUS.IN_FULL`` is 1 during a hold for the last reason, from its fourth core cycle to its last. When no beat is
+offered at the end of the hold, ``s_axis_tready`` rises one core cycle after ``IN_FULL`` falls. A source may hold
+``tvalid`` low between beats.
 
 Tiles are sent with an overlap of 16 pixels: for a frame, tile (i, j) starts at pixel (48 i - 8, 48 j - 8), so the
 interiors of neighbouring tiles abut. Pixels of a tile that lie outside the frame are sent as 0. The block treats
@@ -136,18 +137,19 @@ The metal revision counts the releases that changed only the metal layers: it re
 1 in release 1.3, so ``ID`` reads 0x4D544604 with four lanes up to release 1.2 and 0x4D544614 in release 1.3.
 ``STATUS.TILE_BUSY`` is 1 from the acceptance of beat 0 of a tile until its last output beat has been taken or the
 tile has been discarded.
-``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` is 1 while no tile buffer can
-take a beat outside reset and BIST.
+``STATUS.BIST_BUSY`` is 1 from the accepted BIST start to its end. ``STATUS.IN_FULL`` shows a hold of the input for
+full buffers (see Input stream).
 
 ``IRQ_STATUS.TILE_DONE`` is set when the last beat of an output tile is taken, ``BIST_DONE`` when the BIST ends,
 and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears it. If an event and a clearing
 write meet in one ``ctl_clk`` cycle, the event wins and the bit stays 1. ``irq`` is high while any bit of
 ``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit.
 
-``IRQ_STATUS.IN_HELD`` comes with release 1.3. It is set when the input becomes held: at a rising edge of
-``ctl_clk`` at which ``STATUS.IN_FULL`` is 1 and was 0 at the edge before. The block then holds
-``s_axis_tready`` low, and the camera interface, which cannot stall the sensor, loses lines upstream. A hold of
-any length gives one event, so a clear during the hold sticks until the next hold begins. The sample of
+``IRQ_STATUS.IN_HELD`` comes with release 1.3. It marks a hold of the input for full buffers, during which the
+camera interface, which cannot stall the sensor, loses lines upstream. It is set at a rising edge of ``ctl_clk`` at
+which ``STATUS.IN_FULL`` is 1 and was 0 at the edge before, which is the first edge of the hold at which ``IN_FULL``
+reads 1, at the end of the hold's fourth or fifth core cycle. A hold gives at most one event, so a clear during the
+hold sticks until the next hold begins, and a hold shorter than 6 core cycles may give none. The sample of
 ``IN_FULL`` at the edge before is cleared by the control reset, so a hold that lasts through the release of the
 control reset sets the bit at the first edge after it. Releases 1.0 to 1.2 read bit 3 of both registers as 0.
 Software written for them sees no change unless it sets ``IRQ_ENABLE`` bit 3, but a write of all ones to
@@ -219,9 +221,11 @@ Meeting requests
 - Beat 0 of a tile offered while the control domain is in reset: it waits, with ``s_axis_tready`` low, until the
   synchronized release of ``ctl_rst_n``.
 - An ``IRQ_STATUS`` clear and a new event of the same bit in one cycle: the bit stays 1. For ``IN_HELD`` the event
-  is the edge at which the input becomes held, so a clear in a later cycle of the same hold sticks.
+  is the first edge of a hold at which ``IN_FULL`` reads 1, so a clear in a later cycle of the same hold sticks.
 - A stream beat offered in the cycle in which a reset ends: the block does not accept it until ``s_axis_tready``
-  is high, which happens at the earliest in the second core cycle after the synchronized release.
+  is high, which happens in the second core cycle after the synchronized release of ``rst_n``, unless a BIST starts
+  in the first. Beat 0 held by ``ctl_rst_n`` is taken from the first core cycle after the synchronized release of
+  ``ctl_rst_n``.
 
 Resets
 ------

@@ -1440,8 +1440,8 @@ Function
 - ``IRQ_STATUS`` bit 3, ``IN_HELD``, is set at a rising edge of ``ctl_clk`` at which ``in_full`` is 1 and was 0 at
   the edge before. ``in_full`` is ``STATUS.IN_FULL``, both tile buffers held. With a source one tile ahead it is 1
   for most of every tile and for as long as the output is held, so a bit set by its level could not be cleared:
-  the set at every edge would beat the clearing write and ``irq`` would never fall. The edge gives one event a hold,
-  and a clear during the hold sticks until the next hold begins.
+  the set at every edge would beat the clearing write and ``irq`` would never fall. The edge gives at most one event
+  a hold, and a clear during the hold sticks until the next hold begins.
 - A new register, the sample of ``in_full`` at the edge before, is cleared by the control reset. A hold that lasts
   through the release of the control reset therefore sets the bit at the first edge after it.
 - ``IRQ_ENABLE`` bit 3 enables ``IN_HELD``. ``irq`` is the registered OR of the four bits with their enables, as
