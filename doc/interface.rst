@@ -80,18 +80,20 @@ The beat after the end of a tile, complete or discarded, is beat 0 of the next t
 place, for example because ``rst_n`` was pulsed alone in the middle of a tile while the source went on, is
 realigned at its next ``tlast``. The block discards the misaligned part there, and the tiles after it are whole.
 
-``s_axis_tready`` is high when one of the two tile buffers can take the beat. It is low in these cases:
+``s_axis_tready`` is high when a tile buffer can take the beat, and in the core cycle after the last beat of a
+tile, in which the next beat can enter the input register and wait there for a buffer. It is low in these cases:
 
 - from the synchronized assertion of the core reset to its synchronized release (see Resets),
 - for beat 0 of a tile, from the synchronized assertion of the control reset to its synchronized release. Beats 1
   to 511 of a tile that has already started are still accepted,
 - from the core cycle after an accepted BIST start until the BIST ends,
-- while both buffers hold tiles that have not been read into the label banks, or while the free buffer still holds
-  the labels of a tile that is being streamed out.
+- from the second core cycle after the last beat of a tile, while the other buffer holds a tile that has not been
+  read into the label banks or the labels of a tile that is being streamed out.
 
-``STATUS.IN_FULL`` is 1 during a hold for the last reason, from its fourth core cycle to its last. When no beat is
-offered at the end of the hold, ``s_axis_tready`` rises one core cycle after ``IN_FULL`` falls. A source may hold
-``tvalid`` low between beats.
+With the output held, the block takes two whole tiles and beat 0 of a third, which waits in the input register.
+``STATUS.IN_FULL`` is 1 during a hold for the last reason, from its fourth core cycle to its last. At the end of a
+hold or a BIST, ``s_axis_tready`` rises one core cycle later when no beat is offered, and ``IN_FULL`` then falls one
+core cycle before it. A source may hold ``tvalid`` low between beats.
 
 Tiles are sent with an overlap of 16 pixels: for a frame, tile (i, j) starts at pixel (48 i - 8, 48 j - 8), so the
 interiors of neighbouring tiles abut. Pixels of a tile that lie outside the frame are sent as 0. The block treats
@@ -114,14 +116,16 @@ Registers
 ---------
 
 The registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. A read or
-write of an address that is not listed completes with OKAY, reads 0 and changes nothing. Writes honour
-``s_axil_wstrb`` byte by byte.
+write of an address that is not listed completes with OKAY, reads 0 and changes nothing, and an address whose bits
+1:0 are not 0 is not listed. Writes honour ``s_axil_wstrb`` byte by byte. Every write takes effect at the
+``ctl_clk`` edge at which ``s_axil_bvalid`` rises.
 
 =======  ===============  ======  ==========  ==========================================================
 Offset   Name             Access  Reset       Fields
 =======  ===============  ======  ==========  ==========================================================
 0x000    ``ID``           RO      0x4D5446nn  [31:8] constant 0x4D5446, [7:4] metal revision, [3:0] lanes
-0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below)
+0x004    ``CTRL``         WO      0           [0] ``BIST_START``: writing 1 starts the memory BIST (see below),
+                                              reads 0
 0x008    ``STATUS``       RO      0           [0] ``TILE_BUSY``, [1] ``BIST_BUSY``, [2] ``IN_FULL``
 0x00C    ``THRESHOLD``    RW      0           [12:0] area threshold of removed nodes, [15:13] ``BOX_LIMIT``
 0x010    ``IRQ_STATUS``   RW1C    0           [0] ``TILE_DONE``, [1] ``BIST_DONE``, [2] ``FRAMING``,
@@ -143,7 +147,7 @@ full buffers (see Input stream).
 ``IRQ_STATUS.TILE_DONE`` is set when the last beat of an output tile is taken, ``BIST_DONE`` when the BIST ends,
 and ``FRAMING`` as described under the input stream. Writing 1 to a bit clears it. If an event and a clearing
 write meet in one ``ctl_clk`` cycle, the event wins and the bit stays 1. ``irq`` is high while any bit of
-``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit.
+``IRQ_STATUS`` is 1 together with its ``IRQ_ENABLE`` bit, and it changes at the same ``ctl_clk`` edge as those bits.
 
 ``IRQ_STATUS.IN_HELD`` comes with release 1.3. It marks a hold of the input for full buffers, during which the
 camera interface, which cannot stall the sensor, loses lines upstream. It is set at a rising edge of ``ctl_clk`` at
@@ -177,15 +181,42 @@ out-level memory), bit 1 the 1024x32 group (the four label banks), bit 2 the two
 the 256x64 pending-node memory, bit 4 the 1024x64 group (the four node banks). ``PASS`` is 1 when the run ended with
 no fail flag. A new BIST start clears the register.
 
+Status timing
+~~~~~~~~~~~~~
+
+A read returns the value that a field holds in the core cycle that ends at the ``ctl_clk`` edge accepting the read
+address. The table gives the first core cycle in which a field holds its new value, counted from the core cycle of
+its event at the ports, which is cycle 0. That is the cycle of the transfer, or the first cycle of the new
+``s_axis_tready`` level when a beat is offered (see Input stream). Where two figures are given, the phase of
+``ctl_clken`` selects one. ``STATUS.IN_FULL`` and ``IRQ_STATUS.IN_HELD`` are given under Input stream and Registers.
+
+==============================  ==================================================================  ======
+Field                           Event at the ports                                                  Cycle
+==============================  ==================================================================  ======
+``STATUS.TILE_BUSY`` to 1       beat 0 of a tile accepted                                           1
+``STATUS.TILE_BUSY`` to 0       last output beat of the last tile in the block taken, or that tile  1
+                                discarded by an early ``tlast``
+``TILE_COUNT`` counts a tile    last output beat of the tile taken                                  2
+``IRQ_STATUS.TILE_DONE`` set    last output beat of a tile taken                                    2 or 3
+``IRQ_STATUS.FRAMING`` set      the beat with the framing error accepted                            3 or 4
+``STATUS.BIST_BUSY`` to 1       ``s_axis_tready`` falls at a BIST start                             0
+``BIST_RESULT`` cleared         ``s_axis_tready`` falls at a BIST start                             0
+``STATUS.BIST_BUSY`` to 0       ``s_axis_tready`` rises at the end of a BIST                        -1
+``BIST_RESULT`` written         ``s_axis_tready`` rises at the end of a BIST                        -1
+``IRQ_STATUS.BIST_DONE`` set    ``s_axis_tready`` rises at the end of a BIST                        0
+==============================  ==================================================================  ======
+
+``NODE_COUNT`` takes the node count of a tile when its flood ends, more than 576 core cycles before the first output
+beat of the tile is offered, and keeps it until the flood of the next tile ends.
+
 Threshold of a tile
 ~~~~~~~~~~~~~~~~~~~
 
 The core copies ``THRESHOLD``, area threshold and box limit together, in the core cycle in which beat 0 of a tile
 is accepted. The copy stays with the tile, one for each tile buffer, and the flood latches it when it starts, so
 the tile is filtered with it until its last node has closed. A write therefore changes only tiles whose beat 0 is
-accepted later, and the rules below apply to both fields alike. A written value enters ``THRESHOLD`` at the rising
-edge of ``ctl_clk`` at which ``s_axil_bvalid`` rises. The copy takes the value that ``THRESHOLD`` holds just before
-the edge of ``clk`` that accepts beat 0.
+accepted later, and the rules below apply to both fields alike. The copy takes the value that ``THRESHOLD`` holds
+just before the edge of ``clk`` that accepts beat 0.
 
 - A write whose ``bvalid`` rose before that edge applies to the tile.
 - A write whose ``bvalid`` rises at that edge or later never applies to the tile. It applies to the next tile whose
@@ -199,9 +230,12 @@ Memory BIST
 ~~~~~~~~~~~
 
 Writing 1 to ``CTRL.BIST_START`` starts the BIST only when no full or partial tile is in the block and no beat is
-accepted in the core cycle of the start. ``STATUS.TILE_BUSY`` shows the first condition, since it counts a tile
-from its beat 0. Otherwise the write is ignored, no BIST runs and ``STATUS.BIST_BUSY`` stays 0. A start while the
-BIST runs is ignored. ``s_axis_tready`` is low from the core cycle after the accepted start until the BIST ends.
+accepted in the core cycle of the start. That is the core cycle that ends at the ``ctl_clk`` edge after the one at
+which ``s_axil_bvalid`` rises. Otherwise the write is ignored, no BIST runs and ``STATUS.BIST_BUSY`` stays 0.
+``STATUS.TILE_BUSY`` shows the first condition, since it counts a tile from its beat 0 until its last output beat
+has been taken. A start in the core cycle in which the last output beat is taken is therefore ignored, while one in
+the next core cycle can be accepted. A start while the BIST runs, or while the core reset is asserted, is ignored.
+``s_axis_tready`` is low from the core cycle after the accepted start until the BIST ends.
 The BIST runs March C- on every macro, one group of like macros at a time, through the macros' BIST ports, and
 overwrites their contents. It takes at most 40,000 core cycles. The input stays closed for 33,283 to 33,296
 core cycles, which are one cycle for each of the ten operations on every word of the six groups in the
@@ -235,13 +269,16 @@ own clock, so it both asserts and releases at a rising edge of that clock. The s
 second rising edge after the port changes, or at the third when the port changes close to an edge. Ports and
 registers of the domain reach their reset values at that edge, and the registers that the other domain reads (see
 the specification chapter, Resets) one edge later. Until then the domain runs on, so a transfer can still complete
-in the cycles between the fall of the port and the synchronized assertion.
+in the cycles between the fall of the port and the synchronized assertion. A write accepted at the ``ctl_clk`` edge
+of the synchronized assertion of ``ctl_rst_n`` gets no response. If it writes ``CTRL.BIST_START``, the BIST still
+starts when the block is idle. A write to any other register is lost, and the register takes its reset value.
 
 ===============  =========================  ==================================================================
 Reset            Minimum low time           Effect
 ===============  =========================  ==================================================================
 ``rst_n``        40 ns (4 core cycles)      Core cleared: tiles in flight are dropped, both streams hold
-                                            ``tready`` and ``tvalid`` low, a running BIST stops without result.
+                                            ``tready`` and ``tvalid`` low, a running BIST stops without result
+                                            and sets no ``BIST_DONE``.
                                             ``STATUS``, ``TILE_COUNT``, ``NODE_COUNT`` and ``BIST_RESULT`` read 0
                                             once the reset has been low for its minimum time.
                                             Control registers keep their values.

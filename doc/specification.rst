@@ -678,6 +678,11 @@ which agrees with the 17,345 derived from the unit bench and leaves 3,641 cycles
 holds synthetic stress tiles with many one-pixel nodes and is not part of the workload. Its tile 0 exceeds both
 limits.
 
+With 2 or 3 lanes the neighbour reads take two cycles, and the limit is the 24,000 cycles of VGA. From its flood in
+the flood unit bench, the worst workload tile then has a tile period of about 21,600 cycles with either lane count
+(run record Cell count against the number of lanes), within that limit but over the four-lane one. The
+``workload`` run checks its limit with four lanes only.
+
 Clocks
 ------
 
@@ -1444,8 +1449,8 @@ Function
   a hold, and a clear during the hold sticks until the next hold begins.
 - A new register, the sample of ``in_full`` at the edge before, is cleared by the control reset. A hold that lasts
   through the release of the control reset therefore sets the bit at the first edge after it.
-- ``IRQ_ENABLE`` bit 3 enables ``IN_HELD``. ``irq`` is the registered OR of the four bits with their enables, as
-  for bits 0 to 2. Both bits reset to 0.
+- ``IRQ_ENABLE`` bit 3 enables ``IN_HELD``. ``irq`` is the OR of the four bits with their enables, as for bits 0 to
+  2, and its register takes their next values, so it changes at the same edge as they do. Both bits reset to 0.
 - ``ID`` bits 7:4 hold the metal revision, 1 in release 1.3 and 0 before it. ``ID`` reads 0x4D544614 with four
   lanes.
 
