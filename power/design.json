@@ -46,8 +46,7 @@
       "+test=noisy",
       "+test=threshold +seed=1",
       "+test=framing +seed=1",
-      "+test=box_limit +seed=1",
-      "+test=lone_beat"
+      "+test=box_limit +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,11 +63,11 @@ build = "make power-sources"
 fails = "bench:run/test=bist"
 
 # the input clock enable without the accepted beat stops the tile buffers' clock in the
-# cycle that writes a lone beat
+# cycle that writes a lone beat, which the framing run sends ahead of its framing errors
 [[fault]]
 patch = "tests/faults/lone_beat_unmended.patch"
 build = "make power-sources"
-fails = "bench:run/test=lone_beat"
+fails = "bench:run/test=framing,seed=1"
 
 # full load: the flood of one tile while the next one loads, one steady-state period
 # of the workload run; the supply enters at five points a rail on TopMetal1 along the
