@@ -1513,9 +1513,9 @@ Release 1.4 carries three repairs that change no port behaviour:
 
 - The input clock's enable registers the accepted beat as well as ``in_busy`` and the BIST request. ``in_busy`` of
   ``axis_in`` sees a beat only a cycle after it is accepted, so a beat accepted alone and followed by a cycle with
-  ``s_axis_tvalid`` low was written into its tile buffer while the buffers' gate was off. The bench's run
-  ``lone_beat`` sends such beats and one-beat tiles, and the macro clock assertion in ``mtf`` fails it without
-  the repair. No other unit enable is started by a port input: the others follow the tile phases, the output's
+  ``s_axis_tvalid`` low was written into its tile buffer while the buffers' gate was off. The bench's
+  ``framing`` run first sends such beats, a one-beat tile and a beat held through a core reset, and the macro
+  clock assertion in ``mtf`` fails it without the repair. No other unit enable is started by a port input: the others follow the tile phases, the output's
   busy flag and the BIST start, each registered from a term that holds in the cycle of the start.
 - The ``shift`` constraints time the functional inputs with the tester's delay in place of case analysis (Scan),
   so every register has a clock in ``shift``. ``flow/shift_clocks.tcl`` counts the register clock pins that no
