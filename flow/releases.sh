@@ -27,6 +27,7 @@
 #                                            each dry part sleeps S seconds per minute that FILE
 #                                            (lines "part minutes") gives it, to show the order and
 #                                            the end of the chain on earlier runs' times
+#   RELEASES_DONE=flow-1.4,start-1.4 ...     resumes on the same build, these parts taken as passed
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -145,6 +146,17 @@ run_part() {
         "$([ "$rc" = 0 ] && echo passed || echo "failed (exit $rc)")" >> "$SUMMARY"
     return "$rc"
 }
+
+# parts that passed in an earlier run on the same build, taken as done
+for name in ${RELEASES_DONE//,/ }; do
+    if [ -z "${state[$name]:-}" ]; then
+        echo "releases: RELEASES_DONE names no part $name"
+        exit 1
+    fi
+    state[$name]=done
+    status[$name]=0
+    printf '%-22s %-20s %-20s %8s  %s\n' "$name" earlier-run - - passed >> "$SUMMARY"
+done
 
 used=0
 declare -A running_of_pid

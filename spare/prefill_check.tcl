@@ -78,6 +78,52 @@ foreach name {insertion skew spread} {
   }
 }
 
+# The timer counts antenna diodes as fanout, while sign-off counts them as
+# capacitance only, so each fanout violator of the report is counted again
+# without its diodes.
+proc ::spare_fanout {report} {
+  set block [ord::get_db_block]
+  set in [open $report]
+  set lines [split [read $in] "\n"]
+  close $in
+  set count 0
+  set worst 0
+  set limit 0
+  set section ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+      continue
+    }
+    if {$section ne "fanout" || ![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?\d+ \(VIOLATED\)} $line -> pin limit]} {
+      error "spare check: unread fanout line in $report: $line"
+    }
+    set cut [string last / $pin]
+    set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "spare check: no instance for fanout violator $pin in $report"
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+      set worst [expr {max($worst, $loads)}]
+    }
+  }
+  return [list $count $worst $limit]
+}
+foreach {mode corner} {func slow func fast shift slow shift fast} {
+  if {[lindex [dict get $views $mode $corner fanout] 0] > 0} {
+    dict set views $mode $corner fanout [spare_fanout $::spare_work/${mode}_$corner.rpt]
+  }
+}
+
 # figures and misses
 set misses {}
 puts [format "spare check: %-6s %-5s %10s %10s %6s %12s %7s" mode corner "setup (ns)" "hold (ns)" slew capacitance fanout]
