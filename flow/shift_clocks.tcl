@@ -15,11 +15,17 @@ foreach macro [lsort -unique $macros] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# spare flops are tied off, clock pin included, and are not counted
 set registers 0
+set spares 0
 set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
-  incr registers
-  if {[llength [get_property $pin clocks]] == 0} {
+  if {[llength [get_property $pin clocks]] > 0} {
+    incr registers
+  } elseif {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+  } else {
+    incr registers
     lappend unclocked [get_full_name $pin]
   }
 }
@@ -34,4 +40,4 @@ if {[llength $unclocked] > 0} {
   puts "shift_clocks: FAIL, [llength $unclocked] of $registers register clock pins unclocked in $::env(SDC)"
   exit 1
 }
-puts "shift_clocks: PASS, $registers register clock pins clocked in $::env(SDC)"
+puts "shift_clocks: PASS, $registers register clock pins clocked in $::env(SDC), $spares unclocked spare flops not counted"

@@ -12,7 +12,7 @@ POWER_SPARE_SETTINGS = SPARE_VARIANT=$(POWER_SPARE_VARIANT) SPARE_CONFIG=power/s
                        SPARE_DELAY_CELLS=$(POWER_SPARE_DELAY_CELLS) SPARE_TABLE=power/groups.txt \
                        SPARE_TRIALS=build/power/spare-trials
 
-.PHONY: power-spare-stage power-spare-groups power-spare-bad-inputs
+.PHONY: power-spare-stage power-spare-groups power-spare-bad-inputs power-picture
 
 # groups placed, tie nets routed with every other wire held, the stage check,
 # fill and final steps, DEF comparison
@@ -24,6 +24,10 @@ power-spare-groups:
 
 power-spare-bad-inputs:
 	$(MAKE) --no-print-directory $(POWER_SPARE_SETTINGS) spare-bad-inputs
+
+# routed layout picture of release 1.4, run 033
+power-picture:
+	$(PYTHON_EXE) flow/picture.py $(POWER_SPARE_RESULTS)/6_final.def runs/033-routed.png
 
 # release 1.4's own checks on the stage's final database; no spare is in use
 POWER_OWN = build/power/reports
