@@ -326,21 +326,21 @@ part of the specification, and the last column names the test or run that covers
      - serious
      - Release 1.4 keeps release 1.3's function and ``ID``; the integration notes say that ``ID`` does not tell the
        two apart.
-     - Sign-off ``bench`` and ``gatesim`` of ``mtf_power`` on release 1.4 (not yet run).
+     - Sign-off ``bench`` (16 of 16) and ``gatesim`` (24 of 24) of ``mtf_power`` on run 033.
    * - 41
      - ``frozen`` of release 1.4 had no start in its own build: release 1.3's final database is not made by
        release 1.4's target.
      - serious
      - The start is release 1.0's flow up to pin placement (``make power-start``), which releases 1.1 to 1.3 kept.
      - ``make power-start-agreement``: the start passes ports, pins, pin order and outline against run 029's final
-       database with 0 changes each; sign-off ``frozen`` of ``mtf_power`` (not yet run).
+       database with 0 changes each; sign-off ``frozen`` of ``mtf_power`` on run 033 (4 of 4).
    * - 42
      - A unit or macro gate moved off the root to shorten its trunk leaves that trunk ahead of the gate, where it
        runs at idle (run 013: 354 ungated ``buf_16``, 4.08 mW).
      - serious
      - Every gate stays at the root, and the power comes from smaller buffers below the gates.
      - Always-running clock cells at the tree step (82 cells, 0.388 mW against 85 and 0.522 mW, run 032) and the
-       idle power window of release 1.4 (not yet run).
+       idle power window of run 033: 1.49 mW, 8.0% of full load, the ungated subtree 0.39 mW of it.
    * - 43
      - A lower insertion delay at the port registers moves the block's arrival at its reference register, which the
        SoC's tree has matched: the inputs lose that much of their budget and the outputs change that much earlier.
@@ -348,13 +348,14 @@ part of the specification, and the last column names the test or run that covers
      - The arrival at the port registers stays within 0.1 ns of release 1.3's at both corners; a lower insertion
        inside is made up by delay at the root, ahead of the gates.
      - Mean register arrival at the tree step, 3.220 / 1.450 ns against 3.226 / 1.506 ns at slow / fast (run 032);
-       the reference register's arrivals in release 1.4's views (not yet run).
+       the reference register's arrivals in sign-off's views of run 033, ``clk`` 3.304 / 1.389 ns against run
+       025's 3.236 / 1.402 ns.
    * - 44
      - Leaf clusters larger than eight sinks, to save leaf buffers, break the fanout limit of 8, which sign-off's
        ``electrical`` check holds on clock nets too.
      - serious
      - The builder keeps clusters of 8; the leaf buffer's size, not its sink count, is what changes.
-     - Sign-off ``electrical`` of ``mtf_power`` (not yet run).
+     - Sign-off ``electrical`` of ``mtf_power`` on run 033 (19 of 19).
 
 Rows 11 to 15 come from a second review, made after the first RTL, and each changed the specification. Rows 16 to
 20 come from a review of the macro clock gates, made before that RTL change with only the requirements, the

@@ -1589,3 +1589,50 @@ After the balancing, ``power/clock_root_delay.tcl`` puts ``sg13g2_buf_4`` cells 
 buffer until the mean sink arrival is within 0.02 ns of release 1.3's (3.111 ns in the balancing session, run
 028's tree step). On a trial placement of release 1.4 it placed one cell, and the mean register arrival moved from
 0.072 / 0.088 ns early to 0.060 ns late / 0.035 ns early at the slow / fast corner (run record Run 032).
+
+As built
+~~~~~~~~
+
+On release 1.4's own placement at 10 threads (run 033) the root delay placed two cells, for a mean sink arrival of
+3.179 ns in the balancing session, and the prune removed 80 buffers that drove nothing. After detailed routing the
+gated subtrees' means spread over 0.812 ns, as in release 1.0's flow, and the ECO loop balanced them with 221 cells
+at the gates and leaves in three rounds. The final tree has 980 trunk and 870 leaf cells, mostly ``sg13g2_buf_8``,
+and reads 3.475 ns of insertion, 0.548 ns of skew and 0.148 ns of spread at the slow corner in the spare stage's
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Full load (run 033 against run 029 and run 031)
+     - Release 1.4
+     - Release 1.3
+     - Ratio
+   * - Standard cells, clock network included
+     - 18.41 mW
+     - 24.44 mW
+     - 75.3%
+   * - Clock network
+     - 9.26 mW
+     - 14.90 mW
+     - 62.1%
+   * - Trunk and leaves
+     - 5.51 mW
+     - 10.06 mW
+     - 54.8%
+   * - Clock wires
+     - 2.17 mW
+     - 2.30 mW
+     - 94.3%
+   * - Dummy loads and unloaded buffers
+     - 0
+     - 0.62 mW
+     -
+   * - Flop clock-pin internal energy (Sequential group)
+     - 5.32 mW
+     - 5.34 mW
+     - 99.6%
+
+The levers gave about what the plan expected: the tree-step estimate was 9.1 mW for the clock network and 18.6 mW
+for the cells. The enable for the flood bitmaps and downsizing were not needed and were not made. The hold cells
+number 1,107, against 1,072 in release 1.0's final database.

@@ -27,6 +27,12 @@ Release 1.3 adds an interrupt for a held input and the metal revision in `ID`, m
 from release 1.2's spare cells (run 029). No cell is added, removed, moved or resized, and its sign-off also ends
 in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.3 below).
 
+Release 1.4 lays release 1.3's function out again with a smaller clock tree, for 75% of its standard-cell power and
+62% of its clock network power at full load, as a drop-in with the same outline, ports and pins (run 033). It
+carries three repairs: the input clock after a lone beat, the shift constraints, and the four-state reset check on
+its own sources. Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.4
+below). It is the release that `make signoff` builds and CI checks.
+
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
 consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
 clock tree levelled inside each subtree and the ECO stage as a measured loop on the routed database. During the
@@ -324,16 +330,52 @@ Figures of run 029.
 
 `make metal-views` writes release 1.3's views to `build/metal-views/`, and all 74 view checks passed on run 029.
 
-## Release 1.4 (in progress)
+## Release 1.4
 
-Release 1.4 is to have release 1.3's function with less power at full load, taken mainly from the clock network,
-as a drop-in for release 1.3 (specification, Release 1.4). Release 1.3's power was split by part on run 029's
-database (run record Run 031: where release 1.3's power goes): 14.90 mW of its 24.44 mW of cell power is the clock
-network, and 10.1 mW of that is the tree builder's `sg13g2_buf_16` in the trunk and leaves. At the tree step on
-release 1.0's placement, `sg13g2_buf_8` with no dummy loads and no unloaded buffers gives 8.63 mW against 14.14 mW
-with the same insertion delay (run record Run 032: tree trials of release 1.4). Release 1.4 has not yet been built
-to GDS or signed off; `signoff/mtf_power.toml`, `make power-start` and `make power-start-agreement` exist, and the
-start passes `frozen`'s ports, pins, pin order and outline against run 029's release 1.3 database.
+Release 1.4 has release 1.3's function on a new layout with less power, taken mainly from the clock network, and is
+a drop-in for release 1.3 (specification, Release 1.4). Its sources are `rtl/` with release 1.1's, release 1.3's
+and its own patches (`power/*.patch`), resynthesized, so the input-held logic is ordinary logic. It carries three
+repairs (specification, Release 1.4, Repairs): the input clock also runs in the cycle after each accepted beat,
+so that a beat accepted alone is written with the tile buffers' clock running; the `shift` constraints time the
+functional inputs with the tester's delay, so that every register has a clock in `shift`; and the four-state reset
+simulation runs on release 1.4's own sources. Its layout is run 033, `make signoff-1.4` from a clean clone (run
+record Run 033: release 1.4 laid out with three repairs). The clock tree uses `sg13g2_buf_8` without dummy loads
+(run record Run 032), and the spare groups of release 1.2, with two `dlygate4sd3_1` each, are placed on the final
+database.
+
+Release 1.4 is not signed off. Its sign-off run on run 033 ends in
+
+    SIGNOFF OPEN mtf_power (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+
+The one open check is the mutant bar, 25 of 30 against 26, with release 1.1's five survivors and a row of its own in
+`signoff/pending`.
+
+### Targets of release 1.4
+
+Figures of run 033, beside release 1.3's (run 029, or run 031 for its power by part).
+
+| Target | Bound | Release 1.4 | Release 1.3 | Source |
+|---|---|---|---|---|
+| Standard-cell power at full load, clock network included | at most 90% of release 1.3's | 18.41 mW (75.3%) | 24.44 mW | `flow/power_windows.py` with release 1.4's bench |
+| Clock network power at full load | at most 85% of release 1.3's | 9.26 mW (62.1%): trunk 3.94, leaves 1.57, clock wires 2.17, ungated subtree 0.39, balancing chains 0.25, no dummy loads or unloaded buffers | 14.90 mW | `make power-breakdown`, run record 031 |
+| Idle cell power, half-rate total power | within 15% and 60% of full load | 8.0% (1.49 mW), 55.1% | 8.0%, 55.0% | `flow/power_windows.py` |
+| Clock arrival at the reference register, midway between early and late, slow / fast | within 0.1 ns of release 1.3's | `clk` 3.304 / 1.389 ns, `ctl_clk` 3.343 / 1.399 ns | `clk` 3.236 / 1.402 ns, `ctl_clk` 3.251 / 1.399 ns (run 025, whose tree releases 1.2 and 1.3 kept) | sign-off's timing views |
+| Setup, slow corner, both modes | at least 0 | +0.102 ns (func), +21.006 ns (shift) | +0.011 ns | sign-off `slack` |
+| Hold, both corners and modes | at least 0 | +0.005 ns fast, +0.148 ns slow | +0.017 / +0.098 ns | sign-off `slack` |
+| Register clock pins unclocked in `shift` | none | 0 of 4,009, the 52 spare flops tied off | 174 | sign-off's `shift` views, `flow/shift_clocks.tcl` |
+| Clock tree: insertion, skew, spread | 4.0, 0.6, 0.2 ns | 3.475, 0.548, 0.148 ns | 3.406, 0.561, 0.136 ns | `make power-own-clock-tree` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 6.513 mV, VSS 4.588 mV | VDD 5.475, VSS 5.165 mV | `flow/ir_drop.py` |
+| Flops behind clock gates | at least 92% | 97.7% | 97.7% | `flow/check_clock_gates.py` |
+| Scan shift | pass | 8 chains, 3,995 flops, 4,502 shifts, 0 wrong bits | 3,995 flops, 0 wrong bits | `flow/scan_shift.py` |
+| BIST and the macro rule | pass | sign-off's `gatesim` 24 of 24, the macro assertions in every bench run | the same | sign-off `gatesim`, `bench` |
+| Cycle budget | 21,000 cycles a tile | 17,359 | 17,359 | sign-off `bench` |
+| Outline and utilization | release 1.0's | `frozen` ports, pins, pin order and outline kept; 51.98% | 52.05% | sign-off `frozen`, `flow/check_floorplan.py` |
+| Spare groups | release 1.2's with two delay cells | 26 groups of 22, largest distance 517.6 um | 26 of 20, 518.2 um | `make power-spare-groups` |
+| Hold cells | counted | 1,054 at the tree step, 53 in the ECO loop, 1,107 in all | 1,072 in release 1.0's final database | flow log |
+
+The full-load total with the counted macro clock pins is 35.60 mW, and sign-off's own power figure reads 26.00 mW
+against release 1.3's 31.96 mW. The clock network keeps 221 cells that the ECO
+loop added to balance the routed tree (run record Run 033).
 
 ## Using it
 
@@ -378,6 +420,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make power-flow-checks` | release 1.4's flow through placement, with the clock gate, reset domain, floorplan, supply and shift clock checks and early sign-off |
 | `make power-own-reset-states`, `make power-reset-states-bad-input` | the four-state reset simulation of release 1.4's patched copies, and the same on a copy with the input-held interrupt bits left out of the reset, which must fail |
 | `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
+| `make power-picture` | the routed layout picture of release 1.4 (`runs/033-routed.png`) |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
 
@@ -431,9 +474,6 @@ the tile time (run record Cell count against the number of lanes).
   stage's hold estimate before assignment cannot see it; only sign-off's extraction does.
 - **Clock report and the ungated subtree.** `flow/clock_report.tcl` lists the subtrees of the root gates and of a
   `clock_free_root` buffer that no netlist has, so its spread of subtree means leaves out the ungated subtree.
-- **Registers unclocked in `shift`.** Sign-off's shift view lists 171 register clock pins as unclocked in release
-  1.2 and 174 in release 1.3 (78 in `u_ctl_regs`, 91 in `u_axis_in`), so they have no shift-mode hold check. The
-  scan shift simulation shifts through their chains but does not time them. The cause was not traced.
 - **Liberty of the SRAMs.** The ECO stage's timing (`flow/eco_timing.tcl`) and the view scripts
   (`flow/write_arrivals.tcl`, `write_liberty.tcl`, `check_liberty.tcl`, `check_sdc.tcl`) read the kit's SRAM
   Liberty, while sign-off reads the flow platform's copies where they exist. The nine pairs (512x64, 1024x64 and
@@ -442,12 +482,23 @@ the tile time (run record Cell count against the number of lanes).
   was not tested. The 1024x32 and two-port 256x32 macros have no platform copy.
 - **No spare cells in releases 1.0 and 1.1.** A change on the metal layers alone is possible only from release 1.2
   on. Release 1.3 is the first such change (run 029).
-- **No delay cell among the spares.** The groups hold no `dlygate` cell, and a `buf_4` or an inverter pair gives far
-  less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold with +0.268 ns or more
-  at the fast corner, after taps behind release 1.2's delay cells. A change whose new path misses hold by more
-  than a spare buffer's delay cannot be made on the metal layers alone.
-- **Release 1.4 not built.** Its plan, breakdown and tree trials are in the specification (Release 1.4) and run
-  records 031 and 032; its flow, spares, sign-off, own checks and views have not run.
+- **No delay cell among the spares of releases 1.2 and 1.3.** Their groups hold no `dlygate` cell, and a `buf_4` or
+  an inverter pair gives far less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold
+  with +0.268 ns or more at the fast corner. Release 1.4's groups hold two `dlygate4sd3_1` each.
+- **Release 1.4 in one piece.** Run 033 ran `make signoff-1.4` from a clean clone, but its spare stage stopped on
+  the stage check's fanout count, which took antenna diodes as fanout. The check was mended and the chain resumed on
+  the same build (`RELEASES_DONE`), so the target has not yet run through in one go. The bench patch, the documents
+  and the mutant row landed while the flow ran and were pulled into the clone before any part that reads them.
+- **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors, a row of its own in
+  `signoff/pending`. `make own-mutant-ports`, which stands in, runs on release 1.0's RTL and has not been run on
+  release 1.4's patched copies.
+- **Release 1.3's clock arrival.** The targets table compares release 1.4's reference-register arrivals with run
+  025's, the tree that releases 1.2 and 1.3 kept apart from three spare flops; release 1.3's own database was not
+  rebuilt on this machine to read them again. `ctl_clk` at the slow corner is 0.092 ns later, near the 0.1 ns bound.
+- **ECO loop's clock cells.** The ECO loop added 221 cells to balance release 1.4's routed tree (spread 0.812 ns
+  after routing), which run at full load. Their power was not split out of the trunk and leaf figures.
+- **Bench time.** The twelve runs of release 1.4's bench take 49 to 59 s in all, over the 40 s that `design.json`
+  gives; sign-off notes it and passes.
 - **Mutant bar of release 1.3.** 25 of 30 against 26 with release 1.1's five survivors, none in the input-held
   logic, which the draw does not reach; a row of its own in `signoff/pending`, and 13 hand-made faults stand in.
 - **Timing check of the metal stage.** `metal/timing.tcl` repeats most of `spare/prefill_check.tcl`, with two
