@@ -57,6 +57,7 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.4 | e2dab9a | 033 | b275195, resumed at da4871a after the spare stage's check | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds release 1.4, the release handed over, in one piece from an empty build
 (`make signoff-1.4`), and CI checks release 1.4 alone. Releases 1.0 to 1.3 were rebuilt by dependency with
@@ -105,7 +106,7 @@ spans in which cores sat idle.
 
 | Part | Kind | Threads | Reads |
 |---|---|---|---|
-| `flow-1.4`: release 1.3's sources and release 1.4's flow to GDS (`make power-final`) | path | 10 | |
+| `flow-1.4`: release 1.4's sources and its flow to GDS (`make power-final`) | path | 10 | |
 | `spare-1.4`: the spare stage with two delay cells a group (`make power-spare-stage`) | path | 10 | `flow-1.4` |
 | `signoff-1.4`: sign-off of `signoff/mtf_power.toml` (`--record -j 10`) | path | 10 | `spare-1.4`, `start-1.4` |
 | `own-clock-1.4`, `views-1.4`: its clock-tree figures, its views and their checks | path | 4 | `signoff-1.4` |
@@ -113,7 +114,10 @@ spans in which cores sat idle.
 | `groups-1.4`, `own-checks-1.4`: the group table and the own checks that read no sign-off file | side | 4 | `spare-1.4` |
 | `breakdown-1.4`: release 1.4's power by part (`make power-breakdown`) | side | 4 | `own-checks-1.4` |
 
-Release 1.4's target has not run yet (Open items).
+Run 033 ran the target from a clean clone of b275195. The flow took 154 min, the spare stage 30 min, sign-off 68 min
+at `-j 10` and the own checks 33 min beside it. The spare stage's first attempt stopped on its check's fanout count,
+which the chain resumed past on the same build after the check was mended (`RELEASES_DONE=flow-1.4,start-1.4`, run
+record Run 033), and the own-check part failed on the shift clock count's spare flops, mended and run again alone.
 
 Run 028 ran the chain at ad3ab51, with releases 1.0 to 1.2, from an empty build in 4 hours 36 minutes; every
 part passed and every database, sign-off row, own check and view equals runs 026 and 027 (run record Run 028:
