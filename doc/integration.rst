@@ -87,7 +87,7 @@ and the bench adds a twelfth run, ``box_limit``, which passes on the RTL and on 
 Neither an LVS of the SoC with the block's netlist nor a chip-level route to the pins of the abstract has been
 tried with any release.
 
-Release 1.4 is planned as release 1.3's function on a new layout with less power, a drop-in for release 1.3: the
+Release 1.4 has release 1.3's function on a new layout with less power, as a drop-in for release 1.3: the
 same outline, ports, pin shapes and pin order, the 13 macros in release 1.0's places, and a clock arrival at the
 port registers within 0.1 ns of release 1.3's at both corners (specification, Release 1.4). Its ``ID`` is release
 1.3's, so software cannot tell the two apart by ``ID``. Its spare groups are placed by release 1.2's stage on its
@@ -95,7 +95,19 @@ final database (``make power-spare-stage``), with two ``dlygate4sd3_1`` delay ce
 1.2's cells, because release 1.3's change found no delay cell to take. The stage leaves every cell and wire of the
 flow where it was and keeps the spare checks and the group table as release 1.2 has them. On release 1.1's
 database, two delay cells a group still fit all 26 groups, and the largest distance from a logic cell to a group
-stayed 518 um. Release 1.4 has not yet been built, and its views and their changes are not yet known.
+stayed 518 um. Release 1.4 is run 033, and ``make power-views`` writes its views to ``build/power-views/``, where all
+74 view checks pass. Against release 1.3's, its views change in these ways:
+
+- The netlist, Liberty, LEF obstructions and SPEF are those of a new layout. Ports, pin shapes and the outline are
+  unchanged (sign-off ``frozen``).
+- The reference registers are new. ``clk`` arrives there at 3.304 ns (slow) and 1.389 ns (fast), and ``ctl_clk`` at
+  3.343 and 1.399 ns, midway between early and late, against 3.236 / 1.402 and 3.251 / 1.399 ns in run 025, whose
+  tree releases 1.2 and 1.3 kept.
+- The ``shift`` SDC times every functional input against ``scan_clk`` at the tester's 10 ns, in place of holding it
+  by case analysis, and its view check compares 228 ports in ``shift`` setup where release 1.1's compared 84. Only
+  ``rst_n`` and ``ctl_rst_n`` stay held.
+- The 26 spare groups hold 22 cells each, two of them ``dlygate4sd3_1``, and the largest distance from a logic cell
+  to a group is 517.6 um.
 
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
 its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release

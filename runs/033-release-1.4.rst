@@ -135,8 +135,9 @@ hold, slow                            +0.148 ns           +0.098 ns
 register clock pins without a clock   0 (52 spares tied)  174
 ====================================  ==================  ==================
 
-``make power-views`` wrote release 1.4's views, and all 74 view checks passed (8.0 min). The ``shift`` SDC now
-times 228 ports at the slow corner, the functional inputs among them, against 84 in release 1.1's views.
+``make power-views`` wrote release 1.4's views, and all 74 view checks passed (8.0 min). The view check of the
+``shift`` SDC compares 228 ports in setup at the slow corner, the functional inputs among them, where release 1.1's
+compared 84.
 
 Arrivals are midway between early and late, slow / fast, as sign-off's timing views give them. Release 1.3 kept
 release 1.1's tree apart from three spare flops; its own arrivals were not read again on this machine.

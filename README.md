@@ -446,7 +446,7 @@ those of release 1.2 to `.../mtf/spare`.
 | `eco/` | release 1.1: patches of the RTL, model and bench, the ECO stage |
 | `spare/` | release 1.2: the spare stage, its checks and the group table |
 | `metal/` | release 1.3: patches of the RTL and bench, hand-made faults, the metal-only stage, its own checks and mask comparison |
-| `power/` | release 1.4: the power breakdown, the tree trials, the flow settings and the start of `frozen` |
+| `power/` | release 1.4: patches of the RTL and bench, the power breakdown, the tree trials, the flow settings, the start of `frozen`, and its own checks |
 | `runs/` | run table and run records |
 
 The RTL's own bench results are those of the sign-off command (run 024): all eleven runs pass, the mutant check
