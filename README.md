@@ -383,8 +383,8 @@ loop added to balance the routed tree (run record Run 033).
 
 ## Using it
 
-The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured in
-`signoff/mtf.toml`), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end,
+The project needs these tools on the machine: the `signoff` command (the project's sign-off, configured for release 1.4
+in `signoff/mtf_power.toml`), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang front end,
 Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
