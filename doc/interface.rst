@@ -233,8 +233,10 @@ Writing 1 to ``CTRL.BIST_START`` starts the BIST only when no full or partial ti
 accepted in the core cycle of the start. That is the core cycle that ends at the ``ctl_clk`` edge after the one at
 which ``s_axil_bvalid`` rises. Otherwise the write is ignored, no BIST runs and ``STATUS.BIST_BUSY`` stays 0.
 ``STATUS.TILE_BUSY`` shows the first condition, since it counts a tile from its beat 0 until its last output beat
-has been taken. A start in the core cycle in which the last output beat is taken is therefore ignored, while one in
-the next core cycle can be accepted. A start while the BIST runs, or while the core reset is asserted, is ignored.
+has been taken or it has been discarded, except that a start in the first two core cycles after the beat whose
+``tlast`` discards a partial tile is also ignored. A start in the core cycle in which the last output beat is taken
+is ignored, while one in the next core cycle can be accepted. A start while the BIST runs, or while the core reset
+is asserted, is ignored.
 ``s_axis_tready`` is low from the core cycle after the accepted start until the BIST ends.
 The BIST runs March C- on every macro, one group of like macros at a time, through the macros' BIST ports, and
 overwrites their contents. It takes at most 40,000 core cycles. The input stays closed for 33,283 to 33,296
