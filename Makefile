@@ -132,6 +132,13 @@ signoff-chain:
 signoff-1.4:
 	NUM_CORES=$(NUM_CORES) RELEASES_SET=1.4 bash flow/releases.sh
 
+# both release targets' part graphs in dry mode: each part's command is
+# written to its log and none is run, so a fault in the script shows in seconds
+releases-dry:
+	rm -rf build/releases-dry
+	NUM_CORES=$(NUM_CORES) RELEASES_DRY=1 RELEASES_SET=1.4 RELEASES_LOGS=build/releases-dry/1.4 bash flow/releases.sh
+	NUM_CORES=$(NUM_CORES) RELEASES_DRY=1 RELEASES_SET=1.3 RELEASES_LOGS=build/releases-dry/1.3 bash flow/releases.sh
+
 # release 1.0 alone: its flow, sign-off, own checks and views
 signoff-1.0: final
 	status=0; \
@@ -187,9 +194,9 @@ include metal/metal.mk
 include power/power.mk
 
 # continuous integration: function on the RTL, then the flow through placement
-ci: model-check eco-model-check power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
+ci: model-check eco-model-check releases-dry power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
 	  build/reports build/power build/power-* build/scan build/logs build/spare-* build/metal build/metal-* build/trials \
-	  build/xreset build/shift-clocks-bad
+	  build/xreset build/shift-clocks-bad build/releases-dry

@@ -34,6 +34,7 @@ cd "$(dirname "$0")/.."
 NUM_CORES=${NUM_CORES:-10}
 SIDE_CORES=${SIDE_CORES:-4}
 RELEASES_SET=${RELEASES_SET:-1.3}
+RELEASES_DONE=${RELEASES_DONE:-}
 LOGS=${RELEASES_LOGS:-build/logs/releases$([ "$RELEASES_SET" = 1.3 ] || echo "-$RELEASES_SET")}
 SUMMARY=$LOGS/summary.txt
 TOTAL=${RELEASES_CORES:-$(nproc)}

@@ -389,8 +389,8 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: installs what it uses, then runs `make ci` |
-| `make ci` | on release 1.4: the model checks, the four-state reset simulation and its bad input, bench, mutants and coverage, the flow through placement and its checks |
+| `.ci/run` | the test command: installs what it uses, then runs the steps of `make ci`, the last two side by side |
+| `make ci` | on release 1.4: the model checks, a dry run of both release targets (`make releases-dry`), the four-state reset simulation and its bad input, bench, mutants and coverage, the flow through placement and its checks |
 | `make bench` | the self-checking testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make model-check` | the reference model against a direct definition, and the cases against their generator |
 | `make flood-unit` | the flood core's own bench against the model |
