@@ -33,11 +33,11 @@ power-picture:
 POWER_OWN = build/power/reports
 POWER_SPARE_POWER = build/power/$(POWER_SPARE_VARIANT)
 POWER_PARASITICS = build/signoff/mtf_power/parasitics
-POWER_OWN_CHECKS = scan-shift reset-domains gated-flops reset-states shift-clocks clock-tree floorplan-final power-windows \
-                   ir-drop leakage
+POWER_OWN_CHECKS = scan-shift reset-domains gated-flops reset-states mutant-ports shift-clocks clock-tree floorplan-final \
+                   power-windows ir-drop leakage
 
 .PHONY: power-own-checks power-own-checks-db $(addprefix power-own-,$(POWER_OWN_CHECKS)) power-reset-states-bad-input \
-        power-shift-clocks-bad-input
+        power-shift-clocks-bad-input power-mutant-ports-bad-input
 
 power-own-checks: $(addprefix power-own-,$(POWER_OWN_CHECKS))
 
@@ -64,6 +64,16 @@ power-reset-states-bad-input:
 	if $(PYTHON) tests/reset/run_reset_x.py --design power/design.json --out build/xreset/power-bad/sim \
 	  --replace $(POWER_SRC)/rtl/ctl_regs.sv=build/xreset/power-bad/rtl/ctl_regs.sv; then \
 	  echo "reset_x passed a copy with unreset interrupt bits"; exit 1; fi
+
+# the surviving mutants, each patched into a copy of release 1.4's patched RTL, against
+# that RTL at the ports in every bench run of release 1.4's bench
+power-own-mutant-ports:
+	$(PYTHON) tests/mutants/compare_ports.py --design power/design.json --out build/power-mutant-ports --threads 4
+
+# the same held to equal cycles on mutant 2, which the bench catches, must fail
+power-mutant-ports-bad-input:
+	if $(PYTHON) tests/mutants/compare_ports.py 2 --design power/design.json --out build/power-mutant-ports-bad \
+	  --threads 4; then echo "mutant_ports passed mutant 2"; exit 1; fi
 
 # every register clocked in scan shift; the shift SDC with its functional inputs held by
 # case analysis must fail

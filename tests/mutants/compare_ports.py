@@ -47,12 +47,24 @@ def kit_files(design):
     return files
 
 
-def prepare(variant, patch, out):
+def source_folder(design):
+    # the folder that holds the design's RTL: rtl/ for release 1.0, a patched copy
+    # for a later release; the mutant patches name rtl/ and are applied to a copy of it
+    folders = {(ROOT / name).parent for name in design["files"]}
+    if len(folders) != 1:
+        fail(f"the design's files lie in {len(folders)} folders, not one")
+    folder = folders.pop()
+    if not folder.is_dir():
+        fail(f"{folder} is missing")
+    return folder
+
+
+def prepare(variant, patch, out, source):
     folder = out / variant
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    shutil.copytree(ROOT / "rtl", folder / "rtl")
+    shutil.copytree(source, folder / "rtl")
     if patch is None:
         return folder
     result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(folder), "-i", str(patch)],
@@ -69,7 +81,7 @@ def build(variant, folder, design, models, threads):
     # The C++ is compiled at -O0, because the bench's main process becomes one 9 MB
     # file that takes about 9 minutes at -O1 against 80 s, and the runs take only
     # about six times longer.
-    sources = [folder / name for name in design["files"]]
+    sources = [folder / "rtl" / Path(name).name for name in design["files"]]
     bench = [ROOT / name for name in design["bench"]["files"]]
     for path in sources + bench:
         if not path.is_file():
@@ -185,6 +197,8 @@ def main():
     parser.add_argument("--criterion", choices=["cycles", "beats"], default="cycles",
                         help="criterion of a mutant that is not a survivor")
     parser.add_argument("--self", action="store_true", help="add an unpatched copy, held to equal cycles")
+    parser.add_argument("--design", default="design.json",
+                        help="design description, relative to the repository; its files name the RTL that is copied")
     parser.add_argument("--out", default="build/mutant-ports", help="build folder, relative to the repository")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one bench run")
@@ -193,7 +207,8 @@ def main():
     for tool in ("verilator", "patch", "make"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
+    source = source_folder(design)
     models = kit_files(design)
     runs = {plusargs.replace("+", "").replace(" ", ","): plusargs for plusargs in design["bench"]["plusargs"]}
     period_ns = design["clocks"][0]["period_ns"]
@@ -212,7 +227,7 @@ def main():
     started = time.monotonic()
 
     # copy, patch and build
-    folders = {variant: prepare(variant, patch, out) for variant, (patch, _) in variants.items()}
+    folders = {variant: prepare(variant, patch, out, source) for variant, (patch, _) in variants.items()}
     parallel = min(args.threads, len(variants))
     build_threads = max(1, args.threads // parallel)
     with ThreadPoolExecutor(parallel) as pool:

@@ -423,6 +423,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make power-sources`, `make power-bench`, `make power-verify` | release 1.4: release 1.3's patched copies with `power/*.patch` under `build/power-src/`, their bench, and bench with mutants and coverage |
 | `make power-flow-checks` | release 1.4's flow through placement, with the clock gate, reset domain, floorplan, supply and shift clock checks and early sign-off |
 | `make power-own-reset-states`, `make power-reset-states-bad-input` | the four-state reset simulation of release 1.4's patched copies, and the same on a copy with the input-held interrupt bits left out of the reset, which must fail |
+| `make power-own-mutant-ports`, `make power-mutant-ports-bad-input` | the five surviving mutants, each patched into a copy of release 1.4's patched RTL, against that RTL at the ports in release 1.4's twelve bench runs, also part of `make power-own-checks`; and mutant 2, which the bench catches, held to equal cycles, which must fail |
 | `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
 | `make power-picture` | the routed layout picture of release 1.4 (`runs/033-routed.png`) |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
@@ -494,8 +495,10 @@ the tile time (run record Cell count against the number of lanes).
   the same build (`RELEASES_DONE`), so the target has not yet run through in one go. The bench patch, the documents
   and the mutant row landed while the flow ran and were pulled into the clone before any part that reads them.
 - **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors, a row of its own in
-  `signoff/pending`. `make own-mutant-ports`, which stands in, runs on release 1.0's RTL and has not been run on
-  release 1.4's patched copies.
+  `signoff/pending`. `make power-own-mutant-ports` stands in on release 1.4's patched copies; run at commit
+  after 8bd99ed (716 s at 4 threads), it found no output of 10, 12, 13 or 24 changed in any of the twelve bench
+  runs, and equal output beats with other timing for 14 in seven runs. Its bad input, mutant 2 held to equal
+  cycles, fails 11 of the 12 runs (all but idle).
 - **Release 1.3's clock arrival.** The targets table compares release 1.4's reference-register arrivals with run
   025's, the tree that releases 1.2 and 1.3 kept apart from three spare flops; release 1.3's own database was not
   rebuilt on this machine to read them again. `ctl_clk` at the slow corner is 0.092 ns later, near the 0.1 ns bound.
