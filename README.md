@@ -496,7 +496,7 @@ the tile time (run record Cell count against the number of lanes).
   and the mutant row landed while the flow ran and were pulled into the clone before any part that reads them.
 - **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors, a row of its own in
   `signoff/pending`. `make power-own-mutant-ports` stands in on release 1.4's patched copies; run at commit
-  after 8bd99ed (716 s at 4 threads), it found no output of 10, 12, 13 or 24 changed in any of the twelve bench
+  acca7f3 (716 s at 4 threads), it found no output of 10, 12, 13 or 24 changed in any of the twelve bench
   runs, and equal output beats with other timing for 14 in seven runs. Its bad input, mutant 2 held to equal
   cycles, fails 11 of the 12 runs (all but idle).
 - **Release 1.3's clock arrival.** The targets table compares release 1.4's reference-register arrivals with run
