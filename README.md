@@ -118,6 +118,11 @@ Run 033 ran the target from a clean clone of b275195. The flow took 154 min, the
 at `-j 10` and the own checks 33 min beside it. The spare stage's first attempt stopped on its check's fanout count,
 which the chain resumed past on the same build after the check was mended (`RELEASES_DONE=flow-1.4,start-1.4`, run
 record Run 033), and the own-check part failed on the shift clock count's spare flops, mended and run again alone.
+Run 034 ran the target again from a clean clone of 8bd99ed, and every part passed in 4 h 39 min (flow 167 min,
+spare stage 30, sign-off 75). Its databases, DEFs and netlists have the same bytes as run 033's, its GDS the same
+shapes, and sign-off's 21 recorded figures, the own checks and the power by part are equal (run record Run 034:
+release 1.4 rebuilt in one piece). Its first attempt at 976589d stopped at once on `RELEASES_DONE` unset, which
+`make releases-dry`, in CI, now catches.
 
 Run 028 ran the chain at ad3ab51, with releases 1.0 to 1.2, from an empty build in 4 hours 36 minutes; every
 part passed and every database, sign-off row, own check and view equals runs 026 and 027 (run record Run 028:
@@ -490,12 +495,8 @@ the tile time (run record Cell count against the number of lanes).
 - **No delay cell among the spares of releases 1.2 and 1.3.** Their groups hold no `dlygate` cell, and a `buf_4` or
   an inverter pair gives far less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold
   with +0.268 ns or more at the fast corner. Release 1.4's groups hold two `dlygate4sd3_1` each.
-- **Release 1.4 in one piece.** Run 033 ran `make signoff-1.4` from a clean clone, but its spare stage stopped on
-  the stage check's fanout count, which took antenna diodes as fanout. The check was mended and the chain resumed on
-  the same build (`RELEASES_DONE`), so the target has not yet run through in one go. The bench patch, the documents
-  and the mutant row landed while the flow ran and were pulled into the clone before any part that reads them.
-- **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors, a row of its own in
-  `signoff/pending`. `make power-own-mutant-ports` stands in on release 1.4's patched copies; run at commit
+- **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors in runs 033 and 034, a row of
+  its own in `signoff/pending`. `make power-own-mutant-ports` stands in on release 1.4's patched copies; run at commit
   acca7f3 (716 s at 4 threads), it found no output of 10, 12, 13 or 24 changed in any of the twelve bench
   runs, and equal output beats with other timing for 14 in seven runs. Its bad input, mutant 2 held to equal
   cycles, fails 11 of the 12 runs (all but idle).
