@@ -194,9 +194,9 @@ include metal/metal.mk
 include power/power.mk
 
 # continuous integration: function on the RTL, then the flow through placement
-ci: model-check eco-model-check releases-dry power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
+ci: model-check eco-model-check releases-dry power-antenna-gds-bad-input power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \
 	  build/reports build/power build/power-* build/scan build/logs build/spare-* build/metal build/metal-* build/trials \
-	  build/xreset build/shift-clocks-bad build/releases-dry
+	  build/xreset build/shift-clocks-bad build/releases-dry build/antenna-bad

@@ -228,6 +228,10 @@ proc ::eco_route {} {
 }
 
 source $::eco_flow/eco_clock_figures.tcl
+set ::eco_diodes [env_var_equals MACRO_DIODES 1]
+if {$::eco_diodes} {
+  source $::eco_flow/macro_diodes.tcl
+}
 source $::eco_flow/eco_clock.tcl
 
 # Added delay of each delay cell (ns): least at the fast corner, least and
@@ -672,6 +676,11 @@ while {1} {
   incr hold_total $hold_count
   incr clock_total $clock_cells
 
+  # diodes beside the new cells that macro outputs drive
+  if {$::eco_diodes} {
+    macro_diodes "round $round"
+  }
+
   # legalize new and resized cells only
   set locked {}
   foreach inst [$block getInsts] {
@@ -688,6 +697,9 @@ while {1} {
   }
   check_placement -verbose
   global_connect
+  if {$::eco_diodes} {
+    macro_diodes_report "round $round"
+  }
 
   # nets whose pins changed or moved
   set touched 0

@@ -207,6 +207,18 @@ if {$round > 3} {
 }
 puts "grt: $hold_count delay cells for hold"
 
+# diodes for the cells that repair put on nets that macro outputs drive
+if {[env_var_equals MACRO_DIODES 1]} {
+  source $::grt_flow/macro_diodes.tcl
+  global_route -start_incremental
+  macro_diodes "after repair"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  macro_diodes_report "after repair"
+  grt_lap "macro diodes"
+}
+
 # antennas, after every change
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
   repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

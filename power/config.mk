@@ -11,6 +11,11 @@ export POST_CTS_TCL = $(MTF_ROOT)/power/cts_constraints.tcl
 # release 1.3's mean sink arrival in the balancing session (run 028's tree step)
 export CLOCK_ROOT_TARGET = 3.111
 
+# A diode beside each macro input and each cell input that a macro output
+# drives (flow/macro_diodes.tcl): the macros' own wires and output drivers lie
+# where check_antennas does not see them.
+export MACRO_DIODES = 1
+
 # release 1.4's patched copies
 export VERILOG_FILES := $(addprefix $(MTF_ROOT)/,$(shell $(PYTHON_EXE) -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MTF_ROOT)/power/design.json))

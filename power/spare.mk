@@ -34,10 +34,10 @@ POWER_OWN = build/power/reports
 POWER_SPARE_POWER = build/power/$(POWER_SPARE_VARIANT)
 POWER_PARASITICS = build/signoff/mtf_power/parasitics
 POWER_OWN_CHECKS = scan-shift reset-domains gated-flops reset-states mutant-ports shift-clocks clock-tree floorplan-final \
-                   power-windows ir-drop leakage
+                   power-windows ir-drop leakage antenna-gds
 
 .PHONY: power-own-checks power-own-checks-db $(addprefix power-own-,$(POWER_OWN_CHECKS)) power-reset-states-bad-input \
-        power-shift-clocks-bad-input power-mutant-ports-bad-input
+        power-shift-clocks-bad-input power-mutant-ports-bad-input power-antenna-gds-bad-input
 
 power-own-checks: $(addprefix power-own-,$(POWER_OWN_CHECKS))
 
@@ -115,3 +115,22 @@ power-own-ir-drop: power-own-power-windows
 
 power-own-leakage:
 	$(PYTHON) flow/spare_leakage.py --database $(POWER_SPARE_RESULTS)/6_final.odb --out $(POWER_SPARE_POWER)/leakage
+
+# The antenna rule on the final GDS, with the macros' own metal and gates, in a
+# strict copy of the kit's deck: a diode or driver protects a gate only from the
+# layer that joins it (flow/antenna_gds.py).
+power-own-antenna-gds:
+	openroad -python -exit flow/antenna_gds.py --gds $(POWER_SPARE_RESULTS)/6_final.gds \
+	  --database $(POWER_SPARE_RESULTS)/6_final.odb --out $(POWER_OWN)/antenna-gds --threads $(NUM_CORES)
+
+# four gates drawn on long and short Metal2: the one without a diode and the one whose
+# diode joins only at Metal3 must be listed, and only they
+power-antenna-gds-bad-input:
+	rm -rf build/antenna-bad
+	mkdir -p build/antenna-bad
+	$(PYTHON_EXE) tests/antenna/mini_gds.py build/antenna-bad/mini.gds
+	if openroad -python -exit flow/antenna_gds.py --gds build/antenna-bad/mini.gds --out build/antenna-bad/check \
+	  --threads 2; then echo "antenna_gds passed a gate on 300 um of Metal2"; exit 1; fi
+	grep -q "FAIL, 2 gates over the limits" build/antenna-bad/check/antenna_gds.txt
+	grep -q "gate at (1.00, 0.50)" build/antenna-bad/check/antenna_gds.txt
+	grep -q "gate at (21.00, 0.50)" build/antenna-bad/check/antenna_gds.txt
