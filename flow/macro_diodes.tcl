@@ -12,10 +12,13 @@
 # A diode serves one target only, the nearest target of its net within
 # ::macro_diode_reach microns, which covers how far legalization moves a diode
 # from its first place beside the dense pins of a macro edge (84 um at most on
-# release 1.4 before routing). The caller legalizes the new cells.
+# release 1.4 before routing, 114 um after the route repair). A target with no
+# diode within reach gets a new one each time, so the reach must cover what
+# legalization does, or each ECO round would place another. The caller
+# legalizes the new cells.
 
 set ::macro_diode_master sg13g2_antennanp
-set ::macro_diode_reach 100.0
+set ::macro_diode_reach 150.0
 # rows stop this far from a macro's edges (flow/rows.tcl)
 set ::macro_diode_halo_x 20.0
 set ::macro_diode_halo_y 5.0
