@@ -698,7 +698,9 @@ while {1} {
   check_placement -verbose
   global_connect
   if {$::eco_diodes} {
-    macro_diodes_report "round $round"
+    if {[macro_diodes_report "round $round"] > 0} {
+      error "macro_diodes: targets without a diode of their own"
+    }
   }
 
   # nets whose pins changed or moved

@@ -17,5 +17,7 @@ if {[env_var_equals MACRO_DIODES 1]} {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   check_placement -verbose
-  macro_diodes_report "before global route"
+  if {[macro_diodes_report "before global route"] > 0} {
+    error "macro_diodes: targets without a diode of their own"
+  }
 }

@@ -215,7 +215,9 @@ if {[env_var_equals MACRO_DIODES 1]} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  macro_diodes_report "after repair"
+  if {[macro_diodes_report "after repair"] > 0} {
+    error "macro_diodes: targets without a diode of their own"
+  }
   grt_lap "macro diodes"
 }
 

@@ -1,24 +1,22 @@
 # Antenna diodes at the hardened blocks.
 #
 # The SRAM macros' own wires and gates lie inside them, where check_antennas
-# does not see them: an input pin's own metal takes up to 41% of the kit's
-# cumulative limit of 200, and an output's driver joins the pin only through
-# the macro's metal, so a gate that a macro output drives is not protected at
-# the lower metals. Every macro input pin gets a diode of its own beside it,
+# does not see them: an input pin's own metal takes a share of the kit's
+# cumulative limit of 200 (ANTENNAMAXAREACAR up to 62.7 in the SRAMs' LEFs),
+# and an output's driver joins the pin only through the macro's metal, so a
+# gate that a macro output drives is not protected at the lower metals. Every macro input pin gets a diode of its own beside it,
 # and every cell input on a net that a macro output drives gets one beside
 # that cell, whatever the antenna repair finds.
 #
 # macro_diodes places the diodes that are missing and returns their number.
-# A diode serves one target only, the nearest target of its net within
-# ::macro_diode_reach microns, which covers how far legalization moves a diode
-# from its first place beside the dense pins of a macro edge (84 um at most on
-# release 1.4 before routing, 114 um after the route repair). A target with no
-# diode within reach gets a new one each time, so the reach must cover what
-# legalization does, or each ECO round would place another. The caller
-# legalizes the new cells.
+# Each diode names the pin that it serves in the property macro_diode_for, so
+# a target keeps its own diode wherever legalization has put it, and a later
+# call places one only for a new target, or for a target whose diode is no
+# longer on its net. The caller legalizes the new cells.
 
 set ::macro_diode_master sg13g2_antennanp
-set ::macro_diode_reach 150.0
+# the report lists each target whose diode lies farther than this (um)
+set ::macro_diode_far 100.0
 # rows stop this far from a macro's edges (flow/rows.tcl)
 set ::macro_diode_halo_x 20.0
 set ::macro_diode_halo_y 5.0
@@ -100,46 +98,51 @@ proc ::macro_diode_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Each target is matched to the nearest free diode of its net within reach;
-# those left get a new one. Returns the number placed.
+proc ::macro_diode_key {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# the diode that serves each target, by the target's key
+proc ::macro_diode_owners {block} {
+  set owners {}
+  foreach inst [$block getInsts] {
+    if {![macro_diode_is_diode $inst]} {
+      continue
+    }
+    set property [odb::dbStringProperty_find $inst macro_diode_for]
+    if {$property != "NULL"} {
+      dict set owners [$property getValue] $inst
+    }
+  }
+  return $owners
+}
+
+# Returns the number of diodes placed.
 proc ::macro_diodes {label} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::macro_diode_master]
   if {$master == "NULL"} {
     error "macro_diodes: no master $::macro_diode_master"
   }
-  set reach [expr {round($::macro_diode_reach * $dbu)}]
   set next 0
   foreach inst [$block getInsts] {
     if {[regexp {^macro_diode_(\d+)$} [$inst getName] -> number] && $number >= $next} {
       set next [expr {$number + 1}]
     }
   }
-  set used {}
+  set owners [macro_diode_owners $block]
   set placed 0
   set counts [dict create macro 0 load 0]
   foreach target [macro_diode_targets $block] {
     lassign $target iterm kind
     dict incr counts $kind
     set net [$iterm getNet]
-    set here [macro_diode_centre $iterm]
-    set best ""
-    set best_distance $reach
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {![macro_diode_is_diode $inst] || [dict exists $used [$inst getName]]} {
+    set key [macro_diode_key $iterm]
+    if {[dict exists $owners $key]} {
+      set diode [dict get $owners $key]
+      if {[[$diode findITerm A] getNet] == $net} {
         continue
       }
-      set distance [macro_diode_distance $here [macro_diode_centre $other]]
-      if {$distance <= $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if {$best != ""} {
-      dict set used [$best getName] 1
-      continue
     }
     set name macro_diode_$next
     incr next
@@ -148,7 +151,7 @@ proc ::macro_diodes {label} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
-    dict set used $name 1
+    odb::dbStringProperty_create $diode macro_diode_for $key
     incr placed
   }
   global_connect
@@ -157,12 +160,15 @@ proc ::macro_diodes {label} {
   return $placed
 }
 
-# After legalization: each target's distance to the nearest diode of its net,
-# the largest and how many are beyond reach. Returns the number beyond reach.
+# After legalization: each target's distance to its own diode, the largest,
+# and those farther than ::macro_diode_far. Returns the number of targets
+# without a diode of their own on their net.
 proc ::macro_diodes_report {label} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($::macro_diode_reach * $dbu)}]
+  set far_limit [expr {round($::macro_diode_far * $dbu)}]
+  set owners [macro_diode_owners $block]
+  set missing 0
   set far 0
   set worst 0
   set worst_pin ""
@@ -170,32 +176,24 @@ proc ::macro_diodes_report {label} {
   foreach target [macro_diode_targets $block] {
     lassign $target iterm kind
     incr total
-    set here [macro_diode_centre $iterm]
-    set nearest ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[macro_diode_is_diode [$other getInst]]} {
-        set distance [macro_diode_distance $here [macro_diode_centre $other]]
-        if {$nearest == "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-    }
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {$nearest == ""} {
-      puts "macro_diodes $label: no diode on the net of $name"
-      incr far
+    set key [macro_diode_key $iterm]
+    if {![dict exists $owners $key] || [[[dict get $owners $key] findITerm A] getNet] != [$iterm getNet]} {
+      puts "macro_diodes $label: no diode of its own at $key"
+      incr missing
       continue
     }
-    if {$nearest > $reach} {
-      puts [format "macro_diodes %s: nearest diode %.1f um from %s" $label [expr {double($nearest) / $dbu}] $name]
+    set distance [macro_diode_distance [macro_diode_centre $iterm] \
+                    [macro_diode_centre [[dict get $owners $key] findITerm A]]]
+    if {$distance > $far_limit} {
+      puts [format "macro_diodes %s: diode %.1f um from %s" $label [expr {double($distance) / $dbu}] $key]
       incr far
     }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_pin $name
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_pin $key
     }
   }
-  puts [format "macro_diodes %s: %d targets, farthest diode %.1f um (%s), %d beyond %.0f um" $label $total \
-    [expr {double($worst) / $dbu}] $worst_pin $far $::macro_diode_reach]
-  return $far
+  puts [format "macro_diodes %s: %d targets, %d without a diode, farthest diode %.1f um (%s), %d beyond %.0f um" \
+    $label $total $missing [expr {double($worst) / $dbu}] $worst_pin $far $::macro_diode_far]
+  return $missing
 }
