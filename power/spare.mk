@@ -124,7 +124,8 @@ power-own-antenna-gds:
 	  --database $(POWER_SPARE_RESULTS)/6_final.odb --out $(POWER_OWN)/antenna-gds --threads $(NUM_CORES)
 
 # four gates drawn on long and short Metal2: the one without a diode and the one whose
-# diode joins only at Metal3 must be listed, and only they
+# diode joins only at Metal3 must be listed, and only they; then an SRAM with 120 um of
+# Metal2 on an address pin must fail without a diode and pass with one at the wire's end
 power-antenna-gds-bad-input:
 	rm -rf build/antenna-bad
 	mkdir -p build/antenna-bad
@@ -134,3 +135,10 @@ power-antenna-gds-bad-input:
 	grep -q "FAIL, 2 gates over the limits" build/antenna-bad/check/antenna_gds.txt
 	grep -q "gate at (1.00, 0.50)" build/antenna-bad/check/antenna_gds.txt
 	grep -q "gate at (21.00, 0.50)" build/antenna-bad/check/antenna_gds.txt
+	$(PYTHON_EXE) tests/antenna/sram_gds.py build/antenna-bad/sram.gds 120 none
+	if openroad -python -exit flow/antenna_gds.py --gds build/antenna-bad/sram.gds --out build/antenna-bad/sram \
+	  --threads 2; then echo "antenna_gds passed an SRAM address pin on 120 um of Metal2"; exit 1; fi
+	grep -q "Ant.b from Metal2" build/antenna-bad/sram/antenna_gds.txt
+	$(PYTHON_EXE) tests/antenna/sram_gds.py build/antenna-bad/sram-diode.gds 120 diode
+	openroad -python -exit flow/antenna_gds.py --gds build/antenna-bad/sram-diode.gds --out build/antenna-bad/sram-diode \
+	  --threads 2

@@ -430,7 +430,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make power-own-reset-states`, `make power-reset-states-bad-input` | the four-state reset simulation of release 1.4's patched copies, and the same on a copy with the input-held interrupt bits left out of the reset, which must fail |
 | `make power-own-mutant-ports`, `make power-mutant-ports-bad-input` | the five surviving mutants, each patched into a copy of release 1.4's patched RTL, against that RTL at the ports in release 1.4's twelve bench runs, also part of `make power-own-checks`; and mutant 2, which the bench catches, held to equal cycles, which must fail |
 | `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
-| `make power-own-antenna-gds`, `make power-antenna-gds-bad-input` | the antenna rule on release 1.4's final GDS with the macros' own metal and gates, in a copy of the kit's antenna deck that counts a diode or driver only from the layer that joins it (`flow/antenna_gds.py`), also part of `make power-own-checks`; and the same on four drawn gates (`tests/antenna/mini_gds.py`), of which it must list the two over the limit, one of them with a diode joined only at Metal3 |
+| `make power-own-antenna-gds`, `make power-antenna-gds-bad-input` | the antenna rule on release 1.4's final GDS with the macros' own metal and gates, in a copy of the kit's antenna deck that counts a diode or driver only from the layer that joins it (`flow/antenna_gds.py`), also part of `make power-own-checks`; and the same on four drawn gates (`tests/antenna/mini_gds.py`), of which it must list the two over the limit, one of them with a diode joined only at Metal3, and on an SRAM from the kit's GDS with 120 um of Metal2 on its pin `A_ADDR[7]` (`tests/antenna/sram_gds.py`), which must fail without a diode (ratio 218.4) and pass with one at the wire's end |
 | `make power-picture` | the routed layout picture of release 1.4 (`runs/033-routed.png`) |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
