@@ -39,9 +39,39 @@ puts $out [list slew [eco_count [sta::max_slew_violation_count] [sta::max_slew_c
 puts $out [list capacitance [eco_count [sta::max_capacitance_violation_count] [sta::max_capacitance_check_slack]] \
   [expr {([sta::max_capacitance_check_limit] - [sta::max_capacitance_check_slack]) * 1e3}] \
   [expr {[sta::max_capacitance_check_limit] * 1e3}]]
-puts $out [list fanout [sta::max_fanout_violation_count] \
-  [expr {round([sta::max_fanout_check_limit] - [sta::max_fanout_check_slack])}] \
-  [expr {round([sta::max_fanout_check_limit])}]]
+if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) == 1} {
+  # Sign-off counts antenna diodes as capacitance and not as fanout, and with
+  # a diode beside each macro pin the timer's count reads up to twice the
+  # loads. Loads are counted here as sign-off counts them.
+  set limit [expr {round([sta::max_fanout_check_limit])}]
+  set count 0
+  set most 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] != "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "OUTPUT"} {
+        incr loads
+      }
+    }
+    set most [expr {max($most, $loads)}]
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  puts $out [list fanout $count $most $limit]
+} else {
+  puts $out [list fanout [sta::max_fanout_violation_count] \
+    [expr {round([sta::max_fanout_check_limit] - [sta::max_fanout_check_slack])}] \
+    [expr {round([sta::max_fanout_check_limit])}]]
+}
 
 # endpoints within the window, one line each
 foreach {side window} [list max $::env(ECO_SETUP_WINDOW) min $::env(ECO_WINDOW)] {

@@ -11,8 +11,8 @@
 # macro_diodes places the diodes that are missing and returns their number.
 # Each diode names the pin that it serves in the property macro_diode_for, so
 # a target keeps its own diode wherever legalization has put it, and a later
-# call places one only for a new target, or for a target whose diode is no
-# longer on its net. The caller legalizes the new cells.
+# call places one only for a new target; a target that repair has moved to
+# another net takes its own diode along. The caller legalizes the new cells.
 
 set ::macro_diode_master sg13g2_antennanp
 # the report lists each target whose diode lies farther than this (um)
@@ -132,6 +132,7 @@ proc ::macro_diodes {label} {
   }
   set owners [macro_diode_owners $block]
   set placed 0
+  set joined 0
   set counts [dict create macro 0 load 0]
   foreach target [macro_diode_targets $block] {
     lassign $target iterm kind
@@ -139,10 +140,17 @@ proc ::macro_diodes {label} {
     set net [$iterm getNet]
     set key [macro_diode_key $iterm]
     if {[dict exists $owners $key]} {
-      set diode [dict get $owners $key]
-      if {[[$diode findITerm A] getNet] == $net} {
-        continue
+      # a target that repair has moved to another net takes its diode along,
+      # and one taken off by macro_diodes_disconnect goes back
+      set pin [[dict get $owners $key] findITerm A]
+      if {[$pin getNet] != $net} {
+        if {[$pin getNet] != "NULL"} {
+          $pin disconnect
+        }
+        $pin connect $net
+        incr joined
       }
+      continue
     }
     set name macro_diode_$next
     incr next
@@ -156,8 +164,28 @@ proc ::macro_diodes {label} {
   }
   global_connect
   puts "macro_diodes $label: [dict get $counts macro] macro inputs, [dict get $counts load] loads of macro outputs,\
-    $placed diodes placed"
+    $placed diodes placed, $joined joined to their pin's net"
   return $placed
+}
+
+# Takes every diode of this step off its net, so that repair_design sees the
+# fanout that sign-off counts, which leaves antenna diodes aside. Liberty's
+# limit of 8 counts them, and with them on its nets repair_design put 119
+# buffers on the BIST write data in the ECO loop's first round (run 035's
+# first attempt). macro_diodes puts each back on its pin's net.
+proc ::macro_diodes_disconnect {label} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![macro_diode_is_diode $inst] || [odb::dbStringProperty_find $inst macro_diode_for] == "NULL"} {
+      continue
+    }
+    set pin [$inst findITerm A]
+    if {[$pin getNet] != "NULL"} {
+      $pin disconnect
+      incr count
+    }
+  }
+  puts "macro_diodes $label: $count diodes taken off their nets"
 }
 
 # After legalization: each target's distance to its own diode, the largest,
