@@ -404,13 +404,7 @@ while {1} {
   set hold_before [dict create slow [eco_hold_slacks slow] fast [eco_hold_slacks fast]]
   global_route -start_incremental
 
-  if {$::eco_diodes} {
-    macro_diodes_disconnect "round $round"
-  }
   repair_design -verbose
-  if {$::eco_diodes} {
-    macro_diodes "round $round repair design"
-  }
 
   # slew and capacitance left over
   # repair_design finds these on the extracted wires but sizes its fixes for

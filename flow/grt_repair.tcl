@@ -102,17 +102,9 @@ set before [grt_views grt_before]
 grt_summary before $before
 grt_lap "views before"
 
-# slew, capacitance and fanout, as the stock step repairs them; the macro
-# diodes are off their nets meanwhile (flow/macro_diodes.tcl)
+# slew, capacitance and fanout, as the stock step repairs them
 estimate_parasitics -global_routing
-if {[env_var_equals MACRO_DIODES 1]} {
-  source $::grt_flow/macro_diodes.tcl
-  macro_diodes_disconnect "repair design"
-}
 repair_design_helper
-if {[env_var_equals MACRO_DIODES 1]} {
-  macro_diodes "repair design"
-}
 grt_legalize
 grt_lap "repair design"
 
@@ -217,6 +209,7 @@ puts "grt: $hold_count delay cells for hold"
 
 # diodes for the cells that repair put on nets that macro outputs drive
 if {[env_var_equals MACRO_DIODES 1]} {
+  source $::grt_flow/macro_diodes.tcl
   global_route -start_incremental
   macro_diodes "after repair"
   detailed_placement

@@ -141,7 +141,8 @@ proc ::macro_diodes {label} {
     set key [macro_diode_key $iterm]
     if {[dict exists $owners $key]} {
       # a target that repair has moved to another net takes its diode along,
-      # and one taken off by macro_diodes_disconnect goes back
+      # so that no diode is left on the old net and the loads of both nets
+      # stay as repair left them
       set pin [[dict get $owners $key] findITerm A]
       if {[$pin getNet] != $net} {
         if {[$pin getNet] != "NULL"} {
@@ -166,26 +167,6 @@ proc ::macro_diodes {label} {
   puts "macro_diodes $label: [dict get $counts macro] macro inputs, [dict get $counts load] loads of macro outputs,\
     $placed diodes placed, $joined joined to their pin's net"
   return $placed
-}
-
-# Takes every diode of this step off its net, so that repair_design sees the
-# fanout that sign-off counts, which leaves antenna diodes aside. Liberty's
-# limit of 8 counts them, and with them on its nets repair_design put 119
-# buffers on the BIST write data in the ECO loop's first round (run 035's
-# first attempt). macro_diodes puts each back on its pin's net.
-proc ::macro_diodes_disconnect {label} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![macro_diode_is_diode $inst] || [odb::dbStringProperty_find $inst macro_diode_for] == "NULL"} {
-      continue
-    }
-    set pin [$inst findITerm A]
-    if {[$pin getNet] != "NULL"} {
-      $pin disconnect
-      incr count
-    }
-  }
-  puts "macro_diodes $label: $count diodes taken off their nets"
 }
 
 # After legalization: each target's distance to its own diode, the largest,
