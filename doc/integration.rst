@@ -109,6 +109,13 @@ stayed 518 um. Release 1.4 is run 033, and ``make power-views`` writes its views
 - The 26 spare groups hold 22 cells each, two of them ``dlygate4sd3_1``, and the largest distance from a logic cell
   to a group is 517.6 um.
 
+Run 033's layout has no antenna diode at the macros' pins. Nets into and out of the SRAMs can break the kit's
+antenna rule when the macros' own metal and gates are counted, which the block's sign-off does not see: two nets
+were reported over the limit of 200, ``u_lb2.g_1024x32.u_macro/A_ADDR[7]`` at 225 on Metal2 and the input of
+``grt_hold_13321214`` at 474 on Metal4. A chip-level antenna check that reads the macros' GDS will list them. The
+flow now places a diode beside each macro input pin and each cell input that a macro output drives, but that layout
+(run 035) misses setup and is not delivered.
+
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
 its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release
 1.2 does the same with its spare cells, so its base layers differ from release 1.1's. A later fix on release 1.2

@@ -30,7 +30,10 @@ in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.3 below).
 Release 1.4 lays release 1.3's function out again with a smaller clock tree, for 75% of its standard-cell power and
 62% of its clock network power at full load, as a drop-in with the same outline, ports and pins (run 033). It
 carries three repairs: the input clock after a lone beat, the shift constraints, and the four-state reset check on
-its own sources. Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.4
+its own sources. Its layout of runs 033 and 034 breaks the kit's antenna rule at nets into and out of the macros,
+where sign-off's antenna check does not see the macros' own metal. The flow now puts an antenna diode beside each
+macro input pin and beside each cell input that a macro output drives (run 035), but that layout misses setup by
+0.680 ns on the BIST write data, so it has no spare stage, release sign-off or views yet (Release 1.4). Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.4
 below). It is the release that `make signoff` builds and CI checks.
 
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
@@ -59,8 +62,9 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.4 | e2dab9a | 033 | b275195, resumed at da4871a after the spare stage's check | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
-`make signoff` rebuilds release 1.4, the release handed over, in one piece from an empty build
-(`make signoff-1.4`), and CI checks release 1.4 alone. Releases 1.0 to 1.3 were rebuilt by dependency with
+`make signoff` rebuilds release 1.4 in one piece from an empty build (`make signoff-1.4`), and CI checks release
+1.4 alone. At the current commit its flow lays out run 035, with the macro diodes, and the chain stops at the spare
+stage's check on that layout's setup miss; commit e2dab9a builds run 033's layout. Releases 1.0 to 1.3 were rebuilt by dependency with
 `make signoff-chain` at commit 6583576, the last commit whose build and CI made them. Their ECO, spare and metal
 stages, scripts and records stay in the tree, but release 1.4 needs none of them except the RTL, bench and model
 patches, and the `shift` constraints have changed since (Release 1.4), so the chain gives their recorded results
@@ -352,6 +356,17 @@ record Run 033: release 1.4 laid out with three repairs). The clock tree uses `s
 (run record Run 032), and the spare groups of release 1.2, with two `dlygate4sd3_1` each, are placed on the final
 database.
 
+Run 035 lays release 1.4 out again with an `sg13g2_antennanp` beside each of the 3,218 macro input pins on a signal
+net and each of the 704 cell inputs on nets that macro outputs drive, placed before global routing, each diode kept
+on its own pin's net through the later repairs (`flow/macro_diodes.tcl`, run record Run 035). The flow's final
+database misses setup by 0.680 ns at 56 `A_BIST_DIN` pins of four macros: the timer counts each diode as a load
+against Liberty's fanout limit of 8, which sign-off does not, and the repairs added a stage to the BIST write data's
+long buffer chain for each net that the diodes took over the count. The spare stage's check stops on the miss, so
+run 035 has no release sign-off run, own checks or views. On the flow's final GDS, with the macros' layout, the GDS
+antenna check lists no gate over the limit (25.1 min at 4 threads), and a Liberty copy that gives the diode's pin a
+`fanout_load` of 0 took the timer's fanout violators on the routed database from 93 to 5 in a probe (run record Run
+035).
+
 Release 1.4 is not signed off. Its sign-off run on run 033 ends in
 
     SIGNOFF OPEN mtf_power (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
@@ -462,6 +477,18 @@ neighbour lanes are built; the cell counts for 2, 3 and 4 lanes lie within 3% of
 the tile time (run record Cell count against the number of lanes).
 
 ## Open items
+
+- **Antennas inside the macros.** Sign-off's `antenna` check reads check_antennas, which sees of a macro only what
+  its LEF states, and the kit's own antenna deck takes any diffusion on a net as protection, whatever the layer at
+  which it joins the gate. `make power-own-antenna-gds` stands in on release 1.4's final GDS (`flow/antenna_gds.py`,
+  Release 1.4). The GDS of releases 1.0 to 1.3 and of runs 033 and 034 were not checked with it on this machine;
+  runs 033 and 034 were reported with two nets over the limit (run record Run 035), and releases 1.0 to 1.3 have no
+  diodes at the macros either.
+- **Setup of the layout with macro diodes.** Run 035 misses setup by 0.680 ns at 56 `A_BIST_DIN` pins, after the
+  ECO loop's `repair_design` added 253 buffers over three rounds for fanout that only the timer's count, with each
+  diode as a load, puts over 8 (run record Run 035). Taking the diodes off their nets around `repair_design` stopped
+  global route with `EST-0104`. Not tried: a run-time Liberty copy that gives the diode's pin a `fanout_load` of 0,
+  or the diodes taken off ahead of the parasitics estimate.
 
 - **Mutant bar.** 25 of 30 over all modules against 26 (run 024), the one row in `signoff/pending`. It starts
   with `tool:`, because the check's proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s
