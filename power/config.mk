@@ -15,6 +15,22 @@ export CLOCK_ROOT_TARGET = 3.111
 # drives (flow/macro_diodes.tcl): the macros' own wires and output drivers lie
 # where check_antennas does not see them.
 export MACRO_DIODES = 1
+# The diodes' inputs count as no fanout, as in sign-off's electrical check: the
+# flow reads run-time copies of the standard-cell Liberty with 'fanout_load : 0'
+# on sg13g2_antennanp's pin A (flow/diode_liberty.py). With the stock Liberty
+# the timer counted each diode as a load against the limit of 8, and the ECO
+# loop's repair_design buffered 90 nets that had 8 real loads or fewer; the
+# buffers lengthened the BIST write data by 0.7 ns (run 035).
+DIODE_LIB_DIR := $(MTF_ROOT)/build/diode-lib
+DIODE_LIB_SRC := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+DIODE_LIBS_MADE := $(shell $(PYTHON_EXE) $(MTF_ROOT)/flow/diode_liberty.py $(DIODE_LIB_DIR) \
+  $(DIODE_LIB_SRC)/sg13g2_stdcell_slow_1p08V_125C.lib $(DIODE_LIB_SRC)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(DIODE_LIB_SRC)/sg13g2_stdcell_typ_1p20V_25C.lib && echo made)
+$(if $(DIODE_LIBS_MADE),,$(error flow/diode_liberty.py did not write the Liberty copies))
+export SLOW_LIB_FILES = $(DIODE_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(DIODE_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(DIODE_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
 
 # release 1.4's patched copies
 export VERILOG_FILES := $(addprefix $(MTF_ROOT)/,$(shell $(PYTHON_EXE) -c \
