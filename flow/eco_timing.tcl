@@ -40,9 +40,10 @@ puts $out [list capacitance [eco_count [sta::max_capacitance_violation_count] [s
   [expr {([sta::max_capacitance_check_limit] - [sta::max_capacitance_check_slack]) * 1e3}] \
   [expr {[sta::max_capacitance_check_limit] * 1e3}]]
 if {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES) == 1} {
-  # Sign-off counts antenna diodes as capacitance and not as fanout, and with
-  # a diode beside each macro pin the timer's count reads up to twice the
-  # loads. Loads are counted here as sign-off counts them.
+  # Sign-off counts antenna diodes as capacitance and not as fanout. The flow's
+  # Liberty copy gives the diode no fanout load (flow/diode_liberty.py); this
+  # figure counts loads from the database as sign-off does, whatever Liberty
+  # the timer has read.
   set limit [expr {round([sta::max_fanout_check_limit])}]
   set count 0
   set most 0
