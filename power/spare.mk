@@ -25,9 +25,9 @@ power-spare-groups:
 power-spare-bad-inputs:
 	$(MAKE) --no-print-directory $(POWER_SPARE_SETTINGS) spare-bad-inputs
 
-# routed layout picture of release 1.4, run 033
+# routed layout picture of release 1.4, run 036
 power-picture:
-	$(PYTHON_EXE) flow/picture.py $(POWER_SPARE_RESULTS)/6_final.def runs/033-routed.png
+	$(PYTHON_EXE) flow/picture.py $(POWER_SPARE_RESULTS)/6_final.def runs/036-routed.png
 
 # release 1.4's own checks on the stage's final database; no spare is in use
 POWER_OWN = build/power/reports

@@ -8,7 +8,7 @@ import odb
 import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wires import is_spare, replay, shapes, tcl  # noqa: E402
+from wires import encode_as_tree, is_spare, replay, shapes, tcl  # noqa: E402
 
 
 # Violations that the router cannot clear at a held wire stay through every
@@ -98,6 +98,15 @@ def main():
     unrouted = [net.getName() for net in ties if net.getWire() is None and routable(net)]
     if unrouted:
         sys.exit(f"spare: tie nets without wires: {unrouted}")
+
+    # Each tie wire as one tree with its junctions, since the extractor joins
+    # the router's separate paths only where a path starts at a point already
+    # seen (spare/wires.py, encode_as_tree).
+    for net in ties:
+        pieces = encode_as_tree(net)
+        if net.getWire() is not None and pieces != 1:
+            sys.exit(f"spare: the wire of {net.getName()} forms {pieces} pieces")
+    print(f"spare: {sum(net.getWire() is not None for net in ties)} tie wires written as trees")
 
     # the tie wiring goes into the placed database
     target = odb.dbDatabase.create()
