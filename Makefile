@@ -194,7 +194,7 @@ include metal/metal.mk
 include power/power.mk
 
 # continuous integration: function on the RTL, then the flow through placement
-ci: model-check eco-model-check releases-dry power-antenna-gds-bad-input power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
+ci: model-check eco-model-check releases-dry power-antenna-gds-bad-input spare-wire-tree power-own-reset-states power-reset-states-bad-input power-verify power-flow-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model build/views build/views-work build/eco build/eco-* \

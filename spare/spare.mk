@@ -141,3 +141,9 @@ spare-own-ir-drop: spare-own-power-windows
 
 spare-own-leakage:
 	$(PYTHON) flow/spare_leakage.py --database $(SPARE_RESULTS)/6_final.odb --out $(SPARE_POWER)/leakage
+
+# the tie wires' tree encoding on drawn wires: one wire must come out joined,
+# with the same metal, and one cut wire in two pieces (tests/spares/wire_tree.py)
+.PHONY: spare-wire-tree
+spare-wire-tree:
+	openroad -python -exit tests/spares/wire_tree.py

@@ -410,7 +410,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what it uses, then runs the steps of `make ci`, the last two side by side |
-| `make ci` | on release 1.4: the model checks, a dry run of both release targets (`make releases-dry`), the GDS antenna check on its bad input, the four-state reset simulation and its bad input, bench, mutants and coverage, the flow through placement and its checks |
+| `make ci` | on release 1.4: the model checks, a dry run of both release targets (`make releases-dry`), the GDS antenna check on its bad input, the tie wires written as trees on drawn wires (`make spare-wire-tree`), the four-state reset simulation and its bad input, bench, mutants and coverage, the flow through placement and its checks |
 | `make bench` | the self-checking testbench on the RTL (`signoff run --only lock,design,bench`) |
 | `make model-check` | the reference model against a direct definition, and the cases against their generator |
 | `make flood-unit` | the flood core's own bench against the model |
@@ -446,6 +446,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make power-own-mutant-ports`, `make power-mutant-ports-bad-input` | the five surviving mutants, each patched into a copy of release 1.4's patched RTL, against that RTL at the ports in release 1.4's twelve bench runs, also part of `make power-own-checks`; and mutant 2, which the bench catches, held to equal cycles, which must fail |
 | `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
 | `make power-own-antenna-gds`, `make power-antenna-gds-bad-input` | the antenna rule on release 1.4's final GDS with the macros' own metal and gates, in a copy of the kit's antenna deck that counts a diode or driver only from the layer that joins it (`flow/antenna_gds.py`), also part of `make power-own-checks`; and the same on four drawn gates (`tests/antenna/mini_gds.py`), of which it must list the two over the limit, one of them with a diode joined only at Metal3, and on an SRAM from the kit's GDS with 120 um of Metal2 on its pin `A_ADDR[7]` (`tests/antenna/sram_gds.py`), which must fail without a diode (ratio 218.4) and pass with one at the wire's end |
+| `make spare-wire-tree` | the spare stage's tie wires written as one tree with junctions (`spare/wires.py`, `encode_as_tree`), on drawn wires (`tests/spares/wire_tree.py`): a wire in the shape that the extractor read as two nets must come out as one piece with the same vias and metal, and copy opcode for opcode; one with a cut must come out in two pieces, which `spare/route.py` refuses |
 | `make power-picture` | the routed layout picture of release 1.4 (`runs/033-routed.png`) |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
