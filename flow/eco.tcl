@@ -729,9 +729,116 @@ while {1} {
 }
 puts "eco: $ending"
 
+# Diodes beside gates near the antenna limit. check_antennas reads the gate
+# areas of the LEF, and the GDS antenna check (flow/antenna_gds.py), which
+# counts the cells' own gates and metal, read run 036's two gates nearest the
+# limit 1.2% and 1.8% above check_antennas (201.0 against 198.6 from Metal4 on
+# an sdfrbpq_1's SCD, 200.2 against 196.7 from Metal3 on an a22oi_1's A1). With
+# ANTENNA_GDS_MARGIN, each gate pin whose cumulative ratio in check_antennas
+# is within that many percent of its limit gets an sg13g2_antennanp beside it,
+# and its net is routed again; the timing after it is read in the antenna
+# repair's step below.
+set margin_diodes 0
+set margin [expr {[env_var_exists_and_non_empty ANTENNA_GDS_MARGIN] ? $::env(ANTENNA_GDS_MARGIN) : 0}]
+if {$margin > 0} {
+  set report $::eco_dir/antenna_margin.rpt
+  check_antennas -verbose -report_file $report
+  # per pin: the largest cumulative area ratio against its required ratio
+  set near {}
+  set pins_read 0
+  set stream [open $report]
+  set net ""
+  set pin ""
+  set ratio ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^  Pin: +(\S+) \((\S+)\)} $line -> pin]} {
+      incr pins_read
+    } elseif {[regexp {Cumulative area ratio: +([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> required]} {
+      if {$pin != "" && $required > 0 && $ratio > $required * (1.0 - $margin / 100.0)} {
+        set key [list $net $pin]
+        if {![dict exists $near $key] || [dict get $near $key] < $ratio / $required} {
+          dict set near $key [expr {$ratio / $required}]
+        }
+      }
+    }
+  }
+  close $stream
+  if {$pins_read == 0} {
+    error "eco: no pin read in $report"
+  }
+  set old_nets [eco_net_pins]
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set placed 0
+  dict for {key share} $near {
+    lassign $key net_name pin_name
+    set iterm [$block findITerm $pin_name]
+    if {$iterm == "NULL"} {
+      error "eco: no pin $pin_name for a diode"
+    }
+    if {[[[$iterm getInst] getMaster] getType] == "CORE_ANTENNACELL"} {
+      continue
+    }
+    if {[[$iterm getNet] getSigType] == "CLOCK"} {
+      # the clock nets keep their routes, since a new route moves the arrivals
+      puts [format "eco: clock pin %s (%s) at %.1f%% of its limit left as routed" $pin_name $net_name \
+        [expr {100.0 * $share}]]
+      continue
+    }
+    set diode [odb::dbInst_create $block $master antenna_margin_$placed]
+    set box [$iterm getBBox]
+    $diode setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+      [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    puts [format "eco: antenna diode at %s (%s), %.1f%% of its limit" $pin_name $net_name [expr {100.0 * $share}]]
+    incr placed
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] == "PLACED" && [dict exists $old_cells $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  set touched 0
+  dict for {name pins} [eco_net_pins] {
+    if {[dict exists $old_nets $name] && [dict get $old_nets $name] == $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  set margin_diodes $placed
+  puts "eco: $placed antenna diodes at gates within $margin% of the limit, $touched nets to route again"
+  global_route -end_incremental
+  if {$touched > 0} {
+    eco_route
+  }
+  eco_lap "antenna margin"
+}
+
 # antenna repair, then the final figures
 set antennas [check_antennas]
-if {$antennas > 0 && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+if {($antennas > 0 || $margin_diodes > 0) && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
   set repairs 0
   set limit [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 3}]
   while {[check_antennas] && $repairs < $limit} {
