@@ -729,15 +729,14 @@ while {1} {
 }
 puts "eco: $ending"
 
-# Diodes beside gates near the antenna limit. check_antennas reads the gate
-# areas of the LEF, and the GDS antenna check (flow/antenna_gds.py), which
-# counts the cells' own gates and metal, read run 036's two gates nearest the
-# limit 1.2% and 1.8% above check_antennas (201.0 against 198.6 from Metal4 on
-# an sdfrbpq_1's SCD, 200.2 against 196.7 from Metal3 on an a22oi_1's A1). With
-# ANTENNA_GDS_MARGIN, each gate pin whose cumulative ratio in check_antennas
-# is within that many percent of its limit gets an sg13g2_antennanp beside it,
-# and its net is routed again; the timing after it is read in the antenna
-# repair's step below.
+# Diodes beside gates near the antenna limit: with ANTENNA_GDS_MARGIN, each
+# gate pin whose cumulative ratio in check_antennas is within that many percent
+# of its limit gets an sg13g2_antennanp beside it, and its net is routed again;
+# clock nets keep their routes. The timing after it is read in the antenna
+# repair's step below. The GDS antenna check (flow/antenna_gds.py) read run
+# 036's two gates nearest the limit at 201.0 and 200.2, where check_antennas
+# read 198.6 and 196.7; with diodes there it found none over. repair_antennas
+# -ratio_margin found no net at 10% or at 50% on run 036's routed database.
 set margin_diodes 0
 set margin [expr {[env_var_exists_and_non_empty ANTENNA_GDS_MARGIN] ? $::env(ANTENNA_GDS_MARGIN) : 0}]
 if {$margin > 0} {

@@ -17,7 +17,7 @@ export CLOCK_ROOT_TARGET = 3.111
 export MACRO_DIODES = 1
 # After the ECO loop, a diode beside each gate whose antenna ratio in
 # check_antennas' count is within 10% of the limit (flow/eco.tcl): the GDS count
-# read run 036's two gates nearest the limit up to 1.8% above check_antennas.
+# read run 036's two gates nearest the limit 1.2% and 1.8% above check_antennas.
 export ANTENNA_GDS_MARGIN = 10
 # The diodes' inputs count as no fanout, as in sign-off's electrical check: the
 # flow reads run-time copies of the standard-cell Liberty with 'fanout_load : 0'
