@@ -95,26 +95,29 @@ final database (``make power-spare-stage``), with two ``dlygate4sd3_1`` delay ce
 1.2's cells, because release 1.3's change found no delay cell to take. The stage leaves every cell and wire of the
 flow where it was and keeps the spare checks and the group table as release 1.2 has them. On release 1.1's
 database, two delay cells a group still fit all 26 groups, and the largest distance from a logic cell to a group
-stayed 518 um. Release 1.4 is run 033, and ``make power-views`` writes its views to ``build/power-views/``, where all
-74 view checks pass. Against release 1.3's, its views change in these ways:
+stayed 518 um. Release 1.4 is run 036, and ``make power-views`` writes its views to ``build/power-views/``, where all
+view checks pass. Against release 1.3's, its views change in these ways:
 
 - The netlist, Liberty, LEF obstructions and SPEF are those of a new layout. Ports, pin shapes and the outline are
   unchanged (sign-off ``frozen``).
-- The reference registers are new. ``clk`` arrives there at 3.304 ns (slow) and 1.389 ns (fast), and ``ctl_clk`` at
-  3.343 and 1.399 ns, midway between early and late, against 3.236 / 1.402 and 3.251 / 1.399 ns in run 025, whose
+- The reference registers are new. ``clk`` arrives there at 3.238 ns (slow) and 1.366 ns (fast), and ``ctl_clk`` at
+  3.187 and 1.337 ns, midway between early and late, against 3.236 / 1.402 and 3.251 / 1.399 ns in run 025, whose
   tree releases 1.2 and 1.3 kept.
 - The ``shift`` SDC times every functional input against ``scan_clk`` at the tester's 10 ns, in place of holding it
   by case analysis, and its view check compares 228 ports in ``shift`` setup where release 1.1's compared 84. Only
   ``rst_n`` and ``ctl_rst_n`` stay held.
-- The 26 spare groups hold 22 cells each, two of them ``dlygate4sd3_1``, and the largest distance from a logic cell
-  to a group is 517.6 um.
+- The 29 spare groups hold 22 cells each, two of them ``dlygate4sd3_1``, and the largest distance from a logic cell
+  to a group is 655.0 um.
+- An antenna diode (``sg13g2_antennanp``) stands beside each macro input pin and each cell input that a macro output
+  drives, 3,930 in all, and beside each gate that was within 10% of the antenna limit after the ECO loop. The
+  netlist of the views leaves the diodes out; the SoC's LVS netlist has them.
 
-Run 033's layout has no antenna diode at the macros' pins. Nets into and out of the SRAMs can break the kit's
-antenna rule when the macros' own metal and gates are counted, which the block's sign-off does not see: two nets
-were reported over the limit of 200, ``u_lb2.g_1024x32.u_macro/A_ADDR[7]`` at 225 on Metal2 and the input of
-``grt_hold_13321214`` at 474 on Metal4. A chip-level antenna check that reads the macros' GDS will list them. The
-flow now places a diode beside each macro input pin and each cell input that a macro output drives, but that layout
-(run 035) misses setup and is not delivered.
+Run 033's layout, release 1.4 before run 036, has no antenna diode at the macros' pins. Nets into and out of the
+SRAMs can break the kit's antenna rule when the macros' own metal and gates are counted, which the block's sign-off
+does not see: two nets of it were reported over the limit of 200, ``u_lb2.g_1024x32.u_macro/A_ADDR[7]`` at 225 on
+Metal2 and the input of ``grt_hold_13321214`` at 474 on Metal4. On run 036's GDS, with the macros' layout, the own
+check in that count (``make power-own-antenna-gds``) finds no gate over the limit. A chip-level antenna check that
+reads the macros' GDS should find the same; releases 1.0 to 1.3 were not checked in that count.
 
 Releases 1.0 and 1.1 contain no spare cells, so a change after tapeout needs new base layers. Release 1.1 placed
 its new cells in rows that held filler in release 1.0, so its base layers differ from release 1.0's as well. Release

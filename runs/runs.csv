@@ -60,3 +60,4 @@ run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,util_pct,cells,note
 033-1.4,2026-12-25,signoff,0.102,0,0.005,0,0,53.34,34769,release 1.4 (make signoff-1.4 from a clean clone of b275195 resumed at da4871a after the spare stage check's diode fanout): flow 154.0 min at 10 threads and spare stage 30.2; sign-off 68.1 min at -j 10 SIGNOFF OPEN with 30 passed and mutants open (25 of 30 with release 1.1's survivors); cells 18.41 mW and clock network 9.26 mW at full load against 24.44 and 14.90 in release 1.3; clock 3.475/0.548/0.148 ns; 0 registers unclocked in shift
 034-1.4,2026-12-26,signoff,0.102,0,0.005,0,0,53.34,34769,release 1.4 again (make signoff-1.4 from a clean clone of 8bd99ed in one go): every part passed in 4 h 39 min (flow 167.1 min at 10 threads and spare stage 30.2; sign-off 75.1 min at -j 10); databases DEFs and netlists byte-equal to run 033 and GDS shapes equal; SIGNOFF OPEN with 30 passed and mutants open (25 of 30 again); signoff.csv figures own checks power breakdown and 74 view checks equal to run 033
 035-1.4,2026-12-26,final,-0.680,-15.03,0.034,0,,,,release 1.4 with a diode at each macro pin (third attempt at 4ddc870; flow stage by stage at 10 threads): ECO loop ended -0.680 ns setup at 56 A_BIST_DIN pins after repair_design buffered nets the timer read over the fanout limit with their diodes; strict GDS antenna check on the flow GDS PASS with 0 gates in 25.1 min; sign-off on the flow database slack FAIL -0.67985 and its DRC LVS and antenna cut off by a machine shutdown; no spare stage; wns/tns from sign-off slack and hold from the flow final report; drc util and cells not recorded
+036-1.4,2026-12-27,signoff,0.262,0,0.003,0,0,,34474,release 1.4 with macro diodes outside the fanout count (make signoff-1.4 from an empty build at 729e7fa; spare stage again at be1f3c0; ECO stage and final steps again at 03e4115 with the antenna margin step; chain resumed at 0b59bcb): SIGNOFF OPEN with 30 passed and mutants open; GDS antenna check PASS with 0 gates in 29.7 min; every own check and view check passed; cells 18.36 mW and clock network 9.17 mW at full load; clock 3.405/0.587/0.140 ns; cells counted from the final report without fill and antenna cells and macros; util not recorded

@@ -70,19 +70,19 @@ mtf_power,bench_idle_start_ns,1065
 mtf_power,bench_load_end_ns,938035
 mtf_power,bench_load_start_ns,781275
 mtf_power,bench_tile_cycles,17359
-mtf_power,cell_area_um2,597876
+mtf_power,cell_area_um2,621428
 mtf_power,core_area_um2,7.17438e+06
 mtf_power,die_area_um2,7.29528e+06
 mtf_power,excepted_endpoints,4
 mtf_power,exceptions,7
-mtf_power,hold_slack_ns,0.005006
+mtf_power,hold_slack_ns,0.002939
 mtf_power,max_delays_ns,10
 mtf_power,period_ns,10
-mtf_power,power_mw,25.997
-mtf_power,setup_slack_ns,0.101791
+mtf_power,power_mw,25.953
+mtf_power,setup_slack_ns,0.26213
 mtf_power,synth_cells,29359
 mtf_power,timed_endpoints,25240
-mtf_power,wire_length_um,2.94546e+06
+mtf_power,wire_length_um,2.98939e+06
 mtf_spare,bench_cycles,195650
 mtf_spare,bench_half_end_ns,1.51898e+06
 mtf_spare,bench_half_start_ns,922425

@@ -28,13 +28,13 @@ from release 1.2's spare cells (run 029). No cell is added, removed, moved or re
 in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.3 below).
 
 Release 1.4 lays release 1.3's function out again with a smaller clock tree, for 75% of its standard-cell power and
-62% of its clock network power at full load, as a drop-in with the same outline, ports and pins (run 033). It
+62% of its clock network power at full load, as a drop-in with the same outline, ports and pins (run 036). It
 carries three repairs: the input clock after a lone beat, the shift constraints, and the four-state reset check on
-its own sources. Its layout of runs 033 and 034 breaks the kit's antenna rule at nets into and out of the macros,
-where sign-off's antenna check does not see the macros' own metal. The flow now puts an antenna diode beside each
-macro input pin and beside each cell input that a macro output drives (run 035), but that layout misses setup by
-0.680 ns on the BIST write data, so it has no spare stage, release sign-off or views yet (Release 1.4). Its sign-off also ends in `SIGNOFF OPEN` with the mutant bar the one open check (Release 1.4
-below). It is the release that `make signoff` builds and CI checks.
+its own sources. Its layout has an antenna diode beside each macro input pin and beside each cell input that a
+macro output drives, since the layout of runs 033 and 034 broke the kit's antenna rule at nets into and out of the
+macros, where sign-off's antenna check does not see the macros' own metal. Its sign-off also ends in `SIGNOFF OPEN`
+with the mutant bar the one open check, and the own GDS antenna check, which counts the macros' own metal and
+gates, finds no gate over the limit (Release 1.4 below). It is the release that `make signoff` builds and CI checks.
 
 Run 024 is the first whole run of the changes of runs 018 to 022: the flood control's valid terms registered per
 consumer, timing-driven placement, the global-route repair in sign-off's views on a fitted wire estimate, the
@@ -60,11 +60,12 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.4 | e2dab9a | 033 | b275195, resumed at da4871a after the spare stage's check | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.4 | RELEASE_COMMIT | 036 | 729e7fa, spare stage again at be1f3c0, ECO stage and final steps again at 03e4115 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds release 1.4 in one piece from an empty build (`make signoff-1.4`), and CI checks release
-1.4 alone. At the current commit its flow lays out run 035, with the macro diodes, and the chain stops at the spare
-stage's check on that layout's setup miss; commit e2dab9a builds run 033's layout. Releases 1.0 to 1.3 were rebuilt by dependency with
+1.4 alone. At the current commit it builds run 036's layout, which was made in three attempts on one build (run
+record Run 036) and has not yet been rebuilt in one piece; commit e2dab9a builds run 033's layout, which has no
+diodes at the macros. Releases 1.0 to 1.3 were rebuilt by dependency with
 `make signoff-chain` at commit 6583576, the last commit whose build and CI made them. Their ECO, spare and metal
 stages, scripts and records stay in the tree, but release 1.4 needs none of them except the RTL, bench and model
 patches, and the `shift` constraints have changed since (Release 1.4), so the chain gives their recorded results
@@ -126,7 +127,11 @@ Run 034 ran the target again from a clean clone of 8bd99ed, and every part passe
 spare stage 30, sign-off 75). Its databases, DEFs and netlists have the same bytes as run 033's, its GDS the same
 shapes, and sign-off's 21 recorded figures, the own checks and the power by part are equal (run record Run 034:
 release 1.4 rebuilt in one piece). Its first attempt at 976589d stopped at once on `RELEASES_DONE` unset, which
-`make releases-dry`, in CI, now catches.
+`make releases-dry`, in CI, now catches. Run 036 ran the target from an empty build at 729e7fa with the flow's new
+Liberty copies (flow 70 min, spare stage 18, sign-off 37 at `-j 10`), and was resumed twice on the same build with
+`RELEASES_DONE=flow-1.4,start-1.4`: once for the spare stage's tie wires (be1f3c0), and once, after the flow's ECO
+stage and final steps were made again with the antenna margin step (03e4115, 27 min at 10 threads), for the spare
+stage, sign-off (46 min), own checks, views and power by part, all of which passed (run record Run 036).
 
 Run 028 ran the chain at ad3ab51, with releases 1.0 to 1.2, from an empty build in 4 hours 36 minutes; every
 part passed and every database, sign-off row, own check and view equals runs 026 and 027 (run record Run 028:
@@ -351,23 +356,33 @@ and its own patches (`power/*.patch`), resynthesized, so the input-held logic is
 repairs (specification, Release 1.4, Repairs): the input clock also runs in the cycle after each accepted beat,
 so that a beat accepted alone is written with the tile buffers' clock running; the `shift` constraints time the
 functional inputs with the tester's delay, so that every register has a clock in `shift`; and the four-state reset
-simulation runs on release 1.4's own sources. Its layout is run 033, `make signoff-1.4` from a clean clone (run
-record Run 033: release 1.4 laid out with three repairs). The clock tree uses `sg13g2_buf_8` without dummy loads
-(run record Run 032), and the spare groups of release 1.2, with two `dlygate4sd3_1` each, are placed on the final
-database.
+simulation runs on release 1.4's own sources. Its layout is run 036, from `make signoff-1.4` in an empty build
+resumed twice on the same flow database (run record Run 036: release 1.4 with macro diodes outside the fanout
+count). The clock tree uses `sg13g2_buf_8` without dummy loads (run record Run 032), and the spare groups of
+release 1.2, with two `dlygate4sd3_1` each, are placed on the final database.
 
-Run 035 lays release 1.4 out again with an `sg13g2_antennanp` beside each of the 3,218 macro input pins on a signal
-net and each of the 704 cell inputs on nets that macro outputs drive, placed before global routing, each diode kept
-on its own pin's net through the later repairs (`flow/macro_diodes.tcl`, run record Run 035). The flow's final
-database misses setup by 0.680 ns at 56 `A_BIST_DIN` pins of four macros: the timer counts each diode as a load
-against Liberty's fanout limit of 8, which sign-off does not, and the repairs added a stage to the BIST write data's
-long buffer chain for each net that the diodes took over the count. The spare stage's check stops on the miss, so
-run 035 has no release sign-off run, own checks or views. On the flow's final GDS, with the macros' layout, the GDS
-antenna check lists no gate over the limit (25.1 min at 4 threads), and a Liberty copy that gives the diode's pin a
-`fanout_load` of 0 took the timer's fanout violators on the routed database from 93 to 5 in a probe (run record Run
-035).
+The macros' own wires and gates lie inside them, where sign-off's `antenna` check, which reads check_antennas, does
+not see them. Run 036 has an `sg13g2_antennanp` beside each of the 3,218 macro input pins on a signal net and each of
+the 704 cell inputs on nets that macro outputs drive, placed before global routing, each diode kept on its own pin's
+net through the later repairs (`flow/macro_diodes.tcl`). The flow reads copies of the standard-cell Liberty in
+which the diode's input has no fanout load (`flow/diode_liberty.py`), as sign-off's `electrical` check counts a
+diode as capacitance only: with the stock Liberty, run 035's repairs buffered nets that only the diodes put over the
+fanout limit of 8, and it missed setup by 0.680 ns (run record Run 035). After its ECO loop, the flow also puts a
+diode beside each gate within 10% of the limit in check_antennas' count (26 diodes in run 036; `flow/eco.tcl`,
+`ANTENNA_GDS_MARGIN`). The spare stage writes each tie wire as one tree with junctions (`spare/wires.py`), since
+the extractor read one tie net of run 036's first attempt as open.
 
-Release 1.4 is not signed off. Its sign-off run on run 033 ends in
+The own GDS antenna check (`make power-own-antenna-gds`) runs a copy of the kit's antenna deck that counts a diode
+or driver only from the metal layer that joins it, on the final GDS with the macros' layout. On run 036 it finds no
+gate over the limit (29.7 min at 4 threads). Without the margin step, in the run's second attempt, it failed at two
+gates away from the macros, which check_antennas had read just under the limit:
+
+| Gate | Ratio in the GDS | check_antennas | Run 036's final layout |
+|---|---|---|---|
+| `u_tile_init.box_code[0]$_DFFE_PP_` (`sdfrbpq_1`), `SCD` | 201.0 from Metal4 | 198.6 | diode beside the pin, not listed |
+| `_33668_` (`a22oi_1`), `A1` | 200.2 from Metal3 | 196.7 | diode beside the pin, not listed |
+
+Release 1.4 is not signed off. Its sign-off run on run 036 ends in
 
     SIGNOFF OPEN mtf_power (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
 
@@ -376,30 +391,30 @@ The one open check is the mutant bar, 25 of 30 against 26, with release 1.1's fi
 
 ### Targets of release 1.4
 
-Figures of run 033, beside release 1.3's (run 029, or run 031 for its power by part).
+Figures of run 036, beside release 1.3's (run 029, or run 031 for its power by part).
 
 | Target | Bound | Release 1.4 | Release 1.3 | Source |
 |---|---|---|---|---|
-| Standard-cell power at full load, clock network included | at most 90% of release 1.3's | 18.41 mW (75.3%) | 24.44 mW | `flow/power_windows.py` with release 1.4's bench |
-| Clock network power at full load | at most 85% of release 1.3's | 9.26 mW (62.1%): trunk 3.94, leaves 1.57, clock wires 2.17, ungated subtree 0.39, balancing chains 0.25, no dummy loads or unloaded buffers | 14.90 mW | `make power-breakdown`, run record 031 |
-| Idle cell power, half-rate total power | within 15% and 60% of full load | 8.0% (1.49 mW), 55.1% | 8.0%, 55.0% | `flow/power_windows.py` |
-| Clock arrival at the reference register, midway between early and late, slow / fast | within 0.1 ns of release 1.3's | `clk` 3.304 / 1.389 ns, `ctl_clk` 3.343 / 1.399 ns | `clk` 3.236 / 1.402 ns, `ctl_clk` 3.251 / 1.399 ns (run 025, whose tree releases 1.2 and 1.3 kept) | sign-off's timing views |
-| Setup, slow corner, both modes | at least 0 | +0.102 ns (func), +21.006 ns (shift) | +0.011 ns | sign-off `slack` |
-| Hold, both corners and modes | at least 0 | +0.005 ns fast, +0.148 ns slow | +0.017 / +0.098 ns | sign-off `slack` |
-| Register clock pins unclocked in `shift` | none | 0 of 4,009, the 52 spare flops tied off | 174 | sign-off's `shift` views, `flow/shift_clocks.tcl` |
-| Clock tree: insertion, skew, spread | 4.0, 0.6, 0.2 ns | 3.475, 0.548, 0.148 ns | 3.406, 0.561, 0.136 ns | `make power-own-clock-tree` |
-| Static IR drop at 1.25 x full load | 24 mV | VDD 6.513 mV, VSS 4.588 mV | VDD 5.475, VSS 5.165 mV | `flow/ir_drop.py` |
+| Standard-cell power at full load, clock network included | at most 90% of release 1.3's | 18.36 mW (75.1%) | 24.44 mW | `flow/power_windows.py` with release 1.4's bench |
+| Clock network power at full load | at most 85% of release 1.3's | 9.17 mW (61.5%): trunk 3.77, leaves 1.67, clock wires 2.18, ungated subtree 0.38, balancing chains 0.23, no dummy loads or unloaded buffers | 14.90 mW | `make power-breakdown`, run record 031 |
+| Idle cell power, half-rate total power | within 15% and 60% of full load | 7.9% (1.45 mW), 55.1% | 8.0%, 55.0% | `flow/power_windows.py` |
+| Clock arrival at the reference register, midway between early and late, slow / fast | within 0.1 ns of release 1.3's | `clk` 3.238 / 1.366 ns, `ctl_clk` 3.187 / 1.337 ns | `clk` 3.236 / 1.402 ns, `ctl_clk` 3.251 / 1.399 ns (run 025, whose tree releases 1.2 and 1.3 kept) | sign-off's timing views |
+| Setup, slow corner, both modes | at least 0 | +0.262 ns (func), +20.854 ns (shift) | +0.011 ns | sign-off `slack` |
+| Hold, both corners and modes | at least 0 | +0.003 ns fast, +0.043 ns slow | +0.017 / +0.098 ns | sign-off `slack` |
+| Register clock pins unclocked in `shift` | none | 0 of 4,009, the 58 spare flops tied off | 174 | sign-off's `shift` views, `flow/shift_clocks.tcl` |
+| Clock tree: insertion, skew, spread | 4.0, 0.6, 0.2 ns | 3.405, 0.587, 0.140 ns | 3.406, 0.561, 0.136 ns | `make power-own-clock-tree` |
+| Static IR drop at 1.25 x full load | 24 mV | VDD 6.264 mV, VSS 4.600 mV | VDD 5.475, VSS 5.165 mV | `flow/ir_drop.py` |
 | Flops behind clock gates | at least 92% | 97.7% | 97.7% | `flow/check_clock_gates.py` |
 | Scan shift | pass | 8 chains, 3,995 flops, 4,502 shifts, 0 wrong bits | 3,995 flops, 0 wrong bits | `flow/scan_shift.py` |
 | BIST and the macro rule | pass | sign-off's `gatesim` 24 of 24, the macro assertions in every bench run | the same | sign-off `gatesim`, `bench` |
 | Cycle budget | 21,000 cycles a tile | 17,359 | 17,359 | sign-off `bench` |
-| Outline and utilization | release 1.0's | `frozen` ports, pins, pin order and outline kept; 51.98% | 52.05% | sign-off `frozen`, `flow/check_floorplan.py` |
-| Spare groups | release 1.2's with two delay cells | 26 groups of 22, largest distance 517.6 um | 26 of 20, 518.2 um | `make power-spare-groups` |
-| Hold cells | counted | 1,054 at the tree step, 53 in the ECO loop, 1,107 in all | 1,072 in release 1.0's final database | flow log |
+| Outline and utilization | release 1.0's | `frozen` ports, pins, pin order and outline kept; 51.99% | 52.05% | sign-off `frozen`, `flow/check_floorplan.py` |
+| Spare groups | release 1.2's with two delay cells | 29 groups of 22, largest distance 655.0 um | 26 of 20, 518.2 um | `make power-spare-groups` |
+| Hold cells | counted | 1,054 before the ECO loop, 21 in it, 1,075 in all | 1,072 in release 1.0's final database | flow log |
 
-The full-load total with the counted macro clock pins is 35.60 mW, and sign-off's own power figure reads 26.00 mW
-against release 1.3's 31.96 mW. The clock network keeps 221 cells that the ECO
-loop added to balance the routed tree (run record Run 033).
+The full-load total with the counted macro clock pins is 35.54 mW, and sign-off's own power figure reads 25.95 mW
+against release 1.3's 31.96 mW. The clock network keeps 57 cells that the ECO loop added to balance the routed
+tree (run record Run 036).
 
 ## Using it
 
@@ -447,7 +462,7 @@ Verilator 5, Icarus Verilog, KLayout, Python 3.11 with numpy, and the IHP SG13G2
 | `make power-own-shift-clocks`, `make power-shift-clocks-bad-input` | the register clock pins that no clock reaches in `shift` on release 1.4's final database, and the same under the constraints that held the functional inputs by case analysis, which must fail |
 | `make power-own-antenna-gds`, `make power-antenna-gds-bad-input` | the antenna rule on release 1.4's final GDS with the macros' own metal and gates, in a copy of the kit's antenna deck that counts a diode or driver only from the layer that joins it (`flow/antenna_gds.py`), also part of `make power-own-checks`; and the same on four drawn gates (`tests/antenna/mini_gds.py`), of which it must list the two over the limit, one of them with a diode joined only at Metal3, and on an SRAM from the kit's GDS with 120 um of Metal2 on its pin `A_ADDR[7]` (`tests/antenna/sram_gds.py`), which must fail without a diode (ratio 218.4) and pass with one at the wire's end |
 | `make spare-wire-tree` | the spare stage's tie wires written as one tree with junctions (`spare/wires.py`, `encode_as_tree`), on drawn wires (`tests/spares/wire_tree.py`): a wire in the shape that the extractor read as two nets must come out as one piece with the same vias and metal, and copy opcode for opcode; one with a cut must come out in two pieces, which `spare/route.py` refuses |
-| `make power-picture` | the routed layout picture of release 1.4 (`runs/033-routed.png`) |
+| `make power-picture` | the routed layout picture of release 1.4 (`runs/036-routed.png`) |
 | `make power-start`, `make power-start-agreement` | release 1.4's start of `frozen` (release 1.0's flow up to pin placement), and its ports, pins, pin order and outline against release 1.3's final database |
 | `make metal-hold-shift` | hold of release 1.3 against release 1.2 on their sign-off parasitics: the capture clock path of `u_restore_walk.record_valid/SCD` stage by stage and every endpoint that lost more than 2 ps at the fast corner, with the nets whose capacitance moved (`HOLD_SPARE_BUILD` and `HOLD_METAL_BUILD` name the builds) |
 
@@ -479,17 +494,16 @@ the tile time (run record Cell count against the number of lanes).
 
 ## Open items
 
-- **Antennas inside the macros.** Sign-off's `antenna` check reads check_antennas, which sees of a macro only what
-  its LEF states, and the kit's own antenna deck takes any diffusion on a net as protection, whatever the layer at
-  which it joins the gate. `make power-own-antenna-gds` stands in on release 1.4's final GDS (`flow/antenna_gds.py`,
-  Release 1.4). The GDS of releases 1.0 to 1.3 and of runs 033 and 034 were not checked with it on this machine;
-  runs 033 and 034 were reported with two nets over the limit (run record Run 035), and releases 1.0 to 1.3 have no
-  diodes at the macros either.
-- **Setup of the layout with macro diodes.** Run 035 misses setup by 0.680 ns at 56 `A_BIST_DIN` pins, after the
-  ECO loop's `repair_design` added 253 buffers over three rounds for fanout that only the timer's count, with each
-  diode as a load, puts over 8 (run record Run 035). Taking the diodes off their nets around `repair_design` stopped
-  global route with `EST-0104`. Not tried: a run-time Liberty copy that gives the diode's pin a `fanout_load` of 0,
-  or the diodes taken off ahead of the parasitics estimate.
+- **Antenna rule in the GDS.** Sign-off's `antenna` check reads check_antennas, which sees of a macro only what its
+  LEF states, and the kit's own antenna deck takes any diffusion on a net as protection, whatever the layer at which
+  it joins the gate. `make power-own-antenna-gds` stands in on release 1.4's final GDS (`flow/antenna_gds.py`) and
+  passes on run 036. The GDS of releases 1.0 to 1.3 and of runs 033 and 034 were not checked with it on this
+  machine; runs 033 and 034 were reported with two nets at macros over the limit (run record Run 035), and releases
+  1.0 to 1.3 have no diodes at the macros either. Gates away from the macros are held to the GDS count only through
+  the margin step's 10% in check_antennas' count; run 036's nearest two were 1.2% and 1.8% apart.
+- **Report of the GDS antenna check during a run.** `flow/antenna_gds.py` leaves the last run's
+  `antenna_gds.txt` in place until it writes the new one, so the folder shows an earlier verdict for the half hour
+  that the check takes. The make target's exit status is the check's own.
 
 - **Mutant bar.** 25 of 30 over all modules against 26 (run 024), the one row in `signoff/pending`. It starts
   with `tool:`, because the check's proofs of survivors 10, 12, 13 and 24 stop undecided at CPU limits of 20 s
@@ -524,16 +538,17 @@ the tile time (run record Cell count against the number of lanes).
 - **No delay cell among the spares of releases 1.2 and 1.3.** Their groups hold no `dlygate` cell, and a `buf_4` or
   an inverter pair gives far less delay at the fast corner. Release 1.3 paid nothing for it: every new path met hold
   with +0.268 ns or more at the fast corner. Release 1.4's groups hold two `dlygate4sd3_1` each.
-- **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors in runs 033 and 034, a row of
+- **Mutant bar of release 1.4.** 25 of 30 against 26 with release 1.1's five survivors in runs 033, 034 and 036, a row of
   its own in `signoff/pending`. `make power-own-mutant-ports` stands in on release 1.4's patched copies; run at commit
   acca7f3 (716 s at 4 threads), it found no output of 10, 12, 13 or 24 changed in any of the twelve bench
   runs, and equal output beats with other timing for 14 in seven runs. Its bad input, mutant 2 held to equal
   cycles, fails 11 of the 12 runs (all but idle).
 - **Release 1.3's clock arrival.** The targets table compares release 1.4's reference-register arrivals with run
   025's, the tree that releases 1.2 and 1.3 kept apart from three spare flops; release 1.3's own database was not
-  rebuilt on this machine to read them again. `ctl_clk` at the slow corner is 0.092 ns later, near the 0.1 ns bound.
-- **ECO loop's clock cells.** The ECO loop added 221 cells to balance release 1.4's routed tree (spread 0.812 ns
-  after routing), which run at full load. Their power was not split out of the trunk and leaf figures.
+  rebuilt on this machine to read them again. In run 036, `ctl_clk` is 0.064 ns earlier at the slow corner and
+  0.062 ns earlier at the fast one, and `clk` 0.036 ns earlier at the fast corner.
+- **ECO loop's clock cells.** The ECO loop added 57 cells to balance release 1.4's routed tree in run 036 (spread
+  0.784 ns after routing), which run at full load. Their power was not split out of the trunk and leaf figures.
 - **Bench time.** The twelve runs of release 1.4's bench take 49 to 59 s in all, over the 40 s that `design.json`
   gives; sign-off notes it and passes.
 - **Mutant bar of release 1.3.** 25 of 30 against 26 with release 1.1's five survivors, none in the input-held
