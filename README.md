@@ -60,7 +60,7 @@ reaches each release by the commit below. Where the release's run was made at an
 | 1.1 | 08ffee1 | 025 | ea280d2, the last change to its scripts before the run was recorded | runs 026 and 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.2 | ad3ab51 | 027 | 30dbea0, stage again at 320880f | run 028, equal | `SIGNOFF OPEN` (30 passed, mutants open) |
 | 1.3 | ec9517b | 029 | 5f57837 | run 030 (a0b5338), equal | `SIGNOFF OPEN` (30 passed, mutants open) |
-| 1.4 | RELEASE_COMMIT | 036 | 729e7fa, spare stage again at be1f3c0, ECO stage and final steps again at 03e4115 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
+| 1.4 | 872adbb | 036 | 729e7fa, spare stage again at be1f3c0, ECO stage and final steps again at 03e4115 | not yet | `SIGNOFF OPEN` (30 passed, mutants open) |
 
 `make signoff` rebuilds release 1.4 in one piece from an empty build (`make signoff-1.4`), and CI checks release
 1.4 alone. At the current commit it builds run 036's layout, which was made in three attempts on one build (run
